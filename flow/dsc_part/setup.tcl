@@ -1,0 +1,31 @@
+# outline
+set util_target 0.52
+set aspect_ratio 1.5
+# standard-cell area grows by scan, clock tree and repair after synthesis
+set cell_growth 1.15
+# core inset by whole sites and rows
+set margin_x 4.32
+set margin_y 7.56
+
+# SRAM rows
+set sram_master_name RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_halo 6.0
+set channel_min_width 100.0
+
+# routing
+set signal_layers Metal2-Metal5
+set pin_layers {Metal2 Metal4}
+
+# power grid
+set rail_width 0.44
+set tm1_width 2.2
+set tm1_pitch 50.4
+set m5_sram_width 3.0
+set m5_sram_pitch 25.2
+
+# placement
+set place_density 0.55
+
+# scan: six chains on the core clock, stitched in bands of rows
+set scan_chains {{clk_core 0 6}}
+set scan_band 40.0

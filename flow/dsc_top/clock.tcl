@@ -1,0 +1,16 @@
+# tree cells and limits: the kit's fanout limit of 8 binds the leaves too
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_max_skew 0.15
+set clock_max_slew 0.45
+
+# trunks on Metal4 and Metal5 at double width and double spacing
+set trunk_layers Metal4-Metal5
+set trunk_ndr_width {Metal4 *2 Metal5 *2}
+set trunk_ndr_spacing {Metal4 *2 Metal5 *2}
+
+# hold is repaired at both corners with a margin for the SRAM inputs
+set hold_margin 0.1
+set setup_margin 0.0

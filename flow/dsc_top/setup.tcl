@@ -1,0 +1,30 @@
+# outline: four partitions round a horizontal spine
+set spine_height 300.0
+set channel_width 30.0
+
+# macros
+set part_master_name dsc_part
+set fifo_master_name RM_IHPSG13_2P_512x32_c2_bm_bist
+set part_halo 4.0
+set fifo_halo 6.0
+
+# routing
+set signal_layers Metal2-Metal5
+set pin_layers_vertical {Metal2 Metal4}
+set pin_layers_horizontal {Metal3}
+
+# power grid
+set rail_width 0.44
+set tm1_width 2.2
+set tm1_pitch 50.4
+set tm2_width 4.0
+set tm2_pitch 60.0
+set m5_fifo_width 3.0
+set m5_fifo_pitch 25.2
+
+# placement
+set place_density 0.60
+
+# scan: five chains on the core clock after the partitions' 24, one on the link clock
+set scan_chains {{clk_core 24 5} {clk_link 29 1}}
+set scan_band 40.0

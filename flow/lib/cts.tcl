@@ -1,0 +1,96 @@
+set ::env(FROM) 3_place
+source $::env(FLOW_DIR)/lib/open.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)/clock.tcl
+source $::env(FLOW_DIR)/lib/clock_trunks.tcl
+source $::env(FLOW_DIR)/lib/scan.tcl
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+
+# SRAM clock pins leave the tree builder and hang on the register tree afterwards
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "dsc_part"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
+      lappend sram_clocks [list $iterm [scan_clock_root $iterm]]
+      $iterm disconnect
+    }
+  }
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+
+# each SRAM clock pin joins the nearest leaf net of its own clock with room under the fanout limit
+foreach pair $sram_clocks {
+  lassign $pair iterm root_port
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e12
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks 0
+    set register ""
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      } else {
+        incr sinks
+        if {[string match sg13g2_sdf* [[[$other getInst] getMaster] getName]]} {
+          set register $other
+        }
+      }
+    }
+    if {$driver eq "" || $register eq "" || $sinks >= 8} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance && [scan_clock_root $register] eq $root_port} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf net for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+}
+
+# trunk rule
+create_ndr -name clock_trunk -width $trunk_ndr_width -spacing $trunk_ndr_spacing
+set trunks [clock_trunk_nets]
+foreach net $trunks {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "clock: [llength $trunks] trunk nets on $trunk_layers with the double rule"
+
+# port budgets follow the tree
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/lib/read_constraints.tcl
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $::env(OUT)/4_cts.timing.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $::env(OUT)/4_cts.timing.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $::env(OUT)/4_cts.odb
+write_def $::env(OUT)/4_cts.def

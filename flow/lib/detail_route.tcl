@@ -1,0 +1,12 @@
+set ::env(FROM) 5_global_route
+source $::env(FLOW_DIR)/lib/open.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)/clock.tcl
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+set_global_routing_layer_adjustment $signal_layers 0.3
+global_route -allow_congestion
+
+# fill with plain cells only: decap cells break the kit's M1.b rule
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+detailed_route -output_drc $::env(OUT)/6_route.drc.rpt -droute_end_iter 64
+write_db $::env(OUT)/6_route.odb
+write_def $::env(OUT)/6_route.def

@@ -1,0 +1,21 @@
+set ::env(FROM) 2_global_place
+source $::env(FLOW_DIR)/lib/open.tcl
+set_routing_layers -signal $signal_layers
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup -setup_margin 0.0
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $::env(OUT)/3_place.timing.rpt
+report_worst_slack -max
+report_tns
+report_design_area
+
+write_db $::env(OUT)/3_place.odb
+write_def $::env(OUT)/3_place.def
+write_verilog $::env(OUT)/3_place.v

@@ -1,0 +1,80 @@
+module dsc_bank_grant #(
+  parameter integer ENTRIES = 8
+) (
+  input  wire                    clk,
+  input  wire                    rst_n,
+  input  wire [23:0]             write_ptr,
+  input  wire [ENTRIES-1:0]      valid,
+  input  wire [ENTRIES-1:0]      busy,
+  input  wire [ENTRIES-1:0]      flush,
+  input  wire [24*ENTRIES-1:0]   next_flat,
+  input  wire [ENTRIES*(ENTRIES-1)/2-1:0] order,
+  output reg                     grant_valid,
+  output reg                     grant_flush,
+  output reg  [ENTRIES-1:0]      grant_onehot,
+  output reg  [23:0]             grant_next
+);
+
+  wire [ENTRIES-1:0] candidate;
+  wire [ENTRIES-1:0] urgent;
+  wire [ENTRIES-1:0] winner;
+  wire               any_urgent;
+  reg  [23:0]        winner_next;
+  integer            k;
+
+  assign any_urgent = |urgent;
+
+  // every entry against the write pointer, ready once its next step is written
+  genvar i;
+  genvar j;
+  generate
+    for (i = 0; i < ENTRIES; i = i + 1) begin : g_entry
+      localparam [ENTRIES-1:0] BELOW = {ENTRIES{1'b1}} >> (ENTRIES - i);
+      wire [23:0]        ahead;
+      wire               ready;
+      wire [ENTRIES-1:0] beats;
+
+      assign ahead = next_flat[24*i +: 24] - write_ptr;
+      assign ready = ahead[23];
+      assign candidate[i] = valid[i] & ~busy[i] & (flush[i] | ready);
+      assign urgent[i] = valid[i] & ~busy[i] & flush[i];
+
+      // order holds, for i < j, whether entry i is at least as old as entry j
+      for (j = 0; j < ENTRIES; j = j + 1) begin : g_pair
+        if (j < i) begin : g_lower
+          assign beats[j] = ~candidate[j] | ~order[j*ENTRIES - j*(j+1)/2 + i - j - 1];
+        end else if (j > i) begin : g_upper
+          assign beats[j] = ~candidate[j] | order[i*ENTRIES - i*(i+1)/2 + j - i - 1];
+        end else begin : g_self
+          assign beats[j] = 1'b1;
+        end
+      end
+
+      // a finished window has no age and goes ahead of every other
+      assign winner[i] = any_urgent ? (urgent[i] & ~|(urgent & BELOW)) : (candidate[i] & (&beats));
+    end
+  endgenerate
+
+  always @(*) begin
+    winner_next = 24'd0;
+    for (k = 0; k < ENTRIES; k = k + 1) begin
+      winner_next = winner_next | ({24{winner[k]}} & next_flat[24*k +: 24]);
+    end
+  end
+
+  // grant register
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      grant_valid <= 1'b0;
+    end else begin
+      grant_valid <= |candidate;
+    end
+  end
+
+  always @(posedge clk) begin
+    grant_flush <= any_urgent;
+    grant_onehot <= winner;
+    grant_next <= winner_next;
+  end
+
+endmodule

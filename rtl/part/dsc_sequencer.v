@@ -1,0 +1,381 @@
+module dsc_sequencer #(
+  parameter integer ENTRIES = 8
+) (
+  input  wire                  clk,
+  input  wire                  rst_n,
+  input  wire [1:0]            part_id,
+  input  wire [95:0]           write_ptr_flat,
+  input  wire [35:0]           limit_flat,
+  input  wire [3:0]            write_claim,
+  input  wire [3:0]            grant_valid,
+  input  wire [3:0]            grant_flush,
+  input  wire [4*ENTRIES-1:0]  grant_onehot,
+  input  wire [95:0]           grant_next,
+  output wire [4*ENTRIES-1:0]  look_select,
+  input  wire [23:0]           look_end,
+  input  wire [15:0]           look_lost,
+  input  wire [11:0]           look_tag,
+  input  wire                  look_first,
+  input  wire                  look_cont,
+  input  wire                  look_overrun,
+  output wire                  take_valid,
+  output wire [1:0]            take_bank,
+  output wire [ENTRIES-1:0]    take_onehot,
+  output reg                   wb_valid,
+  output reg  [1:0]            wb_bank,
+  output reg  [ENTRIES-1:0]    wb_onehot,
+  output reg  [23:0]           wb_next,
+  output reg  [15:0]           wb_lost,
+  output reg                   wb_overrun,
+  output reg                   wb_first,
+  output reg                   wb_done,
+  output reg                   wb_free,
+  output wire [3:0]            read_request,
+  output wire [8:0]            read_addr,
+  input  wire                  room_one,
+  input  wire                  room_two,
+  output wire                  header_alloc,
+  output wire [63:0]           header_word,
+  output wire                  header_last,
+  output wire                  header_after,
+  output wire                  read_alloc,
+  output wire [1:0]            read_bank,
+  output wire                  read_last,
+  output wire                  close
+);
+
+  `include "dsc_params.vh"
+
+  localparam integer GUARD_AGE = 512 - GUARD;
+  localparam [6:0] MAX_WORDS = 7'd64;
+
+  // bank pick by greatest grant age, ties to the lowest bank
+  wire [95:0]          grant_rank;
+  wire [95:0]          safe_flat;
+  wire [3:0]           pick_win;
+  wire [1:0]           pick_win_bank;
+  reg  [ENTRIES-1:0]   pick_win_onehot;
+  reg                  pick_valid;
+  reg  [1:0]           pick_bank;
+  reg  [ENTRIES-1:0]   pick_onehot;
+  reg  [4*ENTRIES-1:0] pick_select;
+  reg  [23:0]          pick_next;
+  reg  [23:0]          pick_safe;
+  reg                  pick_flush;
+  reg  [23:0]          win_safe;
+  reg                  kill_hold;
+  wire                 activate;
+  integer              k;
+
+  genvar a;
+  genvar c;
+  generate
+    for (a = 0; a < 4; a = a + 1) begin : g_pick
+      wire [23:0] age;
+      wire [23:0] safe;
+      wire [3:0]  beats;
+
+      assign age = write_ptr_flat[24*a +: 24] - grant_next[24*a +: 24];
+
+      // oldest step that may still be read
+      assign safe = write_ptr_flat[24*a +: 24] - {15'd0, limit_flat[9*a +: 9]};
+      assign safe_flat[24*a +: 24] = safe;
+      // a finished window has no age and ranks above every other
+      assign grant_rank[24*a +: 24] = grant_flush[a] ? 24'h800000 : {1'b0, age[22:0]};
+
+      for (c = 0; c < 4; c = c + 1) begin : g_other
+        if (c == a) begin : g_self
+          assign beats[c] = 1'b1;
+        end else if (c > a) begin : g_upper
+          assign beats[c] = ~grant_valid[c] | (grant_rank[24*a +: 24] >= grant_rank[24*c +: 24]);
+        end else begin : g_lower
+          assign beats[c] = ~grant_valid[c] | (grant_rank[24*a +: 24] > grant_rank[24*c +: 24]);
+        end
+      end
+      assign pick_win[a] = grant_valid[a] & (&beats);
+    end
+  endgenerate
+
+  assign pick_win_bank = {pick_win[3] | pick_win[2], pick_win[3] | pick_win[1]};
+
+  always @(*) begin
+    pick_win_onehot = {ENTRIES{1'b0}};
+    win_safe = 24'd0;
+    for (k = 0; k < 4; k = k + 1) begin
+      pick_win_onehot = pick_win_onehot | ({ENTRIES{pick_win[k]}} & grant_onehot[ENTRIES*k +: ENTRIES]);
+      win_safe = win_safe | ({24{pick_win[k]}} & safe_flat[24*k +: 24]);
+    end
+  end
+
+  // an activation voids the picks made before its entry was marked busy
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+      kill_hold <= 1'b0;
+    end else begin
+      pick_valid <= (|grant_valid) & ~activate & ~kill_hold;
+      kill_hold <= activate;
+    end
+  end
+
+  always @(posedge clk) begin
+    pick_bank <= pick_win_bank;
+    pick_onehot <= pick_win_onehot;
+    pick_next <= grant_next[24*pick_win_bank +: 24];
+    pick_safe <= win_safe;
+    pick_flush <= grant_flush[pick_win_bank];
+    for (k = 0; k < 4; k = k + 1) begin
+      pick_select[ENTRIES*k +: ENTRIES] <= {ENTRIES{pick_win[k]}} & grant_onehot[ENTRIES*k +: ENTRIES];
+    end
+  end
+
+  // entry read, age and overrun skip
+  wire [23:0] look_next;
+  wire        look_flush;
+  wire [23:0] pick_ptr;
+  wire [8:0]  pick_limit;
+  wire [23:0] age;
+  wire [23:0] remaining;
+  wire [23:0] safe;
+  wire [23:0] skipped;
+  wire [23:0] beyond;
+  wire        over;
+  wire        gone;
+  wire [23:0] start_next;
+  wire [23:0] rest;
+  wire [23:0] lost_add;
+  wire        rest_fits;
+  wire        readable;
+
+  assign look_select = pick_select;
+  assign look_next = pick_next;
+  assign look_flush = pick_flush;
+
+  assign pick_ptr = write_ptr_flat[24*pick_bank +: 24];
+  assign pick_limit = limit_flat[9*pick_bank +: 9];
+
+  assign age = pick_ptr - look_next;
+  assign remaining = look_end - look_next;
+  assign safe = pick_safe;
+  assign skipped = safe - look_next;
+  assign beyond = look_end - safe;
+
+  assign over = ~look_flush & ~age[23] & ((|age[22:9]) | (age[8:0] > pick_limit));
+  assign gone = beyond[23] | (beyond == 24'd0);
+
+  assign start_next = look_flush ? look_end : (~over ? look_next : (gone ? look_end : safe));
+  assign rest = (look_flush | (over & gone)) ? 24'd0 : (~over ? remaining : beyond);
+  assign lost_add = (look_flush | (over & gone)) ? remaining : (~over ? 24'd0 : skipped);
+  assign rest_fits = ~(|rest[23:7]) & ~(rest[6] & (|rest[5:0]));
+
+  // after a skip the first word is the oldest safe one, which exists once a word has been written
+  assign readable = over ? (pick_limit != 9'd0) : (~age[23] & (|age[22:0]));
+
+  reg                sa_valid;
+  reg  [1:0]         sa_bank;
+  reg  [ENTRIES-1:0] sa_onehot;
+  reg  [23:0]        sa_next;
+  reg  [6:0]         sa_plan;
+  reg                sa_ends_span;
+  reg                sa_readable;
+  reg                sa_done;
+  reg                sa_over;
+  reg  [15:0]        sa_lost_add;
+  reg                sa_lost_add_big;
+  reg  [15:0]        sa_lost;
+  reg  [11:0]        sa_tag;
+  reg                sa_first;
+  reg                sa_cont;
+  reg                sa_overrun;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sa_valid <= 1'b0;
+    end else begin
+      sa_valid <= pick_valid & ~activate;
+    end
+  end
+
+  always @(posedge clk) begin
+    sa_bank <= pick_bank;
+    sa_onehot <= pick_onehot;
+    sa_next <= start_next;
+    sa_plan <= rest_fits ? rest[6:0] : MAX_WORDS;
+    sa_ends_span <= rest_fits;
+    sa_readable <= readable;
+    sa_done <= look_flush | (over & gone);
+    sa_over <= over;
+    sa_lost_add <= lost_add[15:0];
+    sa_lost_add_big <= |lost_add[23:16];
+    sa_lost <= look_lost;
+    sa_tag <= look_tag;
+    sa_first <= look_first;
+    sa_cont <= look_cont;
+    sa_overrun <= look_overrun | over;
+  end
+
+  // lost count of the header
+  wire [16:0] lost_sum;
+  wire [15:0] lost_total;
+
+  assign lost_sum = {1'b0, sa_lost} + {1'b0, sa_lost_add};
+  assign lost_total = (sa_lost_add_big | lost_sum[16]) ? 16'hffff : lost_sum[15:0];
+
+  // open segment
+  // a write to the bank pauses the segment, and its ends are checked against the live write pointer
+  reg                seg_active;
+  reg                closing;
+  reg  [1:0]         seg_bank;
+  reg  [ENTRIES-1:0] seg_onehot;
+  reg  [23:0]        seg_next;
+  reg  [6:0]         seg_left;
+  reg                seg_ends_span;
+  reg  [15:0]        seg_lost;
+  reg  [11:0]        seg_tag;
+  reg                seg_cont;
+  wire [23:0]        seg_ptr;
+  wire [23:0]        seg_age;
+  wire               seg_unwritten;
+  wire               seg_guard;
+  wire               seg_go;
+  wire               issue;
+  wire               seg_done;
+  wire [23:0]        seg_step;
+  wire               close_with_read;
+  wire               close_now;
+  wire               closing_word;
+
+  assign seg_ptr = write_ptr_flat[24*seg_bank +: 24];
+  assign seg_age = seg_ptr - seg_next;
+  assign seg_unwritten = seg_age[23] | (seg_age == 24'd0);
+  assign seg_guard = ~seg_age[23] & ((|seg_age[22:9]) | (seg_age[8:0] >= GUARD_AGE[8:0]));
+  assign seg_go = seg_active & ~write_claim[seg_bank];
+  assign close = seg_go & (seg_unwritten | seg_guard);
+  assign issue = seg_go & ~seg_unwritten & ~seg_guard & room_one;
+  assign seg_done = issue & (seg_left == 7'd1);
+
+  // the window closes with a header-only packet right behind the segment that reached its end,
+  // in the same cycle as the last read when the buffer has room for both
+  assign seg_step = seg_next + 24'd1;
+  assign close_with_read = seg_done & seg_ends_span & room_two;
+  assign close_now = closing & room_one;
+  assign closing_word = close_with_read | close_now;
+
+  // segment start, header and first read in one cycle
+  wire [23:0] first_age;
+  wire        first_guard;
+  wire        start_room;
+  wire        start;
+  wire        start_reads;
+  wire        start_silent;
+  wire        start_single;
+  wire        skip_only;
+
+  assign first_age = write_ptr_flat[24*sa_bank +: 24] - sa_next;
+  assign first_guard = ~first_age[23] & ((|first_age[22:9]) | (first_age[8:0] >= GUARD_AGE[8:0]));
+
+  assign start_reads = ~sa_done & sa_readable;
+  assign start_silent = ~sa_done & ~sa_readable;
+  assign start_single = start_reads & (sa_plan == 7'd1);
+  assign start_room = start_silent | (sa_done & room_one) | (start_reads & ~write_claim[sa_bank] & ~first_guard & room_two);
+  assign start = sa_valid & ~seg_active & ~closing & start_room;
+
+  // an overrun entry that waits behind an open segment is skipped all the same
+  assign skip_only = sa_valid & sa_over & (seg_active | closing) & ~seg_done & ~close & ~close_now;
+
+  assign activate = start | skip_only;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      seg_active <= 1'b0;
+      closing <= 1'b0;
+    end else begin
+      if (start) begin
+        seg_active <= start_reads & (sa_plan > 7'd1);
+      end else if (seg_done | close) begin
+        seg_active <= 1'b0;
+      end
+      if (start) begin
+        closing <= start_single & sa_ends_span;
+      end else if (seg_done) begin
+        closing <= seg_ends_span & ~room_two;
+      end else if (close_now) begin
+        closing <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (start) begin
+      seg_bank <= sa_bank;
+      seg_onehot <= sa_onehot;
+      seg_next <= sa_next + 24'd1;
+      seg_left <= sa_plan - 7'd1;
+      seg_ends_span <= sa_ends_span;
+      seg_lost <= lost_total;
+      seg_tag <= sa_tag;
+      seg_cont <= sa_cont;
+    end else if (issue) begin
+      seg_next <= seg_step;
+      seg_left <= seg_left - 7'd1;
+    end
+  end
+
+  // write-back of the entry
+  wire wb_from_stage;
+  wire wb_from_segment;
+  wire start_sent;
+
+  assign start_sent = start & start_reads;
+
+  assign wb_from_stage = skip_only | (start & ~(start_reads & (sa_plan > 7'd1)) & ~(start_single & sa_ends_span));
+  assign wb_from_segment = (seg_done & (~seg_ends_span | close_with_read)) | close | close_now;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      wb_valid <= 1'b0;
+    end else begin
+      wb_valid <= wb_from_stage | wb_from_segment;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (wb_from_stage) begin
+      wb_bank <= sa_bank;
+      wb_onehot <= sa_onehot;
+      wb_next <= sa_next + {23'd0, start_sent};
+      wb_lost <= lost_total;
+      wb_overrun <= sa_overrun & ~start_sent;
+      wb_first <= sa_first & ~start_sent;
+      wb_done <= sa_done;
+      wb_free <= start & sa_done;
+    end else if (wb_from_segment) begin
+      wb_bank <= seg_bank;
+      wb_onehot <= seg_onehot;
+      wb_next <= seg_done ? seg_step : seg_next;
+      wb_lost <= seg_lost;
+      wb_overrun <= 1'b0;
+      wb_first <= 1'b0;
+      wb_done <= 1'b0;
+      wb_free <= closing_word;
+    end
+  end
+
+  // to the parking store, the banks and the output buffer
+  assign take_valid = activate;
+  assign take_bank = sa_bank;
+  assign take_onehot = sa_onehot;
+
+  assign header_alloc = (start & ~start_silent) | closing_word;
+  assign header_word = closing_word ? {4'h1, seg_tag, part_id, seg_bank, 1'b0, seg_cont, 2'b01, seg_lost, (close_now ? seg_next : seg_step)}
+                                 : {4'h1, sa_tag, part_id, sa_bank, sa_first, sa_cont, sa_overrun, sa_done, lost_total, sa_next};
+  assign header_last = closing_word | sa_done;
+  assign header_after = close_with_read;
+
+  assign read_alloc = (start & start_reads) | issue;
+  assign read_bank = start ? sa_bank : seg_bank;
+  assign read_last = start ? start_single : (seg_left == 7'd1);
+  assign read_addr = start ? sa_next[8:0] : seg_next[8:0];
+  assign read_request = {4{read_alloc}} & (4'd1 << read_bank);
+
+endmodule

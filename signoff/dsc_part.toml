@@ -8,3 +8,64 @@ gds = "build/dsc_part/final/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dsc_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dsc_part.shift.sdc"]
+
+[timing]
+max_fanout = 8
+
+[[timing.port]]
+name = ["clk_core"]
+driver = "sg13g2_buf_4"
+
+# the partition's own budgets keep 3.0 ns of each boundary path inside
+[[timing.port]]
+name = ["rst_n", "part_id", "cw_*", "tc_*", "park_free", "tag_oldest", "rd_*"]
+modes = ["func"]
+input_ns = [0.0, 5.695]
+output_ns = [0.0, 5.695]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["rst_n", "part_id", "cw_*", "tc_*", "park_free", "tag_oldest", "rd_*"]
+modes = ["shift"]
+input_ns = [0.0, 37.0]
+output_ns = [0.0, 37.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# scan ports carry nothing in functional mode
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# the top's 10.0 ns of the shift period and 2.0 ns for the route across the top
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout scripts swap every flop for its scan twin after the floorplan and stitch the chains after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["tc_data[24]", "tc_data[25]", "tc_data[26]", "tc_data[27]", "tc_data[28]"]
+reason = "bits 28:24 of the partition command word are reserved in every command type"

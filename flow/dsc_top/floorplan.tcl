@@ -35,7 +35,7 @@ dict for {name place} $part_places {
 
 # staging FIFO macros: east half of the spine, either side of the P1/P3 channel mouths,
 # pins down toward the drain logic
-set mouth_x0 $east_x
+set mouth_x0 $die_w
 set mouth_x1 $east_x
 foreach bterm [$part_master getMTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {

@@ -5,7 +5,7 @@ set channel_width 30.0
 # macros
 set part_master_name dsc_part
 set fifo_master_name RM_IHPSG13_2P_512x32_c2_bm_bist
-set part_halo 4.0
+set part_halo 6.0
 set fifo_halo 6.0
 
 # routing

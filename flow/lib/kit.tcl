@@ -10,14 +10,20 @@ if {$::env(DESIGN) eq "dsc_top"} {
   read_lef $::env(PART_LEF)
 }
 
-define_corners slow fast
-read_liberty -corner slow $kit_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner slow $kit_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty -corner fast $kit_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
-if {$::env(DESIGN) eq "dsc_top"} {
-  read_liberty -corner slow $sram_dir/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-  read_liberty -corner fast $sram_dir/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
-  read_liberty -corner slow $::env(PART_LIB_SLOW)
-  read_liberty -corner fast $::env(PART_LIB_FAST)
+# corners: slow for setup, fast for hold; a view of one corner is written in a session of its own
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
+define_corners {*}$corners
+set corner_libs {
+  slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C}
+}
+foreach corner $corners {
+  foreach lib [dict get $corner_libs $corner] {
+    read_liberty -corner $corner $kit_dir/lib/$lib.lib
+  }
+  if {$::env(DESIGN) eq "dsc_top"} {
+    set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+    read_liberty -corner $corner $sram_dir/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$suffix.lib
+    read_liberty -corner $corner $::env(PART_LIB_[string toupper $corner])
+  }
 }

@@ -137,9 +137,28 @@ proc scan_stitch {chains band_um} {
           $q connect $previous
         }
       }
+      # the RTL ties each scan output to its input; that net now carries scan_in alone
       set out [$block findBTerm "scan_out\[$index\]"]
+      set old [$out getNet]
       $out disconnect
       $out connect $previous
+      set in_net [scan_port_net $block "scan_in\[$index\]"]
+      if {$old ne "NULL" && $old ne $in_net && [llength [$old getBTerms]] == 0} {
+        set sinks [lmap iterm [$old getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $sinks] == 0} {
+          # drop the buffer that synthesis put on the tie
+          foreach iterm [$old getITerms] {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+              odb::dbInst_destroy $inst
+            }
+          }
+          odb::dbNet_destroy $old
+        }
+      }
+      if {[$in_net getName] ne "scan_in\[$index\]" && [$block findNet "scan_in\[$index\]"] eq "NULL"} {
+        $in_net rename "scan_in\[$index\]"
+      }
       puts "scan: chain $index on $clock holds [llength $members] flops"
       incr total [llength $members]
     }

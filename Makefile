@@ -1,0 +1,157 @@
+SHELL := /bin/bash
+BUILD := build
+FLOW_DIR := $(CURDIR)/flow
+export FLOW_DIR
+
+PART_RTL := rtl/dsc_params.vh $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/part/*.v))
+TOP_RTL := $(PART_RTL) $(sort $(wildcard rtl/top/*.v))
+CONSTRAINTS := $(sort $(wildcard constraints/*))
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+STAMP := scripts/stamp.sh
+
+PART := $(BUILD)/dsc_part
+TOP := $(BUILD)/dsc_top
+
+include tools/tools.mk
+include tools/pnr.mk
+-include scripts/own_checks.mk
+
+.PHONY: all synth place layout views pictures check-floorplan ci model grade test-grade FORCE
+all: place
+
+# content stamps: a stage is redone when the content of its inputs changes, not their dates
+$(PART)/stamps/synth: FORCE
+	@$(STAMP) $@ tools/synth.tcl tools/tools.mk $(PART_RTL) $(CONSTRAINTS)
+$(TOP)/stamps/synth: FORCE
+	@$(STAMP) $@ tools/synth.tcl tools/tools.mk $(TOP_RTL) $(CONSTRAINTS)
+
+synth: synth-part synth-top
+
+# long-life grade, generated from the installed kit and committed
+grade:
+	tclsh scripts/grade.tcl constraints/grade.sdc
+	git diff --exit-code constraints/grade.sdc
+test-grade:
+	tclsh tests/grade/refuse.tcl
+
+# placement and routing of a level, stage by stage
+# $(1) level, $(2) build folder, $(3) main SDC, $(4) environment, $(5) more inputs
+define pnr_level
+$(2)/stamps/floorplan: $(2)/synth/synth.v $(5) FORCE
+	@$(STAMP) $$@ $(2)/synth/synth.v $(5) $(FLOW_LIB) $$(wildcard flow/$(1)/*.tcl) $(CONSTRAINTS)
+$(2)/pnr/1_floorplan.odb: $(2)/stamps/floorplan
+	@mkdir -p $(2)/pnr
+	env DESIGN=$(1) NETLIST=$(2)/synth/synth.v SDC_FILES="$(3)" OUT=$(2)/pnr $(4) \
+	  $$(call pnr_stage,floorplan,$(2)/pnr/1_floorplan.log)
+
+$(2)/stamps/global_place: $(2)/pnr/1_floorplan.odb FORCE
+	@$(STAMP) $$@ $(2)/pnr/1_floorplan.def $(FLOW_LIB) $$(wildcard flow/$(1)/*.tcl)
+$(2)/pnr/2_global_place.odb: $(2)/stamps/global_place
+	env DESIGN=$(1) SDC_FILES="$(3)" OUT=$(2)/pnr $(4) \
+	  $$(call pnr_stage,global_place,$(2)/pnr/2_global_place.log)
+
+$(2)/pnr/placed_checks.log: $(2)/pnr/2_global_place.odb
+	env DESIGN=$(1) SDC_FILES="$(3)" OUT=$(2)/pnr $(4) \
+	  $$(call pnr_stage,placed_checks,$$@.tmp)
+	mv $$@.tmp $$@
+
+$(2)/stamps/place: $(2)/pnr/2_global_place.odb FORCE
+	@$(STAMP) $$@ $(2)/pnr/2_global_place.def $(FLOW_LIB) $$(wildcard flow/$(1)/*.tcl)
+$(2)/pnr/3_place.odb: $(2)/stamps/place
+	env DESIGN=$(1) SDC_FILES="$(3)" OUT=$(2)/pnr $(4) \
+	  $$(call pnr_stage,place,$(2)/pnr/3_place.log)
+
+$(2)/stamps/cts: $(2)/pnr/3_place.odb FORCE
+	@$(STAMP) $$@ $(2)/pnr/3_place.def $(FLOW_LIB) $$(wildcard flow/$(1)/*.tcl)
+$(2)/pnr/4_cts.odb: $(2)/stamps/cts
+	env DESIGN=$(1) SDC_FILES="$(3)" OUT=$(2)/pnr $(4) \
+	  $$(call pnr_stage,cts,$(2)/pnr/4_cts.log)
+
+$(2)/stamps/global_route: $(2)/pnr/4_cts.odb FORCE
+	@$(STAMP) $$@ $(2)/pnr/4_cts.def $(FLOW_LIB) $$(wildcard flow/$(1)/*.tcl)
+$(2)/pnr/5_global_route.odb: $(2)/stamps/global_route
+	env DESIGN=$(1) SDC_FILES="$(3)" OUT=$(2)/pnr $(4) \
+	  $$(call pnr_stage,global_route,$(2)/pnr/5_global_route.log)
+
+$(2)/stamps/detail_route: $(2)/pnr/5_global_route.odb FORCE
+	@$(STAMP) $$@ $(2)/pnr/5_global_route.def $(FLOW_LIB) $$(wildcard flow/$(1)/*.tcl)
+$(2)/pnr/6_route.odb: $(2)/stamps/detail_route
+	env DESIGN=$(1) SDC_FILES="$(3)" OUT=$(2)/pnr $(4) \
+	  $$(call pnr_stage,detail_route,$(2)/pnr/6_route.log)
+
+$(2)/pnr/check_floorplan.log: $(2)/pnr/2_global_place.odb scripts/check_floorplan.tcl scripts/floorplan_targets/$(1).tcl
+	env DESIGN=$(1) DEF=$(2)/pnr/2_global_place.def SETUP=flow/$(1)/setup.tcl $(4) \
+	  openroad -exit scripts/check_floorplan.tcl > $$@.tmp 2>&1 || { cat $$@.tmp; exit 1; }
+	@grep -E "^(ok|FAIL)|CHECK" $$@.tmp
+	mv $$@.tmp $$@
+
+$(2)/pictures/%.png: $(2)/pnr/%.odb scripts/layout_image.tcl
+	@mkdir -p $(2)/pictures
+	env QT_QPA_PLATFORM=offscreen DEF=$(2)/pnr/$$*.def IMAGE=$$@ WIDTH=1200 EXTRA_LEFS="$(filter %.lef,$(5))" \
+	  openroad -gui -exit scripts/layout_image.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+endef
+
+PART_ENV :=
+TOP_ENV := PART_LEF=$(PART)/views/dsc_part.lef PART_LIB_SLOW=$(PART)/views/dsc_part_slow.lib \
+  PART_LIB_FAST=$(PART)/views/dsc_part_fast.lib
+PART_VIEWS := $(PART)/views/dsc_part.lef $(PART)/views/dsc_part_slow.lib $(PART)/views/dsc_part_fast.lib
+
+$(eval $(call pnr_level,dsc_part,$(PART),constraints/dsc_part.func.sdc,$(PART_ENV),))
+$(eval $(call pnr_level,dsc_top,$(TOP),constraints/dsc_top.func.sdc,$(TOP_ENV),$(PART_VIEWS)))
+
+# the partition's views for the top, from the stage named by PART_VIEW_FROM, one corner a session and
+# from constraints without the driving cells, which name the slow library
+PART_VIEW_FROM ?= 3_place
+$(PART)/stamps/views: $(PART)/pnr/$(PART_VIEW_FROM).odb FORCE
+	@$(STAMP) $@ $(PART)/pnr/$(PART_VIEW_FROM).def flow/lib/views.tcl $(CONSTRAINTS)
+$(PART)/views/dsc_part.lef: $(PART)/stamps/views
+	@mkdir -p $(PART)/views/sdc
+	for file in constraints/*; do grep -v set_driving_cell $$file > $(PART)/views/sdc/$$(basename $$file); done
+	env DESIGN=dsc_part FROM=$(PART_VIEW_FROM) OUT=$(PART)/pnr SDC_FILES=$(PART)/views/sdc/dsc_part.func.sdc \
+	  VIEW=lef VIEW_OUT=$@ CORNERS=slow SIGNOFF_MODE=func SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow \
+	  $(call pnr_stage,views,$(PART)/views/lef.log)
+$(PART)/views/dsc_part_slow.lib: $(PART)/views/dsc_part.lef
+	env DESIGN=dsc_part FROM=$(PART_VIEW_FROM) OUT=$(PART)/pnr SDC_FILES=$(PART)/views/sdc/dsc_part.func.sdc \
+	  VIEW=lib VIEW_OUT=$@ CORNERS=slow SIGNOFF_MODE=func SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow \
+	  $(call pnr_stage,views,$(PART)/views/slow.log)
+$(PART)/views/dsc_part_fast.lib: $(PART)/views/dsc_part.lef
+	env DESIGN=dsc_part FROM=$(PART_VIEW_FROM) OUT=$(PART)/pnr SDC_FILES=$(PART)/views/sdc/dsc_part.func.sdc \
+	  VIEW=lib VIEW_OUT=$@ CORNERS=fast SIGNOFF_MODE=func SIGNOFF_CORNER=fast_1p32V_m40C SIGNOFF_ROLE=fast \
+	  $(call pnr_stage,views,$(PART)/views/fast.log)
+
+place: $(PART)/pnr/3_place.odb $(TOP)/pnr/3_place.odb
+views: $(PART_VIEWS)
+pictures: $(PART)/pictures/3_place.png $(TOP)/pictures/3_place.png
+check-floorplan: $(PART)/pnr/check_floorplan.log
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+FORCE:
+
+# the floorplan check must refuse a placement with a turned SRAM and a pin off the channel
+test-check-floorplan: $(PART)/pnr/check_floorplan.log
+	env GOOD=$(PART)/pnr/2_global_place.def BAD=$(PART)/pnr/bad_placement.def \
+	  openroad -exit tests/floorplan/bad_placement.tcl > $(PART)/pnr/bad_placement.log 2>&1
+	if env DESIGN=dsc_part DEF=$(PART)/pnr/bad_placement.def SETUP=flow/dsc_part/setup.tcl \
+	  openroad -exit scripts/check_floorplan.tcl > $(PART)/pnr/bad_check.log 2>&1; then \
+	  echo "floorplan check passed a bad placement"; exit 1; fi
+	grep -E "^FAIL" $(PART)/pnr/bad_check.log
+	@echo "floorplan check refused the bad placement"
+
+# continuous integration: bench and lock at both levels, the partition through global placement with its
+# checks and the equivalence of that netlist, the early sign-off of both levels, and the scripts' own tests
+SIGNOFF_JOBS ?= 8
+ci-function:
+	signoff run signoff/dsc_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part
+	signoff run signoff/dsc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top
+
+ci-flow: $(PART)/pnr/placed_checks.log check-floorplan test-check-floorplan equiv-part-placed
+
+ci-early: $(PART)/pnr/2_global_place.odb synth-top
+	signoff run signoff/dsc_part.toml --early $(PART)/pnr/2_global_place.def --out $(BUILD)/signoff/early_part
+	signoff run signoff/dsc_top.toml --early $(TOP)/synth/synth.v --out $(BUILD)/signoff/early_top
+
+ci: test-grade grade ci-function ci-flow ci-early
+	@echo "1 passed, 0 failed: ci"

@@ -1,0 +1,288 @@
+proc stop {message} {
+  puts "CLOCK TRUNKS FAIL: $message"
+  exit 1
+}
+
+# views and layout
+set kit_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set lefs [list $kit_dir/lef/sg13g2_tech.lef $kit_dir/lef/sg13g2_stdcell.lef \
+  $kit_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $sram_dir/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef]
+if {[info exists ::env(PART_LEF)] && $::env(PART_LEF) ne ""} {
+  lappend lefs $::env(PART_LEF)
+}
+foreach name {DEF REPORT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    stop "$name is not set"
+  }
+}
+foreach path [concat $lefs $::env(DEF)] {
+  if {![file readable $path] || [file size $path] == 0} {
+    stop "cannot read $path"
+  }
+  set command [expr {$path eq $::env(DEF) ? "read_def" : "read_lef"}]
+  if {[catch {$command $path} message]} {
+    stop "cannot read $path: $message"
+  }
+}
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set trunk_layers {Metal4 Metal5}
+
+# a wire whose two ends lie within this distance of one pin of its net is pin access: the via stack
+# and the short jogs on Metal1 to Metal3 that the router needs to reach a cell pin or a port
+set stub_um 2.5
+set stub_reach [expr {round($stub_um * $dbu)}]
+
+# trunk nets, from the clock ports through buffers and clock gates
+set clock_ports {clk_core clk_link}
+if {[info exists ::env(CLOCK_PORTS)]} {
+  set clock_ports $::env(CLOCK_PORTS)
+}
+set queue {}
+foreach port $clock_ports {
+  set bterm [$block findBTerm $port]
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+    lappend queue [$bterm getNet]
+  }
+}
+if {![llength $queue]} {
+  stop "none of the clock ports $clock_ports is in $::env(DEF)"
+}
+
+set trunks {}
+array set seen {}
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[info exists seen([$net getName])]} {
+    continue
+  }
+  set seen([$net getName]) 1
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm Q] ne "NULL"} {
+      set leaf 1
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend queue [$out getNet]
+      }
+    }
+  }
+  if {!$leaf} {
+    lappend trunks $net
+  }
+}
+if {![llength $trunks]} {
+  stop "no clock trunk net below $clock_ports"
+}
+
+proc near_pin {boxes reach x0 y0 x1 y1} {
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if {min($x0, $x1) >= $left - $reach && max($x0, $x1) <= $right + $reach &&
+        min($y0, $y1) >= $bottom - $reach && max($y0, $y1) <= $top + $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc um {value} {
+  global dbu
+  return [format %.2f [expr {$value / $dbu}]]
+}
+
+proc add {name key value} {
+  upvar $name lengths
+  if {![info exists lengths($key)]} {
+    set lengths($key) 0
+  }
+  set lengths($key) [expr {$lengths($key) + $value}]
+}
+
+set rows {}
+set failed {}
+set total_wire 0
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $trunks] {
+  set name [$net getName]
+  set problems {}
+
+  # the net's own rule
+  set rule [$net getNonDefaultRule]
+  set rule_text none
+  if {$rule eq "NULL"} {
+    lappend problems "no non-default rule"
+  } else {
+    set parts {}
+    foreach layer_name $trunk_layers {
+      set layer [$tech findLayer $layer_name]
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule eq "NULL"} {
+        lappend problems "rule has no $layer_name"
+        continue
+      }
+      set width [$layer_rule getWidth]
+      set spacing [$layer_rule getSpacing]
+      lappend parts "$layer_name [um $width]/[um $spacing]"
+      if {$width < 2 * [$layer getWidth]} {
+        lappend problems "rule width [um $width] on $layer_name"
+      }
+      if {$spacing < 2 * [$layer getSpacing]} {
+        lappend problems "rule spacing [um $spacing] on $layer_name"
+      }
+    }
+    set rule_text "[$rule getName] [join $parts {, }]"
+  }
+
+  # wires segment by segment; a path without a rule is drawn at the layer's default width,
+  # which the DEF marks as TAPER
+  set boxes {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  array unset wire
+  array unset stubs
+  array unset narrow
+  set loose_patches 0
+  set narrowest ""
+  set wire_db [$net getWire]
+  if {$wire_db eq "NULL"} {
+    lappend problems "not routed"
+  } else {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire_db
+    set last ""
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        set ruled 0
+        set last ""
+      } elseif {$op == $odb::dbWireDecoder_RULE} {
+        set width [[$decoder getRule] getWidth]
+        set ruled 1
+      } elseif {$op in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        if {$ruled && $rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"} {
+          set width [[$rule getLayerRule $layer] getWidth]
+        }
+      } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$last ne ""} {
+          lassign $last x0 y0
+          lassign $point x1 y1
+          set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+          set layer_name [$layer getName]
+          if {$length > 0 && [near_pin $boxes $stub_reach $x0 $y0 $x1 $y1]} {
+            add stubs $layer_name $length
+          } elseif {$length > 0} {
+            add wire $layer_name $length
+            if {$layer_name in $trunk_layers && $width < 2 * [$layer getWidth]} {
+              add narrow "$layer_name at [um $width] um" $length
+            }
+            if {$narrowest eq "" || $width < $narrowest} {
+              set narrowest $width
+            }
+          }
+        }
+        set last $point
+      } elseif {$op == $odb::dbWireDecoder_RECT && $last ne ""} {
+        # a patch has no length of its own, so it counts only where it is not at a pin
+        lassign $last x0 y0
+        if {![near_pin $boxes $stub_reach $x0 $y0 $x0 $y0]} {
+          incr loose_patches
+        }
+      }
+    }
+  }
+
+  set layer_text {}
+  foreach layer_name [lsort [array names wire]] {
+    lappend layer_text "$layer_name [um $wire($layer_name)]"
+    if {$layer_name in $trunk_layers} {
+      set total_wire [expr {$total_wire + $wire($layer_name)}]
+    } else {
+      lappend problems "[um $wire($layer_name)] um on $layer_name"
+    }
+  }
+  foreach key [lsort [array names narrow]] {
+    lappend problems "[um $narrow($key)] um on $key"
+  }
+  if {$loose_patches} {
+    lappend problems "$loose_patches patches away from pins"
+  }
+  if {$wire_db ne "NULL" && ![llength $layer_text]} {
+    lappend problems "no wire beyond the pin stubs"
+  }
+  set stub_text {}
+  foreach layer_name [lsort [array names stubs]] {
+    lappend stub_text "$layer_name [um $stubs($layer_name)]"
+  }
+  set verdict ok
+  if {[llength $problems]} {
+    set verdict "FAIL [join $problems {, }]"
+    lappend failed "$name: [join $problems {, }]"
+  }
+  if {$narrowest ne ""} {
+    set narrowest [um $narrowest]
+  }
+  lappend rows [list $name [join $layer_text {, }] [join $stub_text {, }] $narrowest $rule_text $verdict]
+}
+
+# hand-off table
+proc table_line {row widths} {
+  set cells {}
+  foreach cell $row width $widths {
+    if {$cell eq ""} {
+      set cell -
+    }
+    lappend cells [format "%-*s" $width $cell]
+  }
+  return [string trimright [join $cells "  "]]
+}
+
+set heading {net {wire by layer (um)} {pin stubs (um)} {narrowest (um)} {rule, width/spacing (um)} verdict}
+set widths {}
+for {set column 0} {$column < [llength $heading]} {incr column} {
+  set width [string length [lindex $heading $column]]
+  foreach row $rows {
+    set width [expr {max($width, [string length [lindex $row $column]])}]
+  }
+  lappend widths $width
+}
+set border [join [lmap width $widths {string repeat = $width}] "  "]
+file mkdir [file dirname $::env(REPORT)]
+set report [open $::env(REPORT) w]
+puts $report "Clock trunks of [$block getName]"
+puts $report ""
+puts $report "The trunk nets run from [join $clock_ports { and }] to the last net that reaches no register, latch or macro clock pin."
+puts $report "Their wires must lie on [join $trunk_layers { and }] at twice the default width, under a rule with twice the default spacing."
+puts $report "Vias are not counted, and a wire whose two ends lie within $stub_um um of a pin of its net is a pin stub."
+puts $report ""
+puts $report $border
+puts $report [table_line $heading $widths]
+puts $report $border
+foreach row $rows {
+  puts $report [table_line $row $widths]
+}
+puts $report $border
+close $report
+
+set count [llength $trunks]
+if {[llength $failed]} {
+  puts "CLOCK TRUNKS FAIL: [llength $failed] of $count trunk nets off the rule, [join [lrange $failed 0 3] {; }] (table in $::env(REPORT))"
+  exit 1
+}
+puts "CLOCK TRUNKS PASS: $count trunk nets, [um $total_wire] um on [join $trunk_layers { and }] at double width and spacing (table in $::env(REPORT))"

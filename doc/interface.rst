@@ -2,8 +2,8 @@ Interface
 =========
 
 The block buffers 128 channels in 16 SRAM rings, one ring per channel octet, and cuts a window out of each ring for
-every accepted trigger. This document gives what is seen at the ports of dsc_top and dsc_part: the port lists, the
-word formats, the configuration registers and the outcome wherever two requests meet on one resource.
+every accepted trigger. The ports of dsc_top and dsc_part, their word formats and registers, and the outcome wherever
+two requests meet on one resource are fixed here, and the benches of both levels are written from them.
 
 All times are counted in channelizer time steps (160 ns nominal). Block time is the number of octet-0 words
 forwarded since the end of the last core reset, modulo 2^24. All arithmetic on times is modulo 2^24, and a
@@ -78,9 +78,11 @@ levels include.
 
 The partition keeps ``newest``, the tag of the last trigger without the continuation flag that it received (4095
 after reset). tag_oldest is the tag of the held entry that is furthest behind ``newest`` modulo 4096, or
-``newest + 1`` with no entry held. The top hands out tags in order from 0 after reset and rejects (and counts) a new
-trigger when ``(next_tag - tag_oldest) mod 4096 >= 4032`` for any partition, so no tag is handed out again while an
-entry still holds it.
+``newest + 1`` with no entry held. It is refreshed once every N_PARK cycles by a sweep over the entries, so it may
+trail a change by up to 2 * N_PARK cycles, and it is 0 after reset. The top hands out tags in order from 0 after
+reset and rejects (and counts) a new trigger when ``(next_tag - tag_oldest) mod 4096 >= 4032`` for any partition, so
+no tag is handed out again while an entry still holds it. A continuation takes an existing tag and is never
+rejected for this rule.
 
 Trigger stream words (trig_data)
 --------------------------------
@@ -97,24 +99,28 @@ Type   Name              Fields
 other  (ignored)         accepted and dropped, counted as unknown
 =====  ================  =========================================================================
 
-A time sync sets the epoch base to the block time of the next octet-0 word that the top forwards. The arrival block
-time of a trigger is its epoch time plus the base. The base is 0 after a core reset.
+A time sync sets the epoch base to the block time of the next octet-0 word that the top forwards. For a sync accepted
+on edge k of trig_* this is the first octet-0 word sampled on chan_* at edge k or later. The arrival block time of a
+trigger is its epoch time plus the base in force when the trigger is decoded, which includes every sync accepted
+before it. The base is 0 after a core reset.
 
 trig_ready comes from a register. It falls in the cycle after a trigger or a seed write is accepted, stays low for
-3 more cycles after a trigger (so triggers are accepted at most one in 4 cycles) and for the whole recurrence after
-a seed write (``RECUR_CYCLES = 24`` cycles). It is low while the core side is in reset and until the partitions are
-released.
+3 more cycles after a trigger (so triggers are accepted at most one in 5 cycles) and for the whole recurrence after
+a seed write (``RECUR_CYCLES = 24`` more cycles). It is also low while any partition lacks a command credit for the
+words already accepted, while 12 status requests wait for the drain, while the core side is in reset and until
+the partitions are released. Configuration writes other than seeds, time syncs, status requests and words of
+unknown type are not paced, so two of them can be accepted in consecutive cycles when the command credits allow.
 
 Configuration registers
 -----------------------
 
-======================  ==========  =====  ===========================================================
-Address                 Name        Width  Meaning
-======================  ==========  =====  ===========================================================
-0x00                    margin_pre  16     steps added before each octet span (reset 16)
-0x01                    margin_post 16     steps added after each octet span (reset 16)
-0x10 + 4p + i           seed        24     delay seed i of partition p (i: 0 K0, 1 D1, 2 D2, 3 D3)
-======================  ==========  =====  ===========================================================
+=============  ===========  =====  ===========================================================
+Address        Name         Width  Meaning
+=============  ===========  =====  ===========================================================
+0x00           margin_pre   16     steps added before each octet span (reset 16)
+0x01           margin_post  16     steps added after each octet span (reset 16)
+0x10 + 4p + i  seed         24     delay seed i of partition p (i: 0 K0, 1 D1, 2 D2, 3 D3)
+=============  ===========  =====  ===========================================================
 
 Every write to a seed register (0x10 to 0x1F) starts the recurrence in the addressed partition with the seeds as
 they are after the write. Other addresses are ignored. Seeds reset to 0, which gives a delay of 0 in every octet.
@@ -195,8 +201,16 @@ the span, when the next word is not yet written, or when the next word has reach
 write path takes the bank pauses the segment. The newest word of an open segment is held back until the next read is
 issued or the segment ends, so rd_last always marks the true last word.
 
-An entry is freed (park_free pulse) after the segment that reaches its end. A window that has no word left to read
-(wholly lost) gives one header-only packet with its lost count, the overrun and final flags and rd_last on the header.
+Every window ends with exactly one closing packet: a header alone, with rd_last on it, the final flag set, the
+window's total lost count and the span end as its block time. It follows the window's last data segment, and the
+entry is freed (park_free pulse) with it. The final flag is never set on a data segment, because a segment can
+still be cut at the guard or at an unwritten word after its header has left. In the closing packet of a window that
+had data segments, first and overrun are 0. A window that has no word left to read (wholly lost, or a span taken as
+lost whole) gives its closing packet alone, with first, overrun and final set.
+Such an entry goes ahead of every ready entry of its bank in the grant, lowest index first. An overrun entry picked
+while another segment of the partition is open, or while no word of its span is readable yet, is moved and its lost
+count raised without a packet, and the count appears in the window's next header. park_free carries at most one
+pulse per bank per cycle, and a second release in the same cycle follows one cycle later.
 
 Capture packets
 ---------------
@@ -211,21 +225,185 @@ Bits    Window segment header (kind 1)
 47:44   octet, 4p + b
 43      first segment of the window
 42      continuation (window of a merged trigger)
-41      overrun (words were lost before this segment)
-40      final segment of the window
+41      overrun (words were lost since this window's previous packet)
+40      final: the closing packet of the window, a header alone
 39:24   lost count so far for this window, saturating at 65535
-23:0    block time of the first data word (of the next word, for a header-only packet)
+23:0    block time of the first data word; the span end in a closing packet
 ======  =================================================================================================
 
 Data words follow, oldest first, as written by the channelizer. A status packet (kind 2) has the header
 ``{4'h2, 36'h0, epoch_base[23:0]}`` and three words: ``{triggers[31:0], merges[31:0]}``,
 ``{rejects[31:0], unknown[31:0]}``, ``{overruns[31:0], lost_words[31:0]}``, all counted since the core reset.
-Overruns and lost words are counted from the headers that the drain passes.
 
 After a core reset, the link side closes a packet that it had started with one word ``{4'h3, 60'h0}`` with
 cap_tlast and cap_tuser set. cap_tuser is 0 on every other word.
 
+The link side starts a packet only once all of it is in the staging FIFO, so cap_tvalid never falls inside a packet
+for want of data from the core side.
+
+Status counters
+---------------
+
+The counters are 32 bits wide, cleared by a core reset and never by a link reset, and wrap at 2^32. Each word of a
+status packet is read when the drain takes it, so a counter includes every event of the commands accepted before
+the status request.
+
+===========  ==========================================================================================
+Counter      Counts
+===========  ==========================================================================================
+triggers     trigger words accepted on the trigger stream, merged and rejected ones included
+merges       triggers sent to the partitions as continuations
+rejects      triggers rejected because a bank of some partition had no parking credit, or because a new
+             tag would reach a tag still held (see tag_oldest)
+unknown      words of a type other than 1 to 4
+overruns     window headers with the overrun flag that the drain writes into the staging FIFO
+lost_words   lost counts of final window headers that the drain writes into the staging FIFO, plus every
+             word of a window packet that the drain discards after a link reset
+===========  ==========================================================================================
+
+Resets at the ports
+-------------------
+
+The minimum length of each reset and the time it takes are given in the specification, section Reset lengths.
+
+=================  ==========================================================================================
+Port               During the reset and until the logic behind it is released
+=================  ==========================================================================================
+trig_ready         low from the assertion of rst_core_n, so no command is accepted
+chan_*             words are dropped. After release, forwarding starts at the first octet-0 word
+cap_tvalid         low from the assertion of rst_link_n. A core reset alone leaves the word on the port until
+                   it is taken, then sends the closing word if a packet was open, then stays low until the core
+                   side delivers whole packets again
+cap_tready         ignored while cap_tvalid is low
+rd_*, tc_credit,   cleared by the second edge after the partition's rst_n falls and low while it stays low.
+park_free          tc_valid, cw_valid and rd_ready are ignored then, and the partition starts with CMD_SLOTS
+                   free slots, N_PARK/4 free entries per bank and RD_SKID read credits
+tag_oldest         0 after reset, then as above
+=================  ==========================================================================================
+
+A core reset clears the write pointers, written counts, parking entries, command queues, merge history, margins,
+seeds (and so the octet bounds), epoch base, tags and status counters. A link reset clears only the read side of the
+staging FIFO, the register FIFO and the capture output, and with them every whole packet not yet sent.
+
 Resource conflicts
 ------------------
 
-(To be completed for every case where requests meet on one address or resource.)
+Every case below in which requests meet on one address or resource has the outcome given, or its order is free and
+the bench must accept any order that keeps the other rules.
+
+Partition
+~~~~~~~~~
+
+==================================================  ==================================================================
+Case                                                Outcome
+==================================================  ==================================================================
+A channel word and a segment read for one bank in   The write takes the bank. The segment pauses for that cycle and
+one cycle                                           goes on in the next. It is never ended or switched by the write,
+                                                    and no segment starts on that bank in that cycle.
+A read of the word written in the previous cycle    The write pointer rises on the edge that loads the write into the
+                                                    SRAM pin registers, and the array is written on the next edge. A
+                                                    read issued after the pointer rose reaches the array one edge
+                                                    later still, so it returns the new word.
+A read and the write that overwrites its word       Cannot meet. A read is issued only while the word's age is below
+                                                    504, and the bank takes at most one write before the read reaches
+                                                    the array.
+Two ready entries of equal age in one bank          The lower entry index is granted.
+Grants of equal age in two banks                    The lower bank starts the next segment.
+An entry lost whole and ready entries in one bank   The entry lost whole is granted first, lowest index first.
+An older entry becomes ready during a segment       The open segment runs to its own end. The older entry can start
+                                                    the next segment.
+A continuation whose earlier window is still        The continuation's span is aligned with the earlier span computed
+parked or being read                                from the two arrival times, whatever the state of the earlier
+                                                    entry. Both entries are held side by side and never share a step.
+                                                    Segments are chosen by age, so the order of the two windows'
+                                                    packets is free and the header's block time places each segment.
+A continuation with nothing left in a bank          No entry is written and the bank's park_free pulse is sent.
+A new span and the write-back of a segment in one   Both take effect in the same cycle.
+bank
+Two releases of one bank in one cycle               Two park_free pulses on consecutive cycles.
+==================================================  ==================================================================
+
+Commands
+~~~~~~~~
+
+==================================================  ==================================================================
+Case                                                Outcome
+==================================================  ==================================================================
+Triggers offered in consecutive cycles              Accepted one in 5 cycles. Each reaches its first entry within the
+                                                    11-cycle latency.
+A trigger that finds a bank without parking credit  Accepted, then rejected at decode and counted in triggers and
+in any partition                                    rejects. No partition receives it, no tag is used and the merge
+                                                    history is unchanged.
+A new trigger while the tag space is full           Rejected in the same way. A continuation is not affected.
+A trigger right behind a seed write                 It is accepted no earlier than RECUR_CYCLES + 1 cycles after the
+                                                    seed write, and it and every later trigger use the new bounds in
+                                                    all four octets.
+A seed write right behind a trigger                 The trigger uses the old bounds in all four octets. The new bounds
+                                                    replace the old ones only after its last octet.
+A margin write between two triggers                 The first trigger uses the old margins and the second the new ones,
+                                                    in all four octets. The merge history is cleared, so the second is
+                                                    a new window with a new tag.
+A margin write right behind a trigger               The trigger keeps the old margins in all four octets.
+A time sync and a trigger in consecutive cycles     Commands act in the order of acceptance. A trigger accepted after
+                                                    the sync uses the new base, one accepted before it the old base.
+A time sync and an octet-0 word at the same edge    The base is the block time of that word.
+Two time syncs with no octet-0 word between them    Both set the same base.
+Configuration writes and triggers in the queue      Each partition takes its commands in the order of acceptance.
+A configuration write to an unused address          Accepted and sent to the partitions, with no effect. The merge
+                                                    history is kept.
+A status request while packets drain                The status packet is a fifth source of the drain and is written only
+                                                    between two packets. Each of its words is read when the drain takes
+                                                    it. Every request gives its own packet.
+==================================================  ==================================================================
+
+Drain and capture
+~~~~~~~~~~~~~~~~~
+
+==================================================  ==================================================================
+Case                                                Outcome
+==================================================  ==================================================================
+Packets waiting in several partitions and a status  Served one packet at a time in the order P0, P1, P2, P3, status,
+packet                                              starting after the source served last.
+cap_tready falls in mid-packet                      The word stays on the port. The output registers, the register
+                                                    FIFO, the staging FIFO, the skid buffers and the partitions'
+                                                    output buffers fill in turn, and the sequencers then issue no
+                                                    reads. Channel words are still written, so parked windows can be
+                                                    overrun, and their losses are reported in later headers. No word is
+                                                    dropped between a partition and cap_tdata.
+The staging FIFO full                               The drain waits at the next word, also inside a packet. The last
+                                                    word of a packet also waits while 7 whole packets are in the FIFO.
+==================================================  ==================================================================
+
+Resets during transfers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================  =====================================  =========================================
+Transfer                    Core reset                             Link reset
+==========================  =====================================  =========================================
+Channel word                Dropped, with every word in the top's  No effect.
+                            pipelines. The rings are not read
+                            again before they are rewritten.
+Trigger or command          Lost without a count, wherever it is   No effect. Parking goes on.
+                            between trig_data and its entries.
+Read stream (rd_*)          Cleared on both sides of the           The drain takes the open packet to rd_last
+                            boundary.                              and discards it, counting its words in
+                                                                   lost_words (a status packet is not
+                                                                   counted), and takes no new packet until
+                                                                   the link side is back. The partitions
+                                                                   read on until their credits run out.
+Staging FIFO write          Stops at once. After release nothing   The write side is cleared when the reset is
+                            is written until the link side         seen, and writing resumes at a packet
+                            reports itself emptied.                boundary once the link side is back.
+Staging FIFO read and       Cleared two link cycles after the      Cleared at once, with every packet not yet
+register FIFO               assertion, apart from the word on the  sent.
+                            port.
+Capture output              The word on the port is kept until     cap_tvalid falls at once. The open packet
+                            taken. A closing word follows if a     ends without cap_tlast.
+                            packet was open.
+Pointer and flag crossings  Both sides restart from zero. The      As for a core reset.
+                            link side becomes ready only after
+                            the core side has shown itself clear
+                            for three link cycles, so no stale
+                            pointer is compared.
+==========================  =====================================  =========================================
+

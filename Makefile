@@ -79,6 +79,18 @@ $(2)/pnr/6_route.odb: $(2)/stamps/detail_route
 	env DESIGN=$(1) SDC_FILES="$(3)" OUT=$(2)/pnr $(4) \
 	  $$(call pnr_stage,detail_route,$(2)/pnr/6_route.log)
 
+$(2)/stamps/finish: $(2)/pnr/6_route.odb FORCE
+	@$(STAMP) $$@ $(2)/pnr/6_route.def flow/lib/finish.tcl $(CONSTRAINTS)
+$(2)/final/final.odb: $(2)/stamps/finish
+	@mkdir -p $(2)/final
+	env DESIGN=$(1) SDC_FILES="$(3)" OUT=$(2)/pnr FINAL=$(2)/final $(4) \
+	  $$(call pnr_stage,finish,$(2)/final/finish.log)
+
+$(2)/final/final.gds: $(2)/final/final.odb scripts/def2gds.py $(6)
+	$(PYTHON_EXE) scripts/def2gds.py $$@ $(2)/final/final.def $(1) --map $(KIT_PLATFORM)/sg13g2.map \
+	  --lef $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_LEFS) $(filter %.lef,$(5)) \
+	  --gds $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_GDS) $(6) > $(2)/final/gds.log 2>&1 || { cat $(2)/final/gds.log; exit 1; }
+
 $(2)/pnr/check_floorplan.log: $(2)/pnr/2_global_place.odb scripts/check_floorplan.tcl scripts/floorplan_targets/$(1).tcl
 	env DESIGN=$(1) DEF=$(2)/pnr/2_global_place.def SETUP=flow/$(1)/setup.tcl $(4) \
 	  openroad -exit scripts/check_floorplan.tcl > $$@.tmp 2>&1 || { cat $$@.tmp; exit 1; }
@@ -91,13 +103,19 @@ $(2)/pictures/%.png: $(2)/pnr/%.odb scripts/layout_image.tcl
 	  openroad -gui -exit scripts/layout_image.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 endef
 
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_LEFS := $(KIT_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+SRAM_GDS := $(KIT_PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+
 PART_ENV :=
 TOP_ENV := PART_LEF=$(PART)/views/dsc_part.lef PART_LIB_SLOW=$(PART)/views/dsc_part_slow.lib \
   PART_LIB_FAST=$(PART)/views/dsc_part_fast.lib
 PART_VIEWS := $(PART)/views/dsc_part.lef $(PART)/views/dsc_part_slow.lib $(PART)/views/dsc_part_fast.lib
 
 $(eval $(call pnr_level,dsc_part,$(PART),constraints/dsc_part.func.sdc,$(PART_ENV),))
-$(eval $(call pnr_level,dsc_top,$(TOP),constraints/dsc_top.func.sdc,$(TOP_ENV),$(PART_VIEWS)))
+$(eval $(call pnr_level,dsc_top,$(TOP),constraints/dsc_top.func.sdc,$(TOP_ENV),$(PART_VIEWS),$(PART)/final/final.gds))
 
 # the partition's views for the top, from the stage named by PART_VIEW_FROM, one corner a session and
 # from constraints without the driving cells, which name the slow library

@@ -14,7 +14,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
-      lappend sram_clocks [list $iterm [scan_clock_root $iterm]]
+      lappend sram_clocks [list $iterm [scan_clock_root $iterm 1]]
       $iterm disconnect
     }
   }
@@ -24,7 +24,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
 
-# each SRAM clock pin joins the nearest leaf net of its own clock with room under the fanout limit
+# each SRAM clock pin joins the nearest ungated leaf net of its own clock with room under the fanout limit
 foreach pair $sram_clocks {
   lassign $pair iterm root_port
   lassign [$iterm getAvgXY] found x y
@@ -52,7 +52,7 @@ foreach pair $sram_clocks {
     }
     lassign [$driver getLocation] dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$distance < $best_distance && [scan_clock_root $register] eq $root_port} {
+    if {$distance < $best_distance && [scan_clock_root $register 1] eq $root_port} {
       set best $net
       set best_distance $distance
     }
@@ -91,6 +91,7 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_design_area
 
 write_db $::env(OUT)/4_cts.odb
 write_def $::env(OUT)/4_cts.def

@@ -28,6 +28,7 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_design_area
 write_db $::env(OUT)/5_global_route.odb
 write_def $::env(OUT)/5_global_route.def
 

@@ -55,13 +55,15 @@ proc scan_swap {} {
   return $swapped
 }
 
-# the clock port behind a flop, through clock gates and buffers
-proc scan_clock_root {iterm} {
+# the clock port behind a flop, through clock gates and buffers; with gated set, 1 is appended when
+# the way passes a clock gate
+proc scan_clock_root {iterm {gated 0}} {
+  set through_gate 0
   set net [$iterm getNet]
   for {set depth 0} {$depth < 20} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
+        return [expr {$gated ? [list [$bterm getName] $through_gate] : [$bterm getName]}]
       }
     }
     set driver ""
@@ -72,6 +74,9 @@ proc scan_clock_root {iterm} {
     }
     if {$driver eq ""} {
       return ""
+    }
+    if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} {
+      set through_gate 1
     }
     set next ""
     foreach input [$driver getITerms] {

@@ -69,7 +69,6 @@ set_propagated_clock [all_clocks]
 if {![llength [all_clocks]]} {
   stop "$mode defines no clock"
 }
-sta::worst_slack_cmd max
 
 # every pin of the clock network: ports, buffers, clock gates, register, SRAM and partition clock pins
 set pins {}
@@ -89,7 +88,7 @@ if {![llength $pins]} {
   stop "no clock pin in $::env(DESIGN)"
 }
 
-# an unannotated clock net would be timed without its wire
+# an unannotated clock net would be timed without its wire (the tree's dummy loads drive no net and are left out)
 set unannotated {}
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 foreach line [split $text "\n"] {
@@ -99,7 +98,7 @@ foreach line [split $text "\n"] {
 }
 set bare {}
 foreach pin $pins {
-  if {[dict exists $unannotated [get_full_name $pin]]} {
+  if {[dict exists $unannotated [get_full_name $pin]] && ([$pin is_top_level_port] || [$pin net] ne "NULL")} {
     lappend bare [get_full_name $pin]
   }
 }

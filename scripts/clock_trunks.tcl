@@ -31,8 +31,8 @@ set tech [ord::get_db_tech]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set trunk_layers {Metal4 Metal5}
 
-# a wire whose two ends lie within this distance of one pin of its net is pin access: the via stack
-# and the short jogs on Metal1 to Metal3 that the router needs to reach a cell pin or a port
+# a wire whose two ends lie within this distance of a pin of its net counts as pin access, which covers
+# the via stack and the short jogs on Metal1 to Metal3 that the router needs to reach a cell pin or a port
 set stub_um 2.5
 set stub_reach [expr {round($stub_um * $dbu)}]
 
@@ -42,10 +42,12 @@ if {[info exists ::env(CLOCK_PORTS)]} {
   set clock_ports $::env(CLOCK_PORTS)
 }
 set queue {}
+set roots {}
 foreach port $clock_ports {
   set bterm [$block findBTerm $port]
   if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
     lappend queue [$bterm getNet]
+    lappend roots $port
   }
 }
 if {![llength $queue]} {
@@ -68,6 +70,10 @@ while {[llength $queue]} {
     }
     set inst [$iterm getInst]
     set master [$inst getMaster]
+    # a partition's clock pin leads on to its own tree, so the net into it is still trunk
+    if {[$master isBlock] && [$master getName] eq "dsc_part"} {
+      continue
+    }
     if {[$master isBlock] || [$master findMTerm Q] ne "NULL"} {
       set leaf 1
       continue
@@ -144,8 +150,7 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
     set rule_text "[$rule getName] [join $parts {, }]"
   }
 
-  # wires segment by segment; a path without a rule is drawn at the layer's default width,
-  # which the DEF marks as TAPER
+  # wires segment by segment, where a path without a rule has the layer's default width (TAPER in the DEF)
   set boxes {}
   foreach term [concat [$net getITerms] [$net getBTerms]] {
     set box [$term getBBox]
@@ -267,7 +272,7 @@ file mkdir [file dirname $::env(REPORT)]
 set report [open $::env(REPORT) w]
 puts $report "Clock trunks of [$block getName]"
 puts $report ""
-puts $report "The trunk nets run from [join $clock_ports { and }] to the last net that reaches no register, latch or macro clock pin."
+puts $report "The trunk nets run from [join $roots { and }] to the last net that reaches no register, latch or SRAM clock pin; nets into partition clock pins are trunk."
 puts $report "Their wires must lie on [join $trunk_layers { and }] at twice the default width, under a rule with twice the default spacing."
 puts $report "Vias are not counted, and a wire whose two ends lie within $stub_um um of a pin of its net is a pin stub."
 puts $report ""

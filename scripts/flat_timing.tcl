@@ -55,6 +55,9 @@ foreach instance $instances {
   if {[get_cells -quiet $instance] eq "" || [get_property [get_cells $instance] ref_name] ne "dsc_part"} {
     stop "no partition $instance in the top"
   }
+  if {![get_property [get_cells $instance] is_hierarchical]} {
+    stop "$instance is linked as a black box, not from $::env(PART_NETLIST)"
+  }
 }
 
 # parasitics of each level, the partition's once for every instance
@@ -72,13 +75,30 @@ set ::env(SIGNOFF_MODE) func
 set ::env(SIGNOFF_CORNER) $cell_corner
 set ::env(SIGNOFF_ROLE) $corner
 set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
 foreach sdc $::env(SDC) {
   if {[catch {read_sdc $sdc} message]} {
     stop "cannot read $sdc: $message"
   }
 }
 set_propagated_clock [all_clocks]
+
+# every clock net needs its wire from one of the two levels (the tree's dummy loads drive no net and are left out)
+set unannotated {}
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+foreach line [split $text "\n"] {
+  if {[string match " *" $line]} {
+    dict set unannotated [string trim $line] 1
+  }
+}
+set bare {}
+foreach pin [get_pins -hierarchical *] {
+  if {[dict exists $unannotated [get_full_name $pin]] && [sta::is_clock $pin] && [$pin net] ne "NULL"} {
+    lappend bare [get_full_name $pin]
+  }
+}
+if {[llength $bare]} {
+  stop "[llength $bare] clock nets without parasitics, e.g. [lindex $bare 0]"
+}
 
 # worst slack first, which also brings every arrival up to date
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -124,6 +144,8 @@ foreach clock [all_clocks] {
     lappend failures "$name reaches no register"
     continue
   }
+  # skew is the wider spread of the late or of the early arrivals, because mixing the two would count
+  # the grade's derates as skew
   set late [lsort -real $late]
   set early [lsort -real $early]
   set insertion [lindex $late end]

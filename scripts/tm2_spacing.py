@@ -18,7 +18,7 @@ parser.add_argument("gds")
 parser.add_argument("--top")
 args = parser.parse_args()
 
-# layer numbers and rule values as the kit's own deck has them
+# layer numbers from the kit's layer table, rule values from its DRC deck
 kit = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.tech", "klayout", "tech")
 try:
     table = ElementTree.parse(os.path.join(kit, "sg13g2.lyp")).getroot()
@@ -64,7 +64,7 @@ def shapes(name):
     return region
 
 
-# TopMetal2 only: the deck's TopMetal1 rules (TM1.a, TM1.b) hold no wide-line spacing
+# TopMetal1 is measured only where the deck has a TM1_bR, and this kit's TopMetal1 rules are TM1.a and TM1.b alone
 figures = []
 failures = []
 inductor = shapes("IND.drawing")
@@ -83,8 +83,12 @@ for metal, prefix in (("TopMetal1", "TM1"), ("TopMetal2", "TM2")):
     half = round(width / 2 / dbu)
     wide = (lines - inductor).sized(-half).sized(half)
     longer = round((run + 0.001) / dbu)
-    close = list(lines.separation_check(wide, round(space / dbu), min_projection=longer).each())
-    near = lines.separation_check(wide, round(4 * space / dbu), min_projection=longer)
+
+    # the check runs unshielded, because the deck's shielded form misses a pair of two wide lines
+    # whose edges shield each other
+    found = lines.separation_check(wide, round(space / dbu), min_projection=longer, shielded=False)
+    close = list({pair.bbox().to_s(): pair for pair in found.each()}.values())
+    near = lines.separation_check(wide, round(4 * space / dbu), min_projection=longer, shielded=False)
     nearest = min((pair.distance() for pair in near.each()), default=None)
 
     summary = f"{metal} {lines.count()} shapes, {wide.count()} wider than {width:g} um"
@@ -96,8 +100,8 @@ for metal, prefix in (("TopMetal1", "TM1"), ("TopMetal2", "TM2")):
     if close:
         worst = min(close, key=lambda pair: pair.distance())
         box = worst.bbox()
-        failures.append(f"{len(close)} {metal} pairs under {space:g} um, "
-                        f"{worst.distance() * dbu:.2f} um near ({box.center().x * dbu:.1f}, {box.center().y * dbu:.1f})")
+        failures.append(f"{metal} pairs under {space:g} um: {len(close)}, the closest {worst.distance() * dbu:.2f} um apart "
+                        f"near ({box.center().x * dbu:.1f}, {box.center().y * dbu:.1f})")
 
 if failures:
     print(f"TM2 SPACING FAIL: {'; '.join(failures)} ({'; '.join(figures)})")

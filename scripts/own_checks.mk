@@ -1,0 +1,107 @@
+# inputs: OWN_PART_DEF, OWN_TOP_DEF, OWN_TOP_GDS, OWN_PART_LEF, OWN_PART_NETLIST, OWN_TOP_NETLIST, OWN_PART_SPEF_slow,
+# OWN_PART_SPEF_fast, OWN_TOP_SPEF_slow, OWN_TOP_SPEF_fast, OWN_PART_LIB_slow and OWN_PART_LIB_fast (the partition's views)
+OWN_GOAL := $(.DEFAULT_GOAL)
+BUILD ?= build
+OWN_DIR ?= $(BUILD)/own_checks
+OWN_PART_DEF ?= $(BUILD)/dsc_part/final/final.def
+OWN_TOP_DEF ?= $(BUILD)/dsc_top/final/final.def
+OWN_TOP_GDS ?= $(BUILD)/dsc_top/final/final.gds
+OWN_PART_LEF ?= $(BUILD)/dsc_part/views/dsc_part.lef
+OWN_PART_LIB_slow ?= $(BUILD)/dsc_part/views/dsc_part_slow.lib
+OWN_PART_LIB_fast ?= $(BUILD)/dsc_part/views/dsc_part_fast.lib
+OWN_PART_NETLIST ?= $(BUILD)/signoff/dsc_part/layout/final.v
+OWN_TOP_NETLIST ?= $(BUILD)/signoff/dsc_top/layout/final.v
+OWN_PART_SPEF_slow ?= $(BUILD)/signoff/dsc_part/parasitics/slow_1p08V_125C.spef
+OWN_PART_SPEF_fast ?= $(BUILD)/signoff/dsc_part/parasitics/fast_1p32V_m40C.spef
+OWN_TOP_SPEF_slow ?= $(BUILD)/signoff/dsc_top/parasitics/slow_1p08V_125C.spef
+OWN_TOP_SPEF_fast ?= $(BUILD)/signoff/dsc_top/parasitics/fast_1p32V_m40C.spef
+
+OWN_THREADS ?= 4
+OWN_OPENROAD = openroad -threads $(OWN_THREADS) -no_splash -exit
+OWN_STA = sta -threads $(OWN_THREADS) -no_splash -exit
+OWN_PYTHON ?= $(or $(PYTHON_EXE),python3)
+OWN_VERDICT = '^[A-Z0-9 ]+ (PASS|FAIL)'
+
+# $(call own_check,LOG,COMMAND): shows the verdict, and passes only on exit 0 with a PASS verdict
+own_check = $(2) > $(1) 2>&1; status=$$?; verdict=$$(grep -E $(OWN_VERDICT) $(1) | tail -n 1); \
+  case "$$status $$verdict" in \
+    "0 "*" PASS"*) echo "$$verdict" ;; \
+    *" FAIL"*) echo "$$verdict"; false ;; \
+    *) echo "FAIL: $(1) ends with exit $$status and no FAIL verdict"; false ;; \
+  esac
+
+.PHONY: own-checks own-clock-trunks own-clock-slew own-tm2-spacing own-flat-timing own-channels own-checks-selftest
+own-checks: own-clock-trunks own-clock-slew own-tm2-spacing own-flat-timing own-channels
+
+# the two tables are hand-off items
+own-clock-trunks:
+	@mkdir -p $(OWN_DIR); failed=0; \
+	$(call own_check,$(OWN_DIR)/clock_trunks.dsc_part.log,env DEF=$(OWN_PART_DEF) REPORT=$(OWN_DIR)/clock_trunks.dsc_part.rpt \
+	  $(OWN_OPENROAD) scripts/clock_trunks.tcl) || failed=1; \
+	$(call own_check,$(OWN_DIR)/clock_trunks.dsc_top.log,env DEF=$(OWN_TOP_DEF) REPORT=$(OWN_DIR)/clock_trunks.dsc_top.rpt \
+	  PART_LEF=$(OWN_PART_LEF) $(OWN_OPENROAD) scripts/clock_trunks.tcl) || failed=1; \
+	exit $$failed
+
+own-clock-slew:
+	@mkdir -p $(OWN_DIR); failed=0; \
+	$(foreach mode,func shift,$(foreach corner,slow fast, \
+	$(call own_check,$(OWN_DIR)/clock_slew.dsc_part.$(mode).$(corner).log,env DESIGN=dsc_part MODE=$(mode) CORNER=$(corner) \
+	  NETLIST=$(OWN_PART_NETLIST) SPEF=$(OWN_PART_SPEF_$(corner)) SDC=constraints/dsc_part.$(mode).sdc \
+	  $(OWN_STA) scripts/clock_slew.tcl) || failed=1; \
+	$(call own_check,$(OWN_DIR)/clock_slew.dsc_top.$(mode).$(corner).log,env DESIGN=dsc_top MODE=$(mode) CORNER=$(corner) \
+	  NETLIST=$(OWN_TOP_NETLIST) SPEF=$(OWN_TOP_SPEF_$(corner)) SDC=constraints/dsc_top.$(mode).sdc \
+	  PART_LIB=$(OWN_PART_LIB_$(corner)) $(OWN_STA) scripts/clock_slew.tcl) || failed=1;)) \
+	exit $$failed
+
+own-tm2-spacing:
+	@mkdir -p $(OWN_DIR); \
+	$(call own_check,$(OWN_DIR)/tm2_spacing.dsc_top.log,$(OWN_PYTHON) scripts/tm2_spacing.py $(OWN_TOP_GDS) --top dsc_top)
+
+own-flat-timing:
+	@mkdir -p $(OWN_DIR); failed=0; \
+	$(foreach corner,slow fast, \
+	$(call own_check,$(OWN_DIR)/flat_timing.$(corner).log,env CORNER=$(corner) TOP_NETLIST=$(OWN_TOP_NETLIST) \
+	  PART_NETLIST=$(OWN_PART_NETLIST) TOP_SPEF=$(OWN_TOP_SPEF_$(corner)) PART_SPEF=$(OWN_PART_SPEF_$(corner)) \
+	  SDC=constraints/dsc_top.func.sdc $(OWN_STA) scripts/flat_timing.tcl) || failed=1;) \
+	exit $$failed
+
+own-channels:
+	@mkdir -p $(OWN_DIR); \
+	$(call own_check,$(OWN_DIR)/channels.dsc_top.log,env DEF=$(OWN_TOP_DEF) PART_LEF=$(OWN_PART_LEF) \
+	  $(OWN_OPENROAD) scripts/channels.tcl)
+
+# bad inputs are made afresh from the good ones, and each check must turn its own down
+OWN_BAD = $(OWN_DIR)/selftest
+
+# $(call own_reject,NAME,LOG,COMMAND,CONDITION): passes when COMMAND fails with a FAIL verdict and CONDITION holds
+own_reject = if $(3) > $(2) 2>&1; then echo "selftest $(1): NOT rejected, see $(2)"; failed=1; \
+  elif grep -qE '^[A-Z0-9 ]+ FAIL' $(2) && $(4); then echo "selftest $(1): rejected"; \
+  else echo "selftest $(1): failed for another cause, see $(2)"; failed=1; fi
+
+own-checks-selftest:
+	@rm -rf $(OWN_BAD) && mkdir -p $(OWN_BAD); failed=0; \
+	net=$$(tclsh tests/own_checks/trunk_on_metal2.tcl $(OWN_PART_DEF) $(OWN_BAD)/trunk.def) || failed=1; \
+	$(call own_reject,clock_trunks,$(OWN_BAD)/clock_trunks.log,env DEF=$(OWN_BAD)/trunk.def \
+	  REPORT=$(OWN_BAD)/clock_trunks.rpt $(OWN_OPENROAD) scripts/clock_trunks.tcl, \
+	  grep -F -- "$$net " $(OWN_BAD)/clock_trunks.rpt | grep -q 'FAIL.* on Metal2'); \
+	loaded=$$(tclsh tests/own_checks/load_clock_net.tcl $(OWN_PART_SPEF_slow) $(OWN_BAD)/slew.spef 'clknet_leaf_*' 2.0) || failed=1; \
+	driver=$${loaded##* }; \
+	$(call own_reject,clock_slew,$(OWN_BAD)/clock_slew.log,env DESIGN=dsc_part MODE=func CORNER=slow \
+	  NETLIST=$(OWN_PART_NETLIST) SPEF=$(OWN_BAD)/slew.spef SDC=constraints/dsc_part.func.sdc $(OWN_STA) scripts/clock_slew.tcl, \
+	  grep -qF -- "$$driver" $(OWN_BAD)/clock_slew.log); \
+	gap=$$($(OWN_PYTHON) tests/own_checks/close_tm2_lines.py $(OWN_TOP_GDS) $(OWN_BAD)/tm2.gds) || failed=1; \
+	$(call own_reject,tm2_spacing,$(OWN_BAD)/tm2_spacing.log,$(OWN_PYTHON) scripts/tm2_spacing.py $(OWN_BAD)/tm2.gds --top dsc_top, \
+	  grep -qF -- "$$gap um" $(OWN_BAD)/tm2_spacing.log); \
+	tclsh tests/own_checks/load_clock_net.tcl $(OWN_TOP_SPEF_slow) $(OWN_BAD)/flat_top.spef 'u_part0:clk_core' 2.0 > /dev/null || failed=1; \
+	$(call own_reject,flat_timing,$(OWN_BAD)/flat_timing.log,env CORNER=slow TOP_NETLIST=$(OWN_TOP_NETLIST) \
+	  PART_NETLIST=$(OWN_PART_NETLIST) TOP_SPEF=$(OWN_BAD)/flat_top.spef PART_SPEF=$(OWN_PART_SPEF_slow) \
+	  SDC=constraints/dsc_top.func.sdc $(OWN_STA) scripts/flat_timing.tcl, \
+	  grep -qE 'clk_core (skew|insertion) [0-9.]+ ns over' $(OWN_BAD)/flat_timing.log); \
+	channel=$$(tclsh tests/own_checks/wide_channel.tcl $(OWN_TOP_DEF) $(OWN_BAD)/channel.def $(OWN_PART_LEF) 40) || failed=1; \
+	$(call own_reject,channels,$(OWN_BAD)/channels.log,env DEF=$(OWN_BAD)/channel.def PART_LEF=$(OWN_PART_LEF) \
+	  $(OWN_OPENROAD) scripts/channels.tcl, \
+	  grep -qF -- "$$channel" $(OWN_BAD)/channels.log); \
+	exit $$failed
+
+# the including Makefile keeps its own default goal
+.DEFAULT_GOAL := $(OWN_GOAL)

@@ -1,4 +1,5 @@
 SHELL := /bin/bash
+.DEFAULT_GOAL := all
 BUILD := build
 FLOW_DIR := $(CURDIR)/flow
 export FLOW_DIR
@@ -117,24 +118,22 @@ PART_VIEWS := $(PART)/views/dsc_part.lef $(PART)/views/dsc_part_slow.lib $(PART)
 $(eval $(call pnr_level,dsc_part,$(PART),constraints/dsc_part.func.sdc,$(PART_ENV),))
 $(eval $(call pnr_level,dsc_top,$(TOP),constraints/dsc_top.func.sdc,$(TOP_ENV),$(PART_VIEWS),$(PART)/final/final.gds))
 
-# the partition's views for the top, from the stage named by PART_VIEW_FROM, one corner a session and
+# the partition's views for the top, from its routed and extracted layout, one corner a session and
 # from constraints without the driving cells, which name the slow library
-PART_VIEW_FROM ?= 3_place
-$(PART)/stamps/views: $(PART)/pnr/$(PART_VIEW_FROM).odb FORCE
-	@$(STAMP) $@ $(PART)/pnr/$(PART_VIEW_FROM).def flow/lib/views.tcl $(CONSTRAINTS)
+PART_VIEW_ENV = DESIGN=dsc_part FROM=final OUT=$(PART)/final SPEF=$(PART)/final/final.spef \
+  SDC_FILES=$(PART)/views/sdc/dsc_part.func.sdc SIGNOFF_MODE=func
+$(PART)/stamps/views: $(PART)/final/final.odb FORCE
+	@$(STAMP) $@ $(PART)/final/final.def $(PART)/final/final.spef flow/lib/views.tcl $(CONSTRAINTS)
 $(PART)/views/dsc_part.lef: $(PART)/stamps/views
 	@mkdir -p $(PART)/views/sdc
 	for file in constraints/*; do grep -v set_driving_cell $$file > $(PART)/views/sdc/$$(basename $$file); done
-	env DESIGN=dsc_part FROM=$(PART_VIEW_FROM) OUT=$(PART)/pnr SDC_FILES=$(PART)/views/sdc/dsc_part.func.sdc \
-	  VIEW=lef VIEW_OUT=$@ CORNERS=slow SIGNOFF_MODE=func SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow \
+	env $(PART_VIEW_ENV) VIEW=lef VIEW_OUT=$@ CORNERS=slow SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow \
 	  $(call pnr_stage,views,$(PART)/views/lef.log)
 $(PART)/views/dsc_part_slow.lib: $(PART)/views/dsc_part.lef
-	env DESIGN=dsc_part FROM=$(PART_VIEW_FROM) OUT=$(PART)/pnr SDC_FILES=$(PART)/views/sdc/dsc_part.func.sdc \
-	  VIEW=lib VIEW_OUT=$@ CORNERS=slow SIGNOFF_MODE=func SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow \
+	env $(PART_VIEW_ENV) VIEW=lib VIEW_OUT=$@ CORNERS=slow SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow \
 	  $(call pnr_stage,views,$(PART)/views/slow.log)
 $(PART)/views/dsc_part_fast.lib: $(PART)/views/dsc_part.lef
-	env DESIGN=dsc_part FROM=$(PART_VIEW_FROM) OUT=$(PART)/pnr SDC_FILES=$(PART)/views/sdc/dsc_part.func.sdc \
-	  VIEW=lib VIEW_OUT=$@ CORNERS=fast SIGNOFF_MODE=func SIGNOFF_CORNER=fast_1p32V_m40C SIGNOFF_ROLE=fast \
+	env $(PART_VIEW_ENV) VIEW=lib VIEW_OUT=$@ CORNERS=fast SIGNOFF_CORNER=fast_1p32V_m40C SIGNOFF_ROLE=fast \
 	  $(call pnr_stage,views,$(PART)/views/fast.log)
 
 place: $(PART)/pnr/3_place.odb $(TOP)/pnr/3_place.odb

@@ -68,6 +68,8 @@ foreach inst $sram_insts {
 # pins: south edge, in the channel between the south SRAMs, on Metal2 and Metal4
 set channel_x0 [expr {$x_west + $sram_w + $sram_halo}]
 set channel_x1 [expr {$x_east - $sram_halo}]
+# the clock enters at the middle of the channel on a pin of double width, like its trunk
+place_pin -pin_name clk_core -layer Metal4 -location [list [expr {round(($channel_x0 + $channel_x1) / 2 / $site_w) * $site_w}] 0] -pin_size {0.4 0.8}
 place_pins -hor_layers Metal3 -ver_layers $pin_layers \
   -exclude left:* -exclude right:* -exclude top:* \
   -exclude bottom:0-$channel_x0 -exclude bottom:$channel_x1-$die_w \

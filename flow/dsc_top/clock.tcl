@@ -13,4 +13,6 @@ set trunk_ndr_spacing {Metal4 *2 Metal5 *2}
 
 # hold is repaired at both corners with a margin for the SRAM inputs
 set hold_margin 0.1
-set setup_margin 0.0
+# the flow extracts at nominal RC and sign-off at 1.12 times the capacitance, worth about 0.2 ns on the
+# longest paths
+set setup_margin 0.2

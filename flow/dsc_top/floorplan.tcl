@@ -12,7 +12,7 @@ set fifo_h [expr {[$fifo_master getHeight] / double($dbu)}]
 set site_w 0.48
 set row_h 3.78
 set spine_h [expr {ceil($spine_height / $row_h) * $row_h}]
-set gap_w [expr {ceil($channel_width / $site_w) * $site_w}]
+set gap_w [expr {floor($channel_width / $site_w) * $site_w}]
 set die_w [expr {2 * $part_w + $gap_w}]
 set die_h [expr {2 * $part_h + $spine_h}]
 puts [format "outline: partition %.2f x %.2f um, die %.2f x %.2f um" $part_w $part_h $die_w $die_h]
@@ -81,7 +81,7 @@ set gap_range "$part_w-[expr {$part_w + $gap_w}]"
 set_io_pin_constraint -pin_names $west_pins -region left:$spine_range
 set_io_pin_constraint -pin_names $east_pins -region right:$spine_range
 set_io_pin_constraint -pin_names $north_pins -region top:$gap_range
-place_pin -pin_name clk_core -layer Metal4 -location [list [expr {$part_w + $gap_w / 2}] 0] -pin_size {0.3 0.6}
+place_pin -pin_name clk_core -layer Metal4 -location [list [expr {$part_w + $gap_w / 2}] 0] -pin_size {0.4 0.8}
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 1 -min_distance_in_tracks
 
 source $::env(FLOW_DIR)/dsc_top/power.tcl

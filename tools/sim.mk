@@ -1,0 +1,101 @@
+BUILD ?= build
+SIM_DIR := $(BUILD)/sim
+SIM_THREADS ?= 4
+SIM_SEED ?= 1
+SIM_TIMEOUT ?= 1800
+SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+POPPY_SIM = timeout $(SIM_TIMEOUT) poppy sim -nospecify --threads $(SIM_THREADS) --seed $(SIM_SEED)
+
+SIM_CELLS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SIM_SRAM_1P := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+SIM_SRAM_2P := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+
+SCAN_PART_NETLIST ?= $(BUILD)/dsc_part/final/final_nofill.v
+SCAN_TOP_NETLIST ?= $(BUILD)/dsc_top/final/final_nofill.v
+SCAN_PART_LOG ?= $(BUILD)/dsc_part/pnr/2_global_place.log
+SCAN_TOP_LOG ?= $(BUILD)/dsc_top/pnr/2_global_place.log
+
+.PHONY: sim-scan-part sim-scan-top sim-scan-selftest sim-four-state sim-four-state-selftest
+
+comma := ,
+
+# $(call sim_run,ARGUMENTS,LOG,VERDICT): passes on exit 0 with the testbench's own verdict line
+define sim_run
+$(POPPY_SIM) $(1) > $(2) 2>&1; status=$$?; \
+grep -E '^(chain |SCAN |XCHECK |BENCH |FIGURE |ERROR|MISMATCH)' $(2) | head -n 60; \
+if [ $$status -ne 0 ] || ! grep -q '^$(3)' $(2); then \
+  echo "simulation failed with exit $$status, see $(2)"; exit 1; fi
+endef
+
+# $(call sim_refused,ARGUMENTS,LOG,VERDICT): passes only when the run fails with the expected verdict
+define sim_refused
+$(POPPY_SIM) $(1) > $(2) 2>&1; status=$$?; \
+grep -E '^(chain |SCAN |XCHECK |BENCH |ERROR)' $(2) | head -n 20; \
+if [ $$status -eq 0 ] || ! grep -qE '^$(3)' $(2); then \
+  echo "a faulty design was not refused (exit $$status), see $(2)"; exit 1; fi
+endef
+
+# scan shift
+# chain lengths come from the flow's stitching report, and every partition's chain k appears in
+# the top as chain 6p + k
+SCAN_LENGTH_LINE = /^scan: chain [0-9]+ on [a-z_]+ holds [0-9]+ flops$$/
+
+sim-scan-part: $(SCAN_PART_NETLIST) $(SCAN_PART_LOG)
+	@mkdir -p $(SIM_DIR)
+	printf '%s\n' --timescale 1ns/1ps $(SIM_CELLS) $(SIM_SRAM_1P) $(SCAN_PART_NETLIST) tb/scan_shift_tb.sv \
+	  > $(SIM_DIR)/scan_part.f
+	awk '$(SCAN_LENGTH_LINE) {print "+length" $$3 "=" $$7}' $(SCAN_PART_LOG) > $(SIM_DIR)/scan_part.lengths
+	@[ $$(wc -l < $(SIM_DIR)/scan_part.lengths) -eq 6 ] || { echo "$(SCAN_PART_LOG) reports no six chains"; exit 1; }
+	$(call sim_run,-f $(SIM_DIR)/scan_part.f --top scan_shift_part_tb +level=dsc_part \
+	  $$(cat $(SIM_DIR)/scan_part.lengths),$(SIM_DIR)/scan_part.log,SCAN PASS)
+
+sim-scan-top: $(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_PART_LOG) $(SCAN_TOP_LOG)
+	@mkdir -p $(SIM_DIR)
+	printf '%s\n' --timescale 1ns/1ps $(SIM_CELLS) $(SIM_SRAM_1P) $(SIM_SRAM_2P) $(SCAN_PART_NETLIST) \
+	  $(SCAN_TOP_NETLIST) tb/scan_shift_tb.sv > $(SIM_DIR)/scan_top.f
+	awk '$(SCAN_LENGTH_LINE) {for (p = 0; p < 4; p++) print "+length" ($$3 + 6 * p) "=" $$7}' $(SCAN_PART_LOG) \
+	  > $(SIM_DIR)/scan_top.lengths
+	awk '$(SCAN_LENGTH_LINE) {print "+length" $$3 "=" $$7}' $(SCAN_TOP_LOG) >> $(SIM_DIR)/scan_top.lengths
+	@[ $$(wc -l < $(SIM_DIR)/scan_top.lengths) -eq 30 ] || { echo "the flow's logs report no 30 chains"; exit 1; }
+	$(call sim_run,-f $(SIM_DIR)/scan_top.f --top scan_shift_top_tb +level=dsc_top \
+	  $$(cat $(SIM_DIR)/scan_top.lengths),$(SIM_DIR)/scan_top.log,SCAN PASS)
+
+# one scan flop in a copy of the partition takes its own output as scan input
+sim-scan-selftest: $(SCAN_PART_NETLIST)
+	@mkdir -p $(SIM_DIR)/scan_broken
+	tclsh tests/scan/break_chain.tcl $(SCAN_PART_NETLIST) $(SIM_DIR)/scan_broken/final_nofill.v
+	printf '%s\n' --timescale 1ns/1ps $(SIM_CELLS) $(SIM_SRAM_1P) $(SIM_DIR)/scan_broken/final_nofill.v \
+	  tb/scan_shift_tb.sv > $(SIM_DIR)/scan_broken.f
+	$(call sim_refused,-f $(SIM_DIR)/scan_broken.f --top scan_shift_part_tb +level=dsc_part,$(SIM_DIR)/scan_broken.log,SCAN FAIL: dsc_part$(comma) 1 of 6 chains failed)
+	@echo "scan shift refused the broken chain"
+
+# four-state runs of the top testbench
+# $(call four_state_list,FILE): the RTL as design.json lists it, with the testbench and the monitor
+define four_state_list
+@mkdir -p $(SIM_DIR)
+{ printf '%s\n' +incdir+rtl --timescale 1ns/1ps $(SIM_SRAM_1P) $(SIM_SRAM_2P) tb/models/sg13g2_slgcp_1.v && \
+  python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" && \
+  printf '%s\n' tb/dsc_ref_pkg.sv tb/dsc_top_tb.sv tb/dsc_top_xcheck.sv; } > $(1)
+endef
+
+sim-four-state:
+	$(call four_state_list,$(SIM_DIR)/four_state.f)
+	$(call sim_run,-f $(SIM_DIR)/four_state.f --top dsc_top_tb +test=workload,$(SIM_DIR)/four_state_workload.log,XCHECK PASS)
+	@grep -q '^BENCH PASS' $(SIM_DIR)/four_state_workload.log || { echo "workload bench failed"; exit 1; }
+	$(call sim_run,-f $(SIM_DIR)/four_state.f --top dsc_top_tb +test=resets +domain=core,$(SIM_DIR)/four_state_resets_core.log,XCHECK PASS)
+	@grep -q '^BENCH PASS' $(SIM_DIR)/four_state_resets_core.log || { echo "core reset bench failed"; exit 1; }
+
+# a copy of the capture output without the reset of port_user
+sim-four-state-selftest:
+	$(call four_state_list,$(SIM_DIR)/four_state.f)
+	@mkdir -p $(SIM_DIR)/four_state_selftest
+	sed "/port_user <= 1'b0;/d" rtl/top/dsc_link_out.v > $(SIM_DIR)/four_state_selftest/dsc_link_out.v
+	@! cmp -s rtl/top/dsc_link_out.v $(SIM_DIR)/four_state_selftest/dsc_link_out.v \
+	  || { echo "no reset of port_user found in rtl/top/dsc_link_out.v"; exit 1; }
+	sed 's|^rtl/top/dsc_link_out.v$$|$(SIM_DIR)/four_state_selftest/dsc_link_out.v|' $(SIM_DIR)/four_state.f > $(SIM_DIR)/four_state_selftest.f
+	@grep -q four_state_selftest/dsc_link_out.v $(SIM_DIR)/four_state_selftest.f || { echo "file list holds no dsc_link_out.v"; exit 1; }
+	$(call sim_refused,-f $(SIM_DIR)/four_state_selftest.f --top dsc_top_tb +test=resets +domain=core,$(SIM_DIR)/four_state_selftest.log,XCHECK FAIL: .*cap_tuser [1-9])
+	@echo "four-state check refused the unknown cap_tuser"

@@ -15,6 +15,7 @@ TOP := $(BUILD)/dsc_top
 
 include tools/tools.mk
 include tools/pnr.mk
+include tools/sim.mk
 -include scripts/own_checks.mk
 
 .PHONY: all synth place layout views pictures check-floorplan ci model grade test-grade FORCE

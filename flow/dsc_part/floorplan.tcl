@@ -73,6 +73,6 @@ place_pin -pin_name clk_core -layer Metal4 -location [list [expr {round(($channe
 place_pins -hor_layers Metal3 -ver_layers $pin_layers \
   -exclude left:* -exclude right:* -exclude top:* \
   -exclude bottom:0-$channel_x0 -exclude bottom:$channel_x1-$die_w \
-  -min_distance 1 -min_distance_in_tracks
+  -min_distance 2 -min_distance_in_tracks
 
 source $::env(FLOW_DIR)/dsc_part/power.tcl

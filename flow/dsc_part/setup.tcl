@@ -1,9 +1,9 @@
 # outline
 set util_target 0.52
 set aspect_ratio 1.5
-# standard-cell area grows by scan, clock tree and repair after synthesis: 1.34 times from synthesis to
-# global route in the first full run
-set cell_growth 1.34
+# standard-cell area grows by ties, scan, clock tree and repair after synthesis: 1.40 times from
+# synthesis to the routed layout, with one tie cell for each tied pin
+set cell_growth 1.40
 # core inset by whole sites and rows
 set margin_x 4.32
 set margin_y 7.56

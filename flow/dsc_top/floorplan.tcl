@@ -62,8 +62,16 @@ foreach inst $fifo_insts x $fifo_xs {
   puts "[$inst getName] at $x $fifo_y R0"
 }
 
-# rows in the spine and the channels only
+# rows in the spine and the channels only, and none at the die's north and south edges, where the
+# trigger and clock pins enter the channels: their rails' via stacks would short the pins' wires
 cut_rows -halo_width_x $part_halo -halo_width_y $part_halo
+set edge_keepout [expr {round(8.0 * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > round($die_h * $dbu) - $edge_keepout || [$box yMin] < $edge_keepout} {
+    odb::dbRow_destroy $row
+  }
+}
 set halo [expr {round($fifo_halo * $dbu)}]
 foreach inst $fifo_insts {
   set box [$inst getBBox]
@@ -77,7 +85,7 @@ set west_pins [concat [get_ports chan_*] [get_ports rst_core_n] [get_ports scan_
 set east_pins [concat [get_ports cap_*] [get_ports clk_link] [get_ports rst_link_n]]
 set north_pins [get_ports trig_*]
 set spine_range "[expr {$spine_y0 + 10}]-[expr {$spine_y1 - 10}]"
-set gap_range "$part_w-[expr {$part_w + $gap_w}]"
+set gap_range "[expr {$part_w + 2}]-[expr {$part_w + $gap_w - 2}]"
 set_io_pin_constraint -pin_names $west_pins -region left:$spine_range
 set_io_pin_constraint -pin_names $east_pins -region right:$spine_range
 set_io_pin_constraint -pin_names $north_pins -region top:$gap_range

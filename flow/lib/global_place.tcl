@@ -3,6 +3,11 @@ source $::env(FLOW_DIR)/lib/open.tcl
 source $::env(FLOW_DIR)/lib/scan.tcl
 
 scan_swap
+
+# one tie cell for each tied pin: the flops without a reset hold RESET_B high, and one tie net over
+# the whole partition would be slow and long
+repair_tie_fanout -separation 3 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 3 sg13g2_tielo/L_LO
 global_connect
 
 set_routing_layers -signal $signal_layers

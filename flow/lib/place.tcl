@@ -2,10 +2,6 @@ set ::env(FROM) 2_global_place
 source $::env(FLOW_DIR)/lib/open.tcl
 set_routing_layers -signal $signal_layers
 
-# one tie cell for each tied pin, so that no tie net runs long and slow
-repair_tie_fanout -separation 3 sg13g2_tiehi/L_HI
-repair_tie_fanout -separation 3 sg13g2_tielo/L_LO
-
 estimate_parasitics -placement
 buffer_ports
 repair_design

@@ -12,7 +12,7 @@ if {[info exists ::env(SPEF)]} {
 set_propagated_clock [all_clocks]
 
 if {$::env(VIEW) eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)
+  write_abstract_lef $::env(VIEW_OUT)
 } else {
   write_timing_model -library_name $::env(DESIGN)_$::env(CORNERS) -corner $::env(CORNERS) $::env(VIEW_OUT)
 }

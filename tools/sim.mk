@@ -73,11 +73,13 @@ sim-scan-selftest: $(SCAN_PART_NETLIST)
 	@echo "scan shift refused the broken chain"
 
 # four-state runs of the top testbench
-# $(call four_state_list,FILE): the RTL as design.json lists it, with the testbench and the monitor
+# $(call four_state_list,FILE): the RTL as design.json lists it, with the assertion binds of both levels, the
+# testbench and the monitor; the binds stay out of design.json, whose mutants flatten the hierarchy they name
 define four_state_list
 @mkdir -p $(SIM_DIR)
 { printf '%s\n' +incdir+rtl --timescale 1ns/1ps $(SIM_SRAM_1P) $(SIM_SRAM_2P) tb/models/sg13g2_slgcp_1.v && \
   python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" && \
+  ls rtl/part/*_assert.sv rtl/top/*_assert.sv && \
   printf '%s\n' tb/dsc_ref_pkg.sv tb/dsc_top_tb.sv tb/dsc_top_xcheck.sv; } > $(1)
 endef
 

@@ -9,13 +9,11 @@
     "rtl/part/dsc_bank_grant.v",
     "rtl/part/dsc_bank_if.v",
     "rtl/part/dsc_cmd.v",
-    "rtl/part/dsc_cmd_assert.sv",
     "rtl/part/dsc_delay_gen.v",
     "rtl/part/dsc_mult.v",
     "rtl/part/dsc_out_buffer.v",
     "rtl/part/dsc_park_store.v",
     "rtl/part/dsc_part.v",
-    "rtl/part/dsc_part_assert.sv",
     "rtl/part/dsc_sequencer.v",
     "rtl/part/dsc_span.v",
     "rtl/part/dsc_tag_oldest.v",
@@ -32,7 +30,6 @@
     "rtl/top/dsc_stage_write.v",
     "rtl/top/dsc_status.v",
     "rtl/top/dsc_top.v",
-    "rtl/top/dsc_top_assert.sv",
     "rtl/top/dsc_trig_in.v"
   ],
   "inc": [

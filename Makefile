@@ -113,29 +113,41 @@ SRAM_GDS := $(KIT_PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
 
 PART_ENV :=
 TOP_ENV := PART_LEF=$(PART)/views/dsc_part.lef PART_LIB_SLOW=$(PART)/views/dsc_part_slow.lib \
-  PART_LIB_FAST=$(PART)/views/dsc_part_fast.lib
-PART_VIEWS := $(PART)/views/dsc_part.lef $(PART)/views/dsc_part_slow.lib $(PART)/views/dsc_part_fast.lib
+  PART_LIB_FAST=$(PART)/views/dsc_part_fast.lib PART_LIB_TYP=$(PART)/views/dsc_part_typ.lib
+PART_VIEWS := $(PART)/views/dsc_part.lef $(PART)/views/dsc_part_slow.lib $(PART)/views/dsc_part_typ.lib \
+  $(PART)/views/dsc_part_fast.lib
 
 $(eval $(call pnr_level,dsc_part,$(PART),constraints/dsc_part.func.sdc,$(PART_ENV),))
 $(eval $(call pnr_level,dsc_top,$(TOP),constraints/dsc_top.func.sdc,$(TOP_ENV),$(PART_VIEWS),$(PART)/final/final.gds))
 
-# the partition's views for the top, from its routed and extracted layout, one corner a session and
-# from constraints without the driving cells, which name the slow library
-PART_VIEW_ENV = DESIGN=dsc_part FROM=final OUT=$(PART)/final SPEF=$(PART)/final/final.spef \
-  SDC_FILES=$(PART)/views/sdc/dsc_part.func.sdc SIGNOFF_MODE=func
-$(PART)/stamps/views: $(PART)/final/final.odb FORCE
-	@$(STAMP) $@ $(PART)/final/final.def $(PART)/final/final.spef flow/lib/views.tcl $(CONSTRAINTS)
-$(PART)/views/dsc_part.lef: $(PART)/stamps/views
-	@mkdir -p $(PART)/views/sdc
-	for file in constraints/*; do grep -v set_driving_cell $$file > $(PART)/views/sdc/$$(basename $$file); done
-	env $(PART_VIEW_ENV) VIEW=lef VIEW_OUT=$@ CORNERS=slow SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow \
-	  $(call pnr_stage,views,$(PART)/views/lef.log)
-$(PART)/views/dsc_part_slow.lib: $(PART)/views/dsc_part.lef
-	env $(PART_VIEW_ENV) VIEW=lib VIEW_OUT=$@ CORNERS=slow SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow \
-	  $(call pnr_stage,views,$(PART)/views/slow.log)
-$(PART)/views/dsc_part_fast.lib: $(PART)/views/dsc_part.lef
-	env $(PART_VIEW_ENV) VIEW=lib VIEW_OUT=$@ CORNERS=fast SIGNOFF_CORNER=fast_1p32V_m40C SIGNOFF_ROLE=fast \
-	  $(call pnr_stage,views,$(PART)/views/fast.log)
+# the partition's views for the top, one corner a session and from constraints without the driving cells,
+# which name the slow library: from the routed and extracted layout, and for the early checks from the
+# placed one with estimated wires
+# $(1) folder, $(2) database folder, $(3) stage, $(4) parasitics or empty
+define part_views
+$(1)/stamp: $(2)/$(3).odb FORCE
+	@$(STAMP) $$@ $(2)/$(3).def $(4) flow/lib/views.tcl $(CONSTRAINTS)
+$(1)/dsc_part.lef: $(1)/stamp
+	@mkdir -p $(1)/sdc
+	for file in constraints/*; do grep -v set_driving_cell $$$$file > $(1)/sdc/$$$$(basename $$$$file); done
+	env DESIGN=dsc_part FROM=$(3) OUT=$(2) $(if $(4),SPEF=$(4)) SDC_FILES=$(1)/sdc/dsc_part.func.sdc SIGNOFF_MODE=func \
+	  VIEW=lef VIEW_OUT=$$@ CORNERS=slow SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow $$(call pnr_stage,views,$(1)/lef.log)
+$(1)/dsc_part_%.lib: $(1)/dsc_part.lef
+	env DESIGN=dsc_part FROM=$(3) OUT=$(2) $(if $(4),SPEF=$(4)) SDC_FILES=$(1)/sdc/dsc_part.func.sdc SIGNOFF_MODE=func \
+	  VIEW=lib VIEW_OUT=$$@ CORNERS=$$* SIGNOFF_CORNER=$$(CORNER_$$*) SIGNOFF_ROLE=$$(ROLE_$$*) \
+	  $$(call pnr_stage,views,$(1)/$$*.log)
+endef
+
+CORNER_slow := slow_1p08V_125C
+CORNER_typ := typ_1p20V_25C
+CORNER_fast := fast_1p32V_m40C
+ROLE_slow := slow
+ROLE_typ := typical
+ROLE_fast := fast
+$(eval $(call part_views,$(PART)/views,$(PART)/final,final,$(PART)/final/final.spef))
+$(eval $(call part_views,$(PART)/early_views,$(PART)/pnr,2_global_place,))
+EARLY_VIEWS := $(PART)/early_views/dsc_part.lef $(PART)/early_views/dsc_part_slow.lib \
+  $(PART)/early_views/dsc_part_typ.lib $(PART)/early_views/dsc_part_fast.lib
 
 place: $(PART)/pnr/3_place.odb $(TOP)/pnr/3_place.odb
 views: $(PART_VIEWS)
@@ -158,18 +170,28 @@ test-check-floorplan: $(PART)/pnr/check_floorplan.log
 	grep -E "^FAIL" $(PART)/pnr/bad_check.log
 	@echo "floorplan check refused the bad placement"
 
-# continuous integration: bench and lock at both levels, the partition through global placement with its
-# checks and the equivalence of that netlist, the early sign-off of both levels, and the scripts' own tests
+# continuous integration: bench, coverage and mutants at both levels, the partition through global placement with
+# its checks and the equivalence of that netlist, the early sign-off of both levels, the four-state run, and the
+# refusal tests of the project's own checks; every step runs, and the last line counts them
 SIGNOFF_JOBS ?= 8
-ci-function:
+ci-function-part:
 	signoff run signoff/dsc_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part
+ci-function-top:
 	signoff run signoff/dsc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top
-
-ci-flow: $(PART)/pnr/placed_checks.log check-floorplan test-check-floorplan equiv-part-placed
-
-ci-early: $(PART)/pnr/2_global_place.odb synth-top
+ci-early-part: $(PART)/pnr/2_global_place.odb
 	signoff run signoff/dsc_part.toml --early $(PART)/pnr/2_global_place.def --out $(BUILD)/signoff/early_part
-	signoff run signoff/dsc_top.toml --early $(TOP)/synth/synth.v --out $(BUILD)/signoff/early_top
+ci-early-top: $(TOP)/synth/synth.v $(EARLY_VIEWS)
+	signoff run signoff/dsc_top.toml --early $(TOP)/synth/synth.v -D part_views=$(PART)/early_views \
+	  --out $(BUILD)/signoff/early_top
 
-ci: test-grade grade ci-function ci-flow ci-early
-	@echo "1 passed, 0 failed: ci"
+CI_STEPS := test-grade grade ci-function-part ci-function-top $(PART)/pnr/placed_checks.log check-floorplan \
+  test-check-floorplan equiv-part-placed ci-early-part ci-early-top sim-four-state sim-four-state-selftest
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

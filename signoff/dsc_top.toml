@@ -1,6 +1,9 @@
 include = "signoff/dsc_top.limits.toml"
 design = "design.json"
 
+[vars]
+part_views = "build/dsc_part/views"
+
 [files]
 synth = "build/dsc_top/synth/synth.v"
 def = "build/dsc_top/final/final.def"
@@ -14,9 +17,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "dsc_part"
-lef = "build/dsc_part/views/dsc_part.lef"
+lef = "$part_views/dsc_part.lef"
 gds = "build/dsc_part/final/final.gds"
-lib = { slow = "build/dsc_part/views/dsc_part_slow.lib", typical = "build/dsc_part/views/dsc_part_typ.lib", fast = "build/dsc_part/views/dsc_part_fast.lib" }
+lib = { slow = "$part_views/dsc_part_slow.lib", typical = "$part_views/dsc_part_typ.lib", fast = "$part_views/dsc_part_fast.lib" }
 
 [[mode]]
 name = "func"

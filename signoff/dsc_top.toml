@@ -1,5 +1,7 @@
 include = "signoff/dsc_top.limits.toml"
 design = "design.json"
+# the top's layout holds the four partitions flat, some 130,000 cells
+patience = 3
 
 [vars]
 part_views = "build/dsc_part/views"
@@ -110,3 +112,8 @@ names = [
     "trig_data[42]", "trig_data[43]"
 ]
 reason = "bits 43:24 of a trigger stream word are reserved in every packet type and ignored"
+
+# the kit's extra rules run on one core and take hours over the whole top; a release of over 10,000 cells leaves
+# them out too, and each partition runs them at its own level
+[decks]
+extra_rules = false

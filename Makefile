@@ -18,7 +18,7 @@ include tools/pnr.mk
 include tools/sim.mk
 -include scripts/own_checks.mk
 
-.PHONY: all synth place layout views pictures check-floorplan ci model grade test-grade FORCE
+.PHONY: all synth place layout views pictures images handoff signoff check-floorplan ci model grade test-grade FORCE
 all: place
 
 # content stamps: a stage is redone when the content of its inputs changes, not their dates
@@ -101,7 +101,7 @@ $(2)/pnr/check_floorplan.log: $(2)/pnr/2_global_place.odb scripts/check_floorpla
 
 $(2)/pictures/%.png: $(2)/pnr/%.odb scripts/layout_image.tcl
 	@mkdir -p $(2)/pictures
-	env QT_QPA_PLATFORM=offscreen DEF=$(2)/pnr/$$*.def IMAGE=$$@ WIDTH=1200 EXTRA_LEFS="$(filter %.lef,$(5))" \
+	env QT_QPA_PLATFORM=offscreen DEF=$(2)/pnr/$$*.def IMAGE=$$@ WIDTH=800 EXTRA_LEFS="$(filter %.lef,$(5))" \
 	  openroad -gui -exit scripts/layout_image.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 endef
 
@@ -195,3 +195,48 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# layout pictures in the documents, copied from the routed levels
+images: $(PART)/pictures/6_route.png $(TOP)/pictures/6_route.png
+	@mkdir -p doc/images
+	cp $(PART)/pictures/6_route.png doc/images/dsc_part_routed.png
+	cp $(TOP)/pictures/6_route.png doc/images/dsc_top_routed.png
+
+# hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF, constraints, the grade's
+# derates and the clock trunk report
+TOP_VIEW_ENV = DESIGN=dsc_top FROM=final OUT=$(TOP)/final SPEF=$(TOP)/final/final.spef \
+  SDC_FILES=$(TOP)/views/sdc/dsc_top.func.sdc SIGNOFF_MODE=func $(TOP_ENV)
+$(TOP)/views/dsc_top.lef: $(TOP)/final/final.odb
+	@mkdir -p $(TOP)/views/sdc
+	for file in constraints/*; do grep -v set_driving_cell $$file > $(TOP)/views/sdc/$$(basename $$file); done
+	env $(TOP_VIEW_ENV) VIEW=lef VIEW_OUT=$@ CORNERS=slow SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow \
+	  $(call pnr_stage,views,$(TOP)/views/lef.log)
+$(TOP)/views/dsc_top_%.lib: $(TOP)/views/dsc_top.lef
+	env $(TOP_VIEW_ENV) VIEW=lib VIEW_OUT=$@ CORNERS=$* SIGNOFF_CORNER=$(CORNER_$*) SIGNOFF_ROLE=$(ROLE_$*) \
+	  $(call pnr_stage,views,$(TOP)/views/$*.log)
+
+HANDOFF := $(BUILD)/handoff
+handoff: $(PART)/final/final.gds $(TOP)/final/final.gds $(PART_VIEWS) $(TOP)/views/dsc_top.lef \
+  $(TOP)/views/dsc_top_slow.lib $(TOP)/views/dsc_top_typ.lib $(TOP)/views/dsc_top_fast.lib
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dsc_part $(HANDOFF)/dsc_top
+	for level in dsc_part dsc_top; do \
+	  cp $(BUILD)/$$level/final/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level/final/final_nofill.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $(BUILD)/$$level/final/final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
+	  cp constraints/$$level.*.sdc constraints/$$level.*.tcl constraints/grade.sdc $(HANDOFF)/$$level/; \
+	done
+	cp scripts/grade.tcl $(HANDOFF)/
+	$(MAKE) --no-print-directory own-clock-trunks || echo "clock trunk rule not met, see the report"
+	cp $(BUILD)/own_checks/clock_trunks.*.rpt $(HANDOFF)/ 2>/dev/null || true
+	@ls -R $(HANDOFF)
+
+# sign-off: every level rebuilt from this checkout to GDS, the sign-off command on each level, partition first,
+# then the project's own checks
+signoff: $(PART)/final/final.gds
+	signoff run signoff/dsc_part.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dsc_part || true
+	$(MAKE) --no-print-directory $(TOP)/final/final.gds
+	signoff run signoff/dsc_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dsc_top || true
+	$(MAKE) --no-print-directory -k own-checks sim-scan-part sim-scan-top sim-four-state handoff
+	@for level in dsc_part dsc_top; do python3 -c "import json, sys; print(sys.argv[1], json.load(open(sys.argv[2]))['verdict'])" \
+	  $$level $(BUILD)/signoff/$$level/report.json; done

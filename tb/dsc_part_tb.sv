@@ -1,0 +1,1736 @@
+`timescale 1ns/1ps
+
+module dsc_part_tb;
+
+  import dsc_ref_pkg::step_diff;
+  import dsc_ref_pkg::channel_word;
+  import dsc_ref_pkg::seed_set_t;
+  import dsc_ref_pkg::bounds_t;
+  import dsc_ref_pkg::octet_bounds;
+  import dsc_ref_pkg::span_t;
+  import dsc_ref_pkg::octet_span;
+  import dsc_ref_pkg::continuation_span;
+  import dsc_ref_pkg::part_trigger_word;
+  import dsc_ref_pkg::config_word;
+  import dsc_ref_pkg::header_t;
+  import dsc_ref_pkg::header_decode;
+
+  `include "dsc_params.vh"
+
+  localparam int BANKS = 4;
+  localparam int ENTRIES = N_PARK / 4;
+  localparam int SEGMENT = 64;
+  localparam int SAFE_AGE = 512 - GUARD;
+  localparam int MAX_WINDOWS = 512;
+  localparam int FREE_SLACK = 16;
+  localparam int EARLY_SLACK = 24;
+  localparam int AGE_SLACK = 2;
+  // tag_oldest comes from a sweep over the entries and may trail by two sweeps
+  localparam int TAG_SETTLE = 2 * N_PARK + 16;
+  localparam int QUIET_AFTER_STALL = 64;
+
+  // the top spends edges 0 to 2 of the 11-cycle trigger latency, the partition the other nine
+  localparam int ENTRY_LATENCY = 9;
+  // grant, read issue, output buffer and output register after the entry
+  localparam int HEADER_LATENCY = ENTRY_LATENCY + 4;
+  // 30 ns at rst_core_n and the top's two synchronizer stages
+  localparam int RESET_CYCLES = 5;
+  localparam int TRIGGER_GAP = 5;
+
+  logic        clk_core;
+  logic        rst_n;
+  logic [1:0]  part_id;
+  logic        cw_valid;
+  logic [1:0]  cw_bank;
+  logic [63:0] cw_data;
+  logic        tc_valid;
+  logic [63:0] tc_data;
+  wire         tc_credit;
+  wire  [3:0]  park_free;
+  wire  [11:0] tag_oldest;
+  wire         rd_valid;
+  wire  [63:0] rd_data;
+  wire         rd_last;
+  logic        rd_ready;
+  logic        scan_en;
+  logic        test_mode;
+  logic [5:0]  scan_in;
+  wire  [5:0]  scan_out;
+
+  dsc_part dut (
+    .clk_core   (clk_core),
+    .rst_n      (rst_n),
+    .part_id    (part_id),
+    .cw_valid   (cw_valid),
+    .cw_bank    (cw_bank),
+    .cw_data    (cw_data),
+    .tc_valid   (tc_valid),
+    .tc_data    (tc_data),
+    .tc_credit  (tc_credit),
+    .park_free  (park_free),
+    .tag_oldest (tag_oldest),
+    .rd_valid   (rd_valid),
+    .rd_data    (rd_data),
+    .rd_last    (rd_last),
+    .rd_ready   (rd_ready),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // run state
+  int          cycle;
+  int          errors;
+  string       test_name;
+  int          part;
+  int          seed;
+  bit          verbose;
+  int unsigned rng_stimulus;
+  int unsigned rng_channel;
+  int unsigned rng_drain;
+  real         period_ns;
+
+  // channelizer
+  bit          chan_enable;
+  int          chan_from;
+  bit          chan_hold;
+  bit          chan_idle;
+  int          chan_gap_pct;
+  int          chan_slot;
+  logic [23:0] chan_step;
+  logic [23:0] wp [BANKS];
+  int          written [BANKS];
+  int          write_cycle [BANKS][4096];
+  logic [23:0] chan_offset;
+
+  // commands and credits
+  int          cmd_credits;
+  int          park_credits [BANKS];
+  int          next_command;
+  int          credit_waits;
+  int          last_send;
+  int          commands_sent;
+  int          credit_pulses;
+  int          last_credit;
+
+  // configuration as the partition holds it
+  int          margin_pre;
+  int          margin_post;
+  seed_set_t   seeds [4];
+  bounds_t     bounds;
+
+  // tags and trigger history
+  logic [11:0] next_tag;
+  logic [11:0] newest;
+  logic [23:0] hist_time [4];
+  logic [11:0] hist_tag [4];
+  logic [15:0] hist_dm [4];
+  bit          hist_merge [4];
+  int          trig_tag;
+  int          trig_window [BANKS];
+  int          trig_cycle;
+
+  // expected windows
+  typedef struct {
+    bit          open;
+    bit          far;
+    logic [11:0] tag;
+    int          bank;
+    bit          cont;
+    logic [23:0] start;
+    logic [23:0] stop;
+    logic [23:0] next;
+    int          lost;
+    bit          started;
+    int          sent;
+    int          segments;
+    int          words;
+    int          short_segment;
+    int          header_only;
+    int          first_header;
+    logic [23:0] first_time;
+    int          done;
+  } window_t;
+
+  window_t     win [MAX_WINDOWS];
+  int          win_cursor;
+  int          open_count [BANKS];
+  int          finals [BANKS];
+  int          empties [BANKS];
+
+  // park_free bookkeeping
+  int          free_pulses [BANKS];
+  int          due_ring [BANKS][1024];
+  int          due_total [BANKS];
+  bit          free_late [BANKS];
+  int          last_free [BANKS];
+
+  // read stream
+  int          drain_mode;
+  int          drain_pct;
+  int          drain_until;
+  int          skid_count;
+  int          last_stall;
+  int          watch_from;
+  int          reset_quiet_from;
+  bit          watching;
+  bit          expect_silence;
+  bit          pk_open;
+  int          pk_window;
+  int          pk_bank;
+  logic [23:0] pk_time;
+  int          pk_words;
+  int          pk_arrival [16];
+  int          data_words;
+  int          headers;
+  int          last_word;
+  bit          rate_on;
+  int          rate_words;
+  int          rate_first;
+  int          rate_last;
+
+  // tag_oldest tracking
+  bit          tags_dirty;
+  logic [11:0] oldest_expected;
+  int          tag_mismatch;
+
+  localparam int DRAIN_FULL = 0;
+  localparam int DRAIN_OFF = 1;
+  localparam int DRAIN_RANDOM = 2;
+
+  // helpers
+  function automatic int unsigned shuffle(int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return (state == 0) ? 32'h2545F491 : state;
+  endfunction
+
+  function automatic int stimulus_below(int limit);
+    rng_stimulus = shuffle(rng_stimulus);
+    return int'(rng_stimulus % limit);
+  endfunction
+
+  function automatic int stimulus_range(int low, int high);
+    return low + stimulus_below(high - low + 1);
+  endfunction
+
+  int          fail_kinds [string];
+
+  // messages that differ only in their numbers count as one kind, and each kind is printed three times
+  function automatic string fail_kind(string message);
+    string kind;
+    byte   c;
+    kind = "";
+    for (int i = 0; i < message.len(); i++) begin
+      c = message[i];
+      if ((c >= "0" && c <= "9") || (c >= "a" && c <= "f" && i > 0 && message[i - 1] >= "0"
+          && message[i - 1] <= "9"))
+        continue;
+      kind = {kind, string'(c)};
+    end
+    return kind;
+  endfunction
+
+  function automatic void fail(string message);
+    string kind;
+    kind = fail_kind(message);
+    errors++;
+    if (fail_kinds.exists(kind)) fail_kinds[kind]++;
+    else fail_kinds[kind] = 1;
+    if (fail_kinds[kind] <= 3)
+      $display("BENCH FAIL %s cycle %0d: %s", test_name, cycle, message);
+  endfunction
+
+  // channel steps keep counting across resets, so words left in a ring from before never match
+  function automatic logic [63:0] chan_word(int octet, logic [23:0] step);
+    return channel_word(4'(octet), step + chan_offset);
+  endfunction
+
+  function automatic void update_bounds();
+    bounds = octet_bounds(seeds[part]);
+  endfunction
+
+  function automatic span_t span_of(int b, logic [15:0] dm, logic [23:0] arrival);
+    return octet_span(arrival, dm, bounds.low[b], bounds.high[b], 16'(margin_pre), 16'(margin_post));
+  endfunction
+
+  function automatic logic [11:0] compute_oldest();
+    int best;
+    logic [11:0] distance;
+    logic [11:0] best_distance;
+    best = -1;
+    best_distance = 0;
+    for (int i = 0; i < MAX_WINDOWS; i++) begin
+      if (win[i].open) begin
+        distance = newest - win[i].tag;
+        if (best < 0 || distance > best_distance) begin
+          best = i;
+          best_distance = distance;
+        end
+      end
+    end
+    return (best < 0) ? newest + 12'd1 : win[best].tag;
+  endfunction
+
+  function automatic string window_name(int id);
+    string kind;
+    kind = win[id].cont ? " continuation" : "";
+    return $sformatf("window %0d (tag %0d bank %0d span %0d..%0d%s)", id, win[id].tag, win[id].bank,
+                     win[id].start, win[id].stop, kind);
+  endfunction
+
+  // scoreboard
+  function automatic int window_alloc();
+    int k;
+    for (int i = 0; i < MAX_WINDOWS; i++) begin
+      k = (win_cursor + i) % MAX_WINDOWS;
+      if (!win[k].open) begin
+        win_cursor = (k + 1) % MAX_WINDOWS;
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void expect_free(int b, int at);
+    due_ring[b][at % 1024]++;
+  endfunction
+
+  function automatic void close_window(int id);
+    win[id].open = 1'b0;
+    win[id].done = cycle;
+    open_count[win[id].bank]--;
+    finals[win[id].bank]++;
+    expect_free(win[id].bank, cycle + FREE_SLACK);
+    tags_dirty = 1'b1;
+  endfunction
+
+  function automatic int find_window(int b, logic [11:0] tag, bit cont, logic [23:0] time_field);
+    int best;
+    int best_skip;
+    int skip;
+    best = -1;
+    best_skip = 0;
+    for (int i = 0; i < MAX_WINDOWS; i++) begin
+      if (win[i].open && win[i].bank == b && win[i].tag == tag && win[i].cont == cont) begin
+        skip = step_diff(time_field, win[i].next);
+        if (skip >= 0 && step_diff(win[i].stop, time_field) >= 0 && (best < 0 || skip < best_skip)) begin
+          best = i;
+          best_skip = skip;
+        end
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic void check_order(int id, int b);
+    int age_w;
+    int age_v;
+    int bv;
+    bit closing [BANKS];
+
+    // an entry with no word left goes ahead of the ready entries of its bank
+    for (int k = 0; k < BANKS; k++) closing[k] = 1'b0;
+    for (int i = 0; i < MAX_WINDOWS; i++)
+      if (win[i].open && (win[i].far || win[i].next == win[i].stop)) closing[win[i].bank] = 1'b1;
+
+    age_w = step_diff(wp[b], win[id].next);
+    for (int i = 0; i < MAX_WINDOWS; i++) begin
+      if (i != id && win[i].open && !win[i].far && !closing[win[i].bank] && cycle - win[i].sent > 24) begin
+        bv = win[i].bank;
+        age_v = step_diff(wp[bv], win[i].next);
+        if (age_v >= 1 && win[i].next != win[i].stop && age_v < SAFE_AGE - 1 && age_v <= written[bv]
+            && age_v > age_w + AGE_SLACK)
+          fail($sformatf("segment of %s started at age %0d while %s waited at age %0d",
+                         window_name(id), age_w, window_name(i), age_v));
+      end
+    end
+  endfunction
+
+  function automatic void take_header(logic [63:0] data, bit last);
+    header_t     header;
+    logic [3:0]  kind;
+    logic [11:0] tag;
+    logic [3:0]  octet;
+    bit          first;
+    bit          cont;
+    bit          overrun;
+    bit          final_flag;
+    int          lost;
+    logic [23:0] time_field;
+    int          b;
+    int          id;
+    int          skip;
+    int          age;
+    int          lost_expected;
+
+    header = header_decode(data);
+    kind = header.kind;
+    tag = header.tag;
+    octet = header.octet;
+    first = header.first;
+    cont = header.continuation;
+    overrun = header.overrun;
+    final_flag = header.final_segment;
+    lost = int'(header.lost);
+    time_field = header.step;
+    b = int'(octet[1:0]);
+    headers++;
+
+    pk_open = !last;
+    pk_window = -1;
+    pk_bank = b;
+    pk_time = time_field;
+    pk_words = 0;
+
+    if (kind != 4'h1) begin
+      fail($sformatf("header %h has kind %0d, not 1", data, kind));
+      return;
+    end
+    if (int'(octet[3:2]) != part) begin
+      fail($sformatf("header %h names octet %0d, not one of partition %0d", data, octet, part));
+      return;
+    end
+    id = find_window(b, tag, cont, time_field);
+    if (id < 0) begin
+      id = find_window(b, tag, !cont, time_field);
+      if (id >= 0)
+        fail($sformatf("header %h has continuation flag %0d for %s", data, cont, window_name(id)));
+    end
+    if (id < 0) begin
+      fail($sformatf("header %h (tag %0d octet %0d time %0d) matches no open window", data, tag, octet,
+                     time_field));
+      return;
+    end
+    pk_window = id;
+
+    if (first != !win[id].started)
+      fail($sformatf("first-segment flag %0d on %s after %0d segments", first, window_name(id),
+                     win[id].segments));
+
+    skip = step_diff(time_field, win[id].next);
+    if (overrun != (skip > 0))
+      fail($sformatf("overrun flag %0d on %s after %0d skipped steps", overrun, window_name(id), skip));
+    if (final_flag && !last)
+      fail($sformatf("final flag on a data segment of %s", window_name(id)));
+    if (skip > 0) begin
+      lost_expected = win[id].lost + skip;
+      if (lost_expected > 65535) lost_expected = 65535;
+      if (lost != lost_expected)
+        fail($sformatf("%s skipped %0d words to %0d, lost count %0d, expected %0d", window_name(id), skip,
+                       time_field, lost, lost_expected));
+      age = step_diff(wp[b], time_field - 24'd1);
+      if (!win[id].far && age < SAFE_AGE && age <= written[b])
+        fail($sformatf("%s skipped to %0d, but word %0d was still safe at age %0d", window_name(id),
+                       time_field, time_field - 24'd1, age));
+    end else if (lost != win[id].lost) begin
+      fail($sformatf("%s lost count went from %0d to %0d without a skip", window_name(id), win[id].lost,
+                     lost));
+    end
+
+    if (cycle - last_stall > QUIET_AFTER_STALL && !win[id].far && !last)
+      check_order(id, b);
+
+    if (win[id].first_header < 0) begin
+      win[id].first_header = cycle;
+      win[id].first_time = time_field;
+    end
+    win[id].next = time_field;
+    win[id].lost = lost;
+    win[id].started = 1'b1;
+    win[id].segments++;
+
+    // every window ends with one closing packet, a header alone at the span end
+    if (last) begin
+      win[id].header_only++;
+      if (time_field != win[id].stop || !final_flag)
+        fail($sformatf("header-only packet %h for %s is not a closing packet with the final flag at %0d", data,
+                       window_name(id), win[id].stop));
+      if (time_field == win[id].stop)
+        close_window(id);
+    end
+  endfunction
+
+  function automatic void end_segment();
+    int          id;
+    int          b;
+    int          age;
+    bit          reaches;
+    bit          unwritten;
+    logic [23:0] following;
+
+    id = pk_window;
+    b = pk_bank;
+    pk_open = 1'b0;
+    if (id < 0) return;
+
+    win[id].next = pk_time + 24'(pk_words);
+    win[id].words += pk_words;
+    reaches = (win[id].next == win[id].stop);
+    if (!reaches && (win[id].short_segment < 0 || pk_words < win[id].short_segment))
+      win[id].short_segment = pk_words;
+
+    if (!reaches && pk_words < SEGMENT && cycle - last_stall > QUIET_AFTER_STALL) begin
+      following = win[id].next;
+      age = step_diff(wp[b], following);
+      unwritten = (age < 1) || (cycle - write_cycle[b][following[11:0]] < EARLY_SLACK);
+      if (!unwritten && age < SAFE_AGE - 1)
+        fail($sformatf("segment of %s ended after %0d words although word %0d was written (age %0d)",
+                       window_name(id), pk_words, following, age));
+    end
+  endfunction
+
+  function automatic void take_data(logic [63:0] data, bit last);
+    logic [23:0] step;
+    logic [63:0] expected;
+    int          index;
+
+    index = pk_words;
+    step = pk_time + 24'(index);
+    pk_words++;
+    data_words++;
+    if (rate_on) begin
+      rate_words++;
+      if (rate_first < 0) rate_first = cycle;
+      rate_last = cycle;
+    end
+
+    if (pk_window >= 0) begin
+      expected = chan_word(4 * part + pk_bank, step);
+      if (step_diff(win[pk_window].stop, step) <= 0)
+        fail($sformatf("data word for step %0d past the end of %s", step, window_name(pk_window)));
+      else if (data !== expected)
+        fail($sformatf("%s step %0d: expected %h, seen %h (octet %0d step %0d)",
+                       window_name(pk_window), step, expected, data, dsc_ref_pkg::word_octet(data),
+                       dsc_ref_pkg::word_step(data) - chan_offset));
+      if (step_diff(wp[pk_bank], step) < 1)
+        fail($sformatf("%s step %0d read before it was written", window_name(pk_window), step));
+    end
+    if (pk_words == SEGMENT + 1)
+      fail($sformatf("segment at %0d of bank %0d runs past %0d data words", pk_time, pk_bank, SEGMENT));
+
+    pk_arrival[index % 16] = cycle;
+    if (!last && index >= 14 && pk_window >= 0 && cycle - last_stall > QUIET_AFTER_STALL
+        && cycle - pk_arrival[(index - 14) % 16] > 15)
+      fail($sformatf("segment of %s: 15 words took %0d cycles", window_name(pk_window),
+                     cycle - pk_arrival[(index - 14) % 16] + 1));
+    if (last) end_segment();
+  endfunction
+
+  function automatic void reset_model();
+    chan_offset = chan_offset + chan_step + 24'd1024;
+    chan_slot = 0;
+    chan_step = 24'd0;
+    for (int b = 0; b < BANKS; b++) begin
+      wp[b] = 24'd0;
+      written[b] = 0;
+      park_credits[b] = ENTRIES;
+      open_count[b] = 0;
+      finals[b] = 0;
+      empties[b] = 0;
+      free_pulses[b] = 0;
+      due_total[b] = 0;
+      free_late[b] = 1'b0;
+      last_free[b] = -1;
+      for (int i = 0; i < 1024; i++) due_ring[b][i] = 0;
+      for (int i = 0; i < 4096; i++) write_cycle[b][i] = -100000;
+    end
+    for (int i = 0; i < MAX_WINDOWS; i++) begin
+      win[i].open = 1'b0;
+      win[i].first_header = -1;
+    end
+    cmd_credits = CMD_SLOTS;
+    next_command = 0;
+    last_credit = -1;
+    margin_pre = 16;
+    margin_post = 16;
+    for (int p = 0; p < 4; p++) seeds[p] = '0;
+    update_bounds();
+    next_tag = 12'd0;
+    newest = 12'd4095;
+    for (int i = 0; i < 4; i++) begin
+      hist_time[i] = 24'd0;
+      hist_tag[i] = 12'd0;
+      hist_dm[i] = 16'd0;
+      hist_merge[i] = 1'b0;
+    end
+    skid_count = 0;
+    pk_open = 1'b0;
+    tags_dirty = 1'b1;
+    tag_mismatch = 0;
+  endfunction
+
+  // clock
+  initial begin
+    period_ns = 8.695;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_core = 1'b0;
+    cycle = 0;
+    forever begin
+      #(period_ns / 2.0);
+      cycle = cycle + 1;
+      clk_core = 1'b1;
+      #(period_ns / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  // channelizer, one octet a cycle in order
+  always @(posedge clk_core) begin
+    int b;
+    cw_valid <= 1'b0;
+    if (chan_enable && cycle >= chan_from) begin
+      if (chan_hold && chan_slot == 0) begin
+        chan_idle = 1'b1;
+      end else if (chan_gap_pct > 0 && int'(rng_channel % 100) < chan_gap_pct) begin
+        chan_idle = 1'b0;
+        rng_channel = shuffle(rng_channel);
+      end else begin
+        rng_channel = shuffle(rng_channel);
+        chan_idle = 1'b0;
+        cw_data <= chan_word(chan_slot, chan_step);
+        cw_bank <= 2'(chan_slot % 4);
+        if (chan_slot / 4 == part) begin
+          b = chan_slot % 4;
+          cw_valid <= 1'b1;
+          write_cycle[b][chan_step[11:0]] = cycle;
+          wp[b] = wp[b] + 24'd1;
+          if (written[b] < 512) written[b]++;
+        end
+        chan_slot = (chan_slot + 1) % 16;
+        if (chan_slot == 0) chan_step = chan_step + 24'd1;
+      end
+    end
+  end
+
+  // read stream, credits and free pulses as the top sees them
+  always @(posedge clk_core) begin
+    bit pop;
+    int slot;
+    if (watching && cycle >= watch_from) begin
+      if (expect_silence && (rd_valid || tc_credit || park_free != 4'd0))
+        fail($sformatf("output activity after reset with nothing sent: rd_valid %0d tc_credit %0d park_free %b",
+                       rd_valid, tc_credit, park_free));
+
+      if (rd_valid) begin
+        if (skid_count >= RD_SKID)
+          fail($sformatf("read word %h arrived with all %0d skid slots full", rd_data, RD_SKID));
+        else
+          skid_count++;
+        last_word = cycle;
+        if (!pk_open) take_header(rd_data, rd_last);
+        else take_data(rd_data, rd_last);
+      end
+
+      if (drain_until > 0 && cycle >= drain_until) begin
+        drain_mode = DRAIN_FULL;
+        drain_until = 0;
+      end
+      case (drain_mode)
+        DRAIN_FULL: pop = 1'b1;
+        DRAIN_OFF: pop = 1'b0;
+        default: pop = int'(rng_drain % 100) < drain_pct;
+      endcase
+      rng_drain = shuffle(rng_drain);
+      if (drain_mode != DRAIN_FULL) last_stall = cycle;
+      if (pop && skid_count > 0) begin
+        skid_count--;
+        rd_ready <= 1'b1;
+      end else begin
+        rd_ready <= 1'b0;
+      end
+
+      if (tc_credit) begin
+        credit_pulses++;
+        last_credit = cycle;
+        if (cmd_credits >= CMD_SLOTS) fail("tc_credit pulse with no command outstanding");
+        else cmd_credits++;
+      end
+
+      slot = cycle % 1024;
+      for (int b = 0; b < BANKS; b++) begin
+        if (park_free[b]) begin
+          free_pulses[b]++;
+          last_free[b] = cycle;
+          if (park_credits[b] >= ENTRIES) fail($sformatf("park_free pulse on bank %0d with every entry free", b));
+          else park_credits[b]++;
+        end
+        due_total[b] += due_ring[b][slot];
+        due_ring[b][slot] = 0;
+        if (due_total[b] > free_pulses[b]) begin
+          if (!free_late[b])
+            fail($sformatf("bank %0d: %0d park_free pulses due, %0d seen", b, due_total[b], free_pulses[b]));
+          free_late[b] = 1'b1;
+        end else begin
+          free_late[b] = 1'b0;
+        end
+      end
+
+      if (tags_dirty) begin
+        oldest_expected = compute_oldest();
+        tags_dirty = 1'b0;
+      end
+      if (tag_oldest != oldest_expected && cycle - last_stall > QUIET_AFTER_STALL) begin
+        tag_mismatch++;
+        if (tag_mismatch == TAG_SETTLE)
+          fail($sformatf("tag_oldest %0d for %0d cycles, expected %0d (newest %0d)", tag_oldest, TAG_SETTLE,
+                         oldest_expected, newest));
+      end else begin
+        tag_mismatch = 0;
+      end
+    end else begin
+      rd_ready <= 1'b0;
+      if (cycle >= reset_quiet_from && (rd_valid || tc_credit || park_free != 4'd0))
+        fail($sformatf("outputs during reset: rd_valid %0d tc_credit %0d park_free %b", rd_valid, tc_credit,
+                       park_free));
+    end
+  end
+
+  // stimulus
+  task automatic clock(int n);
+    repeat (n) @(posedge clk_core);
+    #0.1;
+  endtask
+
+  // the partition registers rst_n once, so it clears its outputs by the second edge after the fall and takes
+  // its first inputs on the second edge after the rise
+  task automatic reset_partition(int length);
+    watching = 1'b0;
+    rst_n = 1'b0;
+    tc_valid = 1'b0;
+    chan_from = 32'h7FFFFFFF;
+    reset_quiet_from = cycle + 3;
+    clock(length - 1);
+    reset_model();
+    chan_from = cycle + 2;
+    watch_from = cycle + 2;
+    clock(1);
+    rst_n = 1'b1;
+    watching = 1'b1;
+    clock(1);
+  endtask
+
+  task automatic send_command(logic [63:0] word, int gap);
+    int waited;
+    waited = 0;
+    while (cycle < next_command || cmd_credits == 0) begin
+      if (cycle >= next_command) waited++;
+      if (waited > 2000) begin
+        fail("no command credit came back in 2000 cycles");
+        return;
+      end
+      clock(1);
+    end
+    credit_waits += waited;
+    tc_valid = 1'b1;
+    tc_data = word;
+    cmd_credits--;
+    commands_sent++;
+    last_send = cycle;
+    next_command = cycle + gap;
+    clock(1);
+    tc_valid = 1'b0;
+  endtask
+
+  task automatic write_config(logic [7:0] address, logic [23:0] value);
+    int p;
+    bit is_seed;
+    is_seed = (address >= 8'h10 && address <= 8'h1F);
+    send_command(config_word(address, value), is_seed ? RECUR_CYCLES + 1 : 1);
+    if (address == 8'h00) margin_pre = int'(value[15:0]);
+    if (address == 8'h01) margin_post = int'(value[15:0]);
+    if (is_seed) begin
+      p = int'(address[3:2]);
+      seeds[p][address[1:0]] = value;
+      if (p == part) update_bounds();
+    end
+    if (is_seed || address == 8'h00 || address == 8'h01)
+      for (int i = 0; i < 4; i++) hist_merge[i] = 1'b0;
+  endtask
+
+  task automatic set_margins(int pre, int post);
+    if (pre != margin_pre) write_config(8'h00, 24'(pre));
+    if (post != margin_post) write_config(8'h01, 24'(post));
+  endtask
+
+  task automatic write_seeds(int p, logic [23:0] k0, logic [23:0] d1, logic [23:0] d2, logic [23:0] d3);
+    write_config(8'h10 + 8'(4 * p), k0);
+    write_config(8'h11 + 8'(4 * p), d1);
+    write_config(8'h12 + 8'(4 * p), d2);
+    write_config(8'h13 + 8'(4 * p), d3);
+  endtask
+
+  function automatic void list_open(string why);
+    int shown;
+    shown = 0;
+    for (int i = 0; i < MAX_WINDOWS; i++) begin
+      if (win[i].open && shown < 6) begin
+        fail($sformatf("%s: %s still open at step %0d, %0d segments, bank write pointer %0d", why,
+                       window_name(i), win[i].next, win[i].segments, wp[win[i].bank]));
+        shown++;
+      end
+    end
+  endfunction
+
+  task automatic send_trigger(logic [15:0] dm, logic [23:0] arrival, bit cont, int slot);
+    logic [11:0] tag;
+    logic [23:0] previous;
+    span_t       span;
+    logic [23:0] start;
+    logic [23:0] stop;
+    int          id;
+    int          waited;
+    bit          ready;
+    logic [11:0] distance;
+
+    waited = 0;
+    ready = 1'b0;
+    while (!ready) begin
+      ready = 1'b1;
+      for (int b = 0; b < BANKS; b++)
+        if (park_credits[b] == 0) ready = 1'b0;
+      distance = next_tag - tag_oldest;
+      if (!cont && distance >= 12'd4032) ready = 1'b0;
+      if (!ready) begin
+        waited++;
+        if (waited > 20000) begin
+          fail($sformatf("no parking credit or tag came back in 20000 cycles (credits %0d %0d %0d %0d)",
+                         park_credits[0], park_credits[1], park_credits[2], park_credits[3]));
+          list_open("waiting for a parking credit");
+          return;
+        end
+        clock(1);
+      end
+    end
+
+    tag = cont ? hist_tag[slot] : next_tag;
+    previous = hist_time[slot];
+    for (int b = 0; b < BANKS; b++) park_credits[b]--;
+    send_command(part_trigger_word(tag, dm, cont, 2'(slot), arrival), TRIGGER_GAP);
+    trig_tag = int'(tag);
+    trig_cycle = last_send;
+    if (!cont) begin
+      newest = tag;
+      next_tag = next_tag + 12'd1;
+    end
+
+    for (int b = 0; b < BANKS; b++) begin
+      span = span_of(b, dm, arrival);
+      if (cont) span = continuation_span(span, step_diff(arrival, previous));
+      start = span.start;
+      stop = span.stop;
+      trig_window[b] = -1;
+      if (step_diff(stop, start) <= 0) begin
+        empties[b]++;
+        expect_free(b, last_send + ENTRY_LATENCY + 2 + b);
+      end else begin
+        id = window_alloc();
+        if (id < 0) begin
+          fail("bench window table full");
+        end else begin
+          win[id].open = 1'b1;
+          win[id].far = step_diff(start, wp[b]) >= (1 << 22);
+          win[id].tag = tag;
+          win[id].bank = b;
+          win[id].cont = cont;
+          win[id].start = start;
+          win[id].stop = stop;
+          win[id].next = start;
+          win[id].lost = 0;
+          win[id].started = 1'b0;
+          win[id].sent = last_send;
+          win[id].segments = 0;
+          win[id].words = 0;
+          win[id].short_segment = -1;
+          win[id].header_only = 0;
+          win[id].first_header = -1;
+          win[id].first_time = 24'd0;
+          win[id].done = -1;
+          open_count[b]++;
+          trig_window[b] = id;
+        end
+      end
+    end
+
+    for (int i = 3; i > 0; i--) begin
+      hist_time[i] = hist_time[i - 1];
+      hist_tag[i] = hist_tag[i - 1];
+      hist_dm[i] = hist_dm[i - 1];
+      hist_merge[i] = hist_merge[i - 1];
+    end
+    hist_time[0] = arrival;
+    hist_tag[0] = tag;
+    hist_dm[0] = dm;
+    hist_merge[0] = 1'b1;
+    tags_dirty = 1'b1;
+  endtask
+
+  task automatic trigger_new(logic [15:0] dm, logic [23:0] arrival);
+    send_trigger(dm, arrival, 1'b0, 0);
+  endtask
+
+  task automatic trigger_cont(logic [15:0] dm, logic [23:0] arrival, int slot);
+    send_trigger(dm, arrival, 1'b1, slot);
+  endtask
+
+  // waiting
+  task automatic fill(int steps);
+    while (int'(chan_step) < steps) clock(1);
+  endtask
+
+  task automatic wait_steps(int steps);
+    logic [23:0] target;
+    target = chan_step + 24'(steps);
+    while (step_diff(chan_step, target) < 0) clock(1);
+  endtask
+
+  // wait until every bank of the partition holds the same number of words
+  task automatic align_banks();
+    while (!(wp[0] == wp[1] && wp[1] == wp[2] && wp[2] == wp[3])) clock(1);
+  endtask
+
+  task automatic hold_channel();
+    chan_hold = 1'b1;
+    while (!chan_idle) clock(1);
+    clock(8);
+  endtask
+
+  task automatic release_channel();
+    chan_hold = 1'b0;
+    clock(1);
+  endtask
+
+  function automatic bit quiet_now();
+    if (pk_open || skid_count > 0) return 1'b0;
+    for (int i = 0; i < MAX_WINDOWS; i++)
+      if (win[i].open && (win[i].far || step_diff(wp[win[i].bank], win[i].next) > 0)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // every window with written words read out, then quiet until tag_oldest has settled
+  task automatic settle(int limit);
+    int waited;
+    waited = 0;
+    while (!(quiet_now() && cycle - last_word > TAG_SETTLE)) begin
+      clock(1);
+      waited++;
+      if (waited > limit) begin
+        list_open("no progress");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_all_done(int limit);
+    int waited;
+    int open;
+    waited = 0;
+    open = 1;
+    while (open > 0 || pk_open || cycle - last_word <= TAG_SETTLE) begin
+      open = 0;
+      for (int b = 0; b < BANKS; b++) open += open_count[b];
+      clock(1);
+      waited++;
+      if (waited > limit) begin
+        list_open("timeout");
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_quiet(string where);
+    for (int b = 0; b < BANKS; b++) begin
+      if (park_credits[b] != ENTRIES - open_count[b])
+        fail($sformatf("%s: bank %0d has %0d parking credits with %0d windows held", where, b,
+                       park_credits[b], open_count[b]));
+      if (free_pulses[b] != finals[b] + empties[b])
+        fail($sformatf("%s: bank %0d gave %0d park_free pulses for %0d finished and %0d unused entries", where,
+                       b, free_pulses[b], finals[b], empties[b]));
+    end
+    if (cmd_credits != CMD_SLOTS)
+      fail($sformatf("%s: %0d of %0d command credits back", where, cmd_credits, CMD_SLOTS));
+    if (tag_oldest != compute_oldest())
+      fail($sformatf("%s: tag_oldest %0d, expected %0d", where, tag_oldest, compute_oldest()));
+  endtask
+
+  function automatic void expect_window(int id, string what, int segments, int words, int lost,
+                                        int header_only, int first_time);
+    if (id < 0) begin
+      fail($sformatf("%s: no window", what));
+      return;
+    end
+    if (win[id].open)
+      fail($sformatf("%s: %s is still open", what, window_name(id)));
+    if (segments >= 0 && win[id].segments != segments)
+      fail($sformatf("%s: %s came in %0d segments, expected %0d", what, window_name(id), win[id].segments,
+                     segments));
+    if (words >= 0 && win[id].words != words)
+      fail($sformatf("%s: %s gave %0d words, expected %0d", what, window_name(id), win[id].words, words));
+    if (lost >= 0 && win[id].lost != lost)
+      fail($sformatf("%s: %s lost %0d words, expected %0d", what, window_name(id), win[id].lost, lost));
+    if (header_only >= 0 && win[id].header_only != header_only)
+      fail($sformatf("%s: %s gave %0d header-only packets, expected %0d", what, window_name(id),
+                     win[id].header_only, header_only));
+    if (first_time >= 0 && win[id].first_time != 24'(first_time))
+      fail($sformatf("%s: %s first header at step %0d, expected %0d", what, window_name(id),
+                     win[id].first_time, 24'(first_time)));
+  endfunction
+
+  // read rate with all four banks backlogged and the channelizer at full rate
+  task automatic test_read_rate();
+    logic [23:0] base;
+    int          span_cycles;
+    real         percent;
+    int          ids [BANKS];
+
+    fill(520);
+    set_margins(469, 0);
+    align_banks();
+    base = wp[0];
+    rate_words = 0;
+    rate_first = -1;
+    rate_on = 1'b1;
+    trigger_new(16'd1, base - 24'd1);
+    for (int b = 0; b < BANKS; b++) ids[b] = trig_window[b];
+    wait_all_done(8000);
+    rate_on = 1'b0;
+
+    span_cycles = rate_last - rate_first + 1;
+    percent = (rate_first < 0) ? 0.0 : 100.0 * rate_words / span_cycles;
+    $display("FIGURE part_read_pct %0.1f", percent);
+    $display("read rate: %0d data words in %0d cycles", rate_words, span_cycles);
+    if (rate_words * 16 < span_cycles * 15)
+      fail($sformatf("read %0d words in %0d cycles, under 15 in 16", rate_words, span_cycles));
+    for (int b = 0; b < BANKS; b++)
+      expect_window(ids[b], "backlog", -1, 470, 0, 1, int'(base) - 470);
+    check_quiet("read rate");
+  endtask
+
+  // trigger to first entry, seen as park_free of an empty continuation and as a header
+  task automatic test_latency();
+    logic [23:0] far;
+    int          measured;
+    int          worst_free;
+    int          worst_header;
+    int          worst_credit;
+    int          first;
+    int          mark;
+
+    fill(520);
+    far = chan_step + 24'd400;
+    trigger_new(16'd50, far);
+    clock(40);
+
+    worst_free = 0;
+    worst_credit = 0;
+    for (int phase = 0; phase < 8; phase++) begin
+      while (chan_slot != (2 * phase + 4 * part) % 16) clock(1);
+      mark = last_free[0];
+      trigger_cont(16'd50, far, 0);
+      clock(30);
+      if (last_free[0] == mark) begin
+        fail($sformatf("no park_free on bank 0 for an empty continuation sent at cycle %0d", trig_cycle));
+      end else begin
+        measured = last_free[0] - 1 - trig_cycle;
+        if (measured > worst_free) worst_free = measured;
+        if (measured > ENTRY_LATENCY + 1)
+          fail($sformatf("park_free of an empty continuation set %0d edges after tc_valid, limit %0d", measured,
+                         ENTRY_LATENCY + 1));
+      end
+      for (int b = 1; b < BANKS; b++)
+        if (last_free[b] <= trig_cycle)
+          fail($sformatf("no park_free on bank %0d for an empty continuation", b));
+      measured = last_credit - 1 - trig_cycle;
+      if (measured > worst_credit) worst_credit = measured;
+    end
+    $display("FIGURE part_free_latency %0d", worst_free);
+    $display("FIGURE part_credit_latency %0d", worst_credit);
+
+    worst_header = 0;
+    for (int phase = 0; phase < 8; phase++) begin
+      while (chan_slot != (2 * phase + 1) % 16) clock(1);
+      trigger_new(16'd50, chan_step - 24'd100);
+      first = -1;
+      settle(3000);
+      for (int b = 0; b < BANKS; b++) begin
+        if (trig_window[b] >= 0 && win[trig_window[b]].first_header >= 0
+            && (first < 0 || win[trig_window[b]].first_header < first))
+          first = win[trig_window[b]].first_header;
+      end
+      measured = first - 1 - trig_cycle;
+      if (first < 0) fail("no header for a window that was ready at once");
+      else if (measured > worst_header) worst_header = measured;
+    end
+    $display("FIGURE part_header_latency %0d", worst_header);
+    if (worst_header > HEADER_LATENCY)
+      fail($sformatf("header of a ready window set %0d edges after tc_valid, limit %0d", worst_header,
+                     HEADER_LATENCY));
+
+    // new bounds right after the recurrence
+    write_config(8'h10 + 8'(4 * part), 24'h00C000);
+    trigger_new(16'd50, chan_step - 24'd150);
+    settle(3000);
+    first = -1;
+    for (int b = 0; b < BANKS; b++)
+      if (trig_window[b] >= 0 && win[trig_window[b]].first_header >= 0
+          && (first < 0 || win[trig_window[b]].first_header < first))
+        first = win[trig_window[b]].first_header;
+    measured = first - 1 - trig_cycle;
+    $display("header after a seed write: %0d edges", measured);
+    if (first < 0 || measured > HEADER_LATENCY)
+      fail($sformatf("header of a ready window after a seed write set %0d edges after tc_valid", measured));
+
+    // triggers at the top's pace must never wait for a command credit
+    write_config(8'h10 + 8'(4 * part), 24'h000000);
+    credit_waits = 0;
+    for (int i = 0; i < 6; i++) trigger_new(16'd60 + 16'(i), chan_step - 24'd60);
+    if (credit_waits != 0)
+      fail($sformatf("triggers one in %0d cycles waited %0d cycles for command credits", TRIGGER_GAP, credit_waits));
+
+    wait_all_done(8000);
+    check_quiet("latency");
+  endtask
+
+  // two entries of one bank a word apart at the full channelizer rate
+  task automatic test_fullrate();
+    logic [23:0] base;
+    int          a [BANKS];
+    int          c [BANKS];
+
+    fill(520);
+    set_margins(280, 0);
+    align_banks();
+    base = wp[0];
+    trigger_new(16'd7, base - 24'd150);
+    for (int b = 0; b < BANKS; b++) a[b] = trig_window[b];
+    trigger_new(16'd9, base - 24'd149);
+    for (int b = 0; b < BANKS; b++) c[b] = trig_window[b];
+    wait_all_done(8000);
+    for (int b = 0; b < BANKS; b++) begin
+      expect_window(a[b], "older of a pair", -1, 281, 0, 1, int'(base) - 430);
+      expect_window(c[b], "younger of a pair", -1, 281, 0, 1, int'(base) - 429);
+    end
+
+    // the same pair parked, read as the words arrive
+    set_margins(20, 0);
+    align_banks();
+    base = wp[0];
+    trigger_new(16'd7, base + 24'd60);
+    for (int b = 0; b < BANKS; b++) a[b] = trig_window[b];
+    trigger_new(16'd9, base + 24'd61);
+    for (int b = 0; b < BANKS; b++) c[b] = trig_window[b];
+    wait_all_done(4000);
+    for (int b = 0; b < BANKS; b++) begin
+      expect_window(a[b], "older parked", -1, 21, 0, 1, int'(base) + 40);
+      expect_window(c[b], "younger parked", -1, 21, 0, 1, int'(base) + 41);
+    end
+
+    // eight entries per bank, one word apart
+    set_margins(60, 0);
+    align_banks();
+    base = wp[0];
+    for (int i = 0; i < ENTRIES; i++) trigger_new(16'd11, base - 24'd200 + 24'(i));
+    wait_all_done(12000);
+    check_quiet("fullrate");
+  endtask
+
+  // segment ends: 64 words, span end, unwritten word, guard
+  task automatic test_segments();
+    logic [23:0] base;
+    int          ids [BANKS];
+    int          guard_hit;
+
+    fill(520);
+
+    set_margins(199, 0);
+    align_banks();
+    base = wp[0];
+    trigger_new(16'd3, base - 24'd51);
+    for (int b = 0; b < BANKS; b++) ids[b] = trig_window[b];
+    wait_all_done(4000);
+    for (int b = 0; b < BANKS; b++) begin
+      expect_window(ids[b], "200 words", 5, 200, 0, 1, int'(base) - 250);
+      if (win[ids[b]].short_segment != SEGMENT)
+        fail($sformatf("%s had a middle segment of %0d words", window_name(ids[b]), win[ids[b]].short_segment));
+    end
+
+    set_margins(10, 30);
+    align_banks();
+    base = wp[0];
+    trigger_new(16'd3, base);
+    for (int b = 0; b < BANKS; b++) ids[b] = trig_window[b];
+    wait_all_done(4000);
+    for (int b = 0; b < BANKS; b++) begin
+      expect_window(ids[b], "partly written", -1, 41, 0, 1, int'(base) - 10);
+      if (win[ids[b]].segments < 3)
+        fail($sformatf("%s was read in one segment before its words were written", window_name(ids[b])));
+    end
+
+    // credits stop inside a segment until its next word reaches the guard
+    set_margins(299, 0);
+    align_banks();
+    base = wp[0];
+    trigger_new(16'd3, base - 24'd150);
+    for (int b = 0; b < BANKS; b++) ids[b] = trig_window[b];
+    while (!(pk_open && pk_words >= 5)) clock(1);
+    drain_mode = DRAIN_OFF;
+    wait_steps(80);
+    drain_mode = DRAIN_FULL;
+    wait_all_done(6000);
+    guard_hit = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (win[ids[b]].words + win[ids[b]].lost != 300)
+        fail($sformatf("%s: %0d words and %0d lost of 300", window_name(ids[b]), win[ids[b]].words,
+                       win[ids[b]].lost));
+      if (win[ids[b]].lost > 0) guard_hit++;
+    end
+    if (guard_hit == 0) fail("no window lost words to the guard while credits were stopped");
+    check_quiet("segments");
+  endtask
+
+  // credits stop and start at many points of a segment
+  task automatic test_stall();
+    logic [23:0] base;
+    int          stop_at;
+    int          count;
+
+    fill(520);
+    set_margins(149, 0);
+    for (int round = 0; round < 3; round++) begin
+      align_banks();
+      base = wp[0];
+      trigger_new(16'd5, base - 24'd30);
+      trigger_new(16'd6, base - 24'd20);
+      count = 0;
+      while (count < 40 && !quiet_now()) begin
+        stop_at = data_words + stimulus_range(1, 70);
+        while (data_words < stop_at && !quiet_now()) clock(1);
+        drain_mode = DRAIN_OFF;
+        clock(stimulus_range(1, 60));
+        drain_mode = DRAIN_FULL;
+        count++;
+      end
+      wait_all_done(6000);
+    end
+
+    // segments that end at the newest written word, with credits stopping now and then
+    set_margins(8, 60);
+    align_banks();
+    base = wp[0];
+    trigger_new(16'd5, base);
+    trigger_new(16'd6, base + 24'd3);
+    drain_mode = DRAIN_RANDOM;
+    drain_pct = 40;
+    wait_steps(90);
+    drain_mode = DRAIN_FULL;
+    wait_all_done(6000);
+
+    // random credits over a long backlog
+    set_margins(200, 0);
+    align_banks();
+    base = wp[0];
+    trigger_new(16'd5, base - 24'd10);
+    drain_mode = DRAIN_RANDOM;
+    drain_pct = 70;
+    wait_all_done(12000);
+    drain_mode = DRAIN_FULL;
+    clock(QUIET_AFTER_STALL + 8);
+    check_quiet("stall");
+  endtask
+
+  // lost words, with the channelizer held for exact counts
+  task automatic test_overrun();
+    logic [23:0] base;
+    int          ids [BANKS];
+    int          keep [BANKS];
+
+    fill(600);
+    hold_channel();
+    base = wp[0];
+
+    set_margins(49, 0);
+    trigger_new(16'd4, base - 24'd551);
+    for (int b = 0; b < BANKS; b++) ids[b] = trig_window[b];
+    settle(2000);
+    for (int b = 0; b < BANKS; b++)
+      expect_window(ids[b], "wholly lost", 1, 0, 50, 1, int'(base) - 550);
+
+    set_margins(39, 0);
+    trigger_new(16'd4, base - 24'd481);
+    for (int b = 0; b < BANKS; b++) ids[b] = trig_window[b];
+    settle(2000);
+    for (int b = 0; b < BANKS; b++)
+      expect_window(ids[b], "partly lost", 2, 23, 17, 1, int'(base) - 503);
+
+    set_margins(16, 16);
+    trigger_new(16'd4, base + 24'(1 << 22) + 24'd100);
+    for (int b = 0; b < BANKS; b++) ids[b] = trig_window[b];
+    settle(2000);
+    for (int b = 0; b < BANKS; b++)
+      expect_window(ids[b], "far ahead", 1, 0, 33, 1, int'(base) + (1 << 22) + 117);
+
+    set_margins(65535, 0);
+    trigger_new(16'd4, base - 24'd600);
+    for (int b = 0; b < BANKS; b++) ids[b] = trig_window[b];
+    settle(2000);
+    for (int b = 0; b < BANKS; b++)
+      expect_window(ids[b], "saturating", 1, 0, 65535, 1, int'(base) - 599);
+    release_channel();
+
+    // a window overrun whole while credits are stopped: the skip ends at the span end
+    set_margins(199, 0);
+    align_banks();
+    base = wp[0];
+    drain_mode = DRAIN_OFF;
+    trigger_new(16'd4, base - 24'd101);
+    for (int b = 0; b < BANKS; b++) keep[b] = trig_window[b];
+    clock(60);
+    set_margins(9, 0);
+    trigger_new(16'd4, base - 24'd486);
+    for (int b = 0; b < BANKS; b++) ids[b] = trig_window[b];
+    wait_steps(40);
+    drain_mode = DRAIN_FULL;
+    wait_all_done(6000);
+    for (int b = 0; b < BANKS; b++) begin
+      expect_window(ids[b], "overrun to the span end", 1, 0, 10, 1, int'(base) - 485);
+      expect_window(keep[b], "window read during the stop", -1, 200, 0, 1, int'(base) - 300);
+    end
+    check_quiet("overrun");
+  endtask
+
+  // continuations with positive, negative and zero arrival difference
+  task automatic test_continuation();
+    logic [23:0] base;
+    logic [23:0] arrival;
+    int          first [BANKS];
+    int          second [BANKS];
+
+    fill(520);
+    write_seeds(part, 24'h00A000, 24'hFFFD00, 24'h000010, 24'h000000);
+    write_seeds((part + 1) % 4, 24'h100000, 24'h001000, 24'h000000, 24'h000000);
+    set_margins(8, 8);
+
+    for (int diff = -16; diff <= 16; diff++) begin
+      align_banks();
+      base = wp[0];
+      arrival = (diff % 3 == 0) ? base + 24'd30 : base - 24'd200;
+      trigger_new(16'd120, arrival);
+      for (int b = 0; b < BANKS; b++) first[b] = trig_window[b];
+      trigger_cont(16'd120, arrival + 24'(diff), 0);
+      for (int b = 0; b < BANKS; b++) second[b] = trig_window[b];
+      for (int b = 0; b < BANKS; b++) begin
+        if (diff == 0 && second[b] >= 0) fail("continuation with no difference left a window");
+        if (diff > 0 && second[b] >= 0 && win[second[b]].start != win[first[b]].stop)
+          fail($sformatf("reference: continuation %s does not start at %0d", window_name(second[b]),
+                         win[first[b]].stop));
+        if (diff < 0 && second[b] >= 0 && win[second[b]].stop != win[first[b]].start)
+          fail($sformatf("reference: continuation %s does not end at %0d", window_name(second[b]),
+                         win[first[b]].start));
+      end
+      if (diff % 3 == 0) wait_all_done(6000);
+      else settle(6000);
+    end
+    wait_all_done(6000);
+
+    // earlier trigger further back in the history
+    align_banks();
+    base = wp[0];
+    trigger_new(16'd120, base - 24'd180);
+    trigger_new(16'd33, base - 24'd100);
+    trigger_new(16'd34, base - 24'd90);
+    trigger_cont(16'd120, base - 24'd180 + 24'd6, 2);
+    trigger_cont(16'd120, base - 24'd180 - 24'd5, 3);
+    wait_all_done(6000);
+    check_quiet("continuation");
+  endtask
+
+  // command credits, parking credits and ignored configuration
+  task automatic test_credits();
+    logic [23:0] base;
+    int          sent_before;
+
+    fill(520);
+    sent_before = commands_sent;
+    credit_pulses = 0;
+    for (int i = 0; i < 12; i++) write_config(8'h00, 24'(16 + i));
+    write_config(8'h05, 24'h123456);
+    write_config(8'h20, 24'h000010);
+    write_config(8'hFF, 24'h000001);
+    write_seeds((part + 2) % 4, 24'h080000, 24'h000100, 24'h000000, 24'h000000);
+    set_margins(16, 16);
+    clock(40);
+    if (credit_pulses != commands_sent - sent_before)
+      fail($sformatf("%0d tc_credit pulses for %0d commands", credit_pulses, commands_sent - sent_before));
+    check_quiet("configuration burst");
+
+    // every entry of every bank parked
+    align_banks();
+    base = wp[0];
+    for (int i = 0; i < ENTRIES - 1; i++) trigger_new(16'd20, base + 24'd40 + 24'(12 * i));
+    trigger_cont(16'd20, base + 24'd40 + 24'(12 * (ENTRIES - 2)), 0);
+    trigger_new(16'd21, base + 24'd40 + 24'(12 * (ENTRIES - 1)));
+    clock(40);
+    for (int b = 0; b < BANKS; b++)
+      if (park_credits[b] != 0)
+        fail($sformatf("bank %0d has %0d parking credits with every entry parked", b, park_credits[b]));
+    check_quiet("all entries parked");
+    wait_all_done(8000);
+    check_quiet("parked entries read");
+
+    // triggers at the top's pace, ready at once, from an empty command queue
+    set_margins(4, 4);
+    while (cmd_credits != CMD_SLOTS) clock(1);
+    credit_waits = 0;
+    for (int i = 0; i < 24; i++) trigger_new(16'd30 + 16'(i % 5), chan_step - 24'd40 - 24'(i));
+    if (credit_waits != 0)
+      fail($sformatf("triggers one in %0d cycles waited %0d cycles for command credits", TRIGGER_GAP, credit_waits));
+    wait_all_done(8000);
+    check_quiet("credits");
+  endtask
+
+  // tag_oldest through parked windows, continuations and the tag wrap
+  task automatic test_tags();
+    logic [23:0] base;
+    int          held;
+
+    clock(20);
+    if (tag_oldest != 12'd0)
+      fail($sformatf("tag_oldest %0d after reset, expected 0", tag_oldest));
+    fill(520);
+    set_margins(4, 4);
+    align_banks();
+    base = wp[0];
+    trigger_new(16'd40, base + 24'd100);
+    held = trig_tag;
+    trigger_cont(16'd40, base + 24'd105, 0);
+    for (int i = 0; i < 20; i++) trigger_new(16'd41, chan_step - 24'd50);
+    settle(4000);
+    check_quiet("older tag parked");
+    if (tag_oldest != 12'(held))
+      fail($sformatf("tag_oldest %0d with tag %0d parked", tag_oldest, held));
+    wait_all_done(8000);
+
+    // run the tags round to the wrap with wholly lost windows
+    set_margins(2, 2);
+    while (next_tag != 12'd4094) trigger_new(16'd42, chan_step - 24'd700);
+    align_banks();
+    base = wp[0];
+    trigger_new(16'd43, base + 24'd300);
+    held = trig_tag;
+    for (int i = 0; i < 4; i++) trigger_new(16'd44, chan_step - 24'd30);
+    settle(4000);
+    check_quiet("across the wrap");
+    if (tag_oldest != 12'(held))
+      fail($sformatf("tag_oldest %0d with tag %0d parked across the wrap", tag_oldest, held));
+    wait_all_done(8000);
+    check_quiet("tags");
+  endtask
+
+  // one seed write and a trigger at the top's pace, whose four octets must use the new bounds
+  task automatic seed_then_trigger(int address, logic [23:0] value, logic [15:0] dm);
+    logic [39:0] product;
+    logic [23:0] highest;
+    int          ids [BANKS];
+    write_config(8'h10 + 8'(address), value);
+    highest = 24'd0;
+    for (int b = 0; b < BANKS; b++)
+      if (bounds.high[b] > highest) highest = bounds.high[b];
+    product = 40'(dm) * 40'(highest);
+    trigger_new(dm, chan_step - product[39:16] - 24'd60);
+    for (int b = 0; b < BANKS; b++) ids[b] = trig_window[b];
+    settle(4000);
+    for (int b = 0; b < BANKS; b++)
+      if (ids[b] >= 0)
+        expect_window(ids[b], $sformatf("seed %0d = %h", address % 4, value), -1,
+                      step_diff(win[ids[b]].stop, win[ids[b]].start), 0, 1, int'(win[ids[b]].start));
+  endtask
+
+  // seeds, margins latched per trigger, ignored addresses
+  task automatic test_seeds();
+    logic [23:0] base;
+    logic [39:0] product;
+    int          first [BANKS];
+    int          second [BANKS];
+    int          third [BANKS];
+
+    fill(520);
+    seed_then_trigger(4 * part, 24'h00A000, 16'd200);
+    seed_then_trigger(4 * part + 1, 24'hFFFC80, 16'd200);
+    seed_then_trigger(4 * part + 2, 24'h000020, 16'd200);
+    seed_then_trigger(4 * part + 3, 24'hFFFFFF, 16'd200);
+    seed_then_trigger(4 * ((part + 3) % 4), 24'h7FFFFF, 16'd200);
+    seed_then_trigger(4 * part + 1, 24'h000200, 16'd300);
+    seed_then_trigger(4 * ((part + 1) % 4) + 2, 24'h001000, 16'd300);
+
+    // a product that needs all 40 bits
+    seed_then_trigger(4 * part + 3, 24'h000000, 16'd100);
+    seed_then_trigger(4 * part + 2, 24'h000000, 16'd100);
+    seed_then_trigger(4 * part + 1, 24'hFFFFF8, 16'd100);
+    seed_then_trigger(4 * part, 24'h1F0000, 16'd61440);
+
+    // a falling then rising K, so the least K of an octet lies inside it
+    seed_then_trigger(4 * part, 24'h030000, 16'd40);
+    seed_then_trigger(4 * part + 2, 24'h000200, 16'd40);
+    seed_then_trigger(4 * part + 1, 24'hFFE000, 16'd40);
+    seed_then_trigger(4 * part + 1, 24'h000000, 16'd40);
+    seed_then_trigger(4 * part + 2, 24'h000000, 16'd40);
+
+    // a seed write right behind a trigger leaves that trigger on the old bounds
+    align_banks();
+    product = 40'd90 * 40'(bounds.high[3] > bounds.high[0] ? bounds.high[3] : bounds.high[0]);
+    trigger_new(16'd90, chan_step - product[39:16] - 24'd60);
+    for (int b = 0; b < BANKS; b++) first[b] = trig_window[b];
+    write_config(8'h10 + 8'(4 * part), 24'h008000);
+    settle(4000);
+    for (int b = 0; b < BANKS; b++)
+      expect_window(first[b], "seed write behind a trigger", -1,
+                    step_diff(win[first[b]].stop, win[first[b]].start), 0, 1, int'(win[first[b]].start));
+
+    // margins in force at decode hold for all four octets
+    seed_then_trigger(4 * part, 24'h004000, 16'd100);
+    set_margins(16, 16);
+    align_banks();
+    base = wp[0];
+    trigger_new(16'd100, base - 24'd150);
+    for (int b = 0; b < BANKS; b++) first[b] = trig_window[b];
+    write_config(8'h00, 24'd40);
+    trigger_new(16'd101, base - 24'd100);
+    for (int b = 0; b < BANKS; b++) second[b] = trig_window[b];
+    write_config(8'h01, 24'd3);
+    trigger_new(16'd102, base - 24'd50);
+    for (int b = 0; b < BANKS; b++) third[b] = trig_window[b];
+    settle(4000);
+    for (int b = 0; b < BANKS; b++) begin
+      expect_window(first[b], "margins 16 and 16 before a write", -1,
+                    step_diff(win[first[b]].stop, win[first[b]].start), 0, 1, int'(win[first[b]].start));
+      expect_window(second[b], "margins 40 and 16", -1,
+                    step_diff(win[second[b]].stop, win[second[b]].start), 0, 1, int'(win[second[b]].start));
+      expect_window(third[b], "margins 40 and 3", -1,
+                    step_diff(win[third[b]].stop, win[third[b]].start), 0, 1, int'(win[third[b]].start));
+    end
+
+    set_margins(0, 0);
+    write_config(8'h0F, 24'h00FFFF);
+    write_config(8'h02, 24'h000100);
+    trigger_new(16'd0, chan_step - 24'd20);
+    trigger_new(16'd100, chan_step - 24'd40);
+    wait_all_done(6000);
+    check_quiet("seeds");
+  endtask
+
+  // resets in mid-traffic and a command in the first cycle after release
+  task automatic test_reset();
+    logic [23:0] base;
+    int          ids [BANKS];
+    int          later [BANKS];
+
+    fill(520);
+    set_margins(200, 10);
+    trigger_new(16'd8, chan_step - 24'd100);
+    trigger_new(16'd8, chan_step + 24'd100);
+    while (!(pk_open && pk_words >= 10)) clock(1);
+
+    reset_partition(RESET_CYCLES);
+    trigger_new(16'd8, 24'd0);
+    for (int b = 0; b < BANKS; b++) ids[b] = trig_window[b];
+    clock(8);
+    trigger_new(16'd9, 24'd1);
+    for (int b = 0; b < BANKS; b++) later[b] = trig_window[b];
+    wait_all_done(4000);
+    for (int b = 0; b < BANKS; b++) begin
+      expect_window(ids[b], "command in the first cycle after release", -1, 17, 16, 1, 0);
+      expect_window(later[b], "span before step 0", -1, 18, 15, 1, 0);
+    end
+    check_quiet("first reset");
+
+    // nothing may come out after a reset when nothing was sent
+    fill(520);
+    set_margins(300, 0);
+    trigger_new(16'd8, chan_step - 24'd50);
+    write_config(8'h10 + 8'(4 * part), 24'h00F000);
+    drain_mode = DRAIN_OFF;
+    clock(30);
+    write_config(8'h00, 24'd5);
+    clock(2);
+    reset_partition(RESET_CYCLES);
+    drain_mode = DRAIN_FULL;
+    expect_silence = 1'b1;
+    clock(200);
+    expect_silence = 1'b0;
+    check_quiet("silent reset");
+
+    // the written count limits what a span may reach after reset
+    fill(100);
+    hold_channel();
+    base = wp[0];
+    set_margins(100, 0);
+    trigger_new(16'd8, base - 24'd51);
+    for (int b = 0; b < BANKS; b++) ids[b] = trig_window[b];
+    settle(2000);
+    for (int b = 0; b < BANKS; b++)
+      expect_window(ids[b], "older than the written words", 2, int'(base) - 50, 151 - int'(base), 1, 0);
+    release_channel();
+
+    // a reset in the middle of a seed recurrence
+    write_config(8'h10 + 8'(4 * part), 24'h020000);
+    clock(5);
+    reset_partition(RESET_CYCLES);
+    fill(60);
+    trigger_new(16'd90, chan_step - 24'd30);
+    wait_all_done(4000);
+    check_quiet("reset");
+  endtask
+
+  // random commands, stalls and channelizer gaps under the top's rules
+  task automatic test_random();
+    logic [23:0] arrival;
+    logic [15:0] dm;
+    int          choice;
+    int          slot;
+    int          window;
+    int          diff;
+
+    chan_gap_pct = 12;
+    fill(520);
+    for (int n = 0; n < 400 && cycle < 60000; n++) begin
+      choice = stimulus_below(100);
+      dm = 16'(10 * stimulus_range(1, 4));
+      if (verbose)
+        $display("random %0d at cycle %0d: choice %0d, credits %0d, parking %0d %0d %0d %0d", n, cycle, choice,
+                 cmd_credits, park_credits[0], park_credits[1], park_credits[2], park_credits[3]);
+      if (choice < 35) begin
+        trigger_new(dm, chan_step - 24'(stimulus_range(30, 420)));
+      end else if (choice < 55) begin
+        trigger_new(dm, chan_step + 24'(stimulus_range(0, 60)));
+      end else if (choice < 62) begin
+        trigger_new(dm, chan_step - 24'(stimulus_range(470, 560)));
+      end else if (choice < 80) begin
+        slot = -1;
+        window = margin_pre + margin_post + 1;
+        for (int i = 3; i >= 0; i--)
+          if (hist_merge[i] && hist_dm[i] == dm) slot = i;
+        if (slot >= 0) begin
+          diff = stimulus_range(-(window - 1), window - 1);
+          trigger_cont(dm, hist_time[slot] + 24'(diff), slot);
+        end else begin
+          trigger_new(dm, chan_step - 24'(stimulus_range(0, 100)));
+        end
+      end else if (choice < 88) begin
+        set_margins(stimulus_range(0, 40), stimulus_range(0, 40));
+      end else if (choice < 91) begin
+        write_config(8'h10 + 8'(4 * part), 24'(stimulus_range(24'h001000, 24'h006000)));
+        write_config(8'h11 + 8'(4 * part), 24'(stimulus_range(-64, 64)));
+      end else if (choice < 95) begin
+        drain_mode = DRAIN_OFF;
+        drain_until = cycle + stimulus_range(10, 250);
+      end else begin
+        drain_mode = DRAIN_RANDOM;
+        drain_pct = stimulus_range(30, 90);
+        drain_until = cycle + stimulus_range(50, 400);
+      end
+      clock(stimulus_range(1, 40));
+    end
+    drain_until = 0;
+    drain_mode = DRAIN_FULL;
+    wait_all_done(20000);
+    check_quiet("random");
+  endtask
+
+  initial begin
+    int limit;
+
+    test_name = "none";
+    part = 0;
+    seed = 1;
+    errors = 0;
+    limit = 300000;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("part=%d", part));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cycles=%d", limit));
+    verbose = $test$plusargs("verbose");
+    rng_stimulus = 32'h1234567 ^ (32'(seed) * 32'h9E3779B9);
+    rng_channel = 32'h7654321 ^ (32'(seed) * 32'h85EBCA6B);
+    rng_drain = 32'h2468ACE ^ (32'(seed) * 32'hC2B2AE35);
+
+    part_id = 2'(part);
+    rst_n = 1'b0;
+    cw_valid = 1'b0;
+    cw_bank = 2'd0;
+    cw_data = 64'd0;
+    tc_valid = 1'b0;
+    tc_data = 64'd0;
+    rd_ready = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 6'd0;
+    chan_offset = 24'd0;
+    chan_step = 24'd0;
+    chan_enable = 1'b0;
+    chan_hold = 1'b0;
+    chan_idle = 1'b0;
+    chan_gap_pct = 0;
+    chan_from = 32'h7FFFFFFF;
+    drain_mode = DRAIN_FULL;
+    drain_pct = 100;
+    drain_until = 0;
+    last_stall = -1000;
+    last_word = 0;
+    watching = 1'b0;
+    watch_from = 32'h7FFFFFFF;
+    reset_quiet_from = 32'h7FFFFFFF;
+    expect_silence = 1'b0;
+    win_cursor = 0;
+    commands_sent = 0;
+    credit_pulses = 0;
+    credit_waits = 0;
+    data_words = 0;
+    headers = 0;
+    rate_on = 1'b0;
+    oldest_expected = 12'd0;
+    reset_model();
+
+    fork
+      begin
+        while (cycle < limit) @(posedge clk_core);
+        fail($sformatf("watchdog: run still going after %0d cycles", limit));
+        $display("BENCH FAIL %s: %0d mismatches", test_name, errors);
+        $finish;
+      end
+    join_none
+
+    clock(3);
+    reset_partition(RESET_CYCLES + 4);
+    chan_enable = 1'b1;
+
+    case (test_name)
+      "read_rate": test_read_rate();
+      "latency": test_latency();
+      "fullrate": test_fullrate();
+      "segments": test_segments();
+      "stall": test_stall();
+      "overrun": test_overrun();
+      "continuation": test_continuation();
+      "credits": test_credits();
+      "tags": test_tags();
+      "seeds": test_seeds();
+      "reset": test_reset();
+      "random": test_random();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+
+    $display("%s: %0d commands, %0d headers, %0d data words in %0d cycles", test_name, commands_sent, headers,
+             data_words, cycle);
+    foreach (fail_kinds[kind])
+      if (fail_kinds[kind] > 3) $display("  %0d times: %s", fail_kinds[kind], kind);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d mismatches", test_name, errors);
+    end
+    $finish;
+  end
+
+endmodule

@@ -580,6 +580,18 @@ package dsc_ref_pkg;
           windows[i].parked = 1'b1;
     endfunction
 
+    function void expect_parked_in(int partition);
+      foreach (windows[i])
+        if (windows[i].serial == serial - 1 && int'(windows[i].octet[3:2]) == partition)
+          windows[i].parked = 1'b1;
+    endfunction
+
+    function void release_parked(bit [11:0] tag);
+      foreach (windows[i])
+        if (windows[i].tag == tag)
+          windows[i].parked = 1'b0;
+    endfunction
+
     function int live_in_octet(int octet);
       return live[octet];
     endfunction

@@ -32,6 +32,7 @@ module dsc_top_tb;
     int        lost_low;
     int        lost_high;
     bit        parked;
+    int        parked_partition;
   } command_t;
 
   typedef struct {
@@ -264,6 +265,8 @@ module dsc_top_tb;
           board.expect_lost(command.lost_low, command.lost_high);
         if (result.accepted && command.parked)
           board.expect_parked();
+        if (result.accepted && command.parked_partition >= 0)
+          board.expect_parked_in(command.parked_partition);
         if (result.accepted && measure_armed && measure_serial < 0)
           measure_serial = board.serial - 1;
         last_trigger_cycle = core_cycle;
@@ -753,6 +756,7 @@ module dsc_top_tb;
     command.lost_low = -1;
     command.lost_high = -1;
     command.parked = 1'b0;
+    command.parked_partition = -1;
     return command;
   endfunction
 
@@ -768,6 +772,13 @@ module dsc_top_tb;
     command.lost_low = lost_low;
     command.lost_high = lost_high;
     command.parked = parked;
+    command_queue.push_back(command);
+  endtask
+
+  task automatic send_parked_trigger(bit [15:0] dm, step_t arrival, int partition);
+    command_t command;
+    command = plain(trigger_word(dm, arrival));
+    command.parked_partition = partition;
     command_queue.push_back(command);
   endtask
 
@@ -1028,6 +1039,8 @@ module dsc_top_tb;
 
   task automatic run_config();
     seed_set_t arch;
+    seed_set_t flat;
+    seed_set_t notch;
     step_t now;
     lossless = 1'b1;
     start_up();
@@ -1071,6 +1084,28 @@ module dsc_top_tb;
     send_trigger(16'd3, epoch_now() - 24'd50);
     send_status();
     wait_drain(60000);
+
+    // high code bits on a flat K
+    flat = '0;
+    flat[0] = 24'h000040;
+    for (int p = 0; p < 4; p++)
+      send_seeds(p, flat);
+    send_trigger(16'hffff, epoch_now() - 24'd120);
+    send_trigger(16'ha5a5, epoch_now() - 24'd120);
+    send_trigger(16'h2000, epoch_now() - 24'd120);
+    wait_drain(20000);
+
+    // K is 236 at edges 5 to 7 and 237 at edge 8, so the greatest K of octet 0 rests on bit 0 alone
+    notch[0] = 24'd201;
+    notch[1] = 24'd15;
+    notch[2] = -24'sd5;
+    notch[3] = 24'd1;
+    for (int p = 0; p < 4; p++)
+      send_seeds(p, notch);
+    send_trigger(16'd277, epoch_now() - 24'd60);
+    send_trigger(16'd554, epoch_now() - 24'd60);
+    send_status();
+    wait_drain(20000);
   endtask
 
   task automatic run_sync();
@@ -1319,6 +1354,7 @@ module dsc_top_tb;
   endtask
 
   task automatic run_tags();
+    watchdog_cycles = 200000;
     lossless = 1'b0;
     start_up();
     wait_steps(20);
@@ -1336,6 +1372,76 @@ module dsc_top_tb;
     wait_drain(30000);
     if (board.pending_parked() != 16)
       fail($sformatf("%0d windows of the far trigger still parked, expected 16", board.pending_parked()));
+
+    tag_rule();
+  endtask
+
+  // a partition leads the tag rule only while no other one holds as old a tag, so each held window is delayed in
+  // one partition alone. fillers are lost whole, which costs one word per octet on the link.
+  task automatic tag_rule();
+    seed_set_t steep;
+    seed_set_t slope;
+    step_t now;
+    bit [11:0] first_held;
+    bit [11:0] last_held;
+    off_edge();
+    core_reset(RESET_MIN_NS);
+    wait_ready(READY_WITHIN_CYCLES + 4);
+    wait_steps(20);
+    send_margins(0, 0);
+    steep = '0;
+    steep[0] = 24'hffffff;
+    slope = '0;
+    slope[0] = 24'd1 << 16;
+    send_seeds(1, steep);
+    send_seeds(3, slope);
+    wait_commands();
+
+    // partition 1 holds its window for 6655 steps in the first entries, partition 3 for good in the last ones.
+    // the first is released by time, so fillers slower than that end the run with a window completed while parked.
+    now = epoch_now();
+    send_parked_trigger(16'd26, now, 1);
+    send_trigger(16'd0, now + 24'd30);
+    send_trigger(16'd0, now + 24'd31);
+    send_parked_trigger(16'hffff, now, 3);
+    wait_commands();
+    first_held = model.history_tag[3];
+    last_held = model.history_tag[0];
+
+    fill_tags(first_held);
+    if (board.pending_parked() != 8)
+      fail($sformatf("%0d held windows at the first tag limit, expected 8", board.pending_parked()));
+    reject_new_tags();
+
+    board.release_parked(first_held);
+    wait_drain(40000);
+    fill_tags(last_held);
+    if (board.pending_parked() != 4)
+      fail($sformatf("%0d held windows at the second tag limit, expected 4", board.pending_parked()));
+    reject_new_tags();
+  endtask
+
+  task automatic fill_tags(bit [11:0] held);
+    int count;
+    wait_commands();
+    count = int'(12'(held + 12'(TAG_REJECT_DISTANCE) - model.next_tag));
+    for (int i = 0; i < count; i++) begin
+      while (command_queue.size() > 1)
+        @(posedge clk_core);
+      send_trigger(16'(1 + i % 5), epoch_now() + step_t'(FAR_AHEAD + 256));
+    end
+    wait_drain(20000);
+    if (model.next_tag != held + 12'(TAG_REJECT_DISTANCE))
+      fail($sformatf("bench: next tag %0d with tag %0d held", model.next_tag, held));
+  endtask
+
+  // a trigger at every phase of the entry sweep, then a continuation
+  task automatic reject_new_tags();
+    for (int i = 0; i < 2 * N_PARK; i++)
+      send_trigger(16'(100 + i), epoch_now() - 24'd5, 1);
+    send_trigger(model.history_dm[0], model.history_arrival[0] - model.epoch_base, 0);
+    send_status();
+    wait_drain(20000);
   endtask
 
   task automatic run_overrun();

@@ -11,8 +11,9 @@ set trunk_layers Metal4-Metal5
 set trunk_ndr_width {Metal4 *2 Metal5 *2}
 set trunk_ndr_spacing {Metal4 *2 Metal5 *2}
 
-# hold is repaired at both corners with a margin for the SRAM inputs
-set hold_margin 0.1
+# hold is repaired at both corners with a margin for the SRAM inputs; at the top 0.1 ns left one staging
+# FIFO input 13 ps short at the fast corner in sign-off
+set hold_margin 0.15
 # the flow extracts at nominal RC and sign-off at 1.12 times the capacitance, worth about 0.2 ns on the
 # longest paths
 set setup_margin 0.2

@@ -14,6 +14,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# sign-off extracts 1.12 times the capacitance at the slow corner, so limits are repaired with a margin
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -205,7 +205,7 @@ Every window ends with exactly one closing packet: a header alone, with rd_last 
 window's total lost count and the span end as its block time. It follows the window's last data segment, and the
 entry is freed (park_free pulse) with it. The final flag is never set on a data segment, because a segment can
 still be cut at the guard or at an unwritten word after its header has left. In the closing packet of a window that
-had data segments, first and overrun are 0. A window that has no word left to read (wholly lost, or a span taken as
+had data segments, first is 0, and overrun is set only if words were lost since the last data segment. A window that has no word left to read (wholly lost, or a span taken as
 lost whole) gives its closing packet alone, with first, overrun and final set.
 Such an entry goes ahead of every ready entry of its bank in the grant, lowest index first. An overrun entry picked
 while another segment of the partition is open, or while no word of its span is readable yet, is moved and its lost
@@ -277,7 +277,8 @@ cap_tvalid         low from the assertion of rst_link_n. A core reset alone leav
 cap_tready         ignored while cap_tvalid is low
 rd_*, tc_credit,   cleared by the second edge after the partition's rst_n falls and low while it stays low.
 park_free          tc_valid, cw_valid and rd_ready are ignored then, and the partition starts with CMD_SLOTS
-                   free slots, N_PARK/4 free entries per bank and RD_SKID read credits
+                   free slots, N_PARK/4 free entries per bank and RD_SKID read credits. Inputs are taken
+                   from the second edge after rst_n rises; the top sends nothing earlier
 tag_oldest         0 after reset, then as above
 =================  ==========================================================================================
 

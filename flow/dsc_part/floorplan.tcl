@@ -24,8 +24,9 @@ set core_w [expr {$core_h * $aspect_ratio}]
 # snap to the site grid so that rows fill the core
 set site_w 0.48
 set row_h 3.78
-set core_w [expr {ceil($core_w / $site_w) * $site_w}]
 set core_h [expr {ceil($core_h / $row_h) * $row_h}]
+# the 1.5:1 ratio holds for the die, margins included
+set core_w [expr {round((($core_h + 2 * $margin_y) * $aspect_ratio - 2 * $margin_x) / $site_w) * $site_w}]
 set die_w [expr {$core_w + 2 * $margin_x}]
 set die_h [expr {$core_h + 2 * $margin_y}]
 puts [format "outline: cells %.0f um2, SRAMs %.0f um2, die %.2f x %.2f um" $cell_area $sram_area $die_w $die_h]

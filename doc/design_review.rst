@@ -180,3 +180,17 @@ plusargs. Flow runs name the level and the stage.
        one header-only packet with its lost count before its entry is freed.
      - Partition bench run test=overrun, entries behind the guard with the span end inside the skip, and a
        window lost whole.
+   * - P1
+     - Found while the top testbench was written. With margins of 16 steps and arrivals 1,000, 1,010 and 990 of
+       one DM, the third trigger continues the second and its span is clipped to [974, 994), which overlaps the
+       first window [984, 1017) under the same tag, so steps 984 to 993 are sent twice.
+     - medium
+     - None yet. The continuation rule aligns only to the trigger it continues. Merging only beyond the chain's
+       latest arrival, or before its earliest, would close it. Listed as open.
+     - The reference model flags any such overlap; the top bench sends no such chain, so nothing runs it.
+   * - P2
+     - Found in the mutant runs. Partition 3's copy of its own number cannot differ from the tied value after the
+       first clock edge, so a mutant that holds its bit 0 at 1 changes no output.
+     - low
+     - None needed; the mutant is listed as a survivor that no test can catch.
+     - Top bench mutants run.

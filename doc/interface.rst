@@ -201,6 +201,12 @@ the span, when the next word is not yet written, or when the next word has reach
 write path takes the bank pauses the segment. The newest word of an open segment is held back until the next read is
 issued or the segment ends, so rd_last always marks the true last word.
 
+A segment starts only on an entry that is still eligible in the cycle it starts, and every overrun entry outside
+the open segment is skipped before the next write to its bank, so a waiting entry never ages past the guard. An
+entry with nothing left to read is granted first, whatever its age. The header of a segment is held back like its
+newest word, so a segment that ends before its first read gives a header-only packet with rd_last and without the
+final flag. tag_oldest counts the trigger whose spans are being parked.
+
 Every window ends with exactly one closing packet: a header alone, with rd_last on it, the final flag set, the
 window's total lost count and the span end as its block time. It follows the window's last data segment, and the
 entry is freed (park_free pulse) with it. The final flag is never set on a data segment, because a segment can

@@ -1,0 +1,278 @@
+Protocol models
+===============
+
+The parking protocol is checked in two Murphi models in ``model/`` before the parking store and sequencer RTL is
+written. The message model (``parking_messages.m``) follows commands, parking entries, packets and credits between
+the top's dispatch, the write path, the parking store, the sequencer and the drain, one message at a time. The
+pipeline model (``grant_pipeline.m``) follows one partition cycle by cycle, from the grant register to the output
+buffer. Both are explicit-state models checked with rumur, and every error trace is a counterexample to the
+protocol as modelled. The rules that follow from them are proposed for Interface, section Parking entries and
+reads, and listed below under Proposed contract changes.
+
+Running the models
+------------------
+
+``make model`` calls ``make -C model``, which generates the C verifier of each model with rumur, compiles it with
+``gcc -O2 -mcx16`` and runs it on two threads. Generated C, binaries and logs go to ``build/model/``. A model fails
+on an error trace, on a run longer than 300 s, and when rumur or the compiler is missing. The run is not part of
+CI. Deadlock is checked with invariants, because a rumur liveness property did not finish at these sizes.
+
+Times are held relative to the write pointer of the bank, so a write moves every time of that bank down by one and
+the absolute pointer is not part of the state. The protocol itself still compares times modulo the pointer width,
+as the RTL does, and the model checks that the true age of every waiting entry stays below half the pointer range.
+Idle fields (a free entry, a closed segment, an empty buffer slot) are undefined so that they add no states.
+
+Message model
+-------------
+
+The top holds a command credit count per partition, a parking credit count per bank and a read credit count per
+partition. It dispatches a trigger to every partition only when every partition has a command credit, every bank
+has a parking credit and the tag rule allows a new tag. A partition takes the command out of its queue (returning
+the command credit), parks one octet at a time (writing an entry, or returning the parking credit where the span
+is empty) and reads windows in segments. Each segment is a header and up to ``SEGMENT_WORDS`` data words. The drain
+takes whole packets from the partition streams in any order. The channelizer writes one time step into every bank
+at once.
+
+====================  ===================  =====================================
+Quantity              Model                Block
+====================  ===================  =====================================
+Partitions            2                    4
+Banks per partition   2                    4
+Entries per bank      2                    ``N_PARK/4``
+Write pointer         4 bits               24 bits
+Ring, guard           4 words, 1 word      512 words, 8 words
+Segment               2 words              64 words
+Span                  1 or 2 words         margins plus the dispersion sweep
+Command slots         2                    ``CMD_SLOTS`` = 2
+Read credits          2                    ``RD_SKID`` = 8
+Output buffer         2 words              reads in flight plus the header
+Tags, spare           4, 1                 4096, 64
+====================  ===================  =====================================
+
+A span is parked in one of four shapes relative to the write pointer: partly overwritten, half written, ahead, and
+at least a quarter of the pointer range ahead (lost whole). The full size does not finish in five minutes, so the
+model is run twice. The first run has two partitions with one entry per bank, and the second has one partition
+with two entries per bank and a late copy of tag_oldest at the top. Each collision of the protocol lies in one of
+the two runs, but two partitions that each hold two windows in one bank are never checked together.
+
+The model checks these properties:
+
+- Ownership. A trigger always finds a free entry in every bank, a freed entry or a credit is never returned
+  twice, command, parking and read credits are conserved, and no tag is handed out while an entry, the trigger
+  being parked or a queued command holds it. tag_oldest never steps back when an entry is written.
+- Data. Every word is read from the ring while it holds the word's time step.
+- Order. The drain sees a header first, then data words, and rd_last last, with no header inside a packet and
+  no word outside one.
+- Deadlock. In every reachable state some unit can move, or every held entry waits for words not yet written.
+- Pointer range. No waiting entry grows older than half the pointer range.
+
+The message model leaves out continuations and the merge history, configuration writes (which use a command credit
+like a trigger whose spans are all empty), time sync, resets, the link side and the staging FIFO. Messages take one
+step, credits return in the step that frees them (a later return only holds the top back), and the first run reads
+tag_oldest without delay, which the second run and the step-back assertion justify. Lost counts and the first and
+overrun flags are checked in the pipeline model.
+
+Pipeline model
+--------------
+
+The pipeline model holds every table of one partition: entries, written counts, write pointers, the registered
+grant of each bank, the segment state, the reads in flight, the output buffer with its held-back newest word, and
+the read credits. One rule is one core cycle. Its inputs are whether the time step carries channelizer words,
+whether the top returns a read credit, and which span, if any, the parking store writes.
+
+=====  ===========================================================================================
+Cycle  Work
+=====  ===========================================================================================
+t      grant of every bank computed from the registered entries and write pointers
+t+1    grant register read, segment started, header written into the output buffer
+t+2    first read issued from the entry's next time step, then one read a cycle
+t+3    address register at the SRAM pins, SRAM access at the end of the cycle
+t+4    DOUT register, word written into the output buffer at the end of the cycle
+=====  ===========================================================================================
+
+A channelizer word sits in the input register for one cycle and in the pin register for the next, and is written
+into the SRAM at the end of that cycle, when the write pointer also moves. A read issued while the input register
+holds a word for the same bank would meet that write at the SRAM, so the segment pauses for that cycle. A segment
+ends, in the cycle after its last read, after ``SEGMENT_WORDS`` words, at the end of the span, when the next word is
+not written, or when it has reached the guard. The words of a time step arrive one bank per cycle, in a step of four
+cycles, and a time step carries either all of its words or none.
+
+==================  ===================
+Quantity            Model
+==================  ===================
+Banks               2
+Entries per bank    2
+Write pointer       4 bits
+Ring, guard         4 words, 1 word
+Segment             2 words
+Span                1 to 3 words
+Time step           4 cycles
+Read credits        2
+Output buffer       3 words
+==================  ===================
+
+A ring of 8 words with a guard of 2 and 3-word segments ran past five minutes (over 15 million states), so the
+model was cut to a ring of 4 with a guard of 1. A guard of one word is the least that covers the two cycles from
+issue to the SRAM with one write to a bank every four cycles, so the guard is checked at its limit. A trigger parks
+the same span in both banks, one trigger at most in each time step, in one of three shapes: three words starting
+two steps behind the write pointer (two ready, one ahead), two words starting three steps behind (one lost), and a
+span a quarter of the pointer range ahead. Two triggers in successive steps give two entries of one bank whose ages
+differ by one, the case of design review finding O1.
+
+The pipeline model checks these properties:
+
+- Data. Every read reaches the SRAM while the ring holds its word, and never in a cycle in which the write path
+  has the bank.
+- Order. Every word issued is the next time step of its window, a header accounts for every skipped word in its
+  lost count and overrun flag, a closing header accounts for all that was not sent, and every packet holds words of
+  its header's entry only, with rd_last on its last word.
+- Ownership. A segment starts only on an eligible entry, and the output buffer never overflows.
+- Deadlock. While the top has room and the partition has work, the sequencer is never idle for four cycles in a
+  row, and an open packet always has more words coming.
+
+The pipeline model leaves out the top, the tags, more than two banks and different spans in the banks of one
+trigger. It spends one cycle on the header and one on the end of every segment, which gives about 14.8 words in 16
+cycles with 64-word segments and one write in 16 cycles. The RTL has to overlap the end of a segment with the start
+of the next to reach 15 words in 16 cycles, and that overlap, in which the grant register has not yet seen the last
+read, is not checked.
+
+Decisions
+---------
+
+The models fix these rules, which Interface does not settle.
+
+- A waiting entry that is overrun is skipped at once by the parking store (one entry per bank per cycle, the
+  overrun entry of greatest age outside the open segment), not only when a segment starts on it.
+- An entry with no word left to read (read to its end, skipped to its end, or a span lost whole) stays held until
+  its closing packet is written. It is granted ahead of every entry with words, because it needs one word.
+- The final flag is set only on the closing packet, a header-only packet that ends every window. It carries the
+  final lost count and, in bits 23:0, the end of the span.
+- The overrun flag is set when words of the window were lost since its previous packet.
+- The sequencer starts a segment from the grant register only if the granted entry is still eligible in the current
+  cycle.
+- A segment starts only when the output buffer has room for the header, and a read is issued only when it has room
+  for every read in flight and the new one.
+- The newest word of an open segment is held back, the header included, and rd_last is set on it in the output
+  buffer or in the read pipeline. A segment that ends before its first read is a header-only packet with rd_last
+  and without the final flag (an empty segment).
+- A word leaving DOUT enters the output buffer ahead of a header written in the same cycle.
+- tag_oldest counts the trigger that is being parked as held.
+- An overrun entry skips to the later of ``wp - 503`` and the oldest written word, and never past its end.
+
+Findings
+--------
+
+Each finding below is a counterexample of the model with the rule of Interface as written. The model switch that
+brings it back when set to false is given in parentheses. Sizes are those of the block.
+
+**Waiting entries wrap (SKIP_WAITING).** An overrun entry is skipped only when a segment starts on it. While the
+capture output is stalled, no segment starts, and the entry ages without limit. After 2^23 time steps (1.34 s) its
+age wraps and it looks 2^23 steps ahead. It is then read about 1.3 s later, with words of a later epoch and no
+overrun flag. The trace parks a partly overwritten span and writes until the age wraps. The parking store must
+therefore skip waiting overrun entries, and an entry with nothing left waits as a done entry whose age is not used.
+
+**Final flag on a cut segment (CLOSE_PACKET).** The header of a segment that should end the window carries the
+final flag, but the segment can still stop short. The trace starts a final segment of two written words, stalls the
+output after the header, and lets the second word reach the guard. The header said final, and the second word is
+lost. With that check removed, a second trace starts a segment whose last word is not yet written (no final flag),
+the word is written during the segment, and the window ends without any final header. Every window therefore ends
+with a header-only closing packet, and no data header carries the final flag.
+
+**tag_oldest steps back (OLDEST_WITH_WORK).** With no entry held, tag_oldest shows ``newest + 1`` from the cycle in
+which a trigger is taken out of the command queue until its first entry is written, and then steps back by one. The
+trace is trigger, decode, park. With that assertion removed, a late copy at the top (OLDEST_DELAY set to true) and
+one spare tag, a second trace hands out a tag that an entry still holds. The spare of 64 tags covers one step, and a
+continuation can step back by up to the merge history of four. With the trigger being parked counted in tag_oldest,
+it never steps back.
+
+**Segment on a stale grant (QUALIFY_GRANT).** The grant register is one cycle old when the sequencer uses it. In the
+trace a trigger parks a span before step 0 just after reset, the entry is overrun by the written count and skipped
+to the write pointer, and the sequencer then starts a segment on it from the register, which would read an unwritten
+word. A second trace parks a span lost whole, writes its closing packet and frees the entry, and in the next cycle
+the register still grants the freed entry. Without the skip unit of the first finding the trace is the same, because
+a segment start that only skips changes the entry too. The segment start is therefore qualified with the entry's
+current eligible bit.
+
+**Segment end after its last word left (HOLD_NEWEST).** If only data words are held back, a header can leave before
+the first read. In the trace the first word of a new segment reaches the guard in the cycle after the header was
+written, because a write arrived, and the segment ends with nothing left to mark with rd_last. The same happens
+when the output stalls while the next word reaches the guard. The header is therefore held back like a data word,
+and a segment that ends before its first read gives an empty segment.
+
+**Word from DOUT behind a new header.** In a first version of the pipeline model the sequencer wrote a closing
+header into the output buffer before the last data word of the previous segment, which left DOUT in the same cycle.
+The drain then saw a header inside an open packet. The fix is the ordering rule above.
+
+Proposed contract changes
+-------------------------
+
+Interface, section Parking entries and reads, would read as follows, in addition to what it states now.
+
+- The parking store skips every overrun entry outside the open segment before the next write to its bank, so no
+  waiting entry is ever more than 504 steps old. An entry with nothing left to read is granted first, whatever its
+  age.
+- A segment starts only on an entry that is eligible in the cycle in which the segment starts.
+- The newest word of an open segment, the header included, is held back until the next read is issued or the
+  segment ends. A segment that ends before its first read is a header-only packet with rd_last.
+- Every window ends with a header-only packet that carries the final flag, the final lost count and, in bits 23:0,
+  the end of its span. No other packet carries the final flag. The overrun flag marks a packet before which words
+  of the window were lost.
+- tag_oldest counts a trigger that is being parked as held.
+
+Results of the last run
+-----------------------
+
+The figures below are from the last ``make model``, run on two threads after ``make -C model clean``. No run found
+an error.
+
+==============================================  ===========  ============  ======
+Run                                             States       Rules fired   Time
+==============================================  ===========  ============  ======
+Messages, two partitions, one entry per bank    3,961,212    18,593,962    124 s
+Messages, one partition, two entries per bank   3,374,482    12,015,354    79 s
+Pipeline                                        6,500,699    17,200,436    141 s
+==============================================  ===========  ============  ======
+
+The whole ``make model`` took 6 min 16 s. The counterexamples were reproduced with the switches set as in each
+finding, in copies of the models under ``build/model/`` and in the run with one partition. The tag reuse with a late
+copy of tag_oldest took 67 s (1,833,318 states), and every other trace came within a second.
+
+Cases for the testbenches
+-------------------------
+
+Each counterexample gives a directed case. The partition cases run in the partition testbench with the channelizer
+at full rate unless a case says otherwise, and every packet is compared with the reference model.
+
+1. Long output stall. Use up the eight read credits with a window in bank 1 and withhold rd_ready. Park a window in
+   bank 0 with span ``[wp - 600, wp - 100)``, keep the channelizer running for 2^23 + 1,000 time steps (about 1.4 x
+   10^8 cycles, a long run), then return credits. The window gives exactly one packet, a header-only packet with the
+   overrun and final flags, lost count 500 and block time ``wp - 100`` of the park. No data word of its tag and
+   octet appears.
+2. Stall in the last segment. Park a window in bank 0 with span ``[wp - 440, wp - 400)``. Return read credits for
+   the header and ten data words only, hold rd_ready for 200 time steps, then return credits. The data packet ends
+   with rd_last on the last word sent and has no final flag. A header-only packet with the overrun and final flags
+   follows, whose lost count is 40 less the words sent.
+3. End written during the segment. Park a window in bank 0 with span ``[wp - 10, wp + 5)`` and keep rd_ready
+   returned. Data packets cover all 15 steps without the final flag, and a header-only packet with the final flag,
+   lost count 0 and block time ``wp + 5`` of the park follows.
+4. tag_oldest while parking. After reset, with no entry held, send one trigger with tag 0 and a span in every bank.
+   tag_oldest reads 0 in every cycle from the command's arrival until its last entry is written, and 1 once every
+   entry is freed.
+5. Trigger before step 0. In the first cycles after reset, park a window in bank 0 with span ``[-10, 5)`` in block
+   time. No read reaches an unwritten address, rd_data is never unknown in the four-state simulation, and the first
+   packet of the window has the overrun flag and lost count 10 and starts at block time 0.
+6. Window lost whole. Park a window whose span starts 2^22 + 100 steps ahead of the write pointer. Exactly one
+   packet follows for it, a header-only packet with the overrun and final flags, and exactly one park_free pulse for
+   its bank.
+7. Empty segment. With the output free, park a window in bank 0 with span ``[wp - 520, wp - 400)``, so that its
+   first segment starts 503 steps old, and repeat the case once for each of the 16 cycles of a time step as the park
+   cycle. In the runs where a write to bank 0 meets the segment start, a header-only packet with rd_last and without
+   the final flag comes first. Every data word that leaves belongs to a packet that ends with rd_last.
+8. Guard during an output stall. Withhold rd_ready while a segment of an old window is open, until its next word
+   reaches the guard. The last data word sent carries rd_last, and the window's next packet starts at a new header.
+9. Data word and header in one cycle. Let a segment of bank 0 be followed at once by the closing packet of a window
+   lost whole in bank 1, and sweep the park cycle of that window over 16 cycles. The last data word, with rd_last,
+   always leaves before the header-only packet.
+10. Ages one apart. Park two windows in bank 0 with starts one step apart (ages 300 and 299) and spans of 200 steps.
+    Every packet holds consecutive time steps of one window, and every segment starts on the window whose next word
+    is older at that time.

@@ -1,0 +1,591 @@
+-- sizes
+const
+  BANKS: 2;
+  ENTRIES: 2;
+  POINTER: 16;
+  HALF: POINTER / 2;
+  AHEAD: POINTER / 4;
+  RING: 4;
+  GUARD: 1;
+  SAFE: RING - GUARD;
+  SEGMENT_WORDS: 2;
+  SPAN_WORDS: 3;
+  STEP_CYCLES: 4;
+  RD_SKID: 2;
+  OUT_WORDS: 3;
+  STALL_LIMIT: 4;
+
+  -- the switches select the rules that the counterexamples forced
+  QUALIFY_GRANT: true;
+  HOLD_NEWEST: true;
+
+type
+  bank_t: 0..BANKS-1;
+  entry_t: 0..ENTRIES-1;
+  time_t: -POINTER..POINTER-1;
+  lost_t: 0..SPAN_WORDS;
+  written_t: 0..SAFE;
+  phase_t: 0..STEP_CYCLES-1;
+
+  -- times are held relative to the bank's write pointer
+  entry_r: record
+    held: boolean;
+    next: time_t;
+    finish: time_t;
+    done: boolean;
+    lost: lost_t;
+    skipped: boolean;
+    expect: time_t;
+    seen: lost_t;
+  end;
+
+  grant_r: record
+    valid: boolean;
+    entry: entry_t;
+    rank: time_t;
+  end;
+
+  slot_r: record
+    valid: boolean;
+    bank: bank_t;
+  end;
+
+  read_r: record
+    valid: boolean;
+    bank: bank_t;
+    entry: entry_t;
+    step: time_t;
+    last: boolean;
+    newest: boolean;
+  end;
+
+  word_r: record
+    header: boolean;
+    bank: bank_t;
+    entry: entry_t;
+    last: boolean;
+    newest: boolean;
+  end;
+
+  out_r: record
+    count: 0..OUT_WORDS;
+    slot: array [0..OUT_WORDS-1] of word_r;
+  end;
+
+  segment_r: record
+    open: boolean;
+    bank: bank_t;
+    entry: entry_t;
+    words: 0..SEGMENT_WORDS;
+  end;
+
+  packet_r: record
+    open: boolean;
+    bank: bank_t;
+    entry: entry_t;
+  end;
+
+var
+  -- write path
+  phase: phase_t;
+  step_valid: boolean;
+  input_word: slot_r;
+  pin_word: slot_r;
+  written: array [bank_t] of written_t;
+
+  -- parking store and grant
+  entry: array [bank_t] of array [entry_t] of entry_r;
+  grant: array [bank_t] of grant_r;
+
+  -- sequencer
+  segment: segment_r;
+  address_read: read_r;
+  dout_read: read_r;
+  out: out_r;
+  rd_credit: 0..RD_SKID;
+
+  -- observer
+  packet: packet_r;
+  stalled: 0..STALL_LIMIT;
+
+-- modular view
+function wrap(value: time_t): time_t;
+begin
+  if value >= HALF then
+    return value - POINTER;
+  elsif value < -HALF then
+    return value + POINTER;
+  else
+    return value;
+  endif;
+end;
+
+function age(e: entry_r): time_t;
+begin
+  return wrap(-e.next);
+end;
+
+function ready(e: entry_r): boolean;
+begin
+  return e.held & !e.done & age(e) >= 1;
+end;
+
+function overrun(b: bank_t; e: entry_r): boolean;
+begin
+  return e.held & !e.done & age(e) >= 1 & (age(e) >= SAFE | age(e) > written[b]);
+end;
+
+function eligible(b: bank_t; e: entry_r): boolean;
+begin
+  return e.held & (e.done | ready(e));
+end;
+
+-- done entries need one header word and go first
+function rank(e: entry_r): time_t;
+begin
+  if e.done then
+    return HALF;
+  else
+    return age(e);
+  endif;
+end;
+
+-- greatest age, ties to the lowest entry
+function bank_grant(b: bank_t): grant_r;
+var
+  g: grant_r;
+begin
+  undefine g;
+  g.valid := false;
+  for i: entry_t do
+    if eligible(b, entry[b][i]) & (!g.valid | rank(entry[b][i]) > g.rank) then
+      g.valid := true;
+      g.entry := i;
+      g.rank := rank(entry[b][i]);
+    endif;
+  endfor;
+  return g;
+end;
+
+function in_segment(b: bank_t; i: entry_t): boolean;
+begin
+  return segment.open & segment.bank = b & segment.entry = i;
+end;
+
+function in_flight(): 0..2;
+begin
+  return (address_read.valid ? 1 : 0) + (dout_read.valid ? 1 : 0);
+end;
+
+-- all that is left is lost, so the closing header must account for it
+procedure finish_window(var e: entry_r);
+begin
+  assert e.finish - e.expect = e.lost - e.seen "words of the window neither sent nor counted lost";
+  e.done := true;
+  undefine e.next;
+  undefine e.finish;
+  undefine e.expect;
+end;
+
+procedure skip(b: bank_t; var e: entry_r);
+var
+  target: time_t;
+begin
+  target := -(SAFE - 1);
+  if -written[b] > target then
+    target := -written[b];
+  endif;
+  if e.next < target then
+    if target >= e.finish then
+      e.lost := e.lost + e.finish - e.next;
+      e.next := e.finish;
+    else
+      e.lost := e.lost + target - e.next;
+      e.next := target;
+    endif;
+    e.skipped := true;
+    if e.next = e.finish then
+      finish_window(e);
+    endif;
+  endif;
+end;
+
+procedure push_out(w: word_r);
+begin
+  assert out.count < OUT_WORDS "output buffer overrun";
+  out.slot[out.count] := w;
+  out.count := out.count + 1;
+end;
+
+procedure clear_newest();
+begin
+  for k: 0..OUT_WORDS-1 do
+    if k < out.count then
+      out.slot[k].newest := false;
+    endif;
+  endfor;
+  if address_read.valid then
+    address_read.newest := false;
+  endif;
+  if dout_read.valid then
+    dout_read.newest := false;
+  endif;
+end;
+
+-- rd_last goes on the newest word of the segment, wherever it is
+procedure end_segment();
+var
+  found: boolean;
+begin
+  found := false;
+  for k: 0..OUT_WORDS-1 do
+    if k < out.count then
+      if out.slot[k].newest then
+        out.slot[k].last := true;
+        found := true;
+      endif;
+    endif;
+  endfor;
+  if address_read.valid & address_read.newest then
+    address_read.last := true;
+    found := true;
+  endif;
+  if dout_read.valid & dout_read.newest then
+    dout_read.last := true;
+    found := true;
+  endif;
+  assert found "segment ended after its last word left without rd_last";
+  clear_newest();
+
+  alias e: entry[segment.bank][segment.entry] do
+    if e.next = e.finish then
+      finish_window(e);
+    endif;
+  endalias;
+  undefine segment;
+  segment.open := false;
+end;
+
+-- write to bank b
+procedure advance(b: bank_t);
+begin
+  if written[b] < SAFE then
+    written[b] := written[b] + 1;
+  endif;
+  for i: entry_t do
+    alias e: entry[b][i] do
+      if e.held & !e.done then
+        e.next := e.next - 1;
+        e.finish := e.finish - 1;
+        e.expect := e.expect - 1;
+        assert e.next > -HALF "entry waited until its age wrapped";
+      endif;
+    endalias;
+  endfor;
+  if address_read.valid & address_read.bank = b then
+    address_read.step := address_read.step - 1;
+  endif;
+end;
+
+-- span shapes: half written, partly lost, too far
+const
+  SHAPES: 3;
+
+function shape_start(shape: 1..SHAPES): time_t;
+begin
+  switch shape
+    case 1: return -2;
+    case 2: return -3;
+  else
+    return AHEAD;
+  endswitch;
+end;
+
+function shape_words(shape: 1..SHAPES): lost_t;
+begin
+  switch shape
+    case 1: return SPAN_WORDS;
+    case 2: return 2;
+  else
+    return 1;
+  endswitch;
+end;
+
+startstate "reset"
+begin
+  phase := 0;
+  step_valid := false;
+  undefine input_word;
+  input_word.valid := false;
+  undefine pin_word;
+  pin_word.valid := false;
+  for b: bank_t do
+    written[b] := 0;
+    undefine grant[b];
+    grant[b].valid := false;
+    for i: entry_t do
+      undefine entry[b][i];
+      entry[b][i].held := false;
+    endfor;
+  endfor;
+  undefine segment;
+  segment.open := false;
+  undefine address_read;
+  address_read.valid := false;
+  undefine dout_read;
+  dout_read.valid := false;
+  undefine out;
+  out.count := 0;
+  rd_credit := RD_SKID;
+  undefine packet;
+  packet.open := false;
+  stalled := 0;
+end;
+
+-- one core cycle
+ruleset valid: boolean do
+ruleset credit: boolean do
+ruleset shape: 0..SHAPES do
+rule "cycle"
+  (valid -> phase = 0)
+  & (shape > 0 -> phase = STEP_CYCLES - 1
+                  & forall b: bank_t do exists i: entry_t do !entry[b][i].held endexists endforall)
+==>
+var
+  next_grant: array [bank_t] of grant_r;
+  room: boolean;
+  started: boolean;
+  start_bank: bank_t;
+  start_entry: entry_t;
+  best: time_t;
+  issued: read_r;
+  progress: boolean;
+  busy: boolean;
+  w: word_r;
+  found: boolean;
+  start: time_t;
+  words: lost_t;
+begin
+  -- grant from registered state
+  for b: bank_t do
+    next_grant[b] := bank_grant(b);
+  endfor;
+  room := out.count + in_flight() < OUT_WORDS;
+  busy := segment.open | out.count > 0 | in_flight() > 0
+        | exists b: bank_t do exists i: entry_t do eligible(b, entry[b][i]) endexists endexists;
+  progress := false;
+  started := false;
+  undefine issued;
+  issued.valid := false;
+
+  -- output register, newest word held back
+  if rd_credit > 0 & out.count > 0 & !(HOLD_NEWEST & out.slot[0].newest) then
+    w := out.slot[0];
+    for k: 0..OUT_WORDS-2 do
+      if k + 1 < out.count then
+        out.slot[k] := out.slot[k + 1];
+      endif;
+    endfor;
+    undefine out.slot[out.count - 1];
+    out.count := out.count - 1;
+    rd_credit := rd_credit - 1;
+    progress := true;
+
+    if w.header then
+      assert !packet.open "header inside an open packet";
+      if !w.last then
+        packet.open := true;
+        packet.bank := w.bank;
+        packet.entry := w.entry;
+      endif;
+    else
+      assert packet.open "data word outside a packet";
+      assert w.bank = packet.bank & w.entry = packet.entry "word of another window in the packet";
+      if w.last then
+        undefine packet;
+        packet.open := false;
+      endif;
+    endif;
+  endif;
+
+  -- a word from DOUT goes into the buffer ahead of a header written in the
+  -- same cycle, because it belongs to the segment before
+  if dout_read.valid then
+    w.header := false;
+    w.bank := dout_read.bank;
+    w.entry := dout_read.entry;
+    w.last := dout_read.last;
+    w.newest := dout_read.newest;
+    push_out(w);
+    undefine dout_read;
+    dout_read.valid := false;
+  endif;
+
+  -- segment start from the grant register, ties to the lowest bank
+  if !segment.open then
+    found := false;
+    best := -HALF;
+    for b: bank_t do
+      if grant[b].valid & (!found | grant[b].rank > best) then
+        found := true;
+        best := grant[b].rank;
+        start_bank := b;
+        start_entry := grant[b].entry;
+      endif;
+    endfor;
+    if found & room & (!QUALIFY_GRANT | eligible(start_bank, entry[start_bank][start_entry])) then
+      started := true;
+      progress := true;
+      alias e: entry[start_bank][start_entry] do
+        assert eligible(start_bank, e) "segment started on an entry that is not eligible";
+        if overrun(start_bank, e) then
+          skip(start_bank, e);
+        endif;
+        w.header := true;
+        w.bank := start_bank;
+        w.entry := start_entry;
+        if e.done then
+          assert e.skipped = (e.lost > e.seen) "overrun flag disagrees with the lost count";
+          w.last := true;
+          w.newest := false;
+          push_out(w);
+          undefine e;
+          e.held := false;
+        elsif ready(e) then
+          assert e.next - e.expect = e.lost - e.seen "header skips words it does not count lost";
+          assert e.skipped = (e.lost > e.seen) "overrun flag disagrees with the lost count";
+          e.expect := e.next;
+          e.seen := e.lost;
+          e.skipped := false;
+          w.last := false;
+          w.newest := true;
+          push_out(w);
+          segment.open := true;
+          segment.bank := start_bank;
+          segment.entry := start_entry;
+          segment.words := 0;
+        endif;
+      endalias;
+    endif;
+
+  -- segment reads, one word a cycle
+  else
+    alias e: entry[segment.bank][segment.entry] do
+      if segment.words = SEGMENT_WORDS | e.next = e.finish | age(e) < 1 | age(e) >= SAFE then
+        progress := true;
+        end_segment();
+      elsif input_word.valid & input_word.bank = segment.bank then
+        progress := true;
+      elsif room then
+        assert e.next = e.expect "word out of order";
+        clear_newest();
+        issued.valid := true;
+        issued.bank := segment.bank;
+        issued.entry := segment.entry;
+        issued.step := e.next;
+        issued.last := false;
+        issued.newest := true;
+        e.next := e.next + 1;
+        e.expect := e.expect + 1;
+        segment.words := segment.words + 1;
+        progress := true;
+      endif;
+    endalias;
+  endif;
+
+  -- overrun skip, one waiting entry per bank
+  for b: bank_t do
+    found := false;
+    for i: entry_t do
+      if !found & overrun(b, entry[b][i]) & !in_segment(b, i)
+         & !(started & start_bank = b & start_entry = i)
+         & forall j: entry_t do
+             (overrun(b, entry[b][j]) & !in_segment(b, j) -> age(entry[b][j]) <= age(entry[b][i]))
+           endforall then
+        found := true;
+        progress := true;
+        skip(b, entry[b][i]);
+      endif;
+    endfor;
+  endfor;
+
+  -- SRAM access and address register
+  if address_read.valid then
+    assert !(pin_word.valid & pin_word.bank = address_read.bank) "read and write at one SRAM edge";
+    assert address_read.step < 0 & address_read.step >= -written[address_read.bank]
+           & address_read.step >= -RING "word read is not in the ring";
+    dout_read := address_read;
+    undefine dout_read.step;
+  endif;
+  address_read := issued;
+
+  -- write path
+  if pin_word.valid then
+    advance(pin_word.bank);
+  endif;
+  pin_word := input_word;
+  if phase = 0 then
+    step_valid := valid;
+  endif;
+  if step_valid & phase < BANKS then
+    input_word.valid := true;
+    input_word.bank := phase;
+  else
+    undefine input_word;
+    input_word.valid := false;
+  endif;
+  phase := (phase + 1) % STEP_CYCLES;
+
+  -- one trigger a step, same span in every bank
+  if shape > 0 then
+    start := shape_start(shape);
+    words := shape_words(shape);
+    for b: bank_t do
+    found := false;
+    for i: entry_t do
+      if !found & !entry[b][i].held then
+        found := true;
+        alias e: entry[b][i] do
+          e.held := true;
+          e.seen := 0;
+          if wrap(start) >= AHEAD then
+            e.done := true;
+            e.lost := words;
+            e.skipped := true;
+          else
+            e.done := false;
+            e.lost := 0;
+            e.skipped := false;
+            e.next := start;
+            e.finish := start + words;
+            e.expect := start;
+          endif;
+        endalias;
+      endif;
+    endfor;
+    endfor;
+  endif;
+
+  for b: bank_t do
+    grant[b] := next_grant[b];
+  endfor;
+
+  -- credit back from the top
+  if credit & rd_credit < RD_SKID then
+    rd_credit := rd_credit + 1;
+  endif;
+
+  -- no cycle is lost while the top has room
+  if busy & !progress & rd_credit > 0 then
+    assert stalled + 1 < STALL_LIMIT "sequencer idle with work and room";
+    stalled := stalled + 1;
+  else
+    stalled := 0;
+  endif;
+end;
+end;
+end;
+end;
+
+invariant "an open packet has more words coming"
+  packet.open -> (segment.open | address_read.valid | dout_read.valid | out.count > 0);

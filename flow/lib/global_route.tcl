@@ -9,6 +9,9 @@ set_propagated_clock [all_clocks]
 # global route; the kit's tracks are full, so every layer keeps some room for vias
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_global_routing_layer_adjustment $signal_layers 0.3
+if {[file exists $::env(FLOW_DIR)/$::env(DESIGN)/pre_route.tcl]} {
+  source $::env(FLOW_DIR)/$::env(DESIGN)/pre_route.tcl
+}
 global_route -congestion_report_file $::env(OUT)/5_global_route.congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -17,6 +20,10 @@ report_worst_slack -min
 # sign-off extracts 1.12 times the capacitance at the slow corner, so limits are repaired with a margin
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# delay cells of the hold repair can end up driving long wires, so the limits are repaired once more
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental

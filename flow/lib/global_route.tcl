@@ -18,12 +18,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # sign-off extracts 1.12 times the capacitance at the slow corner, so limits are repaired with a margin
-repair_design -slew_margin 15 -cap_margin 15
+source $::env(FLOW_DIR)/lib/repair_limits.tcl
+repair_limits -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # delay cells of the hold repair can end up driving long wires, so the limits are repaired once more
-repair_design -slew_margin 15 -cap_margin 15
+repair_limits -slew_margin 15 -cap_margin 15
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental

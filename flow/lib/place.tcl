@@ -5,13 +5,8 @@ set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 buffer_ports
 
-# scan_en and test_mode are held by case analysis in every mode, so the repair would pass over them; they get
-# their buffer trees with the case analysis lifted, then the constraints are read again
-set static_ports [get_ports {scan_en test_mode}]
-unset_case_analysis $static_ports
-repair_design
-source $::env(FLOW_DIR)/lib/read_constraints.tcl
-repair_design
+source $::env(FLOW_DIR)/lib/repair_limits.tcl
+repair_limits
 repair_timing -setup -setup_margin 0.2
 detailed_placement
 improve_placement

@@ -15,8 +15,13 @@ Run    Level     Stage reached                WNS (ns)         TNS (ns)    Hold 
 02b    dsc_part  sign-off timing              -0.096 sign-off  -0.86                                    1,143,311
 03     dsc_part  whole sign-off, margin 0.2   +0.151 sign-off  0           +0.074              0 deck   1,151,621
 04     dsc_top   routed, first views          +1.57            0           -0.00     2,724 edges 0      9,933,242
-04     dsc_part  routed, per-pin ties         +0.55            0           +0.06     1 edge      0      1,173,528
+04     dsc_top   sign-off, 3 items failed     pass sign-off    0           -0.013                         9,933,242
+05     dsc_part  sign-off, 1 item failed      pass sign-off    0           pass                          1,179,047
+05     dsc_top   sign-off, 3 items failed     pass sign-off    0           pass      2,724 edges 0      10,044,960
+06     dsc_part  routed, repair with 400 um   +0.34            0           +0.08     1 edge      0      1,178,788
+06     dsc_top   routed, partition diodes     +1.20            0           +0.05                 0      10,053,414
 =====  ========  ===========================  ===============  ==========  ========  ==========  =====  ==============
 
 Records: "First synthesis and the parking-store size" (01), "Partition: first layout to routing" (02),
-"Partition: first whole sign-off" (03), "First routed top" (04).
+"Partition: first whole sign-off" (03), "First routed top" (04), "Second whole sign-offs of both levels" (05 and
+the fixes that run 06 carries). The top's area counts the four partitions as blocks.

@@ -25,3 +25,7 @@ Run    Level     Stage reached                WNS (ns)         TNS (ns)    Hold 
 Records: "First synthesis and the parking-store size" (01), "Partition: first layout to routing" (02),
 "Partition: first whole sign-off" (03), "First routed top" (04), "Second whole sign-offs of both levels" (05 and
 the fixes that run 06 carries). The top's area counts the four partitions as blocks.
+
+Each run's flow is that of a commit: 01 at dda1456 (and 7756233 for N_PARK = 32), 02 at e68e186 and 6b181e0, 03 at
+6b181e0, 04 at 3aecd7b, 05 at bffdb99 (partition, first run) and c3c29ed, 06 at b9e5ce3. Run 05 of the top used the
+partition of c3c29ed.

@@ -24,8 +24,10 @@ set tm1_pitch 50.4
 set m5_sram_width 3.0
 set m5_sram_pitch 25.2
 
-# placement
+# placement and repair; the test_mode tree spans the partition, and its wires are capped so that the clock
+# gates' test pins stay under the 1.0 ns limit
 set place_density 0.55
+set max_wire_length 400
 
 # scan: six chains on the core clock, stitched in bands of rows
 set scan_chains {{clk_core 0 6}}

@@ -18,13 +18,12 @@ Run    Level     Stage reached                WNS (ns)         TNS (ns)    Hold 
 04     dsc_top   sign-off, 3 items failed     pass sign-off    0           -0.013                         9,933,242
 05     dsc_part  sign-off, 1 item failed      pass sign-off    0           pass                          1,179,047
 05     dsc_top   sign-off, 3 items failed     pass sign-off    0           pass      2,724 edges 0      10,044,960
-06     dsc_part  routed, repair with 400 um   +0.34            0           +0.08     1 edge      0      1,178,788
-06     dsc_top   routed, partition diodes     +1.20            0           +0.05                 0      10,053,414
+06     dsc_part  sign-off, repair with 400 um pass sign-off    0           pass                0 deck 1,178,788
+06     dsc_top   sign-off of 5 checks         pass sign-off    0           pass      none        0      10,041,878
 =====  ========  ===========================  ===============  ==========  ========  ==========  =====  ==============
 
 Records: "First synthesis and the parking-store size" (01), "Partition: first layout to routing" (02),
-"Partition: first whole sign-off" (03), "First routed top" (04), "Second whole sign-offs of both levels" (05 and
-the fixes that run 06 carries). The top's area counts the four partitions as blocks.
+"Partition: first whole sign-off" (03), "First routed top" (04), "Second whole sign-offs of both levels" (05), "Third layouts: partition sign-off and the top's checks" (06). The top's area counts the four partitions as blocks.
 
 Each run's flow is that of a commit: 01 at dda1456 (and 7756233 for N_PARK = 32), 02 at e68e186 and 6b181e0, 03 at
 6b181e0, 04 at 3aecd7b, 05 at bffdb99 (partition, first run) and c3c29ed, 06 at b9e5ce3. Run 05 of the top used the

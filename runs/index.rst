@@ -26,5 +26,5 @@ Records: "First synthesis and the parking-store size" (01), "Partition: first la
 "Partition: first whole sign-off" (03), "First routed top" (04), "Second whole sign-offs of both levels" (05), "Third layouts: partition sign-off and the top's checks" (06). The top's area counts the four partitions as blocks.
 
 Each run's flow is that of a commit: 01 at dda1456 (and 7756233 for N_PARK = 32), 02 at e68e186 and 6b181e0, 03 at
-6b181e0, 04 at 3aecd7b, 05 at bffdb99 (partition, first run) and c3c29ed, 06 at b9e5ce3. Run 05 of the top used the
+6b181e0, 04 at 3aecd7b, 05 at bffdb99 (partition, first run) and c3c29ed, 06 at 627f2d2 (the partition's layout is also that of b9e5ce3). Run 05 of the top used the
 partition of c3c29ed.

@@ -1425,6 +1425,19 @@ module dsc_part_tb;
     if (tag_oldest != 12'(held))
       fail($sformatf("tag_oldest %0d with tag %0d parked across the wrap", tag_oldest, held));
     wait_all_done(8000);
+
+    // an entry nearly a whole tag space behind newest
+    align_banks();
+    base = wp[0];
+    trigger_new(16'd45, base + 24'd5000);
+    held = trig_tag;
+    while (next_tag != 12'(held + 3821)) trigger_new(16'd42, chan_step - 24'd700);
+    trigger_new(16'd46, chan_step + 24'd40);
+    settle(4000);
+    check_quiet("far behind newest");
+    if (tag_oldest != 12'(held))
+      fail($sformatf("tag_oldest %0d with tag %0d parked 3821 tags behind newest %0d", tag_oldest, held, newest));
+    wait_all_done(120000);
     check_quiet("tags");
   endtask
 
@@ -1476,6 +1489,9 @@ module dsc_part_tb;
     seed_then_trigger(4 * part + 1, 24'hFFE000, 16'd40);
     seed_then_trigger(4 * part + 1, 24'h000000, 16'd40);
     seed_then_trigger(4 * part + 2, 24'h000000, 16'd40);
+
+    // the low partial product carries into the least delay
+    seed_then_trigger(4 * part, 24'h0012F8, 16'd256);
 
     // a seed write right behind a trigger leaves that trigger on the old bounds
     align_banks();

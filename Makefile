@@ -175,9 +175,9 @@ test-check-floorplan: $(PART)/pnr/check_floorplan.log
 # refusal tests of the project's own checks; every step runs, and the last line counts them
 SIGNOFF_JOBS ?= 8
 ci-function-part:
-	signoff run signoff/dsc_part.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part
+	signoff run signoff/dsc_part.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part
 ci-function-top:
-	signoff run signoff/dsc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top
+	signoff run signoff/dsc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top
 ci-early-part: $(PART)/pnr/2_global_place.odb
 	signoff run signoff/dsc_part.toml --early $(PART)/pnr/2_global_place.def --out $(BUILD)/signoff/early_part
 ci-early-top: $(TOP)/synth/synth.v $(EARLY_VIEWS)

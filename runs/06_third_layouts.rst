@@ -15,8 +15,9 @@ Partition
 
 The whole sign-off (``signoff run signoff/dsc_part.toml -j 8 --record``) passed lock, design, size, structure,
 antenna, crossings, grid, equiv, placement, parasitics, electrical, slack, corners, lvs, constrained, exceptions,
-clocks, sdc, macros, routing, power, coverage, bench, gatesim, ir and rtl. Its result on the remaining checks is
-in the README and ``signoff/pending``.
+clocks, sdc, macros, routing, power, coverage, bench, gatesim, ir, rtl and mutants. Its DRC with the kit's extra
+rules had not finished when the session's runs ended after 45 minutes, so it has no verdict and no row in
+``runs/signoff.csv``; the layout before it passed the same deck (run 05).
 
 Top
 ---

@@ -13,11 +13,17 @@ and no router violation. The partition's layout came out byte for byte as before
 Partition
 ---------
 
-The whole sign-off (``signoff run signoff/dsc_part.toml -j 8 --record``) passed lock, design, size, structure,
-antenna, crossings, grid, equiv, placement, parasitics, electrical, slack, corners, lvs, constrained, exceptions,
-clocks, sdc, macros, routing, power, coverage, bench, gatesim, ir, rtl and mutants. Its DRC with the kit's extra
-rules had not finished when the session's runs ended after 45 minutes, so it has no verdict and no row in
-``runs/signoff.csv``; the layout before it passed the same deck (run 05).
+The whole sign-off (``signoff run signoff/dsc_part.toml -j 8 --record``, 47 minutes) passed:
+
+.. code-block:: text
+
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: synth_cells=24887 die_area_um2=2.3197e+06 core_area_um2=2.2809e+06 cell_area_um2=5.7838e+05
+            power_mw=8.8061 period_ns=8.695 setup_slack_ns=0.35428 hold_slack_ns=0.061337 timed_endpoints=18712
+   SIGNOFF PASS dsc_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+DRC with the kit's extra rules, LVS, antenna, equivalence, the RTL check, gatesim, coverage, mutants, power and
+static IR drop all passed, so the partition is signed off on this layout.
 
 Top
 ---

@@ -1,0 +1,31 @@
+name,figure,value
+dsc_part,bench_part_credit_latency,3
+dsc_part,bench_part_free_latency,5
+dsc_part,bench_part_header_latency,10
+dsc_part,bench_part_read_pct,93.9
+dsc_part,cell_area_um2,578378
+dsc_part,core_area_um2,2.28088e+06
+dsc_part,die_area_um2,2.3197e+06
+dsc_part,excepted_endpoints,0
+dsc_part,exceptions,4
+dsc_part,hold_slack_ns,0.061337
+dsc_part,period_ns,8.695
+dsc_part,power_mw,8.80614
+dsc_part,setup_slack_ns,0.354284
+dsc_part,synth_cells,24887
+dsc_part,timed_endpoints,18712
+dsc_part,wire_length_um,1.82001e+06
+dsc_top,bench_drain_pct,100
+dsc_top,cell_area_um2,464862
+dsc_top,core_area_um2,1.04047e+07
+dsc_top,die_area_um2,1.04899e+07
+dsc_top,excepted_endpoints,118
+dsc_top,exceptions,13
+dsc_top,hold_slack_ns,0.081809
+dsc_top,max_delays_ns,8
+dsc_top,period_ns,8.695
+dsc_top,power_mw,20.6821
+dsc_top,setup_slack_ns,1.05749
+dsc_top,synth_cells,10726
+dsc_top,timed_endpoints,19235
+dsc_top,wire_length_um,2.12656e+06

@@ -8,21 +8,21 @@ partition ``dsc_part`` alone for checks at its own level. ``make handoff`` colle
 Views
 -----
 
-=====================  ===========================================================================================
-View                   Contents
-=====================  ===========================================================================================
-``LEVEL.gds``          the layout with the kit's cells and SRAMs, pins on their drawing layers
-``LEVEL.lef``          abstract with pins on Metal2 to Metal4, supply pins on TopMetal1 (partition) and
-                       TopMetal2 (top), obstructions of every routing layer in use
-``LEVEL_slow.lib``     timing model at slow_1p08V_125C, written in a session of one corner from constraints
-``LEVEL_typ.lib``      without driving cells, with the clock tree's insertion delay as max_clock_tree_path
-``LEVEL_fast.lib``     (typ_1p20V_25C and fast_1p32V_m40C)
-``LEVEL.v``            the routed netlist without fill cells, scan chains stitched
-``LEVEL.spef``         parasitics of the kit's extraction rules at nominal RC
-``LEVEL.*.sdc``        constraints by mode (func, shift) with their fragments and the generated ``grade.sdc``
-``grade.tcl``          the long-life grade script that writes ``grade.sdc`` from the installed kit
-``clock_trunks.*.rpt`` the report of every clock trunk net against the layer and width rule
-=====================  ===========================================================================================
+========================  ===========================================================================================
+View                      Contents
+========================  ===========================================================================================
+``LEVEL.gds``             the layout with the kit's cells and SRAMs, pins on their drawing layers
+``LEVEL.lef``             abstract with pins on Metal2 to Metal4, supply pins on TopMetal1 (partition) and
+                          TopMetal2 (top), obstructions of every routing layer in use
+``LEVEL_slow.lib``        timing model at slow_1p08V_125C, written in a session of one corner from constraints
+``LEVEL_typ.lib``         without driving cells, with the clock tree's insertion delay as max_clock_tree_path
+``LEVEL_fast.lib``        (typ_1p20V_25C and fast_1p32V_m40C)
+``LEVEL.v``               the routed netlist without fill cells, scan chains stitched
+``LEVEL.spef``            parasitics of the kit's extraction rules at nominal RC
+``LEVEL.*.sdc``           constraints by mode (func, shift) with their fragments and the generated ``grade.sdc``
+``grade.tcl``             the long-life grade script that writes ``grade.sdc`` from the installed kit
+``clock_trunks.*.rpt``    the report of every clock trunk net against the layer and width rule
+========================  ===========================================================================================
 
 The Liberty views carry the long-life derates only where the constraints apply them: a parent that times the block
 from its Liberty must source ``grade.sdc`` with ``SIGNOFF_CORNER`` set to the corner of the session, as the

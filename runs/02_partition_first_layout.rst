@@ -16,15 +16,15 @@ to global route, so the growth factor was set to 1.34. The next run gave a die o
 Timing
 ------
 
-==============================  ==========  ==========  ===============
-Stage                           Setup WNS   Hold WNS    Area (um2)
-==============================  ==========  ==========  ===============
-global placement, before repair -1.12 ns                1,008,587 synth
-placement after repair          +0.42 ns               1,105,901
-clock tree                      +0.19 ns    +0.10 ns    1,143,499
-global route                    +0.31 ns    +0.10 ns    1,145,731
-routed, extracted (flow)        +0.14 ns    +0.06 ns    1,143,311
-==============================  ==========  ==========  ===============
+===============================  ==========  ==========  ===============
+Stage                            Setup WNS   Hold WNS    Area (um2)
+===============================  ==========  ==========  ===============
+global placement, before repair  -1.12 ns                1,008,587 synth
+placement after repair           +0.42 ns                1,105,901
+clock tree                       +0.19 ns    +0.10 ns    1,143,499
+global route                     +0.31 ns    +0.10 ns    1,145,731
+routed, extracted (flow)         +0.14 ns    +0.06 ns    1,143,311
+===============================  ==========  ==========  ===============
 
 Global routing left two gcell edges one or two tracks over their adjusted capacity, with free tracks beside them,
 and detailed routing finished with no violation.

@@ -6,21 +6,21 @@ long-life derates and 0.3 ns setup uncertainty, from the flow's own timing unles
 Overflow is the global router's count of gcell edges over their adjusted capacity. DRC is the router's own count
 after detailed routing, or the sign-off deck where it ran. Area is the standard-cell and SRAM area.
 
-=====  ========  ===========================  ===============  ==========  ========  ==========  =====  ==============
-Run    Level     Stage reached                WNS (ns)         TNS (ns)    Hold      Overflow    DRC    Area (um2)
-=====  ========  ===========================  ===============  ==========  ========  ==========  =====  ==============
-01     both      synthesis, N_PARK 32 and 16  -1.23 (synth)    -26.6                                    1,008,587
-02a    dsc_part  placement, growth 1.15       +0.42            0                                        1,105,901
-02b    dsc_part  routed, growth 1.34          +0.14            0           +0.06     2 edges     0      1,143,311
-02b    dsc_part  sign-off timing              -0.096 sign-off  -0.86                                    1,143,311
-03     dsc_part  whole sign-off, margin 0.2   +0.151 sign-off  0           +0.074              0 deck   1,151,621
-04     dsc_top   routed, first views          +1.57            0           -0.00     2,724 edges 0      9,933,242
-04     dsc_top   sign-off, 3 items failed     pass sign-off    0           -0.013                         9,933,242
-05     dsc_part  sign-off, 1 item failed      pass sign-off    0           pass                          1,179,047
-05     dsc_top   sign-off, 3 items failed     pass sign-off    0           pass      2,724 edges 0      10,044,960
-06     dsc_part  sign-off, repair with 400 um pass sign-off    0           pass                0 deck 1,178,788
-06     dsc_top   sign-off of 5 checks         pass sign-off    0           pass      none        0      10,041,878
-=====  ========  ===========================  ===============  ==========  ========  ==========  =====  ==============
+=====  ========  ============================  ===============  ==========  ========  ===========  ======  ==============
+Run    Level     Stage reached                 WNS (ns)         TNS (ns)    Hold      Overflow     DRC     Area (um2)
+=====  ========  ============================  ===============  ==========  ========  ===========  ======  ==============
+01     both      synthesis, N_PARK 32 and 16   -1.23 (synth)    -26.6                                      1,008,587
+02a    dsc_part  placement, growth 1.15        +0.42            0                                          1,105,901
+02b    dsc_part  routed, growth 1.34           +0.14            0           +0.06     2 edges      0       1,143,311
+02b    dsc_part  sign-off timing               -0.096 sign-off  -0.86                                      1,143,311
+03     dsc_part  whole sign-off, margin 0.2    +0.151 sign-off  0           +0.074                 0 deck  1,151,621
+04     dsc_top   routed, first views           +1.57            0           -0.00     2,724 edges  0       9,933,242
+04     dsc_top   sign-off, 3 items failed      pass sign-off    0           -0.013                         9,933,242
+05     dsc_part  sign-off, 1 item failed       pass sign-off    0           pass                           1,179,047
+05     dsc_top   sign-off, 3 items failed      pass sign-off    0           pass      2,724 edges  0       10,044,960
+06     dsc_part  sign-off, repair with 400 um  PASS sign-off    0           pass                   0 deck  1,178,788
+06     dsc_top   sign-off of 5 checks          pass sign-off    0           pass      none         0       10,041,878
+=====  ========  ============================  ===============  ==========  ========  ===========  ======  ==============
 
 Records: "First synthesis and the parking-store size" (01), "Partition: first layout to routing" (02),
 "Partition: first whole sign-off" (03), "First routed top" (04), "Second whole sign-offs of both levels" (05), "Third layouts: partition sign-off and the top's checks" (06). The top's area counts the four partitions as blocks.

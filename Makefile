@@ -81,11 +81,20 @@ $(2)/pnr/6_route.odb: $(2)/stamps/detail_route
 	env DESIGN=$(1) SDC_FILES="$(3)" OUT=$(2)/pnr $(4) \
 	  $$(call pnr_stage,detail_route,$(2)/pnr/6_route.log)
 
-$(2)/stamps/finish: $(2)/pnr/6_route.odb FORCE
-	@$(STAMP) $$@ $(2)/pnr/6_route.def flow/lib/finish.tcl $(CONSTRAINTS)
+$(2)/stamps/eco: $(2)/pnr/6_route.odb FORCE
+	@$(STAMP) $$@ $(2)/pnr/6_route.def flow/lib/extract.tcl flow/lib/eco.tcl $$(wildcard flow/$(1)/*.tcl) $(CONSTRAINTS)
+$(2)/pnr/6_eco.odb: $(2)/stamps/eco
+	env DESIGN=$(1) DEF=$(2)/pnr/6_route.def SPEF_OUT=$(2)/pnr/6_route.spef $(4) \
+	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/lib/extract.tcl > $(2)/pnr/6_route.extract.log 2>&1 \
+	  || { tail $(2)/pnr/6_route.extract.log; exit 1; }
+	env DESIGN=$(1) SDC_FILES="$(3)" OUT=$(2)/pnr SPEF=$(2)/pnr/6_route.spef $(4) \
+	  $$(call pnr_stage,eco,$(2)/pnr/6_eco.log)
+
+$(2)/stamps/finish: $(2)/pnr/$(7).odb FORCE
+	@$(STAMP) $$@ $(2)/pnr/$(7).def flow/lib/finish.tcl $(CONSTRAINTS)
 $(2)/final/final.odb: $(2)/stamps/finish
 	@mkdir -p $(2)/final
-	env DESIGN=$(1) SDC_FILES="$(3)" OUT=$(2)/pnr FINAL=$(2)/final $(4) \
+	env DESIGN=$(1) SDC_FILES="$(3)" OUT=$(2)/pnr FINAL=$(2)/final FINISH_FROM=$(7) $(4) \
 	  $$(call pnr_stage,finish,$(2)/final/finish.log)
 
 $(2)/final/final.gds: $(2)/final/final.odb scripts/def2gds.py $(6)
@@ -117,8 +126,9 @@ TOP_ENV := PART_LEF=$(PART)/views/dsc_part.lef PART_LIB_SLOW=$(PART)/views/dsc_p
 PART_VIEWS := $(PART)/views/dsc_part.lef $(PART)/views/dsc_part_slow.lib $(PART)/views/dsc_part_typ.lib \
   $(PART)/views/dsc_part_fast.lib
 
-$(eval $(call pnr_level,dsc_part,$(PART),constraints/dsc_part.func.sdc,$(PART_ENV),))
-$(eval $(call pnr_level,dsc_top,$(TOP),constraints/dsc_top.func.sdc,$(TOP_ENV),$(PART_VIEWS),$(PART)/final/final.gds))
+# the partition is finished from its detailed route, the top from a repair of the routed layout
+$(eval $(call pnr_level,dsc_part,$(PART),constraints/dsc_part.func.sdc,$(PART_ENV),,,6_route))
+$(eval $(call pnr_level,dsc_top,$(TOP),constraints/dsc_top.func.sdc,$(TOP_ENV),$(PART_VIEWS),$(PART)/final/final.gds,6_eco))
 
 # the partition's views for the top, one corner a session and from constraints without the driving cells,
 # which name the slow library: from the routed and extracted layout, and for the early checks from the

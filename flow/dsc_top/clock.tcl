@@ -6,6 +6,14 @@ set clock_cluster_diameter 60
 set clock_max_skew 0.15
 set clock_max_slew 0.45
 
+# the partitions' trees are 1.3 to 1.7 ns deep at slow and the level's own is deeper: routed without delay,
+# partition registers were clocked 2.09 to 2.60 ns and the level's 2.56 to 3.01 ns after the clock port (run 06),
+# a spread of 0.92 ns through the hierarchy; two buffers gave 0.15 ns, so six centre the partitions
+set partition_clock_buffers [lrepeat 6 sg13g2_buf_16]
+
+# a staging FIFO SRAM on a leaf made that leaf's registers the level's latest, at 3.2 ns
+set sram_clock_buffer sg13g2_buf_8
+
 # trunks on Metal4 and Metal5 at double width and double spacing
 set trunk_layers Metal4-Metal5
 set trunk_ndr_width {Metal4 *2 Metal5 *2}

@@ -28,3 +28,8 @@ set place_density 0.60
 # scan: five chains on the core clock after the partitions' 24, one on the link clock
 set scan_chains {{clk_core 24 5} {clk_link 29 1}}
 set scan_band 40.0
+
+# repair on the routed layout, from the flow's extraction: sign-off extracts 1.12 times its capacitance at the
+# slow corner
+set eco_slew_margin 20
+set eco_cap_margin 15

@@ -60,8 +60,58 @@ foreach pair $sram_clocks {
   if {$best eq ""} {
     error "no leaf net for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+
+  # where a level gives the SRAM a buffer of its own, that buffer hangs beside the leaf buffer, so that the
+  # SRAM's pin and wire load no leaf
+  set upper ""
+  if {[info exists sram_clock_buffer]} {
+    foreach other [$best getITerms] {
+      if {[$other isOutputSignal]} {
+        set upper [[[$other getInst] findITerm A] getNet]
+      }
+    }
+    if {$upper ne "" && [llength [$upper getITerms]] > 8} {
+      set upper ""
+    }
+  }
+  if {$upper eq ""} {
+    $iterm connect $best
+    puts "clock: $pin_name on [$best getName]"
+    continue
+  }
+  $iterm connect $upper
+  set dbu [$block getDbUnitsPerMicron]
+  regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName]_[[$iterm getMTerm] getName] _ label
+  set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $pin_name] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_$label -net_name clknet_$label]
+  [$iterm getNet] setSigType CLOCK
+  set_dont_touch $buffer
+  puts "clock: $pin_name behind a buffer on [$upper getName]"
+}
+
+# partition clock pins come later than the tree aims, so that the partitions' own trees end among the level's
+# registers
+if {[info exists partition_clock_buffers]} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {[[$inst getMaster] getName] ne "dsc_part"} {
+      continue
+    }
+    set name [$inst getName]
+    lassign [[$inst findITerm clk_core] getAvgXY] found x y
+    set stage 0
+    foreach cell $partition_clock_buffers {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/clk_core] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${name}_clock_delay$stage -net_name ${name}_clock_delay$stage]
+      [[$inst findITerm clk_core] getNet] setSigType CLOCK
+      set_dont_touch $buffer
+      incr stage
+    }
+    puts "clock: $name/clk_core behind $stage buffers"
+  }
 }
 
 # trunk rule

@@ -3,6 +3,12 @@ source $::env(FLOW_DIR)/lib/open.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN)/clock.tcl
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_global_routing_layer_adjustment $signal_layers 0.3
+
+# the router's own settings
+if {[info exists ::env(ROUTE_SETTINGS)]} {
+  source $::env(ROUTE_SETTINGS)
+}
+
 global_route -allow_congestion
 
 # fill with plain cells only: decap cells break the kit's M1.b rule

@@ -1,4 +1,4 @@
-set ::env(FROM) 6_route
+set ::env(FROM) [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "6_route"}]
 source $::env(FLOW_DIR)/lib/open.tcl
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1

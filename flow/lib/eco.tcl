@@ -1,0 +1,82 @@
+set ::env(FROM) 6_route
+source $::env(FLOW_DIR)/lib/open.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)/clock.tcl
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/lib/read_constraints.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+set_global_routing_layer_adjustment $signal_layers 0.3
+if {[info exists ::env(ROUTE_SETTINGS)]} {
+  source $::env(ROUTE_SETTINGS)
+}
+
+# the router's own extraction reads long jogged nets up to three times less resistive than OpenROAD's with the
+# same rules, which the sign-off uses, so the repair works on OpenROAD's
+foreach corner $corners {
+  read_spef -corner $corner $::env(SPEF)
+}
+report_check_types -max_slew -max_capacitance -violators
+
+# nets and places before the repair
+set block [ord::get_db_block]
+array set pins_before {}
+foreach net [$block getNets] {
+  set pins_before([$net getName]) [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+}
+array set places_before {}
+foreach inst [$block getInsts] {
+  set places_before([$inst getName]) [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+}
+
+# limits and hold, with scan_en and test_mode freed as in the earlier repairs
+remove_fillers
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+source $::env(FLOW_DIR)/lib/read_constraints.tcl
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# wires of every net whose pins changed or whose cells moved or changed are routed again
+set touched {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  set changed [expr {![info exists pins_before($name)] ||
+    $pins_before($name) ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set key [$inst getName]
+      if {![info exists places_before($key)] ||
+          $places_before($key) ne [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+    odb::dbWire_destroy [$net getWire]
+    lappend touched $name
+  }
+}
+puts "eco: [llength $touched] nets routed again"
+global_route -end_incremental
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+detailed_route -output_drc $::env(OUT)/6_eco.drc.rpt -droute_end_iter 64
+
+# the same antenna rounds as after the first detailed route
+for {set round 0} {$round < 3} {incr round} {
+  if {[check_antennas] == 0} {
+    break
+  }
+  remove_fillers
+  repair_antennas
+  detailed_placement
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  detailed_route -output_drc $::env(OUT)/6_eco.drc.rpt -droute_end_iter 64
+}
+check_placement
+write_db $::env(OUT)/6_eco.odb
+write_def $::env(OUT)/6_eco.def

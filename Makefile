@@ -7,7 +7,8 @@ export FLOW_DIR
 PART_RTL := rtl/dsc_params.vh $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/part/*.v))
 TOP_RTL := $(PART_RTL) $(sort $(wildcard rtl/top/*.v))
 CONSTRAINTS := $(sort $(wildcard constraints/*))
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+# the stages before the routed repair, which lists its own scripts
+FLOW_LIB := $(filter-out flow/lib/eco.tcl flow/lib/extract.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 STAMP := scripts/stamp.sh
 
 PART := $(BUILD)/dsc_part
@@ -35,6 +36,14 @@ grade:
 	git diff --exit-code constraints/grade.sdc
 test-grade:
 	tclsh tests/grade/refuse.tcl
+
+# a round of repair on the routed layout: OpenROAD's extraction of the stage, then the repair and routing
+# $(call eco_round,LEVEL,BUILD FOLDER,SDC,ENVIRONMENT,FROM,ROUND)
+eco_round = env DESIGN=$(1) DEF=$(2)/pnr/$(5).def SPEF_OUT=$(2)/pnr/$(5).spef $(4) \
+  openroad -threads $(PNR_THREADS) -no_splash -exit flow/lib/extract.tcl > $(2)/pnr/6_eco.$(6).extract.log 2>&1 \
+  || { tail $(2)/pnr/6_eco.$(6).extract.log; exit 1; }; \
+  env DESIGN=$(1) SDC_FILES="$(3)" OUT=$(2)/pnr ECO_FROM=$(5) ECO_ROUND=$(6) SPEF=$(2)/pnr/$(5).spef $(4) \
+  $(call pnr_stage,eco,$(2)/pnr/6_eco.$(6).log)
 
 # placement and routing of a level, stage by stage
 # $(1) level, $(2) build folder, $(3) main SDC, $(4) environment, $(5) more inputs
@@ -84,11 +93,9 @@ $(2)/pnr/6_route.odb: $(2)/stamps/detail_route
 $(2)/stamps/eco: $(2)/pnr/6_route.odb FORCE
 	@$(STAMP) $$@ $(2)/pnr/6_route.def flow/lib/extract.tcl flow/lib/eco.tcl $$(wildcard flow/$(1)/*.tcl) $(CONSTRAINTS)
 $(2)/pnr/6_eco.odb: $(2)/stamps/eco
-	env DESIGN=$(1) DEF=$(2)/pnr/6_route.def SPEF_OUT=$(2)/pnr/6_route.spef $(4) \
-	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/lib/extract.tcl > $(2)/pnr/6_route.extract.log 2>&1 \
-	  || { tail $(2)/pnr/6_route.extract.log; exit 1; }
-	env DESIGN=$(1) SDC_FILES="$(3)" OUT=$(2)/pnr SPEF=$(2)/pnr/6_route.spef $(4) \
-	  $$(call pnr_stage,eco,$(2)/pnr/6_eco.log)
+	$$(call eco_round,$(1),$(2),$(3),$(4),6_route,1)
+	$$(call eco_round,$(1),$(2),$(3),$(4),6_eco,2)
+	$$(call eco_round,$(1),$(2),$(3),$(4),6_eco,3)
 
 $(2)/stamps/finish: $(2)/pnr/$(7).odb FORCE
 	@$(STAMP) $$@ $(2)/pnr/$(7).def flow/lib/finish.tcl $(CONSTRAINTS)

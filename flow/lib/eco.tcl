@@ -1,4 +1,4 @@
-set ::env(FROM) 6_route
+set ::env(FROM) $::env(ECO_FROM)
 source $::env(FLOW_DIR)/lib/open.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN)/clock.tcl
 set_propagated_clock [all_clocks]
@@ -36,7 +36,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 source $::env(FLOW_DIR)/lib/read_constraints.tcl
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $hold_margin
+
+# hold is repaired in the first round alone, so that later rounds move only the cells of the limits
+if {$::env(ECO_ROUND) == 1} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 
 # wires of every net whose pins changed or whose cells moved or changed are routed again
@@ -61,21 +65,27 @@ foreach net [$block getNets] {
     lappend touched $name
   }
 }
-puts "eco: [llength $touched] nets routed again"
+puts "eco: round $::env(ECO_ROUND), [llength $touched] nets routed again"
 global_route -end_incremental
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-detailed_route -output_drc $::env(OUT)/6_eco.drc.rpt -droute_end_iter 64
+if {[llength $touched]} {
+  detailed_route -output_drc $::env(OUT)/6_eco.drc.rpt -droute_end_iter 64
+}
 
-# the same antenna rounds as after the first detailed route
-for {set round 0} {$round < 3} {incr round} {
-  if {[check_antennas] == 0} {
-    break
-  }
+# antenna rounds as after the first detailed route, while they gain; nets into the partitions that the repair
+# cannot reach are left to the diodes beside the partition inputs
+set antenna_nets [check_antennas]
+for {set round 0} {$round < 3 && $antenna_nets > 0 && [llength $touched]} {incr round} {
   remove_fillers
   repair_antennas
   detailed_placement
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   detailed_route -output_drc $::env(OUT)/6_eco.drc.rpt -droute_end_iter 64
+  set before $antenna_nets
+  set antenna_nets [check_antennas]
+  if {$antenna_nets >= $before} {
+    break
+  }
 }
 check_placement
 write_db $::env(OUT)/6_eco.odb

@@ -214,10 +214,10 @@ ci:
 	test $$failed -eq 0
 
 # layout pictures in the documents, copied from the routed levels
-images: $(PART)/pictures/6_route.png $(TOP)/pictures/6_route.png
+images: $(PART)/pictures/6_route.png $(TOP)/pictures/6_eco.png
 	@mkdir -p doc/images
 	cp $(PART)/pictures/6_route.png doc/images/dsc_part_routed.png
-	cp $(TOP)/pictures/6_route.png doc/images/dsc_top_routed.png
+	cp $(TOP)/pictures/6_eco.png doc/images/dsc_top_routed.png
 
 # hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF, constraints, the grade's
 # derates and the clock trunk report

@@ -8,13 +8,13 @@ dsc_part,core_area_um2,2.28088e+06
 dsc_part,die_area_um2,2.3197e+06
 dsc_part,excepted_endpoints,0
 dsc_part,exceptions,4
-dsc_part,hold_slack_ns,0.061337
+dsc_part,hold_slack_ns,0.070168
 dsc_part,period_ns,8.695
-dsc_part,power_mw,8.80614
-dsc_part,setup_slack_ns,0.354284
+dsc_part,power_mw,8.80788
+dsc_part,setup_slack_ns,0.345709
 dsc_part,synth_cells,24887
 dsc_part,timed_endpoints,18712
-dsc_part,wire_length_um,1.82001e+06
+dsc_part,wire_length_um,1.82098e+06
 dsc_top,bench_drain_pct,100
 dsc_top,cell_area_um2,464862
 dsc_top,core_area_um2,1.04047e+07

@@ -1,5 +1,7 @@
 # tree cells and limits: the kit's fanout limit of 8 binds the leaves too
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# the top's trunk nets, held to Metal4 and Metal5, route longer than the tree builder's estimate, and a buf_4
+# that drove seven leaf buffers over 1.3 mm reached 0.58 ns at their inputs, so the tree starts at buf_8
+set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60

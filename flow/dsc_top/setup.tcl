@@ -30,6 +30,8 @@ set scan_chains {{clk_core 24 5} {clk_link 29 1}}
 set scan_band 40.0
 
 # repair on the routed layout, from the flow's extraction: sign-off extracts 1.12 times its capacitance at the
-# slow corner
-set eco_slew_margin 20
+# slow corner, so limits keep 30 % and 15 % in hand (20 % once left a pin at 1.04 ns), and clock drivers are
+# sized up above 0.4 ns at a clock pin
+set eco_slew_margin 30
 set eco_cap_margin 15
+set eco_clock_slew 0.4

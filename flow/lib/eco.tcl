@@ -18,6 +18,29 @@ foreach corner $corners {
 }
 report_check_types -max_slew -max_capacitance -violators
 
+# a clock driver whose loads see a slew near the clock-path limit is sized up to the root's cell; the tree
+# builder sized them on estimated wires, and routes held to Metal4 and Metal5 come out longer
+set clock_resized {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$driver ne "" && $worst > $eco_clock_slew && [[$driver getMaster] getName] in $clock_buffers &&
+      [[$driver getMaster] getName] ne $clock_root_buffer} {
+    lappend clock_resized [$driver getName]
+  }
+}
+
 # nets and places before the repair
 set block [ord::get_db_block]
 array set pins_before {}
@@ -32,6 +55,10 @@ foreach inst [$block getInsts] {
 # limits and hold, with scan_en and test_mode freed as in the earlier repairs
 remove_fillers
 global_route -start_incremental
+foreach name $clock_resized {
+  replace_cell [get_cells $name] $clock_root_buffer
+}
+puts "eco: [llength $clock_resized] clock buffers sized up"
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 source $::env(FLOW_DIR)/lib/read_constraints.tcl

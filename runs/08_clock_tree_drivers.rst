@@ -58,3 +58,32 @@ The trunk rule is the one own check that still fails. At the top, 15 nets hold s
 skid-buffer trunks, clknet_leaf_11_clk_core and one net between partition delay buffers), and six are nets whose
 whole wire, on Metal4 and Metal5, lies within 2.5 um of their pins, which the check counts as no wire beyond the
 pin stubs.
+
+Review budget runs
+------------------
+
+The design review's budget findings B2, B4 and B5 were run on these layouts. ``make own-sram-paths`` reports hold
+at every timed SRAM input pin and setup through every DOUT pin, on the routed netlists with the sign-off's
+extraction (``scripts/sram_paths.tcl``; its self-test turns down a run with 2 ns of hold uncertainty):
+
+==========================  ===================  ===================  ===================  ===================
+SRAM                        hold, slow           hold, fast           DOUT setup, slow     DOUT setup, fast
+==========================  ===================  ===================  ===================  ===================
+partition g_bank[0]         0.264 ns             0.106 ns             0.683 ns             5.752 ns
+partition g_bank[1]         0.276 ns             0.070 ns             0.346 ns             5.653 ns
+partition g_bank[2]         0.273 ns             0.078 ns             0.590 ns             5.706 ns
+partition g_bank[3]         0.438 ns             0.100 ns             0.800 ns             5.788 ns
+top staging g_half[0]       0.509 ns             0.193 ns             1.291 ns             6.821 ns
+top staging g_half[1]       0.649 ns             0.175 ns             1.766 ns             6.961 ns
+==========================  ===================  ===================  ===================  ===================
+
+The partition's DOUT paths keep 0.35 to 0.80 ns at slow, about the 0.4 to 0.5 ns that the review (B5) derived.
+
+B4 is met in the partition, whose global route leaves no congestion in the feed-through channel (one gcell of
+the whole core is in the router's report, in the logic spine). It is not met at the top. The top's global route
+ends with congestion (GRT-0115): 1,251 gcells of its report, with 4,851 tracks over in all and up to twice the
+capacity, nearly all in the spine round the first staging FIFO SRAM and east of it (x 1,800 to 2,800 um, y 1,160
+to 1,400 um), and three at the south mouth of the P0/P1 channel, each one track over. The global router also
+dropped the trunk rule from 45 clock nets there to ease the congestion (GRT-0273); seven of the 19 top nets with
+single-width trunk pieces are among them. The detailed route closes with no violation. Runs 06 and 07 were the
+same (1,408 and 1,398 gcells); the index gave their overflow as none, which is corrected there.

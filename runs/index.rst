@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something. Slack is the worst setup (WNS) and hold slack at the slow corner with the
 long-life derates and 0.3 ns setup uncertainty, from the flow's own timing unless the sign-off column is named.
-Overflow is the global router's count of gcell edges over their adjusted capacity. DRC is the router's own count
+Overflow is the global router's count of gcell edges over their adjusted capacity, or from run 06 on the
+number of gcells in its congestion report. DRC is the router's own count
 after detailed routing, or the sign-off deck where it ran. Area is the standard-cell and SRAM area.
 
 =====  ========  ============================  ===============  ==========  ========  ===========  ======  ==============
@@ -19,10 +20,10 @@ Run    Level     Stage reached                 WNS (ns)         TNS (ns)    Hold
 05     dsc_part  sign-off, 1 item failed       pass sign-off    0           pass                           1,179,047
 05     dsc_top   sign-off, 3 items failed      pass sign-off    0           pass      2,724 edges  0       10,044,960
 06     dsc_part  sign-off, repair with 400 um  PASS sign-off    0           pass                   0 deck  1,178,788
-06     dsc_top   sign-off of 5 checks          pass sign-off    0           pass      none         0       10,041,878
+06     dsc_top   sign-off of 5 checks          pass sign-off    0           pass      1,408 gcells 0       10,041,878
 07     dsc_part  whole sign-off, trunk layers  +0.346 sign-off  0           +0.070    none         0 deck  1,178,788
-07     dsc_top   whole sign-off, routed repair +0.866 sign-off  0           +0.168    none         0 deck  10,073,983
-08     dsc_top   whole sign-off, tree drivers  +1.224 sign-off  0           +0.168    none         0 deck  10,076,273
+07     dsc_top   whole sign-off, routed repair +0.866 sign-off  0           +0.168    1,398 gcells 0 deck  10,073,983
+08     dsc_top   whole sign-off, tree drivers  +1.224 sign-off  0           +0.168    1,251 gcells 0 deck  10,076,273
 =====  ========  ============================  ===============  ==========  ========  ===========  ======  ==============
 
 Records: "First synthesis and the parking-store size" (01), "Partition: first layout to routing" (02),

@@ -30,8 +30,9 @@ own_check = $(2) > $(1) 2>&1; status=$$?; verdict=$$(grep -E $(OWN_VERDICT) $(1)
     *) echo "FAIL: $(1) ends with exit $$status and no FAIL verdict"; false ;; \
   esac
 
-.PHONY: own-checks own-clock-trunks own-clock-slew own-tm2-spacing own-flat-timing own-channels own-checks-selftest
-own-checks: own-clock-trunks own-clock-slew own-tm2-spacing own-flat-timing own-channels
+.PHONY: own-checks own-clock-trunks own-clock-slew own-tm2-spacing own-flat-timing own-channels own-sram-paths \
+  own-checks-selftest
+own-checks: own-clock-trunks own-clock-slew own-tm2-spacing own-flat-timing own-channels own-sram-paths
 
 # the two tables are hand-off items
 own-clock-trunks:
@@ -70,6 +71,18 @@ own-channels:
 	$(call own_check,$(OWN_DIR)/channels.dsc_top.log,env DEF=$(OWN_TOP_DEF) PART_LEF=$(OWN_PART_LEF) \
 	  $(OWN_OPENROAD) scripts/channels.tcl)
 
+# hold at every SRAM input pin and setup from every DOUT pin, on the routed netlists at both corners
+own-sram-paths:
+	@mkdir -p $(OWN_DIR); failed=0; \
+	$(foreach corner,slow fast, \
+	$(call own_check,$(OWN_DIR)/sram_paths.dsc_part.$(corner).log,env DESIGN=dsc_part CORNER=$(corner) \
+	  NETLIST=$(OWN_PART_NETLIST) SPEF=$(OWN_PART_SPEF_$(corner)) SDC=constraints/dsc_part.func.sdc \
+	  $(OWN_STA) scripts/sram_paths.tcl) || failed=1; \
+	$(call own_check,$(OWN_DIR)/sram_paths.dsc_top.$(corner).log,env DESIGN=dsc_top CORNER=$(corner) \
+	  NETLIST=$(OWN_TOP_NETLIST) SPEF=$(OWN_TOP_SPEF_$(corner)) SDC=constraints/dsc_top.func.sdc \
+	  PART_LIB=$(OWN_PART_LIB_$(corner)) $(OWN_STA) scripts/sram_paths.tcl) || failed=1;) \
+	exit $$failed
+
 # bad inputs are made afresh from the good ones, and each check must turn its own down
 OWN_BAD = $(OWN_DIR)/selftest
 
@@ -101,6 +114,11 @@ own-checks-selftest:
 	$(call own_reject,channels,$(OWN_BAD)/channels.log,env DEF=$(OWN_BAD)/channel.def PART_LEF=$(OWN_PART_LEF) \
 	  $(OWN_OPENROAD) scripts/channels.tcl, \
 	  grep -qF -- "$$channel" $(OWN_BAD)/channels.log); \
+	echo 'set_clock_uncertainty -hold 2.0 [all_clocks]' > $(OWN_BAD)/hold_uncertainty.sdc; \
+	$(call own_reject,sram_paths,$(OWN_BAD)/sram_paths.log,env DESIGN=dsc_part CORNER=fast \
+	  NETLIST=$(OWN_PART_NETLIST) SPEF=$(OWN_PART_SPEF_fast) \
+	  SDC="constraints/dsc_part.func.sdc $(OWN_BAD)/hold_uncertainty.sdc" $(OWN_STA) scripts/sram_paths.tcl, \
+	  grep -qE 'FAIL at fast: hold -' $(OWN_BAD)/sram_paths.log); \
 	exit $$failed
 
 # the including Makefile keeps its own default goal

@@ -1,5 +1,6 @@
-# outline: four partitions round a horizontal spine
-set spine_height 300.0
+# outline: four partitions round a horizontal spine; at 300 um the staging FIFO macros left 70 um of spine under
+# their pin edges, where the global route ended with 1,251 congested gcells (run 08)
+set spine_height 360.0
 set channel_width 30.0
 
 # macros

@@ -56,3 +56,15 @@ Of the top's 13 trunk nets off the rule, twelve have their whole wire, on Metal4
 their pins, which the check counts as no wire beyond the pin stubs, and one (clknet_1_0_0_clk_link) has 3.65 um
 of Metal5 at single width. The partition's eight are those of run 07. The trunk rule is the one check of the
 project that still fails.
+
+Worst slack of the signed-off layouts by level and mode, over the three corners and including port paths (the
+partition's from run 07):
+
+=========  =====  ==================  ==================
+Level      Mode   Setup (slow)        Hold (fast)
+=========  =====  ==================  ==================
+dsc_part   func   +0.346 ns           +0.070 ns
+dsc_part   shift  +1.132 ns           +0.070 ns
+dsc_top    func   +1.465 ns           +0.167 ns
+dsc_top    shift  +4.425 ns           +0.167 ns
+=========  =====  ==================  ==================

@@ -42,5 +42,8 @@ if empty:
 for index in list(layout.each_top_cell()):
     if index != top.cell_index():
         layout.delete_cell_rec(index)
-layout.write(args.out)
+# no time stamps, so that a rebuild writes the same file and a sign-off run on it stays valid
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(args.out, save)
 print(f"wrote {args.out}: {len(list(top.each_inst()))} instances")

@@ -29,3 +29,11 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+# outline at RTL freeze: 1.5:1 at 52 % utilization of the routed standard-cell and SRAM area
+# (578,378 + 600,410 um2) gives a core of 2,266,900 um2, and the core margins add about 38,800 um2;
+# the bounds allow 52 +/- 1 % utilization
+[[goal]]
+figure = "die_area_um2"
+min = 2263000
+max = 2350000

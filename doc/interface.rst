@@ -157,17 +157,78 @@ The margins used are those in force when the trigger's command is decoded by the
 Trigger merge and continuations
 -------------------------------
 
-The top keeps the last four triggers that it dispatched (their DM, arrival block time and tag). A new trigger is a
-continuation of the most recent of them with the same DM whose arrival time differs from its own by less than
-``margin_pre + margin_post + 1``. It takes that trigger's tag and is sent with the continuation flag and the history
-slot of the earlier trigger. Each partition keeps the same four-entry history (the arrival times of the last four
-triggers that it received, slot 0 being the most recent) and for every bank computes the earlier trigger's span as
-the new span shifted by ``diff = T - T_prev``:
+Triggers of one DM whose windows overlap are merged into a chain that shares one tag. The top keeps a merge history
+of the last four triggers that it dispatched, slot 0 being the most recent. Every dispatched trigger is pushed into
+slot 0 and moves the others down one slot, and the entry in slot 3 is dropped. A rejected trigger leaves the history
+unchanged, and every margin or seed write clears it.
+
+==========  =====================================================================================
+Field       Meaning
+==========  =====================================================================================
+dm          DM code of the trigger
+arrival     arrival block time T of the trigger
+tag         tag under which the trigger was sent
+latest      set while this arrival is the latest arrival of its chain
+earliest    set while this arrival is the earliest arrival of its chain
+==========  =====================================================================================
+
+With ``M = margin_pre + margin_post`` and ``diff = T - T_s`` for the arrival T_s in slot s, a new trigger hits slot s
+when the slot is valid, has the same DM, and either of these holds:
+
+- ``0 <= diff <= M`` and the slot's latest flag is set (the trigger extends the chain beyond its latest arrival).
+- ``-M <= diff < 0`` and the slot's earliest flag is set (the trigger extends the chain before its earliest
+  arrival).
+
+The most recent slot that hits is taken. The trigger is then sent as a continuation with that slot's tag, the
+continuation flag and the slot number as its history slot. A trigger that hits no slot gets a new tag. The flags are
+pushed and updated as follows, where s is the slot that was hit. Note that the entry of slot s moves to slot s+1 on
+the same push.
+
+========================  ======  ========  ====================================
+Trigger sent              latest  earliest  Entry that was in slot s
+========================  ======  ========  ====================================
+new tag                   1       1         (none)
+continuation, diff >= 0   1       0         latest flag cleared
+continuation, diff < 0    0       1         earliest flag cleared
+========================  ======  ========  ====================================
+
+Each partition keeps its own four-entry history of the arrival times of the triggers that it received, in the same
+slot order, and reads ``T_prev`` from the history slot of the command. For every bank it computes the new span as
+given under Spans and clips it against the earlier span, which is the new span shifted by ``diff = T - T_prev``:
 
 - diff >= 0: start is raised to ``max(start, end - diff)``.
 - diff < 0: end is lowered to ``min(end, start - diff)``.
 
 Where the result is empty (start >= end) no entry is written and the bank's parking credit is returned at once.
+
+With one DM and unchanged margins every bank span of a chain is the same span shifted by the arrival, so a chain
+covers the steps from the span start of its earliest arrival to the span end of its latest arrival, and every step
+of that range is sent at most once under the chain's tag. A trigger whose arrival lies inside a chain, or whose
+nearest chain end has left the four-entry history, gets a new tag and its whole span, so its window can repeat
+steps that were sent under another tag.
+
+The example below uses margins of 16 and 16 (M = 32) and DM code 0, so every bank span is ``[T - 16, T + 17)``.
+Triggers 1 to 3 form one chain under tag t. The two rows marked 4a and 4b are alternatives for a fourth trigger
+that directly follows trigger 3.
+
+=======  =======  ==========================================================  ============  ====================
+Trigger  Arrival  Merge decision                                              Tag, slot     Steps sent per bank
+=======  =======  ==========================================================  ============  ====================
+1        1,000    no slot hits                                                t (new)       984 to 1,016
+2        1,010    slot 0 (1,000, latest set) hits with diff = 10              t, slot 0     1,017 to 1,026
+3        990      slot 0 (1,010) has diff = -20 but its earliest flag is      t, slot 1     974 to 983
+                  clear. Slot 1 (1,000, earliest set) hits with diff = -10
+4a       1,005    inside the chain. Slot 0 (990) needs latest for             t+1 (new)     989 to 1,021
+                  diff = 15, slot 1 (1,010) needs earliest for diff = -5,
+                  and slot 2 (1,000) has neither flag
+4b       1,010    repeated latest arrival. Slot 1 (1,010, latest set)         t, slot 1     none
+                  hits with diff = 0
+=======  =======  ==========================================================  ============  ====================
+
+After trigger 3 the history holds 990 (earliest only), 1,010 (latest only) and 1,000 (neither flag) in slots 0 to 2,
+and the chain has sent steps 974 to 1,026, each once. Trigger 4b is a continuation with an empty span in every bank,
+so no entry is written, every bank returns its parking credit at once, and it is counted in merges. A repeat of the
+earliest arrival (990 after trigger 3) lies inside the chain for this rule and gets a new tag.
 
 Partition command words (tc_data)
 ---------------------------------
@@ -200,6 +261,32 @@ lowest bank) and reads one word a cycle from that entry until the segment ends: 
 the span, when the next word is not yet written, or when the next word has reached the guard. A cycle in which the
 write path takes the bank pauses the segment. The newest word of an open segment is held back until the next read is
 issued or the segment ends, so rd_last always marks the true last word.
+
+Cycle k is the cycle that follows edge k. A grant decided in cycle n is registered as the pick at edge n+1, and the entry is read and any overrun skip worked
+out by edge n+2. The header and the first read of the segment are issued together in cycle n+2, so the header
+enters the output buffer and the read address enters the SRAM pin registers at edge n+3. The first word's age is
+judged in cycle n+2 on the live write pointer of that cycle, which already counts a write loaded at edge n+1 or
+n+2, and not on the pointer seen at the grant. The first read, and with it the header, is issued only when all of
+these hold in cycle n+2:
+
+- The first word's age is at least 1 and below ``512 - 8 = 504``.
+- The write path does not take the bank in that cycle.
+- No segment is open or closing, and the output buffer has two free words.
+
+Otherwise nothing is issued from that grant, and the entry is granted again later. Every later read of the segment
+is judged in the same way on the live write pointer of its own issue cycle. When the first word reaches the guard
+between the grant and cycle n+2, the segment is not started and no header is sent. The entry stays parked, is found
+overrun at its next grant, skips to ``wp - 503`` and adds the skipped words to its lost count, so the word at the
+guard is lost and never sent.
+
+The issue cycle can be checked at the partition ports. Let ``C_b(e)`` be the number of words of bank b sampled with
+cw_valid at edges up to e, which equals the bank's write pointer in cycle e+1. A read issued in cycle i reads word
+s of bank b only when ``1 <= C_b(i-1) - s <= 503``, and a word whose age reaches 504 before its read is issued is
+counted lost and never sent. The header of a segment issued in cycle i reaches rd_valid at edge i+2 at the earliest,
+and exactly then when the output buffer holds no word in cycle i and a read credit is held. In that case a header
+with block time s that leaves at edge t satisfies ``1 <= C_b(t-3) - s <= 503``. Every step of a window's span is
+either sent once as a data word or added once to its lost count, and a data word is always the channel word written
+for its step.
 
 A segment starts only on an entry that is still eligible in the cycle it starts, and every overrun entry outside
 the open segment is skipped before the next write to its bank, so a waiting entry never ages past the guard. An

@@ -72,6 +72,8 @@ module dsc_merge (
   reg [15:0] history_dm [0:3];
   reg [23:0] history_low [0:3];
   reg [11:0] history_tag [0:3];
+  reg [3:0]  history_latest;
+  reg [3:0]  history_earliest;
 
   wire [23:0] push_low = decode_time - {7'd0, margin_sum};
 
@@ -110,13 +112,19 @@ module dsc_merge (
   end
 
   // span compare
-  wire [3:0] hit;
+  // a slot is continued only at the end of its chain that the new arrival lies beyond
+  wire [3:0]  hit;
+  wire [3:0]  above;
+  wire [23:0] same_time = {7'd0, span[17:1]};
 
   genvar slot;
   generate
     for (slot = 0; slot < 4; slot = slot + 1) begin : g_slot
       wire [23:0] offset = arrival + base - history_low[slot];
-      assign hit[slot] = history_valid[slot] & is_trigger & (history_dm[slot] == dm) & (offset <= {6'd0, span});
+      wire        near = history_valid[slot] & is_trigger & (history_dm[slot] == dm) & (offset <= {6'd0, span});
+      wire        chain_end = above[slot] ? history_latest[slot] : history_earliest[slot];
+      assign above[slot] = (offset >= same_time);
+      assign hit[slot] = near & chain_end;
     end
   endgenerate
 
@@ -131,6 +139,7 @@ module dsc_merge (
   reg [7:0]  held_addr;
   reg [23:0] held_value;
   reg [3:0]  held_hit;
+  reg [3:0]  held_above;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,6 +168,7 @@ module dsc_merge (
     held_addr <= addr;
     held_value <= word_data[23:0];
     held_hit <= hit;
+    held_above <= above;
   end
 
   assign decode_valid = held_valid;
@@ -179,5 +189,17 @@ module dsc_merge (
                     held_hit[2] ? 2'd2 :
                                   2'd3;
   assign hit_tag = history_tag[hit_slot];
+
+  // chain end flags
+  // the continued entry moves down a slot on the same push, so its flag is cleared on the way
+  wire       hit_above = held_above[hit_slot];
+  wire [3:0] continued = {4{any_hit}} & (4'd1 << hit_slot);
+  wire [3:0] keep_latest = history_latest & ~(continued & {4{hit_above}});
+  wire [3:0] keep_earliest = history_earliest & ~(continued & {4{~hit_above}});
+
+  always @(posedge history_clk) begin
+    history_latest <= {keep_latest[2:0], ~any_hit | hit_above};
+    history_earliest <= {keep_earliest[2:0], ~any_hit | ~hit_above};
+  end
 
 endmodule

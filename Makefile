@@ -35,7 +35,7 @@ grade:
 	tclsh scripts/grade.tcl constraints/grade.sdc
 	git diff --exit-code constraints/grade.sdc
 test-grade:
-	tclsh tests/grade/refuse.tcl
+	tclsh tests/cases/grade/refuse.tcl
 
 # a round of repair on the routed layout: OpenROAD's extraction of the stage, then the repair and routing
 # $(call eco_round,LEVEL,BUILD FOLDER,SDC,ENVIRONMENT,FROM,ROUND)
@@ -180,7 +180,7 @@ FORCE:
 # the floorplan check must refuse a placement with a turned SRAM and a pin off the channel
 test-check-floorplan: $(PART)/pnr/check_floorplan.log
 	env GOOD=$(PART)/pnr/2_global_place.def BAD=$(PART)/pnr/bad_placement.def \
-	  openroad -exit tests/floorplan/bad_placement.tcl > $(PART)/pnr/bad_placement.log 2>&1
+	  openroad -exit tests/cases/floorplan/bad_placement.tcl > $(PART)/pnr/bad_placement.log 2>&1
 	if env DESIGN=dsc_part DEF=$(PART)/pnr/bad_placement.def SETUP=flow/dsc_part/setup.tcl \
 	  openroad -exit scripts/check_floorplan.tcl > $(PART)/pnr/bad_check.log 2>&1; then \
 	  echo "floorplan check passed a bad placement"; exit 1; fi

@@ -93,24 +93,24 @@ own_reject = if $(3) > $(2) 2>&1; then echo "selftest $(1): NOT rejected, see $(
 
 own-checks-selftest:
 	@rm -rf $(OWN_BAD) && mkdir -p $(OWN_BAD); failed=0; \
-	net=$$(tclsh tests/own_checks/trunk_on_metal2.tcl $(OWN_PART_DEF) $(OWN_BAD)/trunk.def) || failed=1; \
+	net=$$(tclsh tests/cases/own_checks/trunk_on_metal2.tcl $(OWN_PART_DEF) $(OWN_BAD)/trunk.def) || failed=1; \
 	$(call own_reject,clock_trunks,$(OWN_BAD)/clock_trunks.log,env DEF=$(OWN_BAD)/trunk.def \
 	  REPORT=$(OWN_BAD)/clock_trunks.rpt $(OWN_OPENROAD) scripts/clock_trunks.tcl, \
 	  grep -F -- "$$net " $(OWN_BAD)/clock_trunks.rpt | grep -q 'FAIL.* on Metal2'); \
-	loaded=$$(tclsh tests/own_checks/load_clock_net.tcl $(OWN_PART_SPEF_slow) $(OWN_BAD)/slew.spef 'clknet_leaf_*' 2.0) || failed=1; \
+	loaded=$$(tclsh tests/cases/own_checks/load_clock_net.tcl $(OWN_PART_SPEF_slow) $(OWN_BAD)/slew.spef 'clknet_leaf_*' 2.0) || failed=1; \
 	driver=$${loaded##* }; \
 	$(call own_reject,clock_slew,$(OWN_BAD)/clock_slew.log,env DESIGN=dsc_part MODE=func CORNER=slow \
 	  NETLIST=$(OWN_PART_NETLIST) SPEF=$(OWN_BAD)/slew.spef SDC=constraints/dsc_part.func.sdc $(OWN_STA) scripts/clock_slew.tcl, \
 	  grep -qF -- "$$driver" $(OWN_BAD)/clock_slew.log); \
-	gap=$$($(OWN_PYTHON) tests/own_checks/close_tm2_lines.py $(OWN_TOP_GDS) $(OWN_BAD)/tm2.gds) || failed=1; \
+	gap=$$($(OWN_PYTHON) tests/cases/own_checks/close_tm2_lines.py $(OWN_TOP_GDS) $(OWN_BAD)/tm2.gds) || failed=1; \
 	$(call own_reject,tm2_spacing,$(OWN_BAD)/tm2_spacing.log,$(OWN_PYTHON) scripts/tm2_spacing.py $(OWN_BAD)/tm2.gds --top dsc_top, \
 	  grep -qF -- "$$gap um" $(OWN_BAD)/tm2_spacing.log); \
-	tclsh tests/own_checks/load_clock_net.tcl $(OWN_TOP_SPEF_slow) $(OWN_BAD)/flat_top.spef 'u_part0:clk_core' 2.0 > /dev/null || failed=1; \
+	tclsh tests/cases/own_checks/load_clock_net.tcl $(OWN_TOP_SPEF_slow) $(OWN_BAD)/flat_top.spef 'u_part0:clk_core' 2.0 > /dev/null || failed=1; \
 	$(call own_reject,flat_timing,$(OWN_BAD)/flat_timing.log,env CORNER=slow TOP_NETLIST=$(OWN_TOP_NETLIST) \
 	  PART_NETLIST=$(OWN_PART_NETLIST) TOP_SPEF=$(OWN_BAD)/flat_top.spef PART_SPEF=$(OWN_PART_SPEF_slow) \
 	  SDC=constraints/dsc_top.func.sdc $(OWN_STA) scripts/flat_timing.tcl, \
 	  grep -qE 'clk_core (skew|insertion) [0-9.]+ ns over' $(OWN_BAD)/flat_timing.log); \
-	channel=$$(tclsh tests/own_checks/wide_channel.tcl $(OWN_TOP_DEF) $(OWN_BAD)/channel.def $(OWN_PART_LEF) 40) || failed=1; \
+	channel=$$(tclsh tests/cases/own_checks/wide_channel.tcl $(OWN_TOP_DEF) $(OWN_BAD)/channel.def $(OWN_PART_LEF) 40) || failed=1; \
 	$(call own_reject,channels,$(OWN_BAD)/channels.log,env DEF=$(OWN_BAD)/channel.def PART_LEF=$(OWN_PART_LEF) \
 	  $(OWN_OPENROAD) scripts/channels.tcl, \
 	  grep -qF -- "$$channel" $(OWN_BAD)/channels.log); \

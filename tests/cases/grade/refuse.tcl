@@ -1,4 +1,4 @@
-set root [file normalize [file join [file dirname [info script]] .. ..]]
+set root [file normalize [file join [file dirname [info script]] .. .. ..]]
 set scratch [file join [expr {[info exists env(TMPDIR)] ? $env(TMPDIR) : "/tmp"}] grade_refuse.[pid]]
 file mkdir $scratch
 

@@ -66,7 +66,7 @@ sim-scan-top: $(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_PART_LOG) $(SCAN_T
 # one scan flop in a copy of the partition takes its own output as scan input
 sim-scan-selftest: $(SCAN_PART_NETLIST)
 	@mkdir -p $(SIM_DIR)/scan_broken
-	tclsh tests/scan/break_chain.tcl $(SCAN_PART_NETLIST) $(SIM_DIR)/scan_broken/final_nofill.v
+	tclsh tests/cases/scan/break_chain.tcl $(SCAN_PART_NETLIST) $(SIM_DIR)/scan_broken/final_nofill.v
 	printf '%s\n' --timescale 1ns/1ps $(SIM_CELLS) $(SIM_SRAM_1P) $(SIM_DIR)/scan_broken/final_nofill.v \
 	  tb/scan_shift_tb.sv > $(SIM_DIR)/scan_broken.f
 	$(call sim_refused,-f $(SIM_DIR)/scan_broken.f --top scan_shift_part_tb +level=dsc_part,$(SIM_DIR)/scan_broken.log,SCAN FAIL: dsc_part$(comma) 1 of 6 chains failed)

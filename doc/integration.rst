@@ -1,9 +1,11 @@
 Integration notes
 =================
 
-The block is delivered as the routed top ``dsc_top`` with its four partitions flat in the GDS, and as the
-partition ``dsc_part`` alone for checks at its own level. ``make handoff`` collects the views under
-``build/handoff``.
+The block is delivered as the routed top ``dsc_top``, 3,760.32 x 2,850.12 um, with its four partitions flat in the
+GDS, and as the partition ``dsc_part`` alone for checks at its own level. ``make handoff`` collects the views under
+``build/handoff``. Every figure below names the run that produced it, and the run records in ``runs/`` give the
+commit of each run's flow. Run 10 is the layout of the frozen RTL, so it does not hold the later merge fix listed
+under Open items.
 
 Views
 -----
@@ -12,11 +14,11 @@ Views
 View                      Contents
 ========================  ===========================================================================================
 ``LEVEL.gds``             the layout with the kit's cells and SRAMs, pins on their drawing layers
-``LEVEL.lef``             abstract with pins on Metal2 to Metal4, supply pins on TopMetal1 (partition) and
-                          TopMetal2 (top), obstructions of every routing layer in use
+``LEVEL.lef``             abstract with signal pins on Metal2 to Metal4, supply pins on TopMetal1 (partition) and
+                          TopMetal2 (top), obstructions of every layer in use
 ``LEVEL_slow.lib``        timing model at slow_1p08V_125C, written in a session of one corner from constraints
-``LEVEL_typ.lib``         without driving cells, with the clock tree's insertion delay as max_clock_tree_path
-``LEVEL_fast.lib``        (typ_1p20V_25C and fast_1p32V_m40C)
+``LEVEL_typ.lib``         without driving cells, with the clock tree's insertion delay as min and max
+``LEVEL_fast.lib``        clock_tree_path (typ_1p20V_25C and fast_1p32V_m40C)
 ``LEVEL.v``               the routed netlist without fill cells, scan chains stitched
 ``LEVEL.spef``            parasitics of the kit's extraction rules at nominal RC
 ``LEVEL.*.sdc``           constraints by mode (func, shift) with their fragments and the generated ``grade.sdc``
@@ -24,43 +26,283 @@ View                      Contents
 ``clock_trunks.*.rpt``    the report of every clock trunk net against the layer and width rule
 ========================  ===========================================================================================
 
-The Liberty views carry the long-life derates only where the constraints apply them: a parent that times the block
-from its Liberty must source ``grade.sdc`` with ``SIGNOFF_CORNER`` set to the corner of the session, as the
-block's own constraints do. The grade refuses any value that would loosen the installed kit.
+The Liberty views hold no derate. A parent that times the block from its Liberty must source ``grade.sdc`` with
+``SIGNOFF_CORNER`` set to the corner of the session, as the block's own constraints do, so that the long-life
+derates apply to the block's arcs as to the parent's own cells.
 
-Placement and pins
+Top outline and pins
+--------------------
+
+The top is one rectangle with no margin between die and core. P0 and P1 lie north of a horizontal spine, P2 and P3
+(mirrored) south of it, and two plain channels of 29.76 um separate P0 from P1 and P2 from P3 (run 10, own check
+of the channels). The spine runs from y = 1,243.62 to 1,606.50 um. All signal pins lie on the die edge.
+
+===================================================  =====  ========  ==========================================
+Ports                                                Side   Layer     Place (run 10)
+===================================================  =====  ========  ==========================================
+chan_data, chan_valid, chan_octet, rst_core_n,       west   Metal3    spine, y = 1,253.7 to 1,596.4 um
+scan_en, test_mode, scan_in[29:0], scan_out[29:0]
+cap_tdata, cap_tvalid, cap_tlast, cap_tuser,         east   Metal3    spine, y = 1,274.7 to 1,393.6 um
+cap_tready, clk_link, rst_link_n
+trig_data, trig_valid, trig_ready                    north  Metal2,   mouth of the P0/P1 channel,
+                                                            Metal4    x = 1,867.7 to 1,892.6 um
+clk_core                                             south  Metal4    mouth of the P2/P3 channel, x = 1,880.16 um,
+                                                                      0.4 um wide like its trunk
+===================================================  =====  ========  ==========================================
+
+The capture stream's framer is expected in the far corner, which the 6.5 ns port budgets allow for. The trigger
+stream enters from the north and the channelizer from the west, each to input registers near its pins.
+
+The top's abstract obstructs every layer from Metal1 to TopMetal2 over the die (TopMetal2 between y = 28 and
+2,822 um, the band of its own straps), so no wire of the chip can cross it. The spine's cell rows and their Metal1
+rails run to the west and east edges, and the abstract lists the rail ends there as supply pin shapes. No rows lie
+within 8 um of the north and south edges, where the trigger and clock pins enter the channels.
+
+Partition abstract
 ------------------
 
-All signal pins of the top lie on its die edge: the channelizer and test ports on the west end of the spine, the
-capture stream, the link clock and the link reset on its east end, the trigger stream at the north end of the P0/P1
-channel and clk_core at the south end of the P2/P3 channel. The capture stream's framer is expected in the far
-corner, which the 6.5 ns port budgets allow for; 3.5 ns of each link period stay inside the block.
+The partition is 1,865.28 x 1,243.62 um (run 10), placed in R0 in the north row and MX in the south row of the top.
+Its four SRAMs lie in two rows along the long edges with 6 um halos, and the logic between them.
 
-Clocks and resets
------------------
+=====================  ==================================================================================
+Item                   Partition (run 10)
+=====================  ==================================================================================
+Signal pins            234, all on the south edge between x = 794.78 and 1,069.34 um, in the channel
+                       between the two south SRAMs: 161 on Metal2 and 73 on Metal4, both vertical at a
+                       pitch of 0.48 um, at least two tracks apart
+clk_core pin           Metal4 at x = 932.64 um, 0.4 x 0.8 um, in the middle of the channel
+Supply pins            TopMetal1 straps over the full height, 2.2 um wide, 36 VDD (first at x = 53.62 um)
+                       and 37 VSS (first at x = 28.42 um), each net at a pitch of 50.4 um
+Obstructions           Metal1 to Metal4 over nearly the whole outline, Metal5 over about 40 % of it (the
+                       SRAM straps and the partition's own routing), TopMetal1 from x = 28.42 to 1,845.02 um
+Layer left free        TopMetal2
+Keep-outs              none outside the outline. The top places diodes and its channel logic up to its own
+                       6 um halo round each partition
+=====================  ==================================================================================
+
+The top routes its signals in the spine and the channels and carries only its TopMetal2 straps across the
+partitions. The partition's pins take the antenna figures of its abstract, and the top puts a diode beside every
+partition input before global routing, because the abstract does not show the partition's own diodes.
+
+Routing and supply layers
+-------------------------
+
+=========  ==================  ===================  ============================================================
+Level      Signals             Supply grid          Clock trunks
+=========  ==================  ===================  ============================================================
+dsc_part   Metal1 to Metal5    Metal1 rails,        Metal4 and Metal5, double width and spacing, root to the
+                               Metal5 over the      last gate level
+                               SRAMs, TopMetal1
+dsc_top    Metal1 to Metal5    Metal1 rails,        as above
+                               TopMetal1,
+                               TopMetal2, Metal5
+                               at the FIFO SRAMs
+=========  ==================  ===================  ============================================================
+
+Sign-off found no signal net above Metal5 and no supply wire above the level's top supply layer at either level
+(run 10).
+
+Supply hook-up
+--------------
+
+The top's supply pins are its TopMetal2 straps. They run east to west over the whole die, 4.0 um wide, 47 for VDD
+(y = 58 to 62 um and every 60 um above) and 47 for VSS (y = 28 to 32 um and every 60 um above). Each strap ends on
+the west and east edges, where the chip's grid joins it, because no layer lies above TopMetal2. No strap is wider
+than 5 um, so the kit's wide-line spacing rule of TopMetal2 does not bind them (run 10, own check of TopMetal2
+spacing: 94 shapes, none wider than 5 um).
+
+Inside the top, TopMetal2 joins the top's own TopMetal1 straps (2.2 um wide, 50.4 um pitch per net) and every
+TopMetal1 strap of the partitions where they cross. The staging FIFO SRAMs are reached by local Metal5 straps from
+TopMetal1. The partition itself is fed only through its TopMetal1 straps.
+
+The static IR-drop limit of 2.5 % per rail is shared between the levels, because a cell inside a partition sees
+the drop of the top grid up to the partition's straps plus the drop inside the partition.
+
+=========  ========  ==================  ===================================================================  ======
+Level      Share     Measured worst      Feed model and load                                                  Run
+=========  ========  ==================  ===================================================================  ======
+dsc_part   1.5 %     VDD 0.024 %         ideal supply on every TopMetal1 pin shape (108 VDD, 111 VSS, each    10
+           (18 mV)   (0.29 mV), VSS      strap held over its full length). 8.81 mW of the partition bench's
+                     0.027 % (0.32 mV)   run test=read_rate part=3 at typ_1p20V_25C
+dsc_top    1.0 %     VDD 0.085 %         ideal supply on every TopMetal2 pin shape (141 per net, each strap   10
+           (12 mV)   (1.02 mV), VSS      held over its full length). 57.2 mW of the top bench's workload run
+                     0.091 % (1.09 mV)   at typ_1p20V_25C, each partition counted with its 8.81 mW
+Both       2.5 %     VSS 0.118 %         sum of the two, since the drops add                                  10
+=========  ========  ==================  ===================================================================  ======
+
+The two shares take the whole 2.5 %, so the drop in the chip's grid up to the top's TopMetal2 straps is not
+budgeted at this level. It must fit in what the measured figures leave. For a feed at both ends of every strap the
+drop along the straps adds about 1.7 mV (0.14 %), estimated from 13.6 ohm per strap (TopMetal2 at 0.0145 ohm per
+square) and run 10's 57.2 mW spread evenly over the 47 straps of each net. The drop along a partition's TopMetal1
+between two TopMetal2 crossings is not counted at either level as run, and is far below 0.01 mV by the same
+estimate.
+
+Clocks
+------
 
 clk_core and clk_link are asynchronous. Every crossing runs through a two-stage synchronizer or a Gray-coded
-pointer, bounded by an 8.0 ns maximum delay in the constraints. rst_core_n and rst_link_n are asserted
-asynchronously and released through synchronizers; the minimum length of each is given in the specification
-(section "Clocks, modes and resets"). Both clocks must run while either reset is asserted.
+pointer, bounded by an 8.0 ns maximum delay in the constraints. The constraints take 0.3 ns setup and 0.05 ns
+hold uncertainty on both clocks, which must cover the jitter of the chip's clock sources.
+
+The table gives the clock latency as each view or check reports it, in ns. The Liberty figures are the min and max
+clock_tree_path at an input transition of 0. They carry no derate. On run 10's layout the partition's slow figures
+equal its earliest and latest register arrivals without derates, against 0.916 and 1.540 ns with them. The sign-off
+figure is the mean arrival at the level's own registers, derated. The flat figures come from the own check of flat
+timing with both levels' parasitics, derated, where skew is the spread of the late or of the early arrivals over
+every register of the block.
+
+==========================================  =================  =================  =================  ==========
+Figure                                      slow_1p08V_125C    typ_1p20V_25C      fast_1p32V_m40C    Run
+==========================================  =================  =================  =================  ==========
+dsc_part Liberty, clk_core min / max        0.964 / 1.386      0.626 / 0.891      0.425 / 0.597      10
+dsc_part sign-off, clk_core mean            1.578              0.983              0.651              10
+dsc_top Liberty, clk_core min / max         2.035 / 2.581      1.308 / 1.661      0.885 / 1.133      10
+dsc_top Liberty, clk_link min / max         0.830 / 0.917      0.535 / 0.592      0.364 / 0.399      10
+dsc_top sign-off, clk_core mean             2.400              1.523              1.035              10
+dsc_top sign-off, clk_link mean             0.963              0.604              0.408              10
+Flat, clk_core insertion / skew             3.067 / 0.624      not run            1.368 / 0.328      10
+Flat, clk_link insertion / skew             1.126 / 0.118      not run            0.476 / 0.052      10
+==========================================  =================  =================  =================  ==========
+
+The limits are 5.1 ns insertion and 0.8 ns skew per clock through the hierarchy. Note that the top's Liberty
+covers only the top's own registers. The latest registers of the block lie inside the partitions (3.067 ns at slow,
+flat), later than the top's view shows, so the chip must balance against the flat figures. OpenSTA's
+``report_clock_latency`` on the flat design gives 2.10 to 3.07 ns for clk_core at slow because it mixes early and
+late derates, which is why the own check reports the spread of each separately.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the level's port registers (the sign-off's rule), which is the
+sign-off mean in the table above: at slow 2.400 ns for clk_core and 0.963 ns for clk_link after the clock pin
+(run 10). A budget is the delay outside the block, so an input budget of 3.9 ns leaves 4.795 ns of the core period
+inside. Each input is driven by sg13g2_buf_4 in the constraints, and the outputs carry the loads given.
+
+==========================================  ========  =========================  =========================  ======
+Ports                                       Clock     func, outside max / min    shift (40 ns clocks)       Load
+==========================================  ========  =========================  =========================  ======
+chan_data, chan_valid, chan_octet (in)      clk_core  3.9 / 0.0                  3.9 / 0.0
+trig_data, trig_valid (in)                  clk_core  4.3 / 0.0                  4.3 / 0.0
+trig_ready (out)                            clk_core  4.3 / 0.0                  4.3 / 0.0                  10 fF
+cap_tready (in)                             clk_link  6.5 / 0.0                  6.5 / 0.0
+cap_tdata, cap_tvalid, cap_tlast,           clk_link  6.5 / 0.0                  6.5 / 0.0                  20 fF
+cap_tuser (out)
+scan_in[28:0], scan_out[28:0]               clk_core  1.0 / 0.0, carry nothing   10.0 / 0.0                 10 fF
+scan_in[29], scan_out[29]                   clk_link  1.0 / 0.0, carry nothing   10.0 / 0.0                 10 fF
+rst_core_n, rst_link_n                      none      at most 8.0 ns to the      held at 1
+                                                      synchronizers, no hold
+scan_en, test_mode                          none      held at 0                  held at 1
+==========================================  ========  =========================  =========================  ======
+
+The port registers of the top stay within 0.140 ns (clk_core) and 0.074 ns (clk_link) of their mean at slow (run
+10, sign-off), so the budgets hold for every port register.
+
+The partition's own budgets, which only the top uses, keep 3.0 ns of each boundary path inside the partition and
+leave 5.695 ns outside in functional mode and 37.0 ns in shift. Its scan pins leave 1.0 ns outside in functional
+mode and 12.0 ns in shift.
+
+Resets
+------
+
+rst_core_n and rst_link_n are active low, asserted asynchronously and released through synchronizers. The minimum
+length of each, and the edges on which the logic leaves reset, are given in the specification (section "Reset
+lengths"). What each port shows meanwhile is given in the Interface document (sections "Resets at the ports" and
+"Resets during transfers").
+
+==========  ==============  ==============================================================================
+Reset       Minimum low     Condition
+==========  ==============  ==============================================================================
+rst_core_n  30 ns           both clocks running, because the partitions' reset and the link side's
+                            clearing are synchronous
+rst_link_n  30 ns           both clocks running
+==========  ==============  ==============================================================================
+
+At power-up both clocks are started, both resets are held low for at least their minimum length and then
+released in either order. A trigger is accepted once trig_ready rises, and channel words are taken from the first
+octet-0 word after the core side leaves reset. Either reset may later be asserted alone, and the other side keeps
+running. While the chains shift, test_mode bypasses the reset synchronizers, so both resets must be held high
+(the shift constraints hold them at 1).
 
 Scan
 ----
 
 The top has 30 chains, each of at most 1,000 flops and on one clock: chains 0 to 23 run through the partitions
-(six each), chains 24 to 28 hold the top's core-clock flops and chain 29 its link-clock flops. In shift mode
-scan_en and test_mode are 1 and every clock runs at 25 MHz; test_mode opens the clock gates and bypasses the reset
-synchronizers. The SRAMs' BIST inputs are tied inactive.
+(six each, chains 6p to 6p+5 in partition p), chains 24 to 28 hold the top's core-clock flops and chain 29 its
+link-clock flops. The chains hold 663 to 743 flops, and a pattern shifted through every chain of the routed
+netlists came out intact (run 10, 2,064 shift cycles at the top). In shift mode scan_en and test_mode are 1 and
+every clock runs at 25 MHz, and test_mode opens the clock gates. The SRAMs' BIST inputs are tied inactive.
 
-Power
------
+Long-life grade on another installation
+---------------------------------------
 
-The top's supply pins are its TopMetal2 straps, at most 5 um wide, so the kit's wide-line spacing rule of TopMetal2
-does not bind them. The static IR-drop limit of 2.5% is shared out as 1.5% inside a partition and 1.0% in the top.
+The grade script reads the kit's Liberty files and writes one SDC file that applies the long-life derates of the
+corner named in ``SIGNOFF_CORNER`` and the transition and fanout limits. It runs in plain Tcl 8.6 and needs nothing
+else. On another installation it is run against that installation's kit:
 
-Known limits
-------------
+.. code-block:: text
 
-The block is not signed off; the README and ``signoff/pending`` list what is open. The delay recurrence is a
-third-order fit of the inverse-square law per partition, and its error grows with the dispersion measure: the
-margins must cover it (specification, section "Delay recurrence accuracy").
+   tclsh grade.tcl -kit $PDK_ROOT/ihp-sg13g2 grade.sdc
+
+``-kit`` names the folder that holds ``libs.ref`` (the default is ``$PDK_ROOT/ihp-sg13g2``). The script reads the
+standard cells of slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C and both SRAMs at the same corners, with the
+SRAMs' fast_1p32V_m55C view standing in at the fast corner because the kit gives them no -40 C view. It prints one
+line per corner with the derates and the tightest pin limit, and exits with:
+
+====  ============================================================================================
+Exit  Meaning
+====  ============================================================================================
+0     ``grade.sdc`` written
+1     refused: a value would loosen the kit (a derate on the wrong side of 1, or a transition limit
+      above a library's default_max_transition)
+2     usage
+3     a library is missing or unreadable, or gives no default_max_transition, default_max_fanout
+      or time unit of 1 ns
+====  ============================================================================================
+
+Values may only be tightened (``-late``, ``-early``, ``-aging``, ``-fast_early``, ``-data_slew``,
+``-clock_slew``, ``-fanout``), and ``-extra_lib CORNER=FILE`` adds a chip library, such as pads, to the limits
+checked at that corner. The block's own Liberty views give no default_max_transition and are refused there, so
+they are left out. They need not be given, since their limits come from the kit's cells inside them.
+
+In the project, ``make grade`` writes ``constraints/grade.sdc`` again and fails when it differs from the committed
+file, and ``make test-grade`` checks that a looser value and a tighter kit limit are refused. The script was run on
+the build machine's kit and on a second set of the kit's Liberty files (the copies in the flow's platform folder,
+whose contents differ from the kit's), and both wrote a file identical to the committed ``grade.sdc``.
+
+A session that sources ``grade.sdc`` must set ``SIGNOFF_CORNER`` to one of the three corner names first, or the
+file stops with an error rather than leave the derates out.
+
+Known limitations and open items
+--------------------------------
+
+The block is not signed off in full. Both levels give SIGNOFF PASS (run 10), but two of the project's own items
+stay open in ``signoff/pending``, and closure runs 11 and later will replace the figures of this document.
+
+======================================  =========================================================================
+Item                                    State
+======================================  =========================================================================
+Clock trunk rule                        8 of 423 partition and 13 of 350 top trunk nets are off the Metal4 and
+                                        Metal5 double-width rule (run 10). 19 of them are nets whose whole wire
+                                        lies within 2.5 um of their pins, one has a 0.55 um single-width piece and
+                                        one 3.65 um at single width. The hand-off reports list every net.
+Top global route                        113 gcells of the spine round the staging FIFO SRAMs stay in the
+                                        congestion report, 189 tracks over in all, none in a channel (run 10)
+Hold buffers at the top                 the routed repair adds 3,576 hold buffers at a 0.15 ns margin (run 10,
+                                        2,789 in run 07)
+Top DRC                                 the kit's main rules only, because the extra rules are left out above
+                                        10,000 cells. Each partition ran the whole deck. Density was not checked
+                                        at either level, and the GDS holds filler cells but no metal fill.
+Antennas across the partition boundary  judged at the top from the partition's abstract alone, with a diode beside
+                                        every partition input
+Merge of overlapping triggers           fixed in the RTL after run 10 (review finding P1). Run 10's layouts hold
+                                        the frozen RTL, in which a trigger that continues a chain inside its range
+                                        can send steps twice under one tag. Closure runs 11 and later carry the fix.
+First read of a segment                 the issue cycle is now specified (Interface document, section "Parking
+                                        entries and reads"), but no partition bench test checks it yet
+Flat timing at typical                  not run. Flat timing runs at slow and fast.
+Power and IR load                       at typ_1p20V_25C from bench activity without glitches, the partition with
+                                        its own bench's run rather than the top's workload
+Delay recurrence                        a third-order fit of the inverse-square law per partition, whose error grows
+                                        with the dispersion measure. The margins must cover it (specification,
+                                        section "Delay recurrence accuracy").
+======================================  =========================================================================

@@ -2,15 +2,18 @@ Design review
 =============
 
 The architecture was reviewed against the requirements before design work began, and again after the first
-fixes. Every finding below was shown with a concrete failing case and the architecture was changed for each. The
-specification and the interface document describe the design after these changes.
+fixes. Every finding below was shown with a concrete failing case. The architecture was changed for each finding of
+those two rounds (O, L, B and R). Rows P1 and P2 were found later, while the benches were written and the mutants
+run, and rows C1 to C5 are the items left open by the last sign-off runs, which closure runs 11 and later address.
+The specification and the interface document describe the design after these changes.
 
 Severity is high where data is lost, corrupted or misfiled, or a target of the requirements cannot be met. It is
 medium where the fault is bounded, such as a margin overstated in a budget or a corner case without a defined
 outcome, and low where only a figure in a document was wrong.
 
 Bench runs are named by the top testbench (top bench) or the partition testbench (partition bench) and their
-plusargs. Flow runs name the level and the stage.
+plusargs, and each passed in the sign-off of run 10 unless the row says otherwise. Flow runs name the run in
+``runs/`` and the level, and the project's own checks name their make target.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +31,9 @@ plusargs. Flow runs name the level and the stage.
      - high
      - A segment stays with one entry and one bank from its header to its last word. A write to that bank pauses
        it for one cycle, and the greatest age only chooses the next segment.
-     - Pipeline model with two entries one word apart and a write every 16 cycles. Partition bench run
-       test=fullrate, checked word by word against the reference model.
+     - Grant pipeline model (``make model``) with two entries of one bank whose ages differ by one and a write to
+       the bank in every time step. Partition bench run test=fullrate, checked word by word against the reference
+       model.
    * - O2
      - With rd_valid and rd_ready registered on both sides of the partition boundary, two words of the next
        packet were already committed when the drain saw rd_last and switched partitions. They arrived after
@@ -37,8 +41,8 @@ plusargs. Flow runs name the level and the stage.
      - high
      - A skid buffer of RD_SKID words per partition stream in the top, with rd_ready returned as a credit for
        each freed slot.
-     - Top bench run test=backlog with all four partitions backlogged, compared packet by packet. An assertion
-       that no word arrives at a full skid buffer.
+     - Top bench run test=backlog with all four partitions backlogged, compared packet by packet. The RTL
+       assertion that no word arrives at a full skid buffer, on in every bench run.
    * - O3
      - Three triggers accepted on consecutive edges were dispatched on a two-cycle-old ready, so the third was
        overwritten or reached its entry after 13 cycles. A trigger behind a seed write took 22 to 26 cycles or
@@ -48,7 +52,8 @@ plusargs. Flow runs name the level and the stage.
        credit is rejected and counted. trig_ready is decoded at the pins and paced at one trigger in 5 cycles
        and for the whole recurrence after a seed write. The recurrence fills a shadow set of bounds.
      - Top bench runs test=triggers (back to back, seed write then trigger, configuration burst) and
-       test=fullbank, with the latency assertions of both levels on. The credit loop in the message model.
+       test=fullbank, with the latency assertions of both levels on. The credit loop in the message model
+       (``make model``).
    * - O4
      - With equal DM, margins of 8 and 8, arrivals 1,000 and 1,010 and an octet spread of 20 steps, a
        continuation start raised in arrival units repeated 20 steps under one tag in every octet.
@@ -104,41 +109,46 @@ plusargs. Flow runs name the level and the stage.
      - Four chains of at most 1,000 flops could not hold a partition at 40 or 48 parking entries.
      - high
      - Six chains per partition and 24 partition scan ports at the top.
-     - Scan target check on the synthesized partition at N_PARK 32 and 48. Scan shift simulation through every
-       chain.
+     - Scan target check in CI (``make check-floorplan``) and scan shift simulation through all 30 chains of the
+       routed netlists (``make sim-scan-top``, run 10), both at N_PARK = 16. Not run at 32 or 48 entries, where the
+       chain count rests on the flop count of the RTL (specification, section "Size and scan").
    * - B1
      - The 11-cycle trigger latency held only for an isolated trigger. A steady stream settled at about 15
        cycles.
      - high
-     - As O3.
-     - As O3.
+     - As O3: command and parking credits in the top, trig_ready paced at the pins.
+     - Top bench runs test=triggers and test=fullbank with the latency assertions of both levels on. Partition
+       bench run test=latency.
    * - B2
      - Hold at the SRAM inputs was missing from the budget. With a register at the pins the slack is -0.62 ns at
        the slow corner and -0.29 ns at the fast one, which needs 600 to 1,100 delay cells per partition.
      - medium
      - The hold buffers are in the cell estimate, A_BM is tied high, the SRAM clock pins hang on the register
        tree, and hold is repaired at both corners together.
-     - Hold reports after clock tree synthesis of dsc_part and dsc_top at the slow and fast corners on every SRAM
-       pin. Cell count at the first placement.
+     - Own check of SRAM paths (``make own-sram-paths``) on run 10's layouts at slow and fast: every SRAM input
+       meets hold, worst 0.070 ns in the partition and 0.182 ns at the top, both at fast. The cell growth from
+       synthesis to layout measured in run 02.
    * - B3
-     - As O5.
+     - As O5: the drain reached 40 to 80 percent of the link rate.
      - high
-     - As O5.
-     - As O5.
+     - As O5: a credit-fed register FIFO at the east edge.
+     - Top bench runs test=workload (FIGURE drain_pct 100 in run 10) and test=linkready.
    * - B4
      - 217 partition pins met 208 Metal2 tracks in the 100 um channel, and 66 trigger wires met 62 Metal2 tracks
        in the 30 um P0/P1 channel.
      - high
      - Pins and channel wires use Metal2 and Metal4 at both levels.
-     - Floorplan target check of pin layers and sides. Global route of dsc_part, overflow in the feed-through
-       channel. Global route of dsc_top, overflow in the P0/P1 channel.
+     - Floorplan target check of pin layers and sides in CI. Global route of dsc_part with no overflow in the
+       feed-through channel (runs 07 and 10). Global route of dsc_top with no overflow in the P0/P1 channel (runs
+       09 and 10), whose report still lists gcells in the spine (C3).
    * - B5
      - With the scan flop's setup and the clock variation between SRAM and flop, the DOUT path has 0.4 to 0.5 ns
        of slack, not the 1.0 ns stated.
      - low
      - The figure is corrected, and the capture register is placed at the DOUT pins with its clock balanced to
        the SRAM's clock pin.
-     - Timing of dsc_part after placement at the slow corner, every DOUT path.
+     - Timing of dsc_part after placement at the slow corner (run 02). Own check of SRAM paths on run 10's
+       layout, every DOUT path: worst setup 0.346 ns at slow.
    * - R1
      - A continuation that arrived with an earlier arrival time than its merged trigger lost the start of its
        window, because only a raise of the start was defined.
@@ -185,12 +195,59 @@ plusargs. Flow runs name the level and the stage.
        one DM, the third trigger continues the second and its span is clipped to [974, 994), which overlaps the
        first window [984, 1017) under the same tag, so steps 984 to 993 are sent twice.
      - medium
-     - None yet. The continuation rule aligns only to the trigger it continues. Merging only beyond the chain's
-       latest arrival, or before its earliest, would close it. Listed as open.
-     - The reference model flags any such overlap; the top bench sends no such chain, so nothing runs it.
+     - A trigger merges only beyond its chain's latest arrival or before its earliest, and gets a new tag
+       otherwise. The merge history keeps a latest and an earliest flag per slot (Interface document, section
+       "Trigger merge and continuations"). The RTL change to dsc_merge was made after the freeze, so the
+       layouts of run 10 do not carry it.
+     - Top bench directed run test=merge_chain and random chains in a random run of the top bench, with the
+       reference model flagging any step sent twice under one tag. Neither run has passed in a sign-off yet.
+       The top bench's twelve runs pass on the changed RTL in simulation, outside a sign-off. Closure runs 11
+       and later rebuild the top with it.
    * - P2
      - Found in the mutant runs. Partition 3's copy of its own number cannot differ from the tied value after the
        first clock edge, so a mutant that holds its bit 0 at 1 changes no output.
      - low
-     - None needed; the mutant is listed as a survivor that no test can catch.
-     - Top bench mutants run.
+     - None needed. The mutant is listed as a survivor that no test can catch.
+     - Mutant run of the top bench in the sign-off of run 10, where it stays the one survivor
+       (rtl/part/dsc_part.v:34, u_part3.part[0] stuck at 1).
+   * - C1
+     - Clock trunk nets off the Metal4 and Metal5 double-width rule: 8 of 423 in the partition and 13 of 350 at
+       the top (run 10, ``make own-clock-trunks``). clknet_1_0_0_clk_link has 3.65 um of Metal5 at single width,
+       clknet_0_u_park__00002_ a 0.55 um single-width piece, and 19 nets lie wholly within 2.5 um of their pins,
+       where the check finds no wire beyond the pin stubs.
+     - high
+     - Closure runs 11 and later. Not yet run.
+     - Own check of the clock trunks at both levels, closure runs 11 and later. Pending.
+   * - C2
+     - The top's routed repair adds 3,576 hold buffers at a 0.15 ns margin (462 endpoints short in its first
+       round, runs 09 and 10, 2,789 buffers in run 07), against about 250 hold buffers at the staging FIFO SRAMs
+       in the top's cell estimate.
+     - medium
+     - Closure runs 11 and later. Not yet run.
+     - Routed repair log and sign-off hold of the top, closure runs 11 and later. Pending.
+   * - C3
+     - The global route of the top ends without a congestion warning, but its report lists 113 gcells of the
+       spine round the staging FIFO SRAMs, 189 tracks over in all, none in a channel (runs 09 and 10).
+     - medium
+     - Closure runs 11 and later. Not yet run.
+     - Global route congestion report of dsc_top, closure runs 11 and later. Pending.
+   * - C4
+     - The sign-off leaves two checks out at the top. The kit's extra DRC rules do not run over the whole top
+       (left out above 10,000 cells), so a fault that only they find in the spine, the channels or across a
+       partition edge passes both levels. Antennas across the partition boundary are judged from the
+       abstract's antenna figures alone, so a wire of the top that ends on a partition pin is not checked with
+       the partition's own wire and diodes behind it.
+     - medium
+     - Closure runs 11 and later. Not yet run. Until then the top places a diode beside every partition input,
+       and each partition runs the whole deck at its own level.
+     - DRC of the whole top with the extra rules, and an antenna check across the boundary, closure runs 11 and
+       later. Pending.
+   * - C5
+     - A mutant that holds ``~first_guard`` at 1 (rtl/part/dsc_sequencer.v:280) starts a segment at the guard in
+       the cycle of a bank write and survives the partition bench (run 10), because the interface did not fix
+       the edge on which a segment's first read is issued.
+     - medium
+     - The Interface document now gives the issue cycle of the first read and the age test on the live write
+       pointer of that cycle (section "Parking entries and reads"). The RTL is unchanged.
+     - A partition bench test of the first read's issue cycle, to be added, and the mutant run of the partition
+       bench. Pending.

@@ -5,7 +5,7 @@ The block is delivered as the routed top ``dsc_top``, 3,760.32 x 2,850.12 um, wi
 GDS, and as the partition ``dsc_part`` alone for checks at its own level. ``make handoff`` collects the views under
 ``build/handoff``. Every figure below names the run that produced it, and the run records in ``runs/`` give the
 commit of each run's flow. Run 10 is the layout of the frozen RTL, so it does not hold the later merge fix listed
-under Open items.
+under Known limitations and open items.
 
 Views
 -----
@@ -80,8 +80,8 @@ Keep-outs              none outside the outline. The top places diodes and its c
                        6 um halo round each partition
 =====================  ==================================================================================
 
-The top routes its signals in the spine and the channels and carries only its TopMetal2 straps across the
-partitions. The partition's pins take the antenna figures of its abstract, and the top puts a diode beside every
+The top routes its signals in the spine and the channels, with all but four wire segments off the partitions
+(run 10), and carries its TopMetal2 straps across them. The partition's pins take the antenna figures of its abstract, and the top puts a diode beside every
 partition input before global routing, because the abstract does not show the partition's own diodes.
 
 Routing and supply layers
@@ -145,11 +145,13 @@ pointer, bounded by an 8.0 ns maximum delay in the constraints. The constraints 
 hold uncertainty on both clocks, which must cover the jitter of the chip's clock sources.
 
 The table gives the clock latency as each view or check reports it, in ns. The Liberty figures are the min and max
-clock_tree_path at an input transition of 0. They carry no derate. On run 10's layout the partition's slow figures
-equal its earliest and latest register arrivals without derates, against 0.916 and 1.540 ns with them. The sign-off
-figure is the mean arrival at the level's own registers, derated. The flat figures come from the own check of flat
-timing with both levels' parasitics, derated, where skew is the spread of the late or of the early arrivals over
-every register of the block.
+clock_tree_path at an input transition of 0. They come from the flow's extraction at nominal RC and carry no
+derate. On run 10's layout the partition's slow figures equal its earliest and latest register arrivals without
+derates, against 0.916 and 1.540 ns with them. The top's figures include the partitions' registers through the
+partition's own clock_tree_path, behind partition clock pins reached at 1.13 to 1.16 ns (slow, without derates).
+The sign-off figure is the mean arrival at the level's own registers only, with the sign-off's extraction and the
+derates. The flat figures come from the own check of flat timing with the sign-off's parasitics of both levels and
+the derates, where skew is the spread of the late or of the early arrivals over every register of the block.
 
 ==========================================  =================  =================  =================  ==========
 Figure                                      slow_1p08V_125C    typ_1p20V_25C      fast_1p32V_m40C    Run
@@ -164,9 +166,10 @@ Flat, clk_core insertion / skew             3.067 / 0.624      not run          
 Flat, clk_link insertion / skew             1.126 / 0.118      not run            0.476 / 0.052      10
 ==========================================  =================  =================  =================  ==========
 
-The limits are 5.1 ns insertion and 0.8 ns skew per clock through the hierarchy. Note that the top's Liberty
-covers only the top's own registers. The latest registers of the block lie inside the partitions (3.067 ns at slow,
-flat), later than the top's view shows, so the chip must balance against the flat figures. OpenSTA's
+The limits are 5.1 ns insertion and 0.8 ns skew per clock through the hierarchy. The latest registers of the
+block lie inside the partitions (3.067 ns at slow, flat). The Liberty views read lower because they carry neither
+the derates nor the sign-off's extraction, so a chip that times the block from them must source ``grade.sdc`` as
+described under Views, and should balance its clock tree against the flat figures. OpenSTA's
 ``report_clock_latency`` on the flat design gives 2.10 to 3.07 ns for clk_core at slow because it mixes early and
 late derates, which is why the own check reports the spread of each separately.
 
@@ -261,8 +264,8 @@ Exit  Meaning
 
 Values may only be tightened (``-late``, ``-early``, ``-aging``, ``-fast_early``, ``-data_slew``,
 ``-clock_slew``, ``-fanout``), and ``-extra_lib CORNER=FILE`` adds a chip library, such as pads, to the limits
-checked at that corner. The block's own Liberty views give no default_max_transition and are refused there, so
-they are left out. They need not be given, since their limits come from the kit's cells inside them.
+checked at that corner. The block's own Liberty views give no default_max_transition and stop the script with
+exit 3 there, so they are left out. They need not be given, since their limits come from the kit's cells inside them.
 
 In the project, ``make grade`` writes ``constraints/grade.sdc`` again and fails when it differs from the committed
 file, and ``make test-grade`` checks that a looser value and a tighter kit limit are refused. The script was run on
@@ -295,8 +298,8 @@ Top DRC                                 the kit's main rules only, because the e
 Antennas across the partition boundary  judged at the top from the partition's abstract alone, with a diode beside
                                         every partition input
 Merge of overlapping triggers           fixed in the RTL after run 10 (review finding P1). Run 10's layouts hold
-                                        the frozen RTL, in which a trigger that continues a chain inside its range
-                                        can send steps twice under one tag. Closure runs 11 and later carry the fix.
+                                        the frozen RTL, in which a trigger whose arrival lies inside a chain can
+                                        be merged into it and send steps twice under one tag. Closure runs 11 and later carry the fix.
 First read of a segment                 the issue cycle is now specified (Interface document, section "Parking
                                         entries and reads"), but no partition bench test checks it yet
 Flat timing at typical                  not run. Flat timing runs at slow and fast.

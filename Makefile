@@ -8,7 +8,7 @@ PART_RTL := rtl/dsc_params.vh $(sort $(wildcard rtl/common/*.v)) $(sort $(wildca
 TOP_RTL := $(PART_RTL) $(sort $(wildcard rtl/top/*.v))
 CONSTRAINTS := $(sort $(wildcard constraints/*))
 # the stages before the routed repair, which lists its own scripts
-FLOW_LIB := $(filter-out flow/lib/eco.tcl flow/lib/extract.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+FLOW_LIB := $(filter-out flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/trunk_repair.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 STAMP := scripts/stamp.sh
 
 PART := $(BUILD)/dsc_part
@@ -97,11 +97,17 @@ $(2)/pnr/6_eco.odb: $(2)/stamps/eco
 	$$(call eco_round,$(1),$(2),$(3),$(4),6_eco,2)
 	$$(call eco_round,$(1),$(2),$(3),$(4),6_eco,3)
 
-$(2)/stamps/finish: $(2)/pnr/$(7).odb FORCE
-	@$(STAMP) $$@ $(2)/pnr/$(7).def flow/lib/finish.tcl $(CONSTRAINTS)
+$(2)/stamps/trunks: $(2)/pnr/$(7).odb FORCE
+	@$(STAMP) $$@ $(2)/pnr/$(7).def flow/lib/trunk_repair.tcl $(FLOW_LIB) $$(wildcard flow/$(1)/*.tcl) $(CONSTRAINTS)
+$(2)/pnr/6_trunks.odb: $(2)/stamps/trunks
+	env DESIGN=$(1) SDC_FILES="$(3)" OUT=$(2)/pnr TRUNK_FROM=$(7) $(4) \
+	  $$(call pnr_stage,trunk_repair,$(2)/pnr/6_trunks.log)
+
+$(2)/stamps/finish: $(2)/pnr/6_trunks.odb FORCE
+	@$(STAMP) $$@ $(2)/pnr/6_trunks.def flow/lib/finish.tcl $(CONSTRAINTS)
 $(2)/final/final.odb: $(2)/stamps/finish
 	@mkdir -p $(2)/final
-	env DESIGN=$(1) SDC_FILES="$(3)" OUT=$(2)/pnr FINAL=$(2)/final FINISH_FROM=$(7) $(4) \
+	env DESIGN=$(1) SDC_FILES="$(3)" OUT=$(2)/pnr FINAL=$(2)/final FINISH_FROM=6_trunks $(4) \
 	  $$(call pnr_stage,finish,$(2)/final/finish.log)
 
 $(2)/final/final.gds: $(2)/final/final.odb scripts/def2gds.py $(6)
@@ -133,7 +139,7 @@ TOP_ENV := PART_LEF=$(PART)/views/dsc_part.lef PART_LIB_SLOW=$(PART)/views/dsc_p
 PART_VIEWS := $(PART)/views/dsc_part.lef $(PART)/views/dsc_part_slow.lib $(PART)/views/dsc_part_typ.lib \
   $(PART)/views/dsc_part_fast.lib
 
-# the partition is finished from its detailed route, the top from a repair of the routed layout
+# the partition's trunks are repaired on its detailed route, the top's after a repair of the routed layout
 $(eval $(call pnr_level,dsc_part,$(PART),constraints/dsc_part.func.sdc,$(PART_ENV),,,6_route))
 $(eval $(call pnr_level,dsc_top,$(TOP),constraints/dsc_top.func.sdc,$(TOP_ENV),$(PART_VIEWS),$(PART)/final/final.gds,6_eco))
 
@@ -214,10 +220,10 @@ ci:
 	test $$failed -eq 0
 
 # layout pictures in the documents, copied from the routed levels
-images: $(PART)/pictures/6_route.png $(TOP)/pictures/6_eco.png
+images: $(PART)/pictures/6_trunks.png $(TOP)/pictures/6_trunks.png
 	@mkdir -p doc/images
-	cp $(PART)/pictures/6_route.png doc/images/dsc_part_routed.png
-	cp $(TOP)/pictures/6_eco.png doc/images/dsc_top_routed.png
+	cp $(PART)/pictures/6_trunks.png doc/images/dsc_part_routed.png
+	cp $(TOP)/pictures/6_trunks.png doc/images/dsc_top_routed.png
 
 # hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF, constraints, the grade's
 # derates and the clock trunk report

@@ -117,6 +117,9 @@ proc add {name key value} {
 }
 
 set rows {}
+set exempt {}
+set longest_all 0
+set longest_free_all 0
 set failed {}
 set total_wire 0
 foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $trunks] {
@@ -160,6 +163,8 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
   array unset stubs
   array unset narrow
   set loose_patches 0
+  set longest_stub 0
+  set longest_free 0
   set narrowest ""
   set wire_db [$net getWire]
   if {$wire_db eq "NULL"} {
@@ -192,6 +197,10 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
           set layer_name [$layer getName]
           if {$length > 0 && [near_pin $boxes $stub_reach $x0 $y0 $x1 $y1]} {
             add stubs $layer_name $length
+            set longest_stub [expr {max($longest_stub, $length)}]
+            if {$layer_name ni $trunk_layers || $width < 2 * [$layer getWidth]} {
+              set longest_free [expr {max($longest_free, $length)}]
+            }
           } elseif {$length > 0} {
             add wire $layer_name $length
             if {$layer_name in $trunk_layers && $width < 2 * [$layer getWidth]} {
@@ -228,12 +237,23 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
   if {$loose_patches} {
     lappend problems "$loose_patches patches away from pins"
   }
-  if {$wire_db ne "NULL" && ![llength $layer_text]} {
-    lappend problems "no wire beyond the pin stubs"
-  }
   set stub_text {}
+  set stub_total 0
   foreach layer_name [lsort [array names stubs]] {
     lappend stub_text "$layer_name [um $stubs($layer_name)]"
+    set stub_total [expr {$stub_total + $stubs($layer_name)}]
+  }
+  set longest_all [expr {max($longest_all, $longest_stub)}]
+  set longest_free_all [expr {max($longest_free_all, $longest_free)}]
+
+  # a net whose whole wire is pin access, such as a clock gate driving the buffer in the next row, has no
+  # trunk wire for the rule to govern; it is listed apart with its lengths
+  if {$wire_db ne "NULL" && ![llength $layer_text] && ![llength $problems]} {
+    lappend exempt [list $name [join $stub_text {, }] [um $stub_total] [um $longest_stub] $rule_text]
+    continue
+  }
+  if {$wire_db ne "NULL" && ![llength $layer_text]} {
+    lappend problems "no wire beyond the pin stubs"
   }
   set verdict ok
   if {[llength $problems]} {
@@ -258,36 +278,48 @@ proc table_line {row widths} {
   return [string trimright [join $cells "  "]]
 }
 
-set heading {net {wire by layer (um)} {pin stubs (um)} {narrowest (um)} {rule, width/spacing (um)} verdict}
-set widths {}
-for {set column 0} {$column < [llength $heading]} {incr column} {
-  set width [string length [lindex $heading $column]]
-  foreach row $rows {
-    set width [expr {max($width, [string length [lindex $row $column]])}]
+proc write_table {report heading rows} {
+  set widths {}
+  for {set column 0} {$column < [llength $heading]} {incr column} {
+    set width [string length [lindex $heading $column]]
+    foreach row $rows {
+      set width [expr {max($width, [string length [lindex $row $column]])}]
+    }
+    lappend widths $width
   }
-  lappend widths $width
+  set border [join [lmap width $widths {string repeat = $width}] "  "]
+  puts $report $border
+  puts $report [table_line $heading $widths]
+  puts $report $border
+  foreach row $rows {
+    puts $report [table_line $row $widths]
+  }
+  puts $report $border
 }
-set border [join [lmap width $widths {string repeat = $width}] "  "]
+
 file mkdir [file dirname $::env(REPORT)]
 set report [open $::env(REPORT) w]
 puts $report "Clock trunks of [$block getName]"
 puts $report ""
 puts $report "The trunk nets run from [join $roots { and }] to the last net that reaches no register, latch or SRAM clock pin; nets into partition clock pins are trunk."
-puts $report "Their wires must lie on [join $trunk_layers { and }] at twice the default width, under a rule with twice the default spacing."
-puts $report "Vias are not counted, and a wire whose two ends lie within $stub_um um of a pin of its net is a pin stub."
+puts $report "Every wire of a trunk net must lie on [join $trunk_layers { and }] at twice the default width, under a rule with twice the default spacing."
+puts $report "Pin access is exempt: a wire piece whose two ends lie within $stub_um um of a pin of its net (pin stubs, on any layer and at any width). Vias are not counted."
+puts $report "The longest pin access piece is [um $longest_all] um, and the longest off Metal4 and Metal5 or below twice the default width is [um $longest_free_all] um."
 puts $report ""
-puts $report $border
-puts $report [table_line $heading $widths]
-puts $report $border
-foreach row $rows {
-  puts $report [table_line $row $widths]
+write_table $report {net {wire by layer (um)} {pin stubs (um)} {narrowest (um)} {rule, width/spacing (um)} verdict} $rows
+puts $report ""
+puts $report "Nets made of pin access only ([llength $exempt]), listed apart"
+puts $report ""
+if {[llength $exempt]} {
+  write_table $report {net {pin stubs (um)} {total (um)} {longest piece (um)} {rule, width/spacing (um)}} $exempt
+} else {
+  puts $report "none"
 }
-puts $report $border
 close $report
 
 set count [llength $trunks]
 if {[llength $failed]} {
-  puts "CLOCK TRUNKS FAIL: [llength $failed] of $count trunk nets off the rule, [join [lrange $failed 0 3] {; }] (table in $::env(REPORT))"
+  puts "CLOCK TRUNKS FAIL: [llength $failed] of $count trunk nets off the rule ([llength $exempt] of pin access only), [join [lrange $failed 0 3] {; }] (table in $::env(REPORT))"
   exit 1
 }
-puts "CLOCK TRUNKS PASS: $count trunk nets, [um $total_wire] um on [join $trunk_layers { and }] at double width and spacing (table in $::env(REPORT))"
+puts "CLOCK TRUNKS PASS: $count trunk nets, [um $total_wire] um on [join $trunk_layers { and }] at double width and spacing, [llength $exempt] nets of pin access only, longest pin access piece [um $longest_all] um, [um $longest_free_all] um off the rule's layers or width (table in $::env(REPORT))"

@@ -5,6 +5,7 @@ set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_global_routing_layer_adjustment $signal_layers 0.3
 
 # the router's own settings
+set detail_route_args {}
 if {[info exists ::env(ROUTE_SETTINGS)]} {
   source $::env(ROUTE_SETTINGS)
 }
@@ -13,7 +14,7 @@ global_route -allow_congestion
 
 # fill with plain cells only: decap cells break the kit's M1.b rule
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-detailed_route -output_drc $::env(OUT)/6_route.drc.rpt -droute_end_iter 64
+detailed_route -output_drc $::env(OUT)/6_route.drc.rpt -droute_end_iter 64 {*}$detail_route_args
 
 # long nets into the partitions' pins can break the antenna rule once routed: diodes, then the router again
 for {set round 0} {$round < 3} {incr round} {
@@ -24,7 +25,7 @@ for {set round 0} {$round < 3} {incr round} {
   repair_antennas
   detailed_placement
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  detailed_route -output_drc $::env(OUT)/6_route.drc.rpt -droute_end_iter 64
+  detailed_route -output_drc $::env(OUT)/6_route.drc.rpt -droute_end_iter 64 {*}$detail_route_args
 }
 write_db $::env(OUT)/6_route.odb
 write_def $::env(OUT)/6_route.def

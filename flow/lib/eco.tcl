@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/lib/read_constraints.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_global_routing_layer_adjustment $signal_layers 0.3
+set detail_route_args {}
 if {[info exists ::env(ROUTE_SETTINGS)]} {
   source $::env(ROUTE_SETTINGS)
 }
@@ -96,7 +97,7 @@ puts "eco: round $::env(ECO_ROUND), [llength $touched] nets routed again"
 global_route -end_incremental
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 if {[llength $touched]} {
-  detailed_route -output_drc $::env(OUT)/6_eco.drc.rpt -droute_end_iter 64
+  detailed_route -output_drc $::env(OUT)/6_eco.drc.rpt -droute_end_iter 64 {*}$detail_route_args
 }
 
 # antenna rounds as after the first detailed route, while they gain; nets into the partitions that the repair
@@ -107,7 +108,7 @@ for {set round 0} {$round < 3 && $antenna_nets > 0 && [llength $touched]} {incr 
   repair_antennas
   detailed_placement
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  detailed_route -output_drc $::env(OUT)/6_eco.drc.rpt -droute_end_iter 64
+  detailed_route -output_drc $::env(OUT)/6_eco.drc.rpt -droute_end_iter 64 {*}$detail_route_args
   set before $antenna_nets
   set antenna_nets [check_antennas]
   if {$antenna_nets >= $before} {

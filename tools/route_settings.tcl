@@ -3,3 +3,7 @@
 # net by net
 source $::env(FLOW_DIR)/lib/clock_trunks.tcl
 set_net_routing -layers $trunk_layers [clock_trunk_nets]
+
+# the trunks are routed first and give way last, which keeps the router from narrowing them beside other
+# nets' jogs
+set detail_route_args [list -first_nets [lmap net [clock_trunk_nets] {$net getName}]]

@@ -200,6 +200,12 @@ given under Spans and clips it against the earlier span, which is the new span s
 - diff < 0: end is lowered to ``min(end, start - diff)``.
 
 Where the result is empty (start >= end) no entry is written and the bank's parking credit is returned at once.
+The top takes a parking credit in every bank for every trigger that it dispatches, continuations with empty spans
+included. For a trigger accepted at edge 0 the park_free pulse of an empty span is high in the cycles that follow
+edges 7 to 10 (octets 0 to 3 of the partition), and the credit counts again for a trigger accepted at edge 12 or
+later. A trigger
+accepted 5 or 10 cycles after an empty continuation is therefore rejected when that credit was the last of its
+bank.
 
 With one DM and unchanged margins every bank span of a chain is the same span shifted by the arrival, so a chain
 covers the steps from the span start of its earliest arrival to the span end of its latest arrival, and every step

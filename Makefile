@@ -225,8 +225,8 @@ images: $(PART)/pictures/6_trunks.png $(TOP)/pictures/6_trunks.png
 	cp $(PART)/pictures/6_trunks.png doc/images/dsc_part_routed.png
 	cp $(TOP)/pictures/6_trunks.png doc/images/dsc_top_routed.png
 
-# hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF, constraints, the grade's
-# derates and the clock trunk report
+# hand-off views of both levels: GDS, LEF, Liberty at three corners, netlists, SPEF, stand-alone constraints, the
+# grade and the clock trunk reports
 TOP_VIEW_ENV = DESIGN=dsc_top FROM=final OUT=$(TOP)/final SPEF=$(TOP)/final/final.spef \
   SDC_FILES=$(TOP)/views/sdc/dsc_top.func.sdc SIGNOFF_MODE=func $(TOP_ENV)
 $(TOP)/views/dsc_top.lef: $(TOP)/final/final.odb
@@ -238,21 +238,68 @@ $(TOP)/views/dsc_top_%.lib: $(TOP)/views/dsc_top.lef
 	env $(TOP_VIEW_ENV) VIEW=lib VIEW_OUT=$@ CORNERS=$* SIGNOFF_CORNER=$(CORNER_$*) SIGNOFF_ROLE=$(ROLE_$*) \
 	  $(call pnr_stage,views,$(TOP)/views/$*.log)
 
+# stand-alone constraints of a level in one mode and corner, written by the timer from the routed netlist and the
+# extraction that sign-off timed, then read alone in a fresh session that must give sign-off's worst slack
+# $(1) level, $(2) mode, $(3) corner, $(4) the partition's Liberty for the top
+HANDOFF_STA = sta -threads $(OWN_THREADS) -no_splash -exit
+define handoff_sdc
+$(BUILD)/$(1)/views/$(1).$(2).$(CORNER_$(3)).sdc: $(CONSTRAINTS) scripts/read_routed.tcl scripts/write_sdc.tcl \
+  scripts/check_sdc.tcl $(BUILD)/signoff/$(1)/report.json $(BUILD)/signoff/$(1)/layout/final.v \
+  $(BUILD)/signoff/$(1)/parasitics/$(CORNER_$(3)).spef $(4)
+	@mkdir -p $$(@D); rm -f $$@; \
+	routed="DESIGN=$(1) MODE=$(2) CORNER=$(3) NETLIST=$(BUILD)/signoff/$(1)/layout/final.v \
+	  SPEF=$(BUILD)/signoff/$(1)/parasitics/$(CORNER_$(3)).spef $(if $(4),PART_LIB=$(4))"; \
+	$$(call own_check,$$@.write.log,env $$$$routed SDC=constraints/$(1).$(2).sdc OUT=$$@.tmp \
+	  $(HANDOFF_STA) scripts/write_sdc.tcl) || exit 1; \
+	$$(call own_check,$$@.check.log,env $$$$routed SDC=$$@.tmp REPORT=$(BUILD)/signoff/$(1)/report.json \
+	  $(HANDOFF_STA) scripts/check_sdc.tcl) || exit 1; \
+	grep -E '^dsc_' $$@.check.log; \
+	mv $$@.tmp $$@
+endef
+
+HANDOFF_CORNERS := slow typ fast
+$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_sdc,dsc_part,$(mode),$(corner),)) \
+  $(eval $(call handoff_sdc,dsc_top,$(mode),$(corner),$(PART)/views/dsc_part_$(corner).lib))))
+HANDOFF_SDC := $(foreach level,dsc_part dsc_top,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS), \
+  $(BUILD)/$(level)/views/$(level).$(mode).$(CORNER_$(corner)).sdc)))
+TOP_VIEWS := $(TOP)/views/dsc_top.lef $(TOP)/views/dsc_top_slow.lib $(TOP)/views/dsc_top_typ.lib \
+  $(TOP)/views/dsc_top_fast.lib
+
+# every view is made and checked before the first failure is reported, so that one run lists all that is missing
 HANDOFF := $(BUILD)/handoff
-handoff: $(PART)/final/final.gds $(TOP)/final/final.gds $(PART_VIEWS) $(TOP)/views/dsc_top.lef \
-  $(TOP)/views/dsc_top_slow.lib $(TOP)/views/dsc_top_typ.lib $(TOP)/views/dsc_top_fast.lib
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dsc_part $(HANDOFF)/dsc_top
+handoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory -k $(PART)/final/final.gds $(TOP)/final/final.gds $(PART_VIEWS) $(TOP_VIEWS) \
+	  $(HANDOFF_SDC) || { echo "FAILED: not every hand-off view could be made"; failed=1; }; \
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dsc_part $(HANDOFF)/dsc_top; \
+	take() { if [ -s "$$1" ]; then cp "$$1" "$$2"; else echo "FAILED: missing view $$1"; failed=1; fi; }; \
 	for level in dsc_part dsc_top; do \
-	  cp $(BUILD)/$$level/final/final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $(BUILD)/$$level/final/final_nofill.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $(BUILD)/$$level/final/final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
-	  cp constraints/$$level.*.sdc constraints/$$level.*.tcl constraints/grade.sdc $(HANDOFF)/$$level/; \
-	done
-	cp scripts/grade.tcl $(HANDOFF)/
-	$(MAKE) --no-print-directory own-clock-trunks || echo "clock trunk rule not met, see the report"
-	cp $(BUILD)/own_checks/clock_trunks.*.rpt $(HANDOFF)/ 2>/dev/null || true
-	@ls -R $(HANDOFF)
+	  out=$(HANDOFF)/$$level; \
+	  take $(BUILD)/$$level/final/final.gds $$out/$$level.gds; \
+	  take $(BUILD)/$$level/final/final_nofill.v $$out/$$level.sim.v; \
+	  take $(BUILD)/$$level/final/final.v $$out/$$level.lvs.v; \
+	  take $(BUILD)/$$level/views/$$level.lef $$out/$$level.lef; \
+	  for corner in $(HANDOFF_CORNERS); do take $(BUILD)/$$level/views/$${level}_$$corner.lib $$out/$${level}_$$corner.lib; done; \
+	  for corner in $(CORNER_slow) $(CORNER_fast); do \
+	    take $(BUILD)/signoff/$$level/parasitics/$$corner.spef $$out/$$level.$$corner.spef; done; \
+	  for mode in func shift; do for corner in $(foreach corner,$(HANDOFF_CORNERS),$(CORNER_$(corner))); do \
+	    take $(BUILD)/$$level/views/$$level.$$mode.$$corner.sdc $$out/$$level.$$mode.$$corner.sdc; done; done; \
+	done; \
+	take scripts/grade.tcl $(HANDOFF)/grade.tcl; \
+	take constraints/grade.sdc $(HANDOFF)/grade.sdc; \
+	for level in dsc_part dsc_top; do for corner in $(HANDOFF_CORNERS); do \
+	  lib=$(BUILD)/$$level/views/$${level}_$$corner.lib; \
+	  case $$corner in slow) name=$(CORNER_slow) ;; typ) name=$(CORNER_typ) ;; fast) name=$(CORNER_fast) ;; esac; \
+	  [ -s $$lib ] && { tclsh scripts/lib_derate.tcl $$lib $$name constraints/grade.sdc || failed=1; }; \
+	done; done; \
+	$(MAKE) --no-print-directory own-clock-trunks || { echo "FAILED: a clock trunk net is off the rule"; failed=1; }; \
+	take $(OWN_DIR)/clock_trunks.dsc_part.rpt $(HANDOFF)/clock_trunks.dsc_part.rpt; \
+	take $(OWN_DIR)/clock_trunks.dsc_top.rpt $(HANDOFF)/clock_trunks.dsc_top.rpt; \
+	tclsh scripts/manifest.tcl $(HANDOFF) > $(HANDOFF)/MANIFEST.txt || { echo "FAILED: no manifest"; failed=1; }; \
+	cat $(HANDOFF)/MANIFEST.txt; \
+	if [ $$failed -ne 0 ]; then echo "handoff FAILED, see the lines above"; exit 1; fi; \
+	echo "handoff complete in $(HANDOFF)"
 
 # sign-off: every level rebuilt from this checkout to GDS, the sign-off command on each level, partition first,
 # then the project's own checks

@@ -19,11 +19,15 @@ View                      Contents
 ``LEVEL_slow.lib``        timing model at slow_1p08V_125C, written in a session of one corner from constraints
 ``LEVEL_typ.lib``         without driving cells, with the clock tree's insertion delay as min and max
 ``LEVEL_fast.lib``        clock_tree_path (typ_1p20V_25C and fast_1p32V_m40C)
-``LEVEL.v``               the routed netlist without fill cells, scan chains stitched
-``LEVEL.spef``            parasitics of the kit's extraction rules at nominal RC
-``LEVEL.*.sdc``           constraints by mode (func, shift) with their fragments and the generated ``grade.sdc``
+``LEVEL.sim.v``           the routed netlist without fill cells, scan chains stitched, for simulation
+``LEVEL.lvs.v``           the routed netlist with its fill and other physical cells, for LVS
+``LEVEL.CORNER.spef``     sign-off's extraction at slow_1p08V_125C (maximum RC) and fast_1p32V_m40C (minimum RC)
+``LEVEL.*.*.sdc``         stand-alone constraints by mode (func, shift) and corner, written by the timer with every
+                          budget as a number and the grade's derates of that corner
+``grade.sdc``             the generated long-life derates and limits
 ``grade.tcl``             the long-life grade script that writes ``grade.sdc`` from the installed kit
 ``clock_trunks.*.rpt``    the report of every clock trunk net against the layer and width rule
+``MANIFEST.txt``          every file with its size, and the commit of the checkout
 ========================  ===========================================================================================
 
 The Liberty views hold no derate. A parent that times the block from its Liberty must source ``grade.sdc`` with

@@ -16,14 +16,20 @@ set partition_clock_buffers [lrepeat 6 sg13g2_buf_16]
 # a staging FIFO SRAM on a leaf made that leaf's registers the level's latest, at 3.2 ns
 set sram_clock_buffer sg13g2_buf_8
 
+# the write port asks 0.31 ns of hold at fast and its clock came 0.17 ns after its input registers' (run 10),
+# so every write input needed delay cells; its buffer hangs two tree levels above the registers' leaf buffers,
+# which the port's setup, fed straight from registers, can afford
+set sram_clock_levels {A_CLK 3 B_CLK 1}
+
 # trunks on Metal4 and Metal5 at double width and double spacing
 set trunk_layers Metal4-Metal5
 set trunk_ndr_width {Metal4 *2 Metal5 *2}
 set trunk_ndr_spacing {Metal4 *2 Metal5 *2}
 
-# hold is repaired at both corners with a margin for the SRAM inputs; at the top 0.1 ns left one staging
-# FIFO input 13 ps short at the fast corner in sign-off
-set hold_margin 0.15
+# the SDC's hold uncertainty is in force during repair, and the routed repair times on the extraction that
+# sign-off uses, with which run 10's flow and sign-off agreed on the worst hold end (0.167 ns at fast); the margin
+# covers only the placed and routed estimates' spread
+set hold_margin 0.05
 # the flow extracts at nominal RC and sign-off at 1.12 times the capacitance, worth about 0.2 ns on the
 # longest paths
 set setup_margin 0.2

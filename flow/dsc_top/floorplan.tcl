@@ -54,8 +54,8 @@ foreach inst [$block getInsts] {
 }
 set fifo_insts [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $fifo_insts]
 set fifo_xs [list \
-  [expr {floor(($mouth_x0 - 2 * $fifo_halo - $fifo_w) / $site_w) * $site_w}] \
-  [expr {ceil(($mouth_x1 + 2 * $fifo_halo) / $site_w) * $site_w}]]
+  [expr {floor(($mouth_x0 - $fifo_mouth_gap - $fifo_w) / $site_w) * $site_w}] \
+  [expr {ceil(($mouth_x1 + $fifo_mouth_gap) / $site_w) * $site_w}]]
 foreach inst $fifo_insts x $fifo_xs {
   place_macro -macro_name [$inst getName] -location [list $x $fifo_y] -orientation R0 -exact
   $inst setPlacementStatus FIRM

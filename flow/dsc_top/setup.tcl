@@ -8,6 +8,9 @@ set part_master_name dsc_part
 set fifo_master_name RM_IHPSG13_2P_512x32_c2_bm_bist
 set part_halo 6.0
 set fifo_halo 6.0
+# room between each staging FIFO macro and the partition pins at the channel mouth; 40 um left 182 congested
+# gcells at global route against 78 at 12 um (run 11)
+set fifo_mouth_gap 12.0
 
 # routing
 set signal_layers Metal2-Metal5

@@ -14,18 +14,20 @@ if {[info exists ::env(ROUTE_SETTINGS)]} {
 }
 
 # the router narrows a trunk to the default width where its rule spacing does not fit, mostly at a wrong-way
-# jog beside a supply via stack; a temporary obstruction over each narrow piece, grown by half the rule width,
-# sends the trunk round it, and the obstructions go again before the database is written
+# jog beside a supply via stack or at a via by a partition's pins; a temporary obstruction over each narrow
+# piece, grown by half the rule width, sends the trunk round it; the obstructions of earlier rounds stay, so
+# that the trunk cannot return to a place it left, and all go again before the database is written
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-for {set round 1} {$round <= 3} {incr round} {
+set trunk_block_edge_um 1.0
+set obstructions {}
+for {set round 1} {$round <= 4} {incr round} {
   set pieces [narrow_trunk_pieces]
   puts "trunk repair: round $round, [llength $pieces] narrow pieces"
   if {![llength $pieces]} {
     break
   }
 
-  set obstructions {}
   set nets {}
   foreach piece $pieces {
     lassign $piece name layer_name x0 y0 x1 y1
@@ -37,6 +39,20 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$name ni $nets} {
       lappend nets $name
     }
+
+    # a piece over a hardened block lies in the gaps of the block's own wiring, which the trunk leaves
+    # altogether: both trunk layers are closed over the block but for its pin edge
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {![[$inst getMaster] isBlock] || $x0 < [$box xMin] || $x1 > [$box xMax] || $y0 < [$box yMin] || $y1 > [$box yMax]} {
+        continue
+      }
+      set edge [expr {round($trunk_block_edge_um * [$block getDbUnitsPerMicron])}]
+      foreach trunk_layer [split $trunk_layers -] {
+        lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $trunk_layer] \
+          [expr {[$box xMin] + $edge}] [expr {[$box yMin] + $edge}] [expr {[$box xMax] - $edge}] [expr {[$box yMax] - $edge}]]
+      }
+    }
   }
   foreach name $nets {
     odb::dbWire_destroy [[$block findNet $name] getWire]
@@ -47,9 +63,9 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -end_incremental
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   detailed_route -output_drc $::env(OUT)/6_trunks.drc.rpt -droute_end_iter 64 {*}$detail_route_args
-  foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-  }
+}
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
 }
 set pieces [narrow_trunk_pieces]
 if {[llength $pieces]} {

@@ -30,9 +30,12 @@ View                      Contents
 ``MANIFEST.txt``          every file with its size, and the commit of the checkout
 ========================  ===========================================================================================
 
-The Liberty views hold no derate. A parent that times the block from its Liberty must source ``grade.sdc`` with
-``SIGNOFF_CORNER`` set to the corner of the session, as the block's own constraints do, so that the long-life
-derates apply to the block's arcs as to the parent's own cells.
+The Liberty views of run 10 hold no derate. The hand-off's check of the grade's derates in the Liberty
+(``scripts/lib_derate.tcl``) fails on them: at slow, all 178 clock-to-output arcs of the partition have equal early
+and late delays, where the grade asks for a ratio of at least 1.105. Until views with the derates are written, a
+parent that times the block from its Liberty must source ``grade.sdc`` with ``SIGNOFF_CORNER`` set to the corner of
+the session, as the block's own constraints do, so that the long-life derates apply to the block's arcs as to the
+parent's own cells.
 
 Top outline and pins
 --------------------
@@ -306,6 +309,8 @@ Merge of overlapping triggers           fixed in the RTL after run 10 (review fi
                                         be merged into it and send steps twice under one tag. Closure runs 11 and later carry the fix.
 First read of a segment                 the issue cycle is now specified (Interface document, section "Parking
                                         entries and reads"), but no partition bench test checks it yet
+Liberty views                           run 10's views carry no derate, so the hand-off's Liberty derate check
+                                        fails on them (see Views)
 Flat timing at typical                  not run. Flat timing runs at slow and fast.
 Power and IR load                       at typ_1p20V_25C from bench activity without glitches, the partition with
                                         its own bench's run rather than the top's workload

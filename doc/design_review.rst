@@ -216,20 +216,27 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
        clknet_0_u_park__00002_ a 0.55 um single-width piece, and 19 nets lie wholly within 2.5 um of their pins,
        where the check finds no wire beyond the pin stubs.
      - high
-     - Closure runs 11 and later. Not yet run.
+     - The router takes the trunk nets first, a trunk repair stage on the routed database routes again every
+       trunk piece below the rule width away from pins, and the trunk report lists pin access (both ends within
+       2.5 um of a pin of the net) apart. A trial of the top in run 11 put every top trunk net on the rule. Not
+       yet signed off.
      - Own check of the clock trunks at both levels, closure runs 11 and later. Pending.
    * - C2
-     - The top's routed repair adds 3,576 hold buffers at a 0.15 ns margin (462 endpoints short in its first
-       round, runs 09 and 10, 2,789 buffers in run 07), against about 250 hold buffers at the staging FIFO SRAMs
-       in the top's cell estimate.
+     - The top holds 6,242 hold buffers in run 10, 3,576 of them from the routed repair at a 0.15 ns margin (462
+       endpoints short in its first round, 2,789 buffers in run 07), against about 250 hold buffers at the
+       staging FIFO SRAMs in the top's cell estimate.
      - medium
-     - Closure runs 11 and later. Not yet run.
-     - Routed repair log and sign-off hold of the top, closure runs 11 and later. Pending.
+     - The staging FIFO's write clock hangs two tree levels above its input registers' leaf buffers, and the
+       top's hold margin falls to 0.05 ns, because the routed repair times on the extraction that sign-off uses.
+       A trial of the top in run 11 inserted about 1,800 hold buffers. Not yet signed off.
+     - Repair logs and sign-off hold of the top, closure runs 11 and later. Pending.
    * - C3
      - The global route of the top ends without a congestion warning, but its report lists 113 gcells of the
        spine round the staging FIFO SRAMs, 189 tracks over in all, none in a channel (runs 09 and 10).
      - medium
-     - Closure runs 11 and later. Not yet run.
+     - Fewer hold buffers in the spine (C2). A trial of the top in run 11 left 78 gcells (98 tracks over). A
+       40 um gap between the staging macros and the channel mouth left 182 and was not kept. Closure runs 11
+       and later.
      - Global route congestion report of dsc_top, closure runs 11 and later. Pending.
    * - C4
      - The sign-off leaves two checks out at the top. The kit's extra DRC rules do not run over the whole top

@@ -297,8 +297,8 @@ Clock trunk rule                        8 of 423 partition and 13 of 350 top tru
                                         one 3.65 um at single width. The hand-off reports list every net.
 Top global route                        113 gcells of the spine round the staging FIFO SRAMs stay in the
                                         congestion report, 189 tracks over in all, none in a channel (run 10)
-Hold buffers at the top                 the routed repair adds 3,576 hold buffers at a 0.15 ns margin (run 10,
-                                        2,789 in run 07)
+Hold buffers at the top                 6,242 in run 10, 3,576 of them from the routed repair at a 0.15 ns
+                                        margin. The flow now repairs with 0.05 ns, not yet signed off.
 Top DRC                                 the kit's main rules only, because the extra rules are left out above
                                         10,000 cells. Each partition ran the whole deck. Density was not checked
                                         at either level, and the GDS holds filler cells but no metal fill.

@@ -301,12 +301,30 @@ handoff:
 	if [ $$failed -ne 0 ]; then echo "handoff FAILED, see the lines above"; exit 1; fi; \
 	echo "handoff complete in $(HANDOFF)"
 
-# sign-off: every level rebuilt from this checkout to GDS, the sign-off command on each level, partition first,
-# then the project's own checks
-signoff: $(PART)/final/final.gds
-	signoff run signoff/dsc_part.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dsc_part || true
-	$(MAKE) --no-print-directory $(TOP)/final/final.gds
-	signoff run signoff/dsc_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dsc_top || true
-	$(MAKE) --no-print-directory -k own-checks sim-scan-part sim-scan-top sim-four-state handoff
-	@for level in dsc_part dsc_top; do python3 -c "import json, sys; print(sys.argv[1], json.load(open(sys.argv[2]))['verdict'])" \
-	  $$level $(BUILD)/signoff/$$level/report.json; done
+# sign-off: every level rebuilt from this checkout to GDS and judged by the sign-off command, partition first, then
+# the project's own checks, their refusal tests and the hand-off; every item runs, one line each is printed at the
+# end, and the run passes only with SIGNOFF PASS at both levels and every other item passed
+SIGNOFF_RUN ?= signoff run
+SIGNOFF_CHECKS ?= own-checks sim-scan-part sim-scan-top sim-four-state own-checks-selftest sim-scan-selftest \
+  sim-four-state-selftest test-grade test-check-floorplan handoff
+SIGNOFF_SUMMARY = $(BUILD)/signoff/summary.txt
+signoff_verdict = python3 -c "import json, sys; print('SIGNOFF', json.load(open(sys.argv[1]))['verdict'].removeprefix('SIGNOFF '))" \
+  $(BUILD)/signoff/$(1)/report.json 2>/dev/null || echo "no report.json"
+signoff:
+	@mkdir -p $(BUILD)/signoff && : > $(SIGNOFF_SUMMARY); \
+	item() { printf '%-26s %s\n' "$$1" "$$2" >> $(SIGNOFF_SUMMARY); }; \
+	for level in dsc_part dsc_top; do \
+	  if $(MAKE) --no-print-directory $(BUILD)/$$level/final/final.gds; then item "$$level layout" pass; \
+	  else item "$$level layout" FAIL; fi; \
+	  $(SIGNOFF_RUN) signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level; \
+	  item "$$level sign-off" "$$($(call signoff_verdict,$$level))"; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory -k $$check; then item $$check pass; else item $$check FAIL; fi; \
+	done; \
+	echo "== summary"; \
+	cat $(SIGNOFF_SUMMARY); \
+	failed=$$(grep -v -c -E ' (pass|SIGNOFF PASS)$$' $(SIGNOFF_SUMMARY)); \
+	if [ $$failed -ne 0 ]; then echo "signoff: $$failed of $$(wc -l < $(SIGNOFF_SUMMARY)) items failed"; exit 1; fi; \
+	echo "signoff: every level SIGNOFF PASS and every own check passed"

@@ -157,10 +157,10 @@ The margins used are those in force when the trigger's command is decoded by the
 Trigger merge and continuations
 -------------------------------
 
-Triggers of one DM whose windows overlap are merged into a chain that shares one tag. The top keeps a merge history
-of the last four triggers that it dispatched, slot 0 being the most recent. Every dispatched trigger is pushed into
-slot 0 and moves the others down one slot, and the entry in slot 3 is dropped. A rejected trigger leaves the history
-unchanged, and every margin or seed write clears it.
+Triggers of one DM whose arrivals lie close together are merged into a chain that shares one tag. The top keeps a
+merge history of the last four triggers that it dispatched, slot 0 being the most recent. Every dispatched trigger
+is pushed into slot 0 and moves the others down one slot, and the entry in slot 3 is dropped. A rejected trigger
+leaves the history unchanged, and every margin or seed write clears it.
 
 ==========  =====================================================================================
 Field       Meaning
@@ -268,12 +268,13 @@ the span, when the next word is not yet written, or when the next word has reach
 write path takes the bank pauses the segment. The newest word of an open segment is held back until the next read is
 issued or the segment ends, so rd_last always marks the true last word.
 
-Cycle k is the cycle that follows edge k. A grant decided in cycle n is registered as the pick at edge n+1, and the entry is read and any overrun skip worked
-out by edge n+2. The header and the first read of the segment are issued together in cycle n+2, so the header
-enters the output buffer and the read address enters the SRAM pin registers at edge n+3. The first word's age is
-judged in cycle n+2 on the live write pointer of that cycle, which already counts a write loaded at edge n+1 or
-n+2, and not on the pointer seen at the grant. The first read, and with it the header, is issued only when all of
-these hold in cycle n+2:
+Cycle k is the cycle that follows edge k. A bank grant decided in cycle n is held in the bank's grant register from
+edge n+1. The sequencer registers its pick at edge n+2, and the entry's fields and any overrun skip at edge n+3.
+The header and the first read of the segment are issued together in cycle n+3, so the header enters the output
+buffer and the read address enters the SRAM pin registers at edge n+4. The first word's age is judged in cycle n+3
+on the live write pointer of that cycle, which already counts a write loaded at edges n+1 to n+3, and not on the
+pointer seen at the grant or the skip. The first read, and with it the header, is issued only when all of these
+hold in cycle n+3:
 
 - The first word's age is at least 1 and below ``512 - 8 = 504``.
 - The write path does not take the bank in that cycle.
@@ -281,18 +282,18 @@ these hold in cycle n+2:
 
 Otherwise nothing is issued from that grant, and the entry is granted again later. Every later read of the segment
 is judged in the same way on the live write pointer of its own issue cycle. When the first word reaches the guard
-between the grant and cycle n+2, the segment is not started and no header is sent. The entry stays parked, is found
+between the grant and cycle n+3, the segment is not started and no header is sent. The entry stays parked, is found
 overrun at its next grant, skips to ``wp - 503`` and adds the skipped words to its lost count, so the word at the
 guard is lost and never sent.
 
-The issue cycle can be checked at the partition ports. Let ``C_b(e)`` be the number of words of bank b sampled with
-cw_valid at edges up to e, which equals the bank's write pointer in cycle e+1. A read issued in cycle i reads word
-s of bank b only when ``1 <= C_b(i-1) - s <= 503``, and a word whose age reaches 504 before its read is issued is
-counted lost and never sent. The header of a segment issued in cycle i reaches rd_valid at edge i+2 at the earliest,
-and exactly then when the output buffer holds no word in cycle i and a read credit is held. In that case a header
-with block time s that leaves at edge t satisfies ``1 <= C_b(t-3) - s <= 503``. Every step of a window's span is
-either sent once as a data word or added once to its lost count, and a data word is always the channel word written
-for its step.
+The issue cycle can be checked at the partition ports. Let ``C_b(e)`` be the number of words of bank b that the
+partition samples with cw_valid at edges up to e, which equals the bank's write pointer in cycle e+1. A read issued
+in cycle i reads word s of bank b only when ``1 <= C_b(i-1) - s <= 503``, and a word whose age reaches 504 before
+its read is issued is counted lost and never sent. The header of a segment issued in cycle i is on rd_data in cycle
+i+2 at the earliest, and exactly then when the output buffer holds no word in cycle i and a read credit is held. In
+that case a header with block time s on rd_data in cycle t satisfies ``1 <= C_b(t-3) - s <= 503``. Every step of
+a window's span is either sent once as a data word or added once to its lost count, and a data word is always the
+channel word written for its step.
 
 A segment starts only on an entry that is still eligible in the cycle it starts, and every overrun entry outside
 the open segment is skipped before the next write to its bank, so a waiting entry never ages past the guard. An

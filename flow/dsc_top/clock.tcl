@@ -16,10 +16,6 @@ set partition_clock_buffers [lrepeat 6 sg13g2_buf_16]
 # a staging FIFO SRAM on a leaf made that leaf's registers the level's latest, at 3.2 ns
 set sram_clock_buffer sg13g2_buf_8
 
-# the write port asks 0.31 ns of hold at fast and its clock came 0.17 ns after its input registers' (run 10),
-# so every write input needed delay cells; its buffer hangs two tree levels above the registers' leaf buffers,
-# which the port's setup, fed straight from registers, can afford
-set sram_clock_levels {A_CLK 3 B_CLK 1}
 
 # trunks on Metal4 and Metal5 at double width and double spacing
 set trunk_layers Metal4-Metal5

@@ -63,27 +63,16 @@ foreach pair $sram_clocks {
   set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 
   # where a level gives the SRAM a buffer of its own, that buffer hangs beside the leaf buffer, so that the
-  # SRAM's pin and wire load no leaf, or as many tree levels higher as the level asks for that pin, with room
-  # under the fanout limit
+  # SRAM's pin and wire load no leaf
   set upper ""
   if {[info exists sram_clock_buffer]} {
-    set levels 1
-    if {[info exists sram_clock_levels] && [dict exists $sram_clock_levels [[$iterm getMTerm] getName]]} {
-      set levels [dict get $sram_clock_levels [[$iterm getMTerm] getName]]
+    foreach other [$best getITerms] {
+      if {[$other isOutputSignal]} {
+        set upper [[[$other getInst] findITerm A] getNet]
+      }
     }
-    set net $best
-    for {set level 0} {$level < $levels} {incr level} {
-      set above ""
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] in $clock_buffers} {
-          set above [[[$other getInst] findITerm A] getNet]
-        }
-      }
-      if {$above eq "" || [llength [$above getITerms]] > 8} {
-        break
-      }
-      set upper $above
-      set net $above
+    if {$upper ne "" && [llength [$upper getITerms]] > 8} {
+      set upper ""
     }
   }
   if {$upper eq ""} {
@@ -99,7 +88,7 @@ foreach pair $sram_clocks {
     -buffer_name clkbuf_$label -net_name clknet_$label]
   [$iterm getNet] setSigType CLOCK
   set_dont_touch $buffer
-  puts "clock: $pin_name behind a buffer on [$upper getName], $level levels above its leaf"
+  puts "clock: $pin_name behind a buffer on [$upper getName]"
 }
 
 # partition clock pins come later than the tree aims, so that the partitions' own trees end among the level's

@@ -218,26 +218,27 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
      - high
      - The router takes the trunk nets first, a trunk repair stage on the routed database routes again every
        trunk piece below the rule width away from pins, and the trunk report lists pin access (both ends within
-       2.5 um of a pin of the net) apart. A trial of the top in run 11 put every top trunk net on the rule. Not
-       yet signed off.
-     - Own check of the clock trunks at both levels, closure runs 11 and later. Pending.
+       2.5 um of a pin of the net) apart. In run 11 every trunk net of the partition and of the top met the
+       rule after one or two rounds of the repair.
+     - Own check of the clock trunks at both levels (run 11, partition: 423 nets pass). Sign-off of both levels
+       on these layouts, run 12. Pending.
    * - C2
      - The top holds 6,242 hold buffers in run 10, 3,576 of them from the routed repair at a 0.15 ns margin (462
        endpoints short in its first round, 2,789 buffers in run 07), against about 250 hold buffers at the
        staging FIFO SRAMs in the top's cell estimate.
      - medium
-     - The staging FIFO's write clock hangs two tree levels above its input registers' leaf buffers, and the
-       top's hold margin falls to 0.05 ns, because the routed repair times on the extraction that sign-off uses.
-       A trial of the top in run 11 inserted about 1,800 hold buffers. Not yet signed off.
-     - Repair logs and sign-off hold of the top, closure runs 11 and later. Pending.
+     - The top's hold margin falls to 0.05 ns, because the routed repair times on the extraction that sign-off
+       uses and the SDC's hold uncertainty is in force during repair. Hanging the staging FIFO's write clock two
+       tree levels higher was tried in run 11 and brought more hold cells, not fewer, so it was not kept.
+     - Run 11, trial C: 1,345 hold cells in the top. Sign-off hold of that layout, run 12. Pending.
    * - C3
      - The global route of the top ends without a congestion warning, but its report lists 113 gcells of the
        spine round the staging FIFO SRAMs, 189 tracks over in all, none in a channel (runs 09 and 10).
      - medium
-     - Fewer hold buffers in the spine (C2). A trial of the top in run 11 left 78 gcells (98 tracks over). A
-       40 um gap between the staging macros and the channel mouth left 182 and was not kept. Closure runs 11
-       and later.
-     - Global route congestion report of dsc_top, closure runs 11 and later. Pending.
+     - Fewer hold cells in the spine (C2). A 40 um gap between the staging macros and the channel mouth left
+       182 gcells and was not kept.
+     - Run 11, trial C: 11 gcells (11 tracks over) at the lower corners of the west staging macro. Global route
+       of run 12. Pending.
    * - C4
      - The sign-off leaves two checks out at the top. The kit's extra DRC rules do not run over the whole top
        (left out above 10,000 cells), so a fault that only they find in the spine, the channels or across a

@@ -294,11 +294,14 @@ Item                                    State
 Clock trunk rule                        8 of 423 partition and 13 of 350 top trunk nets are off the Metal4 and
                                         Metal5 double-width rule (run 10). 19 of them are nets whose whole wire
                                         lies within 2.5 um of their pins, one has a 0.55 um single-width piece and
-                                        one 3.65 um at single width. The hand-off reports list every net.
+                                        one 3.65 um at single width. The hand-off reports list every net. In
+                                        run 11 every trunk net met the rule, not yet signed off.
 Top global route                        113 gcells of the spine round the staging FIFO SRAMs stay in the
-                                        congestion report, 189 tracks over in all, none in a channel (run 10)
+                                        congestion report, 189 tracks over in all, none in a channel (run 10),
+                                        and 11 in run 11, trial C
 Hold buffers at the top                 6,242 in run 10, 3,576 of them from the routed repair at a 0.15 ns
-                                        margin. The flow now repairs with 0.05 ns, not yet signed off.
+                                        margin. The flow now repairs with 0.05 ns (1,345 in run 11, trial C),
+                                        not yet signed off.
 Top DRC                                 the kit's main rules only, because the extra rules are left out above
                                         10,000 cells. Each partition ran the whole deck. Density was not checked
                                         at either level, and the GDS holds filler cells but no metal fill.

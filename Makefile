@@ -280,7 +280,6 @@ handoff:
 	  take $(BUILD)/$$level/final/final_nofill.v $$out/$$level.sim.v; \
 	  take $(BUILD)/$$level/final/final.v $$out/$$level.lvs.v; \
 	  take $(BUILD)/$$level/views/$$level.lef $$out/$$level.lef; \
-	  for corner in $(HANDOFF_CORNERS); do take $(BUILD)/$$level/views/$${level}_$$corner.lib $$out/$${level}_$$corner.lib; done; \
 	  for corner in $(CORNER_slow) $(CORNER_fast); do \
 	    take $(BUILD)/signoff/$$level/parasitics/$$corner.spef $$out/$$level.$$corner.spef; done; \
 	  for mode in func shift; do for corner in $(foreach corner,$(HANDOFF_CORNERS),$(CORNER_$(corner))); do \
@@ -289,9 +288,13 @@ handoff:
 	take scripts/grade.tcl $(HANDOFF)/grade.tcl; \
 	take constraints/grade.sdc $(HANDOFF)/grade.sdc; \
 	for level in dsc_part dsc_top; do for corner in $(HANDOFF_CORNERS); do \
-	  lib=$(BUILD)/$$level/views/$${level}_$$corner.lib; \
+	  plain=$(BUILD)/$$level/views/$${level}_$$corner.lib; \
+	  aged=$(HANDOFF)/$$level/$${level}_$$corner.lib; \
 	  case $$corner in slow) name=$(CORNER_slow) ;; typ) name=$(CORNER_typ) ;; fast) name=$(CORNER_fast) ;; esac; \
-	  [ -s $$lib ] && { tclsh scripts/lib_derate.tcl $$lib $$name constraints/grade.sdc || failed=1; }; \
+	  if [ ! -s $$plain ]; then echo "FAILED: missing view $$plain"; failed=1; continue; fi; \
+	  python3 scripts/age_liberty.py $$plain $$name $$aged && \
+	    tclsh scripts/lib_derate.tcl $$aged $$plain $$name constraints/grade.sdc scripts/grade.tcl || failed=1; \
+	  if [ $$level = dsc_part ]; then cp $$plain $(HANDOFF)/dsc_part/dsc_part_$$corner.plain.lib; fi; \
 	done; done; \
 	$(MAKE) --no-print-directory own-clock-trunks || { echo "FAILED: a clock trunk net is off the rule"; failed=1; }; \
 	take $(OWN_DIR)/clock_trunks.dsc_part.rpt $(HANDOFF)/clock_trunks.dsc_part.rpt; \

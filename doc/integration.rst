@@ -18,7 +18,10 @@ View                      Contents
                           TopMetal2 (top), obstructions of every layer in use
 ``LEVEL_slow.lib``        timing model at slow_1p08V_125C, written in a session of one corner from constraints
 ``LEVEL_typ.lib``         without driving cells, with the clock tree's insertion delay as min and max
-``LEVEL_fast.lib``        clock_tree_path (typ_1p20V_25C and fast_1p32V_m40C)
+``LEVEL_fast.lib``        clock_tree_path (typ_1p20V_25C and fast_1p32V_m40C), with the long-life aging in its
+                          tables
+``dsc_part_*.plain.lib``  the partition's timing models without the aging, for timing the top with its stand-alone
+                          SDC only
 ``LEVEL.sim.v``           the routed netlist without fill cells, scan chains stitched, for simulation
 ``LEVEL.lvs.v``           the routed netlist with its fill and other physical cells, for LVS
 ``LEVEL.CORNER.spef``     sign-off's extraction at slow_1p08V_125C (maximum RC) and fast_1p32V_m40C (minimum RC)
@@ -30,12 +33,24 @@ View                      Contents
 ``MANIFEST.txt``          every file with its size, and the commit of the checkout
 ========================  ===========================================================================================
 
-The Liberty views of run 10 hold no derate. The hand-off's check of the grade's derates in the Liberty
-(``scripts/lib_derate.tcl``) fails on them: at slow, all 178 clock-to-output arcs of the partition have equal early
-and late delays, where the grade asks for a ratio of at least 1.105. Until views with the derates are written, a
-parent that times the block from its Liberty must source ``grade.sdc`` with ``SIGNOFF_CORNER`` set to the corner of
-the session, as the block's own constraints do, so that the long-life derates apply to the block's arcs as to the
-parent's own cells.
+The Liberty views carry the aging of the long-life grade in their tables and no OCV. At slow_1p08V_125C every late
+delay is 1.06 times that of the plain timing model, which covers the late clock-to-output arcs and the max
+clock_tree_path. At fast_1p32V_m40C every early delay is 0.97 times the plain one, which covers the early
+clock-to-output arcs (the groups with an sdf_cond) and the min clock_tree_path. The typ_1p20V_25C view carries no
+derate. A setup or hold table is the difference of a late and an early path, so only the part on the aged side is
+scaled, and the largest insertion of the related clock stands in for the clock's share. This keeps every check at
+least as tight as the grade makes it in the flat design. The library names end in ``_aged`` (``dsc_part_slow_aged``)
+to keep them apart from the plain models. ``make handoff`` writes each view from the plain model with
+``scripts/age_liberty.py`` and checks every table value against the plain model and the grade with
+``scripts/lib_derate.tcl``.
+
+A parent that times the block from these views applies only its own OCV to the block's instances, for example
+``set_timing_derate -late -cell_delay 1.05`` and ``set_timing_derate -early -cell_delay 0.95`` on the block's
+instances. It must not source the aging of ``grade.sdc`` on top, because that would count the aging twice. The
+project's own top-level timing and sign-off read the plain models with ``grade.sdc``, which applies the whole grade
+to the partition's arcs as to every cell. The stand-alone SDC of ``dsc_top`` does the same, so the top is timed
+with it against ``dsc_part_*.plain.lib``, which the hand-off carries for that purpose only. A grade tightened with
+``-aging`` or ``-fast_early`` needs views written again from the plain models.
 
 Top outline and pins
 --------------------
@@ -312,8 +327,11 @@ Merge of overlapping triggers           fixed in the RTL after run 10 (review fi
                                         be merged into it and send steps twice under one tag. Closure runs 11 and later carry the fix.
 First read of a segment                 the issue cycle is now specified (Interface document, section "Parking
                                         entries and reads"), but no partition bench test checks it yet
-Liberty views                           run 10's views carry no derate, so the hand-off's Liberty derate check
-                                        fails on them (see Views)
+Liberty views                           the aged views of run 10's models pass the hand-off's Liberty derate check
+                                        at every corner of both levels. The checks in them are aged against the
+                                        largest clock insertion, which is pessimistic by up to 0.06 times the
+                                        clock's insertion spread at slow. No parent has yet timed the block from
+                                        them.
 Flat timing at typical                  not run. Flat timing runs at slow and fast.
 Power and IR load                       at typ_1p20V_25C from bench activity without glitches, the partition with
                                         its own bench's run rather than the top's workload

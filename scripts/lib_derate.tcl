@@ -170,8 +170,9 @@ foreach {key tables} $plain_groups {aged_key aged_tables} $aged_groups {
       if {abs($aged_value - $expected) > 1.5e-5} {
         incr wrong
         if {$example eq ""} {
-          set example [format "%s of %s to %s (%s, %s) is %s, the plain %s aged gives %.5f" \
-            $table $related $pin $type $side $aged_value $value $expected]
+          set arc [expr {$related eq "" ? $pin : "$related to $pin"}]
+          set example [format "%s of %s (%s) is %s, the plain %s aged gives %.5f" \
+            $table $arc $type $aged_value $value $expected]
         }
       }
     }

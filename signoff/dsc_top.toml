@@ -113,6 +113,14 @@ names = [
 ]
 reason = "bits 43:24 of a trigger stream word are reserved in every packet type and ignored"
 
+# design.json lists the twelve runs that the bench may hold, so this run counts for coverage and mutants alone
+[[extra_bench]]
+top = "dsc_top_tb"
+files = ["tb/dsc_ref_pkg.sv", "tb/dsc_top_tb.sv"]
+inc = ["rtl"]
+timescale = "1ns/1ps"
+plusargs = ["+test=merge_chain"]
+
 # the kit's extra rules run on one core and take hours over the whole top; a release of over 10,000 cells leaves
 # them out too, and each partition runs them at its own level
 [decks]

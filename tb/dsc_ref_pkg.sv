@@ -205,10 +205,6 @@ package dsc_ref_pkg;
     return span;
   endfunction
 
-  function automatic int merge_window(bit [15:0] margin_pre, bit [15:0] margin_post);
-    return int'(margin_pre) + int'(margin_post) + 1;
-  endfunction
-
   function automatic bit tag_room(bit [11:0] next_tag, bit [11:0] oldest);
     bit [11:0] distance;
     distance = next_tag - oldest;
@@ -344,6 +340,8 @@ package dsc_ref_pkg;
     bit [15:0] history_dm [HISTORY_DEPTH];
     step_t history_arrival [HISTORY_DEPTH];
     bit [11:0] history_tag [HISTORY_DEPTH];
+    bit history_latest [HISTORY_DEPTH];
+    bit history_earliest [HISTORY_DEPTH];
     bit [11:0] next_tag;
     step_t epoch_base;
     int unsigned triggers;
@@ -396,15 +394,19 @@ package dsc_ref_pkg;
       unknown++;
     endfunction
 
-    // the most recent entry with the same DM inside the merge window, or -1
+    // the most recent slot whose chain the trigger extends past its latest or before its earliest arrival, or -1
     function int merge_slot(bit [15:0] dm, step_t arrival);
+      int reach;
+      int diff;
+      reach = int'(margin_pre) + int'(margin_post);
       for (int i = 0; i < HISTORY_DEPTH; i++) begin
-        int diff;
         diff = step_diff(arrival, history_arrival[i]);
-        if (diff < 0)
-          diff = -diff;
-        if (history_valid[i] && history_dm[i] == dm && diff < merge_window(margin_pre, margin_post))
-          return i;
+        if (history_valid[i] && history_dm[i] == dm) begin
+          if (history_latest[i] && diff >= 0 && diff <= reach)
+            return i;
+          if (history_earliest[i] && diff < 0 && diff >= -reach)
+            return i;
+        end
       end
       return -1;
     endfunction
@@ -414,6 +416,7 @@ package dsc_ref_pkg;
       trigger_result_t result;
       part_result_t part_result;
       int slot;
+      bit later;
       result.accepted = 1'b0;
       result.continuation = 1'b0;
       result.slot = '0;
@@ -431,7 +434,13 @@ package dsc_ref_pkg;
       end
       result.accepted = 1'b1;
       slot = merge_slot(dm, result.arrival);
+      later = 1'b1;
       if (slot >= 0) begin
+        later = step_diff(result.arrival, history_arrival[slot]) >= 0;
+        if (later)
+          history_latest[slot] = 1'b0;
+        else
+          history_earliest[slot] = 1'b0;
         merges++;
         result.continuation = 1'b1;
         result.slot = 2'(slot);
@@ -452,11 +461,15 @@ package dsc_ref_pkg;
         history_dm[i] = history_dm[i - 1];
         history_arrival[i] = history_arrival[i - 1];
         history_tag[i] = history_tag[i - 1];
+        history_latest[i] = history_latest[i - 1];
+        history_earliest[i] = history_earliest[i - 1];
       end
       history_valid[0] = 1'b1;
       history_dm[0] = dm;
       history_arrival[0] = result.arrival;
       history_tag[0] = result.tag;
+      history_latest[0] = later;
+      history_earliest[0] = !result.continuation || !later;
       return result;
     endfunction
 
@@ -530,6 +543,9 @@ package dsc_ref_pkg;
     int packets;
     int data_words;
     int lost_windows;
+    bit sent_steps [bit [55:0]];
+    int sent_count [bit [31:0]];
+    bit [15:0] tag_round [bit [11:0]];
 
     function new();
       serial = 0;
@@ -548,6 +564,8 @@ package dsc_ref_pkg;
       message = "";
       if (!result.accepted)
         return message;
+      if (!result.continuation)
+        forget_tag(result.tag);
       for (int o = 0; o < 16; o++) begin
         if (result.written[o]) begin
           foreach (windows[i])
@@ -563,6 +581,44 @@ package dsc_ref_pkg;
       end
       serial++;
       return message;
+    endfunction
+
+    // steps sent under a tag, keyed by the tag's round of use, tag, octet and block time
+    function void forget_tag(bit [11:0] tag);
+      if (tag_round.exists(tag))
+        tag_round[tag] = tag_round[tag] + 16'd1;
+      else
+        tag_round[tag] = 16'd1;
+    endfunction
+
+    function bit [31:0] sent_key(bit [11:0] tag, bit [3:0] octet);
+      return {tag_round.exists(tag) ? tag_round[tag] : 16'd0, tag, octet};
+    endfunction
+
+    function string note_sent(bit [11:0] tag, bit [3:0] octet, step_t step);
+      bit [31:0] key;
+      key = sent_key(tag, octet);
+      if (sent_steps.exists({key, step}))
+        return $sformatf("step %0d of octet %0d sent twice under tag %0d", step, octet, tag);
+      sent_steps[{key, step}] = 1'b1;
+      sent_count[key] = sent_count.exists(key) ? sent_count[key] + 1 : 1;
+      return "";
+    endfunction
+
+    // the steps sent under a tag in one octet must be exactly the range given
+    function string sent_exactly(bit [11:0] tag, bit [3:0] octet, span_t range);
+      bit [31:0] key;
+      int count;
+      key = sent_key(tag, octet);
+      count = sent_count.exists(key) ? sent_count[key] : 0;
+      for (step_t step = range.start; step != range.stop; step++)
+        if (!sent_steps.exists({key, step}))
+          return $sformatf("tag %0d octet %0d: step %0d of [%0d, %0d) not sent", tag, octet, step, range.start,
+                           range.stop);
+      if (count != span_length(range))
+        return $sformatf("tag %0d octet %0d: %0d steps sent, expected the %0d of [%0d, %0d)", tag, octet, count,
+                         span_length(range), range.start, range.stop);
+      return "";
     endfunction
 
     // windows of the last accepted trigger
@@ -700,6 +756,8 @@ package dsc_ref_pkg;
 
     function void clear();
       windows.delete();
+      sent_steps.delete();
+      sent_count.delete();
       for (int o = 0; o < 16; o++)
         live[o] = 0;
     endfunction
@@ -782,6 +840,8 @@ package dsc_ref_pkg;
           message = $sformatf("%s: data word %0d is %h (step %0d octet %0d), expected %h (step %0d)",
                               header_text(header), i, data[i], word_step(data[i]), word_octet(data[i]), expected,
                               header.step + step_t'(i) + offset);
+        else
+          message = note_sent(header.tag, header.octet, header.step + step_t'(i));
       end
 
       // progress

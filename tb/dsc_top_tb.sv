@@ -13,6 +13,7 @@ module dsc_top_tb;
   localparam int CLOSE_WITHIN_CYCLES = 24;
   localparam int ERROR_LIMIT = 20;
   localparam int ENTRIES_PER_BANK = N_PARK / 4;
+  localparam int CREDIT_RETURN_CYCLES = 40;
   localparam real DELAY_SCALE = 4148.808 * 0.01 / 160.0e-9;
 
   localparam int READY_HIGH = 0;
@@ -167,6 +168,9 @@ module dsc_top_tb;
 
   command_t command_queue [$];
   command_t command_current;
+  trigger_result_t accepted_log [$];
+  int unused_cycle [$];
+  bit [15:0] unused_octets [$];
   status_wanted_t status_queue [$];
   bit lossless = 1'b0;
 
@@ -223,10 +227,25 @@ module dsc_top_tb;
     return block_now() - model.epoch_base;
   endfunction
 
+  // an octet that a trigger left without an entry returns its credit some cycles after the trigger
   function automatic bit credits_certain();
     int oldest;
+    int unused [16];
     if (board.live_most() >= ENTRIES_PER_BANK)
       return 1'b0;
+    while (unused_cycle.size() > 0 && core_cycle - unused_cycle[0] > CREDIT_RETURN_CYCLES) begin
+      void'(unused_cycle.pop_front());
+      void'(unused_octets.pop_front());
+    end
+    foreach (unused[o])
+      unused[o] = board.live_in_octet(o);
+    foreach (unused_octets[i])
+      for (int o = 0; o < 16; o++)
+        if (unused_octets[i][o]) begin
+          unused[o]++;
+          if (unused[o] >= ENTRIES_PER_BANK)
+            return 1'b0;
+        end
     oldest = board.oldest_live_tag(model.next_tag);
     if (oldest >= 0 && !tag_room(model.next_tag, 12'(oldest)))
       return 1'b0;
@@ -238,6 +257,7 @@ module dsc_top_tb;
     bit [63:0] word;
     trigger_result_t result;
     bit reject;
+    bit [15:0] unused;
     step_t base;
     string message;
     status_wanted_t wanted;
@@ -256,6 +276,14 @@ module dsc_top_tb;
             fail("bench: trigger sent while parking credits or tags may have run out");
         end
         result = model.trigger(word[59:44], word[23:0], reject);
+        accepted_log.push_back(result);
+        unused = '0;
+        for (int o = 0; o < 16; o++)
+          unused[o] = result.accepted && !result.written[o];
+        if (unused != '0) begin
+          unused_cycle.push_back(core_cycle);
+          unused_octets.push_back(unused);
+        end
         if (result.accepted && !result.continuation && board.tag_live(result.tag))
           fail($sformatf("tag %0d handed out while a live window still holds it", result.tag));
         message = board.add(result, block_now());
@@ -1481,6 +1509,128 @@ module dsc_top_tb;
     wait_drain(5000);
   endtask
 
+  // triggers of one DM at a chain's ends, each expected with its tag, slot and span in every octet
+  function automatic void expect_link(trigger_result_t result, bit [11:0] tag, bit continuation, int slot,
+                                      span_t span, string what);
+    if (!result.accepted || result.tag != tag || result.continuation != continuation
+        || (continuation && int'(result.slot) != slot)) begin
+      fail($sformatf("%s: tag %0d continuation %0d slot %0d, expected tag %0d continuation %0d slot %0d", what,
+                     result.tag, result.continuation, result.slot, tag, continuation, slot));
+      return;
+    end
+    for (int o = 0; o < 16; o++) begin
+      if (span_empty(span) && result.written[o])
+        fail($sformatf("%s: octet %0d has span [%0d, %0d), expected none", what, o, result.span[o].start,
+                       result.span[o].stop));
+      if (!span_empty(span) && (!result.written[o] || result.span[o] != span))
+        fail($sformatf("%s: octet %0d has span [%0d, %0d), expected [%0d, %0d)", what, o, result.span[o].start,
+                       result.span[o].stop, span.start, span.stop));
+    end
+  endfunction
+
+  function automatic span_t steps(int start, int stop);
+    span_t span;
+    span.start = step_t'(start);
+    span.stop = step_t'(stop);
+    return span;
+  endfunction
+
+  task automatic wait_block_time(int time_step);
+    while (step_diff(block_now(), step_t'(time_step)) < 0)
+      @(posedge clk_core);
+  endtask
+
+  // the chain of the interface's worked example, with zero seeds so that every span is the margins alone
+  task automatic merge_example(int base, bit parked);
+    trigger_result_t link [$];
+    bit [11:0] tag;
+    string message;
+    int from;
+    wait_block_time(parked ? base - 60 : base + 40);
+    from = accepted_log.size();
+    send_trigger(16'd0, step_t'(base));
+    send_trigger(16'd0, step_t'(base + 10));
+    send_trigger(16'd0, step_t'(base - 10));
+    send_trigger(16'd0, step_t'(base + 10));
+    send_trigger(16'd0, step_t'(base + 5));
+    send_status();
+    wait_commands();
+    wait_drain(40000);
+    if (accepted_log.size() != from + 5) begin
+      fail($sformatf("%0d triggers of the chain accepted, expected 5", accepted_log.size() - from));
+      return;
+    end
+    for (int i = from; i < from + 5; i++)
+      link.push_back(accepted_log[i]);
+    tag = link[0].tag;
+
+    // model against the example
+    expect_link(link[0], tag, 1'b0, 0, steps(base - 16, base + 17), "first trigger");
+    expect_link(link[1], tag, 1'b1, 0, steps(base + 17, base + 27), "later arrival");
+    expect_link(link[2], tag, 1'b1, 1, steps(base - 26, base - 16), "earlier arrival");
+    expect_link(link[3], tag, 1'b1, 1, steps(0, 0), "repeated latest arrival");
+    expect_link(link[4], tag + 12'd1, 1'b0, 0, steps(base - 11, base + 22), "arrival inside the chain");
+
+    // steps sent at the ports, once each
+    for (int o = 0; o < 16; o++) begin
+      message = board.sent_exactly(tag, 4'(o), steps(base - 26, base + 27));
+      if (message == "")
+        message = board.sent_exactly(tag + 12'd1, 4'(o), steps(base - 11, base + 22));
+      if (message != "")
+        fail(message);
+    end
+  endtask
+
+  // chains of one DM in shuffled order, mixed with other triggers and margin changes
+  task automatic shuffled_chains(int rounds);
+    int pre;
+    int post;
+    int count;
+    int offsets [$];
+    int other;
+    bit [15:0] dm;
+    step_t base;
+    for (int round = 0; round < rounds; round++) begin
+      if (round % 3 == 0) begin
+        pre = random_range(2, 24);
+        post = random_range(2, 24);
+        send_margins(pre, post);
+      end
+      dm = 16'(random_range(1, 10));
+      count = random_range(3, 6);
+      offsets.delete();
+      for (int i = 0; i < count; i++)
+        offsets.push_back(random_range(0, pre + post));
+      offsets.shuffle();
+      base = (random_range(0, 3) == 0) ? epoch_now() + step_t'(random_range(0, 30))
+                                       : epoch_now() - step_t'(random_range(30, 100));
+      foreach (offsets[i]) begin
+        if (random_range(0, 99) < 30) begin
+          other = random_range(0, 3);
+          send_trigger(other == 0 ? dm : 16'(random_range(1, 10)), epoch_now() - step_t'(random_range(20, 100)));
+        end
+        send_trigger(dm, base + step_t'(offsets[i]));
+      end
+      wait_drain(40000);
+    end
+    send_status();
+    wait_drain(40000);
+  endtask
+
+  task automatic run_merge_chain();
+    watchdog_cycles = 400000;
+    lossless = 1'b1;
+    start_up();
+    send_margins(16, 16);
+    merge_example(1000, 1'b0);
+    merge_example(1500, 1'b1);
+
+    send_band(1.0 / 16.0);
+    wait_commands();
+    shuffled_chains(18);
+    $display("%0d of %0d accepted triggers sent as continuations", model.merges, accepted_log.size());
+  endtask
+
   // run selection and the verdict
   initial begin
     int seed;
@@ -1508,6 +1658,7 @@ module dsc_top_tb;
       "triggers": run_triggers();
       "fullbank": run_fullbank();
       "merge": run_merge();
+      "merge_chain": run_merge_chain();
       "config": run_config();
       "sync": run_sync();
       "linkready": run_linkready();

@@ -199,10 +199,12 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
        otherwise. The merge history keeps a latest and an earliest flag per slot (Interface document, section
        "Trigger merge and continuations"). The RTL change to dsc_merge was made after the freeze, so the
        layouts of run 10 do not carry it.
-     - Top bench directed run test=merge_chain and random chains in a random run of the top bench, with the
-       reference model flagging any step sent twice under one tag. Neither run has passed in a sign-off yet.
-       The top bench's twelve runs pass on the changed RTL in simulation, outside a sign-off. Closure runs 11
-       and later rebuild the top with it.
+     - Top bench run test=merge_chain: the Interface document's worked example, ready and parked, with the
+       exact steps of every octet, then shuffled chains of one DM among other triggers and margin writes. The
+       bench fails any step sent twice under one tag. In simulation the run passes on the changed RTL (seeds 1
+       to 3) and fails on the frozen RTL with step 984 sent twice under tag 0 in every octet. It is an extra
+       bench of the top's sign-off configuration, for coverage and mutants, and no sign-off has run it yet
+       (run 12).
    * - P2
      - Found in the mutant runs. Partition 3's copy of its own number cannot differ from the tied value after the
        first clock edge, so a mutant that holds its bit 0 at 1 changes no output.
@@ -257,5 +259,5 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
      - medium
      - The Interface document now gives the issue cycle of the first read and the age test on the live write
        pointer of that cycle (section "Parking entries and reads"). The RTL is unchanged.
-     - A partition bench test of the first read's issue cycle, to be added, and the mutant run of the partition
-       bench. Pending.
+     - A partition bench test of the first read's issue cycle, not yet in the bench, and the mutant run of the
+       partition bench. Pending.

@@ -167,13 +167,15 @@ pointer, bounded by an 8.0 ns maximum delay in the constraints. The constraints 
 hold uncertainty on both clocks, which must cover the jitter of the chip's clock sources.
 
 The table gives the clock latency as each view or check reports it, in ns. The Liberty figures are the min and max
-clock_tree_path at an input transition of 0. They come from the flow's extraction at nominal RC and carry no
-derate. On run 10's layout the partition's slow figures equal its earliest and latest register arrivals without
-derates, against 0.916 and 1.540 ns with them. The top's figures include the partitions' registers through the
-partition's own clock_tree_path, behind partition clock pins reached at 1.13 to 1.16 ns (slow, without derates).
-The sign-off figure is the mean arrival at the level's own registers only, with the sign-off's extraction and the
-derates. The flat figures come from the own check of flat timing with the sign-off's parasitics of both levels and
-the derates, where skew is the spread of the late or of the early arrivals over every register of the block.
+clock_tree_path of run 10's plain timing models (``dsc_part_*.plain.lib`` and the top's model before aging) at an
+input transition of 0. They come from the flow's extraction at nominal RC and carry no derate. The aged hand-off
+views scale the max by 1.06 at slow and the min by 0.97 at fast. On run 10's layout the partition's slow figures
+equal its earliest and latest register arrivals without derates, against 0.916 and 1.540 ns with them. The top's
+figures include the partitions' registers through the partition's own clock_tree_path, behind partition clock pins
+reached at 1.13 to 1.16 ns (slow, without derates). The sign-off figure is the mean arrival at the level's own
+registers only, with the sign-off's extraction and the derates. The flat figures come from the own check of flat
+timing with the sign-off's parasitics of both levels and the derates, where skew is the spread of the late or of
+the early arrivals over every register of the block.
 
 ==========================================  =================  =================  =================  ==========
 Figure                                      slow_1p08V_125C    typ_1p20V_25C      fast_1p32V_m40C    Run
@@ -189,9 +191,8 @@ Flat, clk_link insertion / skew             1.126 / 0.118      not run          
 ==========================================  =================  =================  =================  ==========
 
 The limits are 5.1 ns insertion and 0.8 ns skew per clock through the hierarchy. The latest registers of the
-block lie inside the partitions (3.067 ns at slow, flat). The Liberty views read lower because they carry neither
-the derates nor the sign-off's extraction, so a chip that times the block from them must source ``grade.sdc`` as
-described under Views, and should balance its clock tree against the flat figures. OpenSTA's
+block lie inside the partitions (3.067 ns at slow, flat). The plain models read lower because they carry neither
+the derates nor the sign-off's extraction, so the chip should balance its clock tree against the flat figures. OpenSTA's
 ``report_clock_latency`` on the flat design gives 2.10 to 3.07 ns for clk_core at slow because it mixes early and
 late derates, which is why the own check reports the spread of each separately.
 
@@ -324,7 +325,8 @@ Antennas across the partition boundary  judged at the top from the partition's a
                                         every partition input
 Merge of overlapping triggers           fixed in the RTL after run 10 (review finding P1). Run 10's layouts hold
                                         the frozen RTL, in which a trigger whose arrival lies inside a chain can
-                                        be merged into it and send steps twice under one tag. Closure runs 11 and later carry the fix.
+                                        be merged into it and send steps twice under one tag. The top bench's run
+                                        test=merge_chain catches it. Closure runs 11 and later carry the fix.
 First read of a segment                 the issue cycle is now specified (Interface document, section "Parking
                                         entries and reads"), but no partition bench test checks it yet
 Liberty views                           the aged views of run 10's models pass the hand-off's Liberty derate check

@@ -102,9 +102,10 @@ Keep-outs              none outside the outline. The top places diodes and its c
                        6 um halo round each partition
 =====================  ==================================================================================
 
-The top routes its signals in the spine and the channels, with all but four wire segments off the partitions
-(run 10), and carries its TopMetal2 straps across them. The partition's pins take the antenna figures of its abstract, and the top puts a diode beside every
-partition input before global routing, because the abstract does not show the partition's own diodes.
+The top routes its signals in the spine and the channels, with all but four wire segments off the partitions (run
+10), and carries its TopMetal2 straps across them. The partition's pins take the antenna figures of its abstract,
+and the top puts a diode beside every partition input before global routing, because the abstract does not show the
+partition's own diodes.
 
 Routing and supply layers
 -------------------------
@@ -190,11 +191,11 @@ Flat, clk_core insertion / skew             3.067 / 0.624      not run          
 Flat, clk_link insertion / skew             1.126 / 0.118      not run            0.476 / 0.052      10
 ==========================================  =================  =================  =================  ==========
 
-The limits are 5.1 ns insertion and 0.8 ns skew per clock through the hierarchy. The latest registers of the
-block lie inside the partitions (3.067 ns at slow, flat). The plain models read lower because they carry neither
-the derates nor the sign-off's extraction, so the chip should balance its clock tree against the flat figures. OpenSTA's
-``report_clock_latency`` on the flat design gives 2.10 to 3.07 ns for clk_core at slow because it mixes early and
-late derates, which is why the own check reports the spread of each separately.
+The limits are 5.1 ns insertion and 0.8 ns skew per clock through the hierarchy. The latest registers of the block
+lie inside the partitions (3.067 ns at slow, flat). The plain models read lower because they carry neither the
+derates nor the sign-off's extraction, so the chip should balance its clock tree against the flat figures.
+OpenSTA's ``report_clock_latency`` on the flat design gives 2.10 to 3.07 ns for clk_core at slow because it mixes
+early and late derates, which is why the own check reports the spread of each separately.
 
 Port budgets
 ------------
@@ -285,10 +286,10 @@ Exit  Meaning
       or time unit of 1 ns
 ====  ============================================================================================
 
-Values may only be tightened (``-late``, ``-early``, ``-aging``, ``-fast_early``, ``-data_slew``,
-``-clock_slew``, ``-fanout``), and ``-extra_lib CORNER=FILE`` adds a chip library, such as pads, to the limits
-checked at that corner. The block's own Liberty views give no default_max_transition and stop the script with
-exit 3 there, so they are left out. They need not be given, since their limits come from the kit's cells inside them.
+Values may only be tightened (``-late``, ``-early``, ``-aging``, ``-fast_early``, ``-data_slew``, ``-clock_slew``,
+``-fanout``), and ``-extra_lib CORNER=FILE`` adds a chip library, such as pads, to the limits checked at that
+corner. The block's own Liberty views give no default_max_transition and stop the script with exit 3 there, so they
+are left out. They need not be given, since their limits come from the kit's cells inside them.
 
 In the project, ``make grade`` writes ``constraints/grade.sdc`` again and fails when it differs from the committed
 file, and ``make test-grade`` checks that a looser value and a tighter kit limit are refused. The script was run on

@@ -69,3 +69,12 @@ reason = "the layout scripts swap every flop for its scan twin after the floorpl
 what = "unread_input"
 names = ["tc_data[24]", "tc_data[25]", "tc_data[26]", "tc_data[27]", "tc_data[28]"]
 reason = "bits 28:24 of the partition command word are reserved in every command type"
+
+# designs/dsc_part.json lists the twelve runs that the bench may hold, so this run counts for coverage and mutants
+# alone
+[[extra_bench]]
+top = "dsc_part_tb"
+files = ["tb/dsc_ref_pkg.sv", "tb/dsc_part_tb.sv"]
+inc = ["rtl"]
+timescale = "1ns/1ps"
+plusargs = ["+test=guard_start +part=0"]

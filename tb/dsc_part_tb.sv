@@ -100,6 +100,7 @@ module dsc_part_tb;
   int          chan_slot;
   logic [23:0] chan_step;
   logic [23:0] wp [BANKS];
+  logic [23:0] wp_log [BANKS][64];
   int          written [BANKS];
   int          write_cycle [BANKS][4096];
   logic [23:0] chan_offset;
@@ -185,6 +186,8 @@ module dsc_part_tb;
   int          data_words;
   int          headers;
   int          last_word;
+  int          word_before;
+  int          issue_checks;
   bit          rate_on;
   int          rate_words;
   int          rate_first;
@@ -433,6 +436,16 @@ module dsc_part_tb;
     if (cycle - last_stall > QUIET_AFTER_STALL && !win[id].far && !last)
       check_order(id, b);
 
+    // a header that follows a quiet output with credits held left two edges after its issue cycle, so the bank's
+    // word count at the edge before that cycle gives the first word's age at issue
+    if (!last && !win[id].far && cycle - word_before > 4 && cycle - last_stall > 8 && cycle - watch_from > 8) begin
+      age = step_diff(wp_log[b][(cycle - 5) % 64], time_field);
+      issue_checks++;
+      if (age < 1 || age >= SAFE_AGE)
+        fail($sformatf("first read of a segment of %s at step %0d issued at age %0d, outside 1 to %0d",
+                       window_name(id), time_field, age, SAFE_AGE - 1));
+    end
+
     if (win[id].first_header < 0) begin
       win[id].first_header = cycle;
       win[id].first_time = time_field;
@@ -603,6 +616,7 @@ module dsc_part_tb;
         if (chan_slot == 0) chan_step = chan_step + 24'd1;
       end
     end
+    for (int k = 0; k < BANKS; k++) wp_log[k][cycle % 64] = wp[k];
   end
 
   // read stream, credits and free pulses as the top sees them
@@ -619,6 +633,7 @@ module dsc_part_tb;
           fail($sformatf("read word %h arrived with all %0d skid slots full", rd_data, RD_SKID));
         else
           skid_count++;
+        word_before = last_word;
         last_word = cycle;
         if (!pk_open) take_header(rd_data, rd_last);
         else take_data(rd_data, rd_last);
@@ -1599,6 +1614,49 @@ module dsc_part_tb;
     check_quiet("reset");
   endtask
 
+  // first words at age 503 with the channelizer held, released so that the bank's next word lands at every edge
+  // around the grant and first read of the new segment
+  task automatic test_guard_start();
+    logic [23:0] base;
+    int          lengths [$];
+    int          ids [BANKS];
+    int          kept;
+    int          skipped;
+
+    // the loops take their bounds from a queue, so that the simulator does not unroll them
+    fill(520);
+    kept = 0;
+    skipped = 0;
+    lengths = '{1, 6, 40};
+    foreach (lengths[n]) begin
+      set_margins(0, lengths[n] - 1);
+      for (int delay = 0; delay < lengths.size() * 7; delay++) begin
+        hold_channel();
+        base = wp[0];
+        trigger_new(16'd5, base - 24'd503);
+        for (int b = 0; b < BANKS; b++) ids[b] = trig_window[b];
+        clock(delay);
+        release_channel();
+        settle(4000);
+        for (int b = 0; b < BANKS; b++) begin
+          expect_window(ids[b], $sformatf("first word at the guard, released after %0d cycles", delay), -1, -1, -1,
+                        1, -1);
+          if (win[ids[b]].words + win[ids[b]].lost != lengths[n])
+            fail($sformatf("%s: %0d words sent and %0d lost, expected %0d in all", window_name(ids[b]),
+                           win[ids[b]].words, win[ids[b]].lost, lengths[n]));
+        end
+        if (win[ids[0]].lost == 0) kept++;
+        else skipped++;
+      end
+    end
+    $display("guard start: first word of bank 0 sent in %0d trials and lost in %0d, %0d issue ages checked", kept,
+             skipped, issue_checks);
+    if (kept == 0 || skipped == 0)
+      fail("the write to bank 0 never landed on both sides of the first read");
+    wait_all_done(6000);
+    check_quiet("guard start");
+  endtask
+
   // random commands, stalls and channelizer gaps under the top's rules
   task automatic test_random();
     logic [23:0] arrival;
@@ -1704,6 +1762,8 @@ module dsc_part_tb;
     credit_waits = 0;
     data_words = 0;
     headers = 0;
+    issue_checks = 0;
+    word_before = 0;
     rate_on = 1'b0;
     oldest_expected = 12'd0;
     reset_model();
@@ -1734,6 +1794,7 @@ module dsc_part_tb;
       "seeds": test_seeds();
       "reset": test_reset();
       "random": test_random();
+      "guard_start": test_guard_start();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 

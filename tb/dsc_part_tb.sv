@@ -436,8 +436,8 @@ module dsc_part_tb;
     if (cycle - last_stall > QUIET_AFTER_STALL && !win[id].far && !last)
       check_order(id, b);
 
-    // a header that follows a quiet output with credits held left two edges after its issue cycle, so the bank's
-    // word count at the edge before that cycle gives the first word's age at issue
+    // a header that follows a quiet read stream with credits held reaches rd_valid two edges after its issue cycle,
+    // so the bank's word count at the edge before that cycle gives the first word's age at issue
     if (!last && !win[id].far && cycle - word_before > 4 && cycle - last_stall > 8 && cycle - watch_from > 8) begin
       age = step_diff(wp_log[b][(cycle - 5) % 64], time_field);
       issue_checks++;
@@ -1618,19 +1618,17 @@ module dsc_part_tb;
   // around the grant and first read of the new segment
   task automatic test_guard_start();
     logic [23:0] base;
-    int          lengths [$];
+    int          lengths [3] = '{1, 6, 40};
     int          ids [BANKS];
     int          kept;
     int          skipped;
 
-    // the loops take their bounds from a queue, so that the simulator does not unroll them
     fill(520);
     kept = 0;
     skipped = 0;
-    lengths = '{1, 6, 40};
     foreach (lengths[n]) begin
       set_margins(0, lengths[n] - 1);
-      for (int delay = 0; delay < lengths.size() * 7; delay++) begin
+      for (int delay = 0; delay < 21; delay++) begin
         hold_channel();
         base = wp[0];
         trigger_new(16'd5, base - 24'd503);

@@ -259,5 +259,8 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
      - medium
      - The Interface document now gives the issue cycle of the first read and the age test on the live write
        pointer of that cycle (section "Parking entries and reads"). The RTL is unchanged.
-     - A partition bench test of the first read's issue cycle, not yet in the bench, and the mutant run of the
-       partition bench. Pending.
+     - Partition bench run test=guard_start: the first words of all four banks held at age 503 and released at
+       21 offsets after the trigger, for spans of 1, 6 and 40 steps, with every segment header checked against
+       the bank's word count before its issue cycle. In simulation it passes on the RTL and fails on the mutant
+       with first reads issued at age 504. It is an extra bench of the partition's sign-off configuration, and
+       no sign-off has run it yet (run 12).

@@ -329,7 +329,8 @@ Merge of overlapping triggers           fixed in the RTL after run 10 (review fi
                                         be merged into it and send steps twice under one tag. The top bench's run
                                         test=merge_chain catches it. Closure runs 11 and later carry the fix.
 First read of a segment                 the issue cycle is now specified (Interface document, section "Parking
-                                        entries and reads"), but no partition bench test checks it yet
+                                        entries and reads") and checked by the partition bench's run
+                                        test=guard_start, which no sign-off has run yet
 Liberty views                           the aged views of run 10's models pass the hand-off's Liberty derate check
                                         at every corner of both levels. The checks in them are aged against the
                                         largest clock insertion, which is pessimistic by up to 0.06 times the

@@ -10,22 +10,22 @@ dsc_part,excepted_endpoints,0
 dsc_part,exceptions,4
 dsc_part,hold_slack_ns,0.070168
 dsc_part,period_ns,8.695
-dsc_part,power_mw,8.80788
+dsc_part,power_mw,8.80789
 dsc_part,setup_slack_ns,0.345709
 dsc_part,synth_cells,24887
 dsc_part,timed_endpoints,18712
 dsc_part,wire_length_um,1.82098e+06
 dsc_top,bench_drain_pct,100
-dsc_top,cell_area_um2,490988
+dsc_top,cell_area_um2,453384
 dsc_top,core_area_um2,1.06321e+07
 dsc_top,die_area_um2,1.07174e+07
 dsc_top,excepted_endpoints,118
 dsc_top,exceptions,13
-dsc_top,hold_slack_ns,0.166947
+dsc_top,hold_slack_ns,0.076522
 dsc_top,max_delays_ns,8
 dsc_top,period_ns,8.695
-dsc_top,power_mw,57.2151
-dsc_top,setup_slack_ns,1.46517
-dsc_top,synth_cells,10726
-dsc_top,timed_endpoints,19235
-dsc_top,wire_length_um,2.03194e+06
+dsc_top,power_mw,57.4617
+dsc_top,setup_slack_ns,1.38454
+dsc_top,synth_cells,10922
+dsc_top,timed_endpoints,19283
+dsc_top,wire_length_um,1.97299e+06

@@ -222,8 +222,9 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
        trunk piece below the rule width away from pins, and the trunk report lists pin access (both ends within
        2.5 um of a pin of the net) apart. In run 11 every trunk net of the partition and of the top met the
        rule after one or two rounds of the repair.
-     - Own check of the clock trunks at both levels (run 11, partition: 423 nets pass). Sign-off of both levels
-       on these layouts, run 12. Pending.
+     - Own check of the clock trunks at both levels: run 12, 423 partition and 365 top trunk nets on the rule,
+       7 and 11 of them pin access only, longest pin access piece 7.68 um. Both levels SIGNOFF PASS on these
+       layouts (run 12).
    * - C2
      - The top holds 6,242 hold buffers in run 10, 3,576 of them from the routed repair at a 0.15 ns margin (462
        endpoints short in its first round, 2,789 buffers in run 07), against about 250 hold buffers at the
@@ -232,15 +233,16 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
      - The top's hold margin falls to 0.05 ns, because the routed repair times on the extraction that sign-off
        uses and the SDC's hold uncertainty is in force during repair. Hanging the staging FIFO's write clock two
        tree levels higher was tried in run 11 and brought more hold cells, not fewer, so it was not kept.
-     - Run 11, trial C: 1,345 hold cells in the top. Sign-off hold of that layout, run 12. Pending.
+     - Run 12: 1,345 hold cells in the top (10,787 um2), top cell area 490,988 to 453,384 um2, sign-off hold
+       +0.315 ns at slow and +0.077 ns at fast, staging SRAM hold +0.104 ns at fast (own check).
    * - C3
      - The global route of the top ends without a congestion warning, but its report lists 113 gcells of the
        spine round the staging FIFO SRAMs, 189 tracks over in all, none in a channel (runs 09 and 10).
      - medium
      - Fewer hold cells in the spine (C2). A 40 um gap between the staging macros and the channel mouth left
        182 gcells and was not kept.
-     - Run 11, trial C: 11 gcells (11 tracks over) at the lower corners of the west staging macro. Global route
-       of run 12. Pending.
+     - Run 12: 11 gcells (11 tracks over) at the lower corners of the west staging macro, and no violation after
+       detailed routing. The pending row is closed with this record.
    * - C4
      - The sign-off leaves two checks out at the top. The kit's extra DRC rules do not run over the whole top
        (left out above 10,000 cells), so a fault that only they find in the spine, the channels or across a

@@ -4,8 +4,9 @@ Integration notes
 The block is delivered as the routed top ``dsc_top``, 3,760.32 x 2,850.12 um, with its four partitions flat in the
 GDS, and as the partition ``dsc_part`` alone for checks at its own level. ``make handoff`` collects the views under
 ``build/handoff``. Every figure below names the run that produced it, and the run records in ``runs/`` give the
-commit of each run's flow. Run 10 is the layout of the frozen RTL, so it does not hold the later merge fix listed
-under Known limitations and open items.
+commit of each run's flow. Run 12 is the signed-off layout of both levels and carries the merge fix of review
+finding P1. The partition's layout in run 12 is that of run 10 but for the repair of one clock trunk net, so the
+figures of the partition's abstract still name run 10.
 
 Views
 -----
@@ -56,15 +57,15 @@ Top outline and pins
 --------------------
 
 The top is one rectangle with no margin between die and core. P0 and P1 lie north of a horizontal spine, P2 and P3
-(mirrored) south of it, and two plain channels of 29.76 um separate P0 from P1 and P2 from P3 (run 10, own check
+(mirrored) south of it, and two plain channels of 29.76 um separate P0 from P1 and P2 from P3 (run 12, own check
 of the channels). The spine runs from y = 1,243.62 to 1,606.50 um. All signal pins lie on the die edge.
 
 ===================================================  =====  ========  ==========================================
-Ports                                                Side   Layer     Place (run 10)
+Ports                                                Side   Layer     Place (run 12)
 ===================================================  =====  ========  ==========================================
 chan_data, chan_valid, chan_octet, rst_core_n,       west   Metal3    spine, y = 1,253.7 to 1,596.4 um
 scan_en, test_mode, scan_in[29:0], scan_out[29:0]
-cap_tdata, cap_tvalid, cap_tlast, cap_tuser,         east   Metal3    spine, y = 1,274.7 to 1,393.6 um
+cap_tdata, cap_tvalid, cap_tlast, cap_tuser,         east   Metal3    spine, y = 1,276.4 to 1,428.4 um
 cap_tready, clk_link, rst_link_n
 trig_data, trig_valid, trig_ready                    north  Metal2,   mouth of the P0/P1 channel,
                                                             Metal4    x = 1,867.7 to 1,892.6 um
@@ -102,8 +103,9 @@ Keep-outs              none outside the outline. The top places diodes and its c
                        6 um halo round each partition
 =====================  ==================================================================================
 
-The top routes its signals in the spine and the channels, with all but four wire segments off the partitions (run
-10), and carries its TopMetal2 straps across them. The partition's pins take the antenna figures of its abstract,
+The top routes its signals mainly in the spine and the channels and carries its TopMetal2 straps across the
+partitions. About 15 mm of the top's signal wire runs over the partitions' free edge strips, where the abstract
+leaves Metal3 to Metal5 open (run 11). DRC and LVS of the merged GDS pass (run 12). The partition's pins take the antenna figures of its abstract,
 and the top puts a diode beside every partition input before global routing, because the abstract does not show the
 partition's own diodes.
 
@@ -123,7 +125,7 @@ dsc_top    Metal1 to Metal5    Metal1 rails,        as above
 =========  ==================  ===================  ============================================================
 
 Sign-off found no signal net above Metal5 and no supply wire above the level's top supply layer at either level
-(run 10).
+(run 12).
 
 Supply hook-up
 --------------
@@ -131,7 +133,7 @@ Supply hook-up
 The top's supply pins are its TopMetal2 straps. They run east to west over the whole die, 4.0 um wide, 47 for VDD
 (y = 58 to 62 um and every 60 um above) and 47 for VSS (y = 28 to 32 um and every 60 um above). Each strap ends on
 the west and east edges, where the chip's grid joins it, because no layer lies above TopMetal2. No strap is wider
-than 5 um, so the kit's wide-line spacing rule of TopMetal2 does not bind them (run 10, own check of TopMetal2
+than 5 um, so the kit's wide-line spacing rule of TopMetal2 does not bind them (run 12, own check of TopMetal2
 spacing: 94 shapes, none wider than 5 um).
 
 Inside the top, TopMetal2 joins the top's own TopMetal1 straps (2.2 um wide, 50.4 um pitch per net) and every
@@ -144,19 +146,19 @@ the drop of the top grid up to the partition's straps plus the drop inside the p
 =========  ========  ==================  ===================================================================  ======
 Level      Share     Measured worst      Feed model and load                                                  Run
 =========  ========  ==================  ===================================================================  ======
-dsc_part   1.5 %     VDD 0.024 %         ideal supply on every TopMetal1 pin shape (108 VDD, 111 VSS, each    10
+dsc_part   1.5 %     VDD 0.024 %         ideal supply on every TopMetal1 pin shape (108 VDD, 111 VSS, each    12
            (18 mV)   (0.29 mV), VSS      strap held over its full length). 8.81 mW of the partition bench's
                      0.027 % (0.32 mV)   run test=read_rate part=3 at typ_1p20V_25C
-dsc_top    1.0 %     VDD 0.085 %         ideal supply on every TopMetal2 pin shape (141 per net, each strap   10
-           (12 mV)   (1.02 mV), VSS      held over its full length). 57.2 mW of the top bench's workload run
-                     0.091 % (1.09 mV)   at typ_1p20V_25C, each partition counted with its 8.81 mW
-Both       2.5 %     VSS 0.118 %         sum of the two, since the drops add                                  10
+dsc_top    1.0 %     VDD 0.073 %         ideal supply on every TopMetal2 pin shape (141 per net, each strap   12
+           (12 mV)   (0.88 mV), VSS      held over its full length). 57.5 mW of the top bench's workload run
+                     0.090 % (1.08 mV)   at typ_1p20V_25C, each partition counted with its 8.81 mW
+Both       2.5 %     VSS 0.116 %         sum of the two, since the drops add                                  12
 =========  ========  ==================  ===================================================================  ======
 
 The two shares take the whole 2.5 %, so the drop in the chip's grid up to the top's TopMetal2 straps is not
 budgeted at this level. It must fit in what the measured figures leave. For a feed at both ends of every strap the
 drop along the straps adds about 1.7 mV (0.14 %), estimated from 13.6 ohm per strap (TopMetal2 at 0.0145 ohm per
-square) and run 10's 57.2 mW spread evenly over the 47 straps of each net. The drop along a partition's TopMetal1
+square) and run 12's 57.5 mW spread evenly over the 47 straps of each net. The drop along a partition's TopMetal1
 between two TopMetal2 crossings is not counted at either level as run, and is far below 0.01 mV by the same
 estimate.
 

@@ -105,9 +105,9 @@ Keep-outs              none outside the outline. The top places diodes and its c
 
 The top routes its signals mainly in the spine and the channels and carries its TopMetal2 straps across the
 partitions. About 15 mm of the top's signal wire runs over the partitions' free edge strips, where the abstract
-leaves Metal3 to Metal5 open (run 11). DRC and LVS of the merged GDS pass (run 12). The partition's pins take the antenna figures of its abstract,
-and the top puts a diode beside every partition input before global routing, because the abstract does not show the
-partition's own diodes.
+leaves Metal3 to Metal5 open (run 11). DRC and LVS of the merged GDS pass (run 12). The partition's pins take the
+antenna figures of its abstract, and the top puts a diode beside every partition input before global routing,
+because the abstract does not show the partition's own diodes.
 
 Routing and supply layers
 -------------------------
@@ -170,9 +170,9 @@ pointer, bounded by an 8.0 ns maximum delay in the constraints. The constraints 
 hold uncertainty on both clocks, which must cover the jitter of the chip's clock sources.
 
 The table gives the clock latency as each view or check reports it, in ns. The Liberty figures are the min and max
-clock_tree_path of run 10's plain timing models (``dsc_part_*.plain.lib`` and the top's model before aging) at an
+clock_tree_path of run 12's plain timing models (``dsc_part_*.plain.lib`` and the top's model before aging) at an
 input transition of 0. They come from the flow's extraction at nominal RC and carry no derate. The aged hand-off
-views scale the max by 1.06 at slow and the min by 0.97 at fast. On run 10's layout the partition's slow figures
+views scale the max by 1.06 at slow and the min by 0.97 at fast. On run 12's layout the partition's slow figures
 equal its earliest and latest register arrivals without derates, against 0.916 and 1.540 ns with them. The top's
 figures include the partitions' registers through the partition's own clock_tree_path, behind partition clock pins
 reached at 1.13 to 1.16 ns (slow, without derates). The sign-off figure is the mean arrival at the level's own
@@ -183,28 +183,28 @@ the early arrivals over every register of the block.
 ==========================================  =================  =================  =================  ==========
 Figure                                      slow_1p08V_125C    typ_1p20V_25C      fast_1p32V_m40C    Run
 ==========================================  =================  =================  =================  ==========
-dsc_part Liberty, clk_core min / max        0.964 / 1.386      0.626 / 0.891      0.425 / 0.597      10
-dsc_part sign-off, clk_core mean            1.578              0.983              0.651              10
-dsc_top Liberty, clk_core min / max         2.035 / 2.581      1.308 / 1.661      0.885 / 1.133      10
-dsc_top Liberty, clk_link min / max         0.830 / 0.917      0.535 / 0.592      0.364 / 0.399      10
-dsc_top sign-off, clk_core mean             2.400              1.523              1.035              10
-dsc_top sign-off, clk_link mean             0.963              0.604              0.408              10
-Flat, clk_core insertion / skew             3.067 / 0.624      not run            1.368 / 0.328      10
-Flat, clk_link insertion / skew             1.126 / 0.118      not run            0.476 / 0.052      10
+dsc_part Liberty, clk_core min / max        0.964 / 1.386      0.626 / 0.891      0.425 / 0.597      12
+dsc_part sign-off, clk_core mean            1.578              0.983              0.651              12
+dsc_top Liberty, clk_core min / max         2.218 / 2.759      1.425 / 1.774      0.962 / 1.204      12
+dsc_top Liberty, clk_link min / max         0.780 / 0.950      0.501 / 0.610      0.338 / 0.411      12
+dsc_top sign-off, clk_core mean             2.670              1.672              1.128              12
+dsc_top sign-off, clk_link mean             1.123              0.692              0.453              12
+Flat, clk_core insertion / skew             3.291 / 0.594      not run            1.426 / 0.311      12
+Flat, clk_link insertion / skew             1.287 / 0.184      not run            0.519 / 0.086      12
 ==========================================  =================  =================  =================  ==========
 
 The limits are 5.1 ns insertion and 0.8 ns skew per clock through the hierarchy. The latest registers of the block
-lie inside the partitions (3.067 ns at slow, flat). The plain models read lower because they carry neither the
+lie inside the partitions (3.291 ns at slow, flat). The plain models read lower because they carry neither the
 derates nor the sign-off's extraction, so the chip should balance its clock tree against the flat figures.
-OpenSTA's ``report_clock_latency`` on the flat design gives 2.10 to 3.07 ns for clk_core at slow because it mixes
+OpenSTA's ``report_clock_latency`` on the flat design gives 2.32 to 3.29 ns for clk_core at slow because it mixes
 early and late derates, which is why the own check reports the spread of each separately.
 
 Port budgets
 ------------
 
 Every budget counts from the mean clock arrival at the level's port registers (the sign-off's rule), which is the
-sign-off mean in the table above: at slow 2.400 ns for clk_core and 0.963 ns for clk_link after the clock pin
-(run 10). A budget is the delay outside the block, so an input budget of 3.9 ns leaves 4.795 ns of the core period
+sign-off mean in the table above: at slow 2.670 ns for clk_core and 1.123 ns for clk_link after the clock pin
+(run 12). A budget is the delay outside the block, so an input budget of 3.9 ns leaves 4.795 ns of the core period
 inside. Each input is driven by sg13g2_buf_4 in the constraints, and the outputs carry the loads given.
 
 ==========================================  ========  =========================  =========================  ======
@@ -223,8 +223,8 @@ rst_core_n, rst_link_n                      none      at most 8.0 ns to the     
 scan_en, test_mode                          none      held at 0                  held at 1
 ==========================================  ========  =========================  =========================  ======
 
-The port registers of the top stay within 0.140 ns (clk_core) and 0.074 ns (clk_link) of their mean at slow (run
-10, sign-off), so the budgets hold for every port register.
+The port registers of the top stay within 0.154 ns (clk_core) and 0.095 ns (clk_link) of their mean at slow (run
+12, sign-off), so the budgets hold for every port register.
 
 The partition's own budgets, which only the top uses, keep 3.0 ns of each boundary path inside the partition and
 leave 5.695 ns outside in functional mode and 37.0 ns in shift. Its scan pins leave 1.0 ns outside in functional

@@ -304,44 +304,54 @@ file stops with an error rather than leave the derates out.
 Known limitations and open items
 --------------------------------
 
-The block is not signed off in full. Both levels give SIGNOFF PASS (run 10), but two of the project's own items
-stay open in ``signoff/pending``, and closure runs 11 and later will replace the figures of this document.
+Both levels give SIGNOFF PASS on the layouts of run 12, every check of the project's own passes on them, and
+``signoff/pending`` is empty. Every clock trunk net meets the Metal4 and Metal5 double-width rule at both levels,
+and the hand-off reports list each one. The items below are what the sign-off leaves unchecked or what an
+integrator must allow for.
 
 ======================================  =========================================================================
 Item                                    State
 ======================================  =========================================================================
-Clock trunk rule                        8 of 423 partition and 13 of 350 top trunk nets are off the Metal4 and
-                                        Metal5 double-width rule (run 10). 19 of them are nets whose whole wire
-                                        lies within 2.5 um of their pins, one has a 0.55 um single-width piece and
-                                        one 3.65 um at single width. The hand-off reports list every net. In
-                                        run 11 every trunk net met the rule, not yet signed off.
-Top global route                        113 gcells of the spine round the staging FIFO SRAMs stay in the
-                                        congestion report, 189 tracks over in all, none in a channel (run 10),
-                                        and 11 in run 11, trial C
-Hold buffers at the top                 6,242 in run 10, 3,576 of them from the routed repair at a 0.15 ns
-                                        margin. The flow now repairs with 0.05 ns (1,345 in run 11, trial C),
-                                        not yet signed off.
-Top DRC                                 the kit's main rules only, because the extra rules are left out above
-                                        10,000 cells. Each partition ran the whole deck. Density was not checked
-                                        at either level, and the GDS holds filler cells but no metal fill.
-Antennas across the partition boundary  judged at the top from the partition's abstract alone, with a diode beside
-                                        every partition input
-Merge of overlapping triggers           fixed in the RTL after run 10 (review finding P1). Run 10's layouts hold
-                                        the frozen RTL, in which a trigger whose arrival lies inside a chain can
-                                        be merged into it and send steps twice under one tag. The top bench's run
-                                        test=merge_chain catches it. Closure runs 11 and later carry the fix.
-First read of a segment                 the issue cycle is now specified (Interface document, section "Parking
+Top DRC                                 the top's sign-off runs the kit's main rules only, because the extra
+                                        rules are left out above 10,000 cells. Each partition ran the whole
+                                        deck. The extra rules over the whole top GDS are recorded in run 13.
+                                        Density was not checked at either level, and the GDS holds filler cells
+                                        but no metal fill.
+Antennas across the partition boundary  the sign-off judges them at the top from the partition's abstract, with a
+                                        diode beside every partition input, and finds none. The stricter antenna
+                                        deck on run 12's top GDS marks four gates, two in each east partition
+                                        (P1 and P3). They are the partition's input delay cells of the
+                                        channelizer data inputs cw_data (near cells input9321 and input9338),
+                                        about 968 um from the partition's west edge and 103 um inside its pin
+                                        edge. Their cumulative Metal1 to Metal3 antenna ratios are 203.0 and
+                                        203.8 against the deck's limit of 200, which the sign-off's notes on
+                                        this deck allow up to 220. No diode sits on those nets at Metal2, and no
+                                        top-level net is marked.
+Top wire over the partitions            about 15 mm of the top's signal wire runs over the partitions' free edge
+                                        strips on Metal3 to Metal5 (run 11). DRC and LVS of the merged GDS pass.
+First read of a segment                 the issue cycle is specified (Interface document, section "Parking
                                         entries and reads") and checked by the partition bench's run
-                                        test=guard_start, which no sign-off has run yet
-Liberty views                           the aged views of run 10's models pass the hand-off's Liberty derate check
-                                        at every corner of both levels. The checks in them are aged against the
-                                        largest clock insertion, which is pessimistic by up to 0.06 times the
-                                        clock's insertion spread at slow. No parent has yet timed the block from
-                                        them.
+                                        test=guard_start. Run 12's partition sign-off ran the bench of the
+                                        commit before that test, in which mutant dsc_sequencer.v:280 survived.
+Bench gaps                              mutant dsc_sequencer.v:349 changes no output. Protocol counterexample
+                                        cases 1, 7 and 9 have no full bench run (Test cases, section "Protocol
+                                        counterexamples").
+Liberty views                           the aged views of run 12's models pass the hand-off's Liberty derate check
+                                        at every corner of both levels. Their checks are aged against the
+                                        largest clock insertion, which over-tightens a check by up to 0.06 times
+                                        the clock's insertion spread at slow (about 25 ps for the partition). No
+                                        parent has yet timed the block from them.
 Flat timing at typical                  not run. Flat timing runs at slow and fast.
 Power and IR load                       at typ_1p20V_25C from bench activity without glitches, the partition with
-                                        its own bench's run rather than the top's workload
+                                        its own bench's run rather than the top's workload. The IR drop is
+                                        measured with every supply pin of a level fed, so it leaves out the drop
+                                        in the chip's own grid (section Supply hook-up).
+Partition size                          24,887 cells against the estimate of 18,000, 38 % over (specification,
+                                        section "Size and scan")
 Delay recurrence                        a third-order fit of the inverse-square law per partition, whose error grows
                                         with the dispersion measure. The margins must cover it (specification,
                                         section "Delay recurrence accuracy").
 ======================================  =========================================================================
+
+The top's global route leaves 11 gcells at the two lower corners of the west staging macro, each one track over,
+and detailed routing ends with no violation (run 12).

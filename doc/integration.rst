@@ -175,10 +175,10 @@ input transition of 0. They come from the flow's extraction at nominal RC and ca
 views scale the max by 1.06 at slow and the min by 0.97 at fast. On run 12's layout the partition's slow figures
 equal its earliest and latest register arrivals without derates, against 0.916 and 1.540 ns with them. The top's
 figures include the partitions' registers through the partition's own clock_tree_path, behind partition clock pins
-reached at 1.13 to 1.16 ns in run 10 (slow, without derates). The sign-off figure is the mean arrival at the level's own
-registers only, with the sign-off's extraction and the derates. The flat figures come from the own check of flat
-timing with the sign-off's parasitics of both levels and the derates, where skew is the spread of the late or of
-the early arrivals over every register of the block.
+reached at 1.13 to 1.16 ns in run 10 (slow, without derates). The sign-off figure is the mean arrival at the
+level's own registers only, with the sign-off's extraction and the derates. The flat figures come from the own
+check of flat timing with the sign-off's parasitics of both levels and the derates, where skew is the spread of
+the late or of the early arrivals over every register of the block.
 
 ==========================================  =================  =================  =================  ==========
 Figure                                      slow_1p08V_125C    typ_1p20V_25C      fast_1p32V_m40C    Run

@@ -104,10 +104,10 @@ Keep-outs              none outside the outline. The top places diodes and its c
 =====================  ==================================================================================
 
 The top routes its signals mainly in the spine and the channels and carries its TopMetal2 straps across the
-partitions. About 15 mm of the top's signal wire runs over the partitions' free edge strips, where the abstract
-leaves Metal3 to Metal5 open (run 11). DRC and LVS of the merged GDS pass (run 12). The partition's pins take the
-antenna figures of its abstract, and the top puts a diode beside every partition input before global routing,
-because the abstract does not show the partition's own diodes.
+partitions. About 16 mm of the top's wire runs over the partitions, more than 1 um inside them, in the gaps that
+their abstract leaves on Metal3 to Metal5 (run 12). DRC and LVS of the merged GDS pass (run 12). The partition's
+pins take the antenna figures of its abstract, and the top puts a diode beside every partition input before global
+routing, because the abstract does not show the partition's own diodes.
 
 Routing and supply layers
 -------------------------
@@ -327,8 +327,8 @@ Antennas across the partition boundary  the sign-off judges them at the top from
                                         203.8 against the deck's limit of 200, which the sign-off's notes on
                                         this deck allow up to 220. No diode sits on those nets at Metal2, and no
                                         top-level net is marked.
-Top wire over the partitions            about 15 mm of the top's signal wire runs over the partitions' free edge
-                                        strips on Metal3 to Metal5 (run 11). DRC and LVS of the merged GDS pass.
+Top wire over the partitions            about 16 mm of the top's wire runs over the partitions, in the gaps of
+                                        their abstract on Metal3 to Metal5 (run 12). DRC and LVS of the merged GDS pass.
 First read of a segment                 the issue cycle is specified (Interface document, section "Parking
                                         entries and reads") and checked by the partition bench's run
                                         test=guard_start. Run 12's partition sign-off ran the bench of the

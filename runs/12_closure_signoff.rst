@@ -24,14 +24,14 @@ survived in it.
 
 Worst slack by level and mode (ns), over the three corners:
 
-========  ====  ================================  ===============================================
-Level     Mode  Setup (slow)                      Hold (fast)
-========  ====  ================================  ===============================================
-dsc_part  func  +0.346, A_DOUT[52] to read_data   +0.070, mem_addr[2] to A_ADDR[2]
-dsc_part  shift +1.132, rd_data[7] to its port    +0.070, mem_addr[2] to A_ADDR[2]
-dsc_top   func  +1.385, cap_tready to skid_data   +0.077, trig_data[23] to held_data[23]
-dsc_top   shift +4.432, end_pointer to read ptr   +0.077, trig_data[23] to held_data[23]
-========  ====  ================================  ===============================================
+========  =====  ================================  ===============================================
+Level     Mode   Setup (slow)                      Hold (fast)
+========  =====  ================================  ===============================================
+dsc_part  func   +0.346, A_DOUT[52] to read_data   +0.070, mem_addr[2] to A_ADDR[2]
+dsc_part  shift  +1.132, rd_data[7] to its port    +0.070, mem_addr[2] to A_ADDR[2]
+dsc_top   func   +1.385, cap_tready to skid_data   +0.077, trig_data[23] to held_data[23]
+dsc_top   shift  +4.432, end_pointer to read ptr   +0.077, trig_data[23] to held_data[23]
+========  =====  ================================  ===============================================
 
 Clock trunks
 ------------

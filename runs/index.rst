@@ -7,33 +7,33 @@ Overflow is the global router's count of gcell edges over their adjusted capacit
 number of gcells in its congestion report. DRC is the router's own count
 after detailed routing, or the sign-off deck where it ran. Area is the standard-cell and SRAM area.
 
-=====  ========  ============================  ===============  ==========  ========  ===========  ======  ==============
-Run    Level     Stage reached                 WNS (ns)         TNS (ns)    Hold      Overflow     DRC     Area (um2)
-=====  ========  ============================  ===============  ==========  ========  ===========  ======  ==============
-01     both      synthesis, N_PARK 32 and 16   -1.23 (synth)    -26.6                                      1,008,587
-02a    dsc_part  placement, growth 1.15        +0.42            0                                          1,105,901
-02b    dsc_part  routed, growth 1.34           +0.14            0           +0.06     2 edges      0       1,143,311
-02b    dsc_part  sign-off timing               -0.096 sign-off  -0.86                                      1,143,311
-03     dsc_part  whole sign-off, margin 0.2    +0.151 sign-off  0           +0.074                 0 deck  1,151,621
-04     dsc_top   routed, first views           +1.57            0           -0.00     2,724 edges  0       9,933,242
-04     dsc_top   sign-off, 3 items failed      pass sign-off    0           -0.013                         9,933,242
-05     dsc_part  sign-off, 1 item failed       pass sign-off    0           pass                           1,179,047
-05     dsc_top   sign-off, 3 items failed      pass sign-off    0           pass      2,724 edges  0       10,044,960
-06     dsc_part  sign-off, repair with 400 um  PASS sign-off    0           pass                   0 deck  1,178,788
-06     dsc_top   sign-off of 5 checks          pass sign-off    0           pass      1,408 gcells 0       10,041,878
-07     dsc_part  whole sign-off, trunk layers  +0.346 sign-off  0           +0.070    none         0 deck  1,178,788
-07     dsc_top   whole sign-off, routed repair +0.866 sign-off  0           +0.168    1,398 gcells 0 deck  10,073,983
-08     dsc_top   whole sign-off, tree drivers  +1.224 sign-off  0           +0.168    1,251 gcells 0 deck  10,076,273
-09     dsc_top   whole sign-off, spine 360 um  +1.465 sign-off  0           +0.167    113 gcells   0 deck  10,071,086
-10     dsc_part  whole sign-off, same layout   +0.346 sign-off  0           +0.070    none         0 deck  1,178,788
-10     dsc_top   whole sign-off, same layout   +1.465 sign-off  0           +0.167    113 gcells   0 deck  10,071,086
-11     dsc_part  routed, trunk repair          +0.34            0           +0.08     none         0       1,178,788
-11     dsc_top   trial A, margin 0.05          +1.039 sign-off  0           +0.091    78 gcells    0       10,040,695
-11     dsc_top   trial B, mouth gap 40 um      +1.25            0           +0.09     182 gcells   0       10,033,862
-11     dsc_top   trial C, write clock on leaf  +1.33            0           +0.02     11 gcells    0       10,033,482
-12     dsc_part  whole sign-off, trunk repair  +0.346 sign-off  0           +0.070    none         0 deck  1,178,788
-12     dsc_top   whole sign-off, margin 0.05   +1.385 sign-off  0           +0.077    11 gcells    0 deck  10,033,482
-=====  ========  ============================  ===============  ==========  ========  ===========  ======  ==============
+=====  ========  =============================  ===============  ==========  ========  ============  ======  ==============
+Run    Level     Stage reached                  WNS (ns)         TNS (ns)    Hold      Overflow      DRC     Area (um2)
+=====  ========  =============================  ===============  ==========  ========  ============  ======  ==============
+01     both      synthesis, N_PARK 32 and 16    -1.23 (synth)    -26.6                                       1,008,587
+02a    dsc_part  placement, growth 1.15         +0.42            0                                           1,105,901
+02b    dsc_part  routed, growth 1.34            +0.14            0           +0.06     2 edges       0       1,143,311
+02b    dsc_part  sign-off timing                -0.096 sign-off  -0.86                                       1,143,311
+03     dsc_part  whole sign-off, margin 0.2     +0.151 sign-off  0           +0.074                  0 deck  1,151,621
+04     dsc_top   routed, first views            +1.57            0           -0.00     2,724 edges   0       9,933,242
+04     dsc_top   sign-off, 3 items failed       pass sign-off    0           -0.013                          9,933,242
+05     dsc_part  sign-off, 1 item failed        pass sign-off    0           pass                            1,179,047
+05     dsc_top   sign-off, 3 items failed       pass sign-off    0           pass      2,724 edges   0       10,044,960
+06     dsc_part  sign-off, repair with 400 um   PASS sign-off    0           pass                    0 deck  1,178,788
+06     dsc_top   sign-off of 5 checks           pass sign-off    0           pass      1,408 gcells  0       10,041,878
+07     dsc_part  whole sign-off, trunk layers   +0.346 sign-off  0           +0.070    none          0 deck  1,178,788
+07     dsc_top   whole sign-off, routed repair  +0.866 sign-off  0           +0.168    1,398 gcells  0 deck  10,073,983
+08     dsc_top   whole sign-off, tree drivers   +1.224 sign-off  0           +0.168    1,251 gcells  0 deck  10,076,273
+09     dsc_top   whole sign-off, spine 360 um   +1.465 sign-off  0           +0.167    113 gcells    0 deck  10,071,086
+10     dsc_part  whole sign-off, same layout    +0.346 sign-off  0           +0.070    none          0 deck  1,178,788
+10     dsc_top   whole sign-off, same layout    +1.465 sign-off  0           +0.167    113 gcells    0 deck  10,071,086
+11     dsc_part  routed, trunk repair           +0.34            0           +0.08     none          0       1,178,788
+11     dsc_top   trial A, margin 0.05           +1.039 sign-off  0           +0.091    78 gcells     0       10,040,695
+11     dsc_top   trial B, mouth gap 40 um       +1.25            0           +0.09     182 gcells    0       10,033,862
+11     dsc_top   trial C, write clock on leaf   +1.33            0           +0.02     11 gcells     0       10,033,482
+12     dsc_part  whole sign-off, trunk repair   +0.346 sign-off  0           +0.070    none          0 deck  1,178,788
+12     dsc_top   whole sign-off, margin 0.05    +1.385 sign-off  0           +0.077    11 gcells     0 deck  10,033,482
+=====  ========  =============================  ===============  ==========  ========  ============  ======  ==============
 
 Records: "First synthesis and the parking-store size" (01), "Partition: first layout to routing" (02),
 "Partition: first whole sign-off" (03), "First routed top" (04), "Second whole sign-offs of both levels" (05), "Third layouts: partition sign-off and the top's checks" (06), "Routed repair, trunk layers and clock spread" (07), "Top clock tree drivers" (08), "Taller spine" (09), "Repeatable GDS and the final sign-offs" (10), "Trunk repair, hold margin and top trials" (11), "Closure layouts and sign-off" (12). The top's area counts the four partitions as blocks.

@@ -250,10 +250,12 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
        abstract's antenna figures alone, so a wire of the top that ends on a partition pin is not checked with
        the partition's own wire and diodes behind it.
      - medium
-     - Closure runs 11 and later. Not yet run. Until then the top places a diode beside every partition input,
-       and each partition runs the whole deck at its own level.
-     - DRC of the whole top with the extra rules, and an antenna check across the boundary, closure runs 11 and
-       later. Pending.
+     - Both run outside the sign-off on the top's GDS (run 13). The top keeps a diode beside every partition
+       input, and each partition runs the whole deck at its own level.
+     - Run 13: the stricter antenna deck marks four partition input gates (cw_data delay cells in P1 and P3) at
+       up to 203.8 against 200, under the 220 that the sign-off's notes allow. The main DRC tables mark only
+       off-grid pin vertices inside the kit's SRAM macros. The extra rules had not finished after three hours,
+       so their part stays open.
    * - C5
      - A mutant that holds ``~first_guard`` at 1 (rtl/part/dsc_sequencer.v:280) starts a segment at the guard in
        the cycle of a bank write and survives the partition bench (run 10), because the interface did not fix
@@ -264,5 +266,6 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
      - Partition bench run test=guard_start: the first words of all four banks held at age 503 and released at
        21 offsets after the trigger, for spans of 1, 6 and 40 steps, with every segment header checked against
        the bank's word count before its issue cycle. In simulation it passes on the RTL and fails on the mutant
-       with first reads issued at age 504. It is an extra bench of the partition's sign-off configuration, and
-       no sign-off has run it yet (run 12).
+       with first reads issued at age 504. It is an extra bench of the partition's sign-off configuration, so
+       the partition's mutant check catches the mutant with it (run 13, mutant 101), while a release, which
+       leaves extra benches out, still lists it.

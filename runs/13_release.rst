@@ -78,7 +78,7 @@ The 37 tables of the main rules finished in up to 31 minutes each. Their only ma
 ``metal1_pin_Offgrid`` vertices, 4,096 in each partition, all inside the kit's 512x64 SRAM macros: the kit's own
 GDS of that macro, checked alone with the same table, gives 1,024 such markers, and the top holds 16 of the macros.
 The sign-off checks the kit's macros as black boxes, and the design's own shapes have no marker. The extra rules
-(``sg13g2_maximal.drc``, one process) started at 15:19 and had not finished at 18:20, three hours later, so their
+(``sg13g2_maximal.drc``, one process) started at 15:19 and had not finished at 18:15, three hours later, so their
 result is not known and the item stays open.
 
 The stricter antenna deck that the sign-off's notes describe (the kit's ``antenna.drc`` with a diode's area taken
@@ -99,7 +99,14 @@ of 200, under the 220 that the sign-off's notes on this deck allow to stand, so 
 ratio (195.9 of it), on the partition's run from the pin to the delay cell, and the deck finds no diode on those
 nets up to Metal3. The same inputs of the west partitions and every top-level net are unmarked.
 
-Continuous integration
-----------------------
+Continuous integration and the protocol models
+----------------------------------------------
 
-``.ci/run`` in a clean clone of 29026c6 with an empty ``HOME``: 12 passed, 0 failed.
+``.ci/run`` in a clean clone of 29026c6 with an empty ``HOME``: 12 passed, 0 failed. ``make model`` on the same
+files checked the three protocol models within their five-minute limit:
+
+.. code-block:: text
+
+   model parking_messages_partitions: 3961212 states, 18593962 rules fired in 112s.
+   model parking_messages_entries: 3374482 states, 12015354 rules fired in 71s.
+   model grant_pipeline: 6500699 states, 17200436 rules fired in 107s.

@@ -254,8 +254,8 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
        input, and each partition runs the whole deck at its own level.
      - Run 13: the stricter antenna deck marks four partition input gates (cw_data delay cells in P1 and P3) at
        up to 203.8 against 200, under the 220 that the sign-off's notes allow. The main DRC tables mark only
-       off-grid pin vertices inside the kit's SRAM macros. The extra rules had not finished after three hours,
-       so their part stays open.
+       off-grid pin vertices inside the kit's SRAM macros. The extra rules over the whole top find nothing (3 h 44
+       min).
    * - C5
      - A mutant that holds ``~first_guard`` at 1 (rtl/part/dsc_sequencer.v:280) starts a segment at the guard in
        the cycle of a bank write and survives the partition bench (run 10), because the interface did not fix

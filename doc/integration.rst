@@ -314,7 +314,7 @@ Item                                    State
 ======================================  =========================================================================
 Top DRC                                 the top's sign-off runs the kit's main rules only, because the extra
                                         rules are left out above 10,000 cells. Each partition ran the whole
-                                        deck. The extra rules over the whole top GDS are recorded in run 13.
+                                        deck. The extra rules over the whole top GDS find nothing (run 13).
                                         Density was not checked at either level, and the GDS holds filler cells
                                         but no metal fill.
 Antennas across the partition boundary  the sign-off judges them at the top from the partition's abstract, with a

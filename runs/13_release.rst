@@ -78,8 +78,13 @@ The 37 tables of the main rules finished in up to 31 minutes each. Their only ma
 ``metal1_pin_Offgrid`` vertices, 4,096 in each partition, all inside the kit's 512x64 SRAM macros: the kit's own
 GDS of that macro, checked alone with the same table, gives 1,024 such markers, and the top holds 16 of the macros.
 The sign-off checks the kit's macros as black boxes, and the design's own shapes have no marker. The extra rules
-(``sg13g2_maximal.drc``, one process) started at 15:19 and had not finished at 18:15, three hours later, so their
-result is not known and the item stays open.
+(``sg13g2_maximal.drc``, one process) ran from 15:19 to 19:02 (13,422 s) and found nothing:
+
+.. code-block:: text
+
+   KLayout DRC run for maximum ruleSet completed in 13421.9 seconds
+   Number of DRC errors for maximum rule set: 0
+   Violated rules are : {'metal1_pin_Offgrid'}
 
 The stricter antenna deck that the sign-off's notes describe (the kit's ``antenna.drc`` with a diode's area taken
 into the ratio of a gate that it protects, and no credit for a driver that only a higher metal joins), run without

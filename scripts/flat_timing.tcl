@@ -15,13 +15,20 @@ switch -- $corner {
   slow {
     set cell_corner slow_1p08V_125C
     set sram_corner slow_1p08V_125C
+    set role slow
+  }
+  typ {
+    set cell_corner typ_1p20V_25C
+    set sram_corner typ_1p20V_25C
+    set role typical
   }
   fast {
     set cell_corner fast_1p32V_m40C
     set sram_corner fast_1p32V_m55C
+    set role fast
   }
   default {
-    stop "no corner $corner, only slow and fast"
+    stop "no corner $corner, only slow, typ and fast"
   }
 }
 set libs [list $kit_dir/sg13g2_stdcell_$cell_corner.lib \
@@ -73,7 +80,7 @@ foreach instance $instances {
 # the top's constraints after the tree, with the grade's derates of this corner
 set ::env(SIGNOFF_MODE) func
 set ::env(SIGNOFF_CORNER) $cell_corner
-set ::env(SIGNOFF_ROLE) $corner
+set ::env(SIGNOFF_ROLE) $role
 set ::clock_tree_built 1
 foreach sdc $::env(SDC) {
   if {[catch {read_sdc $sdc} message]} {

@@ -1,5 +1,6 @@
-# inputs: OWN_PART_DEF, OWN_TOP_DEF, OWN_TOP_GDS, OWN_PART_LEF, OWN_PART_NETLIST, OWN_TOP_NETLIST, OWN_PART_SPEF_slow,
-# OWN_PART_SPEF_fast, OWN_TOP_SPEF_slow, OWN_TOP_SPEF_fast, OWN_PART_LIB_slow and OWN_PART_LIB_fast (the partition's views)
+# inputs: OWN_PART_DEF, OWN_TOP_DEF, OWN_TOP_GDS, OWN_PART_LEF, OWN_PART_NETLIST, OWN_TOP_NETLIST, the parasitics
+# OWN_PART_SPEF_CORNER and OWN_TOP_SPEF_CORNER at slow, typ and fast, and OWN_PART_LIB_slow and OWN_PART_LIB_fast
+# (the partition's views)
 OWN_GOAL := $(.DEFAULT_GOAL)
 BUILD ?= build
 OWN_DIR ?= $(BUILD)/own_checks
@@ -12,8 +13,10 @@ OWN_PART_LIB_fast ?= $(BUILD)/dsc_part/views/dsc_part_fast.lib
 OWN_PART_NETLIST ?= $(BUILD)/signoff/dsc_part/layout/final.v
 OWN_TOP_NETLIST ?= $(BUILD)/signoff/dsc_top/layout/final.v
 OWN_PART_SPEF_slow ?= $(BUILD)/signoff/dsc_part/parasitics/slow_1p08V_125C.spef
+OWN_PART_SPEF_typ ?= $(BUILD)/signoff/dsc_part/parasitics/typ_1p20V_25C.spef
 OWN_PART_SPEF_fast ?= $(BUILD)/signoff/dsc_part/parasitics/fast_1p32V_m40C.spef
 OWN_TOP_SPEF_slow ?= $(BUILD)/signoff/dsc_top/parasitics/slow_1p08V_125C.spef
+OWN_TOP_SPEF_typ ?= $(BUILD)/signoff/dsc_top/parasitics/typ_1p20V_25C.spef
 OWN_TOP_SPEF_fast ?= $(BUILD)/signoff/dsc_top/parasitics/fast_1p32V_m40C.spef
 
 OWN_THREADS ?= 4
@@ -60,7 +63,7 @@ own-tm2-spacing:
 
 own-flat-timing:
 	@mkdir -p $(OWN_DIR); failed=0; \
-	$(foreach corner,slow fast, \
+	$(foreach corner,slow typ fast, \
 	$(call own_check,$(OWN_DIR)/flat_timing.$(corner).log,env CORNER=$(corner) TOP_NETLIST=$(OWN_TOP_NETLIST) \
 	  PART_NETLIST=$(OWN_PART_NETLIST) TOP_SPEF=$(OWN_TOP_SPEF_$(corner)) PART_SPEF=$(OWN_PART_SPEF_$(corner)) \
 	  SDC=constraints/dsc_top.func.sdc $(OWN_STA) scripts/flat_timing.tcl) || failed=1;) \

@@ -1,0 +1,111 @@
+# release 1.1: an ECO on the routed release 1.0 databases, which make still builds unchanged; RTL and testbench
+# changes are patches here, applied to a copy
+PART_ECO := $(BUILD)/dsc_part_eco
+TOP_ECO := $(BUILD)/dsc_top_eco
+ECO_SRC := $(BUILD)/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-src eco-layout
+eco-src: $(ECO_SRC)/applied
+eco-layout: $(PART_ECO)/final/final.gds $(TOP_ECO)/final/final.gds
+
+$(BUILD)/eco/stamps/src: FORCE
+	@$(STAMP) $@ $(sort $(wildcard rtl/*.vh rtl/*/*.v rtl/*/*.sv tb/*.sv tb/models/*.v)) $(ECO_PATCHES) scripts/eco_design.py designs/dsc_part.json design.json
+$(ECO_SRC)/applied: $(BUILD)/eco/stamps/src
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py designs/dsc_part.json $(ECO_SRC) > $(BUILD)/eco/dsc_part.json
+	python3 scripts/eco_design.py design.json $(ECO_SRC) > $(BUILD)/eco/dsc_top.json
+	printf "%s\n" $(ECO_PATCHES) > $@
+
+# partition: diodes beside the input cells of the named inputs, on the routed release 1.0 database
+$(PART_ECO)/stamps/antenna: $(PART)/final/final.odb FORCE
+	@$(STAMP) $@ $(PART)/final/final.def flow/eco/dsc_part.tcl flow/eco/dsc_part.settings.tcl $(FLOW_LIB) \
+	  $(wildcard flow/dsc_part/*.tcl) $(CONSTRAINTS)
+$(PART_ECO)/pnr/7_antenna.odb: $(PART_ECO)/stamps/antenna
+	@mkdir -p $(PART_ECO)/pnr
+	env DESIGN=dsc_part ECO_START=$(PART)/final/final.odb SDC_FILES=constraints/dsc_part.func.sdc OUT=$(PART_ECO)/pnr \
+	  ROUTE_SETTINGS=$(ROUTE_SETTINGS) $(PNR) -log $(PART_ECO)/pnr/7_antenna.log $(FLOW_DIR)/eco/dsc_part.tcl > /dev/null
+
+$(PART_ECO)/stamps/finish: $(PART_ECO)/pnr/7_antenna.odb FORCE
+	@$(STAMP) $@ $(PART_ECO)/pnr/7_antenna.def flow/lib/finish.tcl $(CONSTRAINTS)
+$(PART_ECO)/final/final.odb: $(PART_ECO)/stamps/finish
+	@mkdir -p $(PART_ECO)/final
+	env DESIGN=dsc_part SDC_FILES=constraints/dsc_part.func.sdc OUT=$(PART_ECO)/pnr FINAL=$(PART_ECO)/final \
+	  FINISH_FROM=7_antenna $(call pnr_stage,finish,$(PART_ECO)/final/finish.log)
+
+$(PART_ECO)/final/final.gds: $(PART_ECO)/final/final.odb scripts/def2gds.py
+	$(PYTHON_EXE) scripts/def2gds.py $@ $(PART_ECO)/final/final.def dsc_part --map $(KIT_PLATFORM)/sg13g2.map \
+	  --lef $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_LEFS) \
+	  --gds $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_GDS) > $(PART_ECO)/final/gds.log 2>&1 \
+	  || { cat $(PART_ECO)/final/gds.log; exit 1; }
+
+$(eval $(call part_views,$(PART_ECO)/views,$(PART_ECO)/final,final,$(PART_ECO)/final/final.spef))
+PART_ECO_VIEWS := $(PART_ECO)/views/dsc_part.lef $(PART_ECO)/views/dsc_part_slow.lib \
+  $(PART_ECO)/views/dsc_part_typ.lib $(PART_ECO)/views/dsc_part_fast.lib
+TOP_ECO_ENV := PART_LEF=$(PART_ECO)/views/dsc_part.lef PART_LIB_SLOW=$(PART_ECO)/views/dsc_part_slow.lib \
+  PART_LIB_FAST=$(PART_ECO)/views/dsc_part_fast.lib PART_LIB_TYP=$(PART_ECO)/views/dsc_part_typ.lib
+
+# top: its routed release 1.0 database is kept whole, and its GDS merges the partition's new layout
+$(TOP_ECO)/final/final.odb: $(TOP)/final/final.odb
+	@mkdir -p $(TOP_ECO)/final
+	for file in final.odb final.def final.v final_nofill.v final.spef; do cp $(TOP)/final/$$file $(TOP_ECO)/final/; done
+$(TOP_ECO)/final/final.gds: $(TOP_ECO)/final/final.odb scripts/def2gds.py $(PART_ECO)/final/final.gds \
+  $(PART_ECO)/views/dsc_part.lef
+	$(PYTHON_EXE) scripts/def2gds.py $@ $(TOP_ECO)/final/final.def dsc_top --map $(KIT_PLATFORM)/sg13g2.map \
+	  --lef $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_LEFS) \
+	  $(PART_ECO)/views/dsc_part.lef --gds $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_GDS) $(PART_ECO)/final/final.gds \
+	  > $(TOP_ECO)/final/gds.log 2>&1 || { cat $(TOP_ECO)/final/gds.log; exit 1; }
+$(TOP_ECO)/final/final.gds: $(PART_ECO_VIEWS)
+
+.PHONY: layout-dsc_part layout-dsc_top layout-dsc_part_eco layout-dsc_top_eco
+layout-dsc_part: $(PART)/final/final.gds
+layout-dsc_top: $(TOP)/final/final.gds
+layout-dsc_part_eco: eco-src $(PART_ECO)/final/final.gds
+layout-dsc_top_eco: eco-src $(TOP_ECO)/final/final.gds
+
+# the project's own checks on the ECO's layouts and on the extraction that its sign-off timed
+OWN_ECO_DIR := $(BUILD)/own_checks_eco
+OWN_ECO := OWN_DIR=$(OWN_ECO_DIR) OWN_PART_DEF=$(PART_ECO)/final/final.def OWN_TOP_DEF=$(TOP_ECO)/final/final.def \
+  OWN_TOP_GDS=$(TOP_ECO)/final/final.gds OWN_PART_LEF=$(PART_ECO)/views/dsc_part.lef \
+  OWN_PART_LIB_slow=$(PART_ECO)/views/dsc_part_slow.lib OWN_PART_LIB_fast=$(PART_ECO)/views/dsc_part_fast.lib \
+  OWN_PART_NETLIST=$(BUILD)/signoff/dsc_part_eco/layout/final.v OWN_TOP_NETLIST=$(BUILD)/signoff/dsc_top_eco/layout/final.v \
+  $(foreach corner,slow typ fast,OWN_PART_SPEF_$(corner)=$(BUILD)/signoff/dsc_part_eco/parasitics/$(CORNER_$(corner)).spef \
+  OWN_TOP_SPEF_$(corner)=$(BUILD)/signoff/dsc_top_eco/parasitics/$(CORNER_$(corner)).spef)
+
+.PHONY: own-checks-eco sim-scan-eco eco-overlap eco-overlap-selftest antenna-strict
+own-checks-eco:
+	$(MAKE) --no-print-directory own-checks $(OWN_ECO)
+
+sim-scan-eco:
+	$(MAKE) --no-print-directory sim-scan-part sim-scan-top SIM_DIR=$(BUILD)/sim_eco \
+	  SCAN_PART_NETLIST=$(PART_ECO)/final/final_nofill.v SCAN_TOP_NETLIST=$(TOP_ECO)/final/final_nofill.v
+
+# the partition's added shapes against the top's own wires, which were routed over release 1.0's abstract
+eco-overlap: $(PART)/final/final.gds $(PART_ECO)/final/final.gds $(TOP_ECO)/final/final.gds
+	@mkdir -p $(OWN_ECO_DIR); \
+	$(call own_check,$(OWN_ECO_DIR)/eco_overlap.log,$(OWN_PYTHON) scripts/eco_overlap.py $(PART)/final/final.gds \
+	  $(PART_ECO)/final/final.gds $(TOP_ECO)/final/final.gds)
+
+# the kit's antenna deck made stricter at run time, as the sign-off's notes describe: a diode counts only on the
+# gates that it joins below the layer in question, and a driver that only a higher metal joins gives no credit;
+# markers are drawn from a ratio of 100, so that the worst ratio at every partition input can be read off
+ANTENNA_DIR := $(BUILD)/antenna_strict
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_FLOOR := 100
+ANTENNA_LIMIT := 200
+ANTENNA_THREADS ?= 8
+antenna-strict: $(TOP_ECO)/final/final.gds $(PART_ECO)/final/final.def scripts/antenna_inputs.py
+	@mkdir -p $(ANTENNA_DIR); \
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" \
+	  -e 's/^ant_b_ratio = .*/ant_b_ratio = $(ANTENNA_FLOOR)/' $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc; \
+	for edit in 'area(d) > 0.16 ? 0 : area' '"d" => diode' 'ant_b_ratio = $(ANTENNA_FLOOR)'; do \
+	  grep -qF -- "$$edit" $(ANTENNA_DIR)/strict.drc || { echo "ANTENNA INPUTS FAIL: the kit's deck no longer takes the edit $$edit"; exit 1; }; done; \
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(TOP_ECO)/final/final.gds -rd topcell=dsc_top \
+	  -rd report=$(ANTENNA_DIR)/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/deck.log 2>&1 \
+	  || { tail -n 5 $(ANTENNA_DIR)/deck.log; echo "ANTENNA INPUTS FAIL: the deck stopped"; exit 1; }; \
+	$(call own_check,$(ANTENNA_DIR)/antenna_inputs.log,$(OWN_PYTHON) scripts/antenna_inputs.py $(ANTENNA_DIR)/antenna.lyrdb \
+	  $(PART_ECO)/final/final.def $(TOP_ECO)/final/final.gds --lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  --limit $(ANTENNA_LIMIT) --floor $(ANTENNA_FLOOR))

@@ -1,0 +1,110 @@
+include = "signoff/dsc_part.limits.toml"
+design = "build/eco/dsc_part.json"
+
+[files]
+synth = "build/dsc_part/synth/synth.v"
+def = "build/dsc_part_eco/final/final.def"
+gds = "build/dsc_part_eco/final/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dsc_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dsc_part.shift.sdc"]
+
+[timing]
+max_fanout = 8
+
+[[timing.port]]
+name = ["clk_core"]
+driver = "sg13g2_buf_4"
+
+# the partition's own budgets keep 3.0 ns of each boundary path inside
+[[timing.port]]
+name = ["rst_n", "part_id", "cw_*", "tc_*", "park_free", "tag_oldest", "rd_*"]
+modes = ["func"]
+input_ns = [0.0, 5.695]
+output_ns = [0.0, 5.695]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["rst_n", "part_id", "cw_*", "tc_*", "park_free", "tag_oldest", "rd_*"]
+modes = ["shift"]
+input_ns = [0.0, 37.0]
+output_ns = [0.0, 37.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# scan ports carry nothing in functional mode
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# the top's 10.0 ns of the shift period and 2.0 ns for the route across the top
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout scripts swap every flop for its scan twin after the floorplan and stitch the chains after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["tc_data[24]", "tc_data[25]", "tc_data[26]", "tc_data[27]", "tc_data[28]"]
+reason = "bits 28:24 of the partition command word are reserved in every command type"
+
+# the design description lists the twelve runs that the bench may hold, so this run counts for coverage and mutants
+# alone
+[[extra_bench]]
+top = "dsc_part_tb"
+files = ["build/eco/src/tb/dsc_ref_pkg.sv", "build/eco/src/tb/dsc_part_tb.sv"]
+inc = ["build/eco/src/rtl"]
+timescale = "1ns/1ps"
+plusargs = ["+test=guard_start +part=0"]
+
+# release 1.1 changes only the named input nets of release 1.0's routed partition: a diode beside each input cell
+# takes the place of fill, and the net is routed again, as is one neighbour (net9432) that the router moved aside
+[frozen]
+start = "build/dsc_part/final/final.def"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+except = [
+    "FILLER_*", "eco_diode_*",
+    "cw_data[8]", "cw_data[13]", "cw_data[16]", "cw_data[17]", "cw_data[18]", "cw_data[20]", "cw_data[26]",
+    "cw_data[28]", "cw_data[30]", "cw_data[37]", "cw_data[40]", "cw_data[56]", "scan_in[1]", "net9432"
+]
+reason = "antenna diodes on the thirteen partition inputs with the most wire below Metal4, where fill gives way to them and their nets are routed again"
+
+# the ECO's own bounds: no logic cell moves, changes or goes, and no other net is routed again
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 14

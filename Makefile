@@ -172,6 +172,8 @@ $(eval $(call part_views,$(PART)/early_views,$(PART)/pnr,2_global_place,))
 EARLY_VIEWS := $(PART)/early_views/dsc_part.lef $(PART)/early_views/dsc_part_slow.lib \
   $(PART)/early_views/dsc_part_typ.lib $(PART)/early_views/dsc_part_fast.lib
 
+include eco/eco.mk
+
 place: $(PART)/pnr/3_place.odb $(TOP)/pnr/3_place.odb
 views: $(PART_VIEWS)
 pictures: $(PART)/pictures/3_place.png $(TOP)/pictures/3_place.png
@@ -226,32 +228,37 @@ images: $(PART)/pictures/6_trunks.png $(TOP)/pictures/6_trunks.png
 	cp $(TOP)/pictures/6_trunks.png doc/images/dsc_top_routed.png
 
 # hand-off views of both levels: GDS, LEF, Liberty at three corners, netlists, SPEF, stand-alone constraints, the
-# grade and the clock trunk reports
-TOP_VIEW_ENV = DESIGN=dsc_top FROM=final OUT=$(TOP)/final SPEF=$(TOP)/final/final.spef \
-  SDC_FILES=$(TOP)/views/sdc/dsc_top.func.sdc SIGNOFF_MODE=func $(TOP_ENV)
-$(TOP)/views/dsc_top.lef: $(TOP)/final/final.odb
-	@mkdir -p $(TOP)/views/sdc
-	for file in constraints/*; do grep -v set_driving_cell $$file > $(TOP)/views/sdc/$$(basename $$file); done
-	env $(TOP_VIEW_ENV) VIEW=lef VIEW_OUT=$@ CORNERS=slow SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow \
-	  $(call pnr_stage,views,$(TOP)/views/lef.log)
-$(TOP)/views/dsc_top_%.lib: $(TOP)/views/dsc_top.lef
-	env $(TOP_VIEW_ENV) VIEW=lib VIEW_OUT=$@ CORNERS=$* SIGNOFF_CORNER=$(CORNER_$*) SIGNOFF_ROLE=$(ROLE_$*) \
-	  $(call pnr_stage,views,$(TOP)/views/$*.log)
+# grade and the clock trunk reports; release 1.1 hands off the ECO's layouts
+# $(1) the top's build folder, $(2) the environment with the partition's views
+define top_views
+$(1)/views/dsc_top.lef: $(1)/final/final.odb
+	@mkdir -p $(1)/views/sdc
+	for file in constraints/*; do grep -v set_driving_cell $$$$file > $(1)/views/sdc/$$$$(basename $$$$file); done
+	env DESIGN=dsc_top FROM=final OUT=$(1)/final SPEF=$(1)/final/final.spef SDC_FILES=$(1)/views/sdc/dsc_top.func.sdc \
+	  SIGNOFF_MODE=func $(2) VIEW=lef VIEW_OUT=$$@ CORNERS=slow SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow \
+	  $$(call pnr_stage,views,$(1)/views/lef.log)
+$(1)/views/dsc_top_%.lib: $(1)/views/dsc_top.lef
+	env DESIGN=dsc_top FROM=final OUT=$(1)/final SPEF=$(1)/final/final.spef SDC_FILES=$(1)/views/sdc/dsc_top.func.sdc \
+	  SIGNOFF_MODE=func $(2) VIEW=lib VIEW_OUT=$$@ CORNERS=$$* SIGNOFF_CORNER=$$(CORNER_$$*) SIGNOFF_ROLE=$$(ROLE_$$*) \
+	  $$(call pnr_stage,views,$(1)/views/$$*.log)
+endef
+$(eval $(call top_views,$(TOP),$(TOP_ENV)))
+$(eval $(call top_views,$(TOP_ECO),$(TOP_ECO_ENV)))
 
 # stand-alone constraints of a level in one mode and corner, written by the timer from the routed netlist and the
 # extraction that sign-off timed, then read alone in a fresh session that must give sign-off's worst slack
-# $(1) level, $(2) mode, $(3) corner, $(4) the partition's Liberty for the top
+# $(1) level, $(2) mode, $(3) corner, $(4) the partition's Liberty for the top, $(5) build and sign-off folder name
 HANDOFF_STA = sta -threads $(OWN_THREADS) -no_splash -exit
 define handoff_sdc
-$(BUILD)/$(1)/views/$(1).$(2).$(CORNER_$(3)).sdc: $(CONSTRAINTS) scripts/read_routed.tcl scripts/write_sdc.tcl \
-  scripts/check_sdc.tcl $(BUILD)/signoff/$(1)/report.json $(BUILD)/signoff/$(1)/layout/final.v \
-  $(BUILD)/signoff/$(1)/parasitics/$(CORNER_$(3)).spef $(4)
+$(BUILD)/$(5)/views/$(1).$(2).$(CORNER_$(3)).sdc: $(CONSTRAINTS) scripts/read_routed.tcl scripts/write_sdc.tcl \
+  scripts/check_sdc.tcl $(BUILD)/signoff/$(5)/report.json $(BUILD)/signoff/$(5)/layout/final.v \
+  $(BUILD)/signoff/$(5)/parasitics/$(CORNER_$(3)).spef $(4)
 	@mkdir -p $$(@D); rm -f $$@; \
-	routed="DESIGN=$(1) MODE=$(2) CORNER=$(3) NETLIST=$(BUILD)/signoff/$(1)/layout/final.v \
-	  SPEF=$(BUILD)/signoff/$(1)/parasitics/$(CORNER_$(3)).spef $(if $(4),PART_LIB=$(4))"; \
+	routed="DESIGN=$(1) MODE=$(2) CORNER=$(3) NETLIST=$(BUILD)/signoff/$(5)/layout/final.v \
+	  SPEF=$(BUILD)/signoff/$(5)/parasitics/$(CORNER_$(3)).spef $(if $(4),PART_LIB=$(4))"; \
 	$$(call own_check,$$@.write.log,env $$$$routed SDC=constraints/$(1).$(2).sdc OUT=$$@.tmp \
 	  $(HANDOFF_STA) scripts/write_sdc.tcl) || exit 1; \
-	$$(call own_check,$$@.check.log,env $$$$routed SDC=$$@.tmp REPORT=$(BUILD)/signoff/$(1)/report.json \
+	$$(call own_check,$$@.check.log,env $$$$routed SDC=$$@.tmp REPORT=$(BUILD)/signoff/$(5)/report.json \
 	  $(HANDOFF_STA) scripts/check_sdc.tcl) || exit 1; \
 	grep -E '^dsc_' $$@.check.log; \
 	mv $$@.tmp $$@
@@ -259,36 +266,38 @@ endef
 
 HANDOFF_CORNERS := slow typ fast
 $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS), \
-  $(eval $(call handoff_sdc,dsc_part,$(mode),$(corner),)) \
-  $(eval $(call handoff_sdc,dsc_top,$(mode),$(corner),$(PART)/views/dsc_part_$(corner).lib))))
+  $(eval $(call handoff_sdc,dsc_part,$(mode),$(corner),,dsc_part_eco)) \
+  $(eval $(call handoff_sdc,dsc_top,$(mode),$(corner),$(PART_ECO)/views/dsc_part_$(corner).lib,dsc_top_eco))))
 HANDOFF_SDC := $(foreach level,dsc_part dsc_top,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS), \
-  $(BUILD)/$(level)/views/$(level).$(mode).$(CORNER_$(corner)).sdc)))
-TOP_VIEWS := $(TOP)/views/dsc_top.lef $(TOP)/views/dsc_top_slow.lib $(TOP)/views/dsc_top_typ.lib \
-  $(TOP)/views/dsc_top_fast.lib
+  $(BUILD)/$(level)_eco/views/$(level).$(mode).$(CORNER_$(corner)).sdc)))
+TOP_ECO_VIEWS := $(TOP_ECO)/views/dsc_top.lef $(TOP_ECO)/views/dsc_top_slow.lib $(TOP_ECO)/views/dsc_top_typ.lib \
+  $(TOP_ECO)/views/dsc_top_fast.lib
+HANDOFF_RELEASE := release 1.1, the ECO of release 1.0 (commit 29026c6) that adds antenna diodes on partition inputs
 
 # every view is made and checked before the first failure is reported, so that one run lists all that is missing
 HANDOFF := $(BUILD)/handoff
 handoff:
 	@failed=0; \
-	$(MAKE) --no-print-directory -k $(PART)/final/final.gds $(TOP)/final/final.gds $(PART_VIEWS) $(TOP_VIEWS) \
-	  $(HANDOFF_SDC) || { echo "FAILED: not every hand-off view could be made"; failed=1; }; \
+	$(MAKE) --no-print-directory -k $(PART_ECO)/final/final.gds $(TOP_ECO)/final/final.gds $(PART_ECO_VIEWS) \
+	  $(TOP_ECO_VIEWS) $(HANDOFF_SDC) || { echo "FAILED: not every hand-off view could be made"; failed=1; }; \
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dsc_part $(HANDOFF)/dsc_top; \
 	take() { if [ -s "$$1" ]; then cp "$$1" "$$2"; else echo "FAILED: missing view $$1"; failed=1; fi; }; \
 	for level in dsc_part dsc_top; do \
 	  out=$(HANDOFF)/$$level; \
-	  take $(BUILD)/$$level/final/final.gds $$out/$$level.gds; \
-	  take $(BUILD)/$$level/final/final_nofill.v $$out/$$level.sim.v; \
-	  take $(BUILD)/$$level/final/final.v $$out/$$level.lvs.v; \
-	  take $(BUILD)/$$level/views/$$level.lef $$out/$$level.lef; \
+	  folder=$(BUILD)/$${level}_eco; \
+	  take $$folder/final/final.gds $$out/$$level.gds; \
+	  take $$folder/final/final_nofill.v $$out/$$level.sim.v; \
+	  take $$folder/final/final.v $$out/$$level.lvs.v; \
+	  take $$folder/views/$$level.lef $$out/$$level.lef; \
 	  for corner in $(CORNER_slow) $(CORNER_fast); do \
-	    take $(BUILD)/signoff/$$level/parasitics/$$corner.spef $$out/$$level.$$corner.spef; done; \
+	    take $(BUILD)/signoff/$${level}_eco/parasitics/$$corner.spef $$out/$$level.$$corner.spef; done; \
 	  for mode in func shift; do for corner in $(foreach corner,$(HANDOFF_CORNERS),$(CORNER_$(corner))); do \
-	    take $(BUILD)/$$level/views/$$level.$$mode.$$corner.sdc $$out/$$level.$$mode.$$corner.sdc; done; done; \
+	    take $$folder/views/$$level.$$mode.$$corner.sdc $$out/$$level.$$mode.$$corner.sdc; done; done; \
 	done; \
 	take scripts/grade.tcl $(HANDOFF)/grade.tcl; \
 	take constraints/grade.sdc $(HANDOFF)/grade.sdc; \
 	for level in dsc_part dsc_top; do for corner in $(HANDOFF_CORNERS); do \
-	  plain=$(BUILD)/$$level/views/$${level}_$$corner.lib; \
+	  plain=$(BUILD)/$${level}_eco/views/$${level}_$$corner.lib; \
 	  aged=$(HANDOFF)/$$level/$${level}_$$corner.lib; \
 	  case $$corner in slow) name=$(CORNER_slow) ;; typ) name=$(CORNER_typ) ;; fast) name=$(CORNER_fast) ;; esac; \
 	  if [ ! -s $$plain ]; then echo "FAILED: missing view $$plain"; failed=1; continue; fi; \
@@ -296,28 +305,31 @@ handoff:
 	    tclsh scripts/lib_derate.tcl $$aged $$plain $$name constraints/grade.sdc scripts/grade.tcl || failed=1; \
 	  if [ $$level = dsc_part ]; then cp $$plain $(HANDOFF)/dsc_part/dsc_part_$$corner.plain.lib; fi; \
 	done; done; \
-	$(MAKE) --no-print-directory own-clock-trunks || { echo "FAILED: a clock trunk net is off the rule"; failed=1; }; \
-	take $(OWN_DIR)/clock_trunks.dsc_part.rpt $(HANDOFF)/clock_trunks.dsc_part.rpt; \
-	take $(OWN_DIR)/clock_trunks.dsc_top.rpt $(HANDOFF)/clock_trunks.dsc_top.rpt; \
-	tclsh scripts/manifest.tcl $(HANDOFF) > $(HANDOFF)/MANIFEST.txt || { echo "FAILED: no manifest"; failed=1; }; \
+	$(MAKE) --no-print-directory own-clock-trunks $(OWN_ECO) || { echo "FAILED: a clock trunk net is off the rule"; failed=1; }; \
+	take $(OWN_ECO_DIR)/clock_trunks.dsc_part.rpt $(HANDOFF)/clock_trunks.dsc_part.rpt; \
+	take $(OWN_ECO_DIR)/clock_trunks.dsc_top.rpt $(HANDOFF)/clock_trunks.dsc_top.rpt; \
+	tclsh scripts/manifest.tcl $(HANDOFF) "$(HANDOFF_RELEASE)" > $(HANDOFF)/MANIFEST.txt || { echo "FAILED: no manifest"; failed=1; }; \
 	cat $(HANDOFF)/MANIFEST.txt; \
 	if [ $$failed -ne 0 ]; then echo "handoff FAILED, see the lines above"; exit 1; fi; \
 	echo "handoff complete in $(HANDOFF)"
 
-# sign-off: every level rebuilt from this checkout to GDS and judged by the sign-off command, partition first, then
-# the project's own checks, their refusal tests and the hand-off; every item runs, one line each is printed at the
-# end, and the run passes only with SIGNOFF PASS at both levels and every other item passed
+# sign-off: every level of release 1.0 rebuilt from this checkout to GDS, then release 1.1's ECO on it, each judged
+# by the sign-off command, partition first, then the project's own checks, their refusal tests and the hand-off;
+# every item runs, one line each is printed at the end, and the run passes only with SIGNOFF PASS at every level
+# and every other item passed
 SIGNOFF_RUN ?= signoff run
-SIGNOFF_CHECKS ?= own-checks sim-scan-part sim-scan-top sim-four-state own-checks-selftest sim-scan-selftest \
-  sim-four-state-selftest test-grade test-check-floorplan handoff
+SIGNOFF_LEVELS := dsc_part dsc_top dsc_part_eco dsc_top_eco
+SIGNOFF_CHECKS ?= own-checks sim-scan-part sim-scan-top own-checks-eco sim-scan-eco eco-overlap antenna-strict \
+  sim-four-state own-checks-selftest sim-scan-selftest sim-four-state-selftest eco-overlap-selftest test-grade \
+  test-check-floorplan handoff
 SIGNOFF_SUMMARY = $(BUILD)/signoff/summary.txt
 signoff_verdict = python3 -c "import json, sys; print('SIGNOFF', json.load(open(sys.argv[1]))['verdict'].removeprefix('SIGNOFF '))" \
   $(BUILD)/signoff/$(1)/report.json 2>/dev/null || echo "no report.json"
 signoff:
 	@mkdir -p $(BUILD)/signoff && : > $(SIGNOFF_SUMMARY); \
 	item() { printf '%-26s %s\n' "$$1" "$$2" >> $(SIGNOFF_SUMMARY); }; \
-	for level in dsc_part dsc_top; do \
-	  if $(MAKE) --no-print-directory $(BUILD)/$$level/final/final.gds; then item "$$level layout" pass; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  if $(MAKE) --no-print-directory layout-$$level; then item "$$level layout" pass; \
 	  else item "$$level layout" FAIL; fi; \
 	  $(SIGNOFF_RUN) signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level; \
 	  item "$$level sign-off" "$$($(call signoff_verdict,$$level))"; \

@@ -195,14 +195,15 @@ test-check-floorplan: $(PART)/pnr/check_floorplan.log
 	grep -E "^FAIL" $(PART)/pnr/bad_check.log
 	@echo "floorplan check refused the bad placement"
 
-# continuous integration: bench, coverage and mutants at both levels, the partition through global placement with
-# its checks and the equivalence of that netlist, the early sign-off of both levels, the four-state run, and the
-# refusal tests of the project's own checks; every step runs, and the last line counts them
+# continuous integration: bench, coverage and mutants at both levels on release 1.1's patched copy, the partition
+# through global placement with its checks and the equivalence of that netlist, the early sign-off of both levels,
+# the four-state run, and the refusal tests of the project's own checks; every step runs, and the last line counts
+# them
 SIGNOFF_JOBS ?= 8
-ci-function-part:
-	signoff run signoff/dsc_part.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part
-ci-function-top:
-	signoff run signoff/dsc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top
+ci-function-part: eco-src
+	signoff run signoff/dsc_part_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part
+ci-function-top: eco-src
+	signoff run signoff/dsc_top_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top
 ci-early-part: $(PART)/pnr/2_global_place.odb
 	signoff run signoff/dsc_part.toml --early $(PART)/pnr/2_global_place.def --out $(BUILD)/signoff/early_part
 ci-early-top: $(TOP)/synth/synth.v $(EARLY_VIEWS)

@@ -104,8 +104,19 @@ antenna-strict: $(TOP_ECO)/final/final.gds $(PART_ECO)/final/final.def scripts/a
 	for edit in 'area(d) > 0.16 ? 0 : area' '"d" => diode' 'ant_b_ratio = $(ANTENNA_FLOOR)'; do \
 	  grep -qF -- "$$edit" $(ANTENNA_DIR)/strict.drc || { echo "ANTENNA INPUTS FAIL: the kit's deck no longer takes the edit $$edit"; exit 1; }; done; \
 	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(TOP_ECO)/final/final.gds -rd topcell=dsc_top \
-	  -rd report=$(ANTENNA_DIR)/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/deck.log 2>&1 \
+	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/deck.log 2>&1 \
 	  || { tail -n 5 $(ANTENNA_DIR)/deck.log; echo "ANTENNA INPUTS FAIL: the deck stopped"; exit 1; }; \
 	$(call own_check,$(ANTENNA_DIR)/antenna_inputs.log,$(OWN_PYTHON) scripts/antenna_inputs.py $(ANTENNA_DIR)/antenna.lyrdb \
 	  $(PART_ECO)/final/final.def $(TOP_ECO)/final/final.gds --lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
 	  --limit $(ANTENNA_LIMIT) --floor $(ANTENNA_FLOOR))
+
+# a top wire laid over one of the added shapes must be found
+eco-overlap-selftest: $(PART)/final/final.gds $(PART_ECO)/final/final.gds $(TOP_ECO)/final/final.gds
+	@mkdir -p $(OWN_ECO_DIR)/selftest; failed=0; \
+	place=$$($(OWN_PYTHON) tests/cases/own_checks/wire_over_eco_shape.py $(PART)/final/final.gds \
+	  $(PART_ECO)/final/final.gds $(TOP_ECO)/final/final.gds $(OWN_ECO_DIR)/selftest/top.gds) || exit 1; \
+	$(call own_reject,eco_overlap,$(OWN_ECO_DIR)/selftest/eco_overlap.log,$(OWN_PYTHON) scripts/eco_overlap.py \
+	  $(PART)/final/final.gds $(PART_ECO)/final/final.gds $(OWN_ECO_DIR)/selftest/top.gds, \
+	  grep -qF -- "$$place" $(OWN_ECO_DIR)/selftest/eco_overlap.log); \
+	rm -f $(OWN_ECO_DIR)/selftest/top.gds; \
+	exit $$failed

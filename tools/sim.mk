@@ -101,3 +101,17 @@ sim-four-state-selftest:
 	@grep -q four_state_selftest/dsc_link_out.v $(SIM_DIR)/four_state_selftest.f || { echo "file list holds no dsc_link_out.v"; exit 1; }
 	$(call sim_refused,-f $(SIM_DIR)/four_state_selftest.f --top dsc_top_tb +test=resets +domain=core,$(SIM_DIR)/four_state_selftest.log,XCHECK FAIL: .*cap_tuser [1-9])
 	@echo "four-state check refused the unknown cap_tuser"
+
+# the partition bench's long output stall (2^23 + 1,000 time steps, about 1.3e8 cycles) on the patched sources of
+# release 1.1; it takes about 20 minutes, so it stays out of CI and out of the sign-off configuration
+LONG_STALL_SRC = $(BUILD)/eco/src
+LONG_STALL_ARGS ?= +cycles=140000000
+.PHONY: sim-long-stall
+sim-long-stall: SIM_TIMEOUT = 3600
+sim-long-stall: eco-src
+	@mkdir -p $(SIM_DIR)
+	@grep -q '"long_stall"' $(LONG_STALL_SRC)/tb/dsc_part_tb.sv || { echo "the patched bench has no long_stall run"; exit 1; }
+	{ printf '%s\n' +incdir+$(LONG_STALL_SRC)/rtl --timescale 1ns/1ps $(SIM_SRAM_1P) $(LONG_STALL_SRC)/tb/models/sg13g2_slgcp_1.v && \
+	  python3 -c "import json; print('\n'.join('$(LONG_STALL_SRC)/' + f for f in json.load(open('designs/dsc_part.json'))['files']))" && \
+	  printf '%s\n' $(LONG_STALL_SRC)/tb/dsc_ref_pkg.sv $(LONG_STALL_SRC)/tb/dsc_part_tb.sv; } > $(SIM_DIR)/long_stall.f
+	$(call sim_run,-f $(SIM_DIR)/long_stall.f --top dsc_part_tb +test=long_stall +part=1 $(LONG_STALL_ARGS),$(SIM_DIR)/long_stall.log,BENCH PASS)

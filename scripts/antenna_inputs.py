@@ -140,7 +140,7 @@ for category, polygon, values in markers:
 ports = sorted(inputs)
 print(f"{len(markers)} markers at ratios of {arguments.floor:.0f} and over, {len(ports)} partition inputs in "
       f"{len(copies)} copies")
-for (port, number, name), (ratio, layer) in sorted(worst.items(), key=lambda item: -item[1][0])[:20]:
+for (port, number, name), (ratio, layer) in sorted(worst.items(), key=lambda item: -item[1][0]):
     print(f"copy {number} {port} ({name}): {ratio:.1f} up to {layer}")
 if worst:
     summary = f"worst partition input {max(ratio for ratio, _ in worst.values()):.1f}"

@@ -1,0 +1,106 @@
+Run 16: release 1.1, antenna diodes on partition inputs by ECO
+================================================================
+
+Release 1.1 is an ECO on release 1.0's routed databases (commit 29026c6). The release 1.0 RTL and layout scripts
+are unchanged, so ``make signoff`` still builds release 1.0 first, byte for byte (partition GDS bfcf5775, rebuilt in
+this run after the synthesis stamp changed). The ECO stage ``flow/eco/dsc_part.tcl`` then works on the routed
+partition, and the top keeps its routed database whole and merges the new partition into its GDS. Each level has
+its own sign-off configuration (``signoff/dsc_part_eco.toml``, ``signoff/dsc_top_eco.toml``) with the same
+locked limits, a frozen table that starts from release 1.0's DEF, and the ECO's own bounds.
+
+Cause
+-----
+
+The stricter antenna deck over release 1.0's top (run 13) marked the input cell of two partition copies at a
+ratio of 203.8 and 203.0 against 200. The cell is ``input9338``, the delay cell of ``cw_data[56]``; run 13's record
+named ``cw_data[40]``, which is the neighbouring input, and the report of this run reads the cell from the marker's
+place. Metal2 carries 195.9 of the ratio, on the partition's own run of about 100 um from the south-edge pin to the
+cell. The deck counts no diode for the gate at any step (``has_diode 0``), so the partition's Metal2 run is
+unprotected whatever the top adds. The same deck, with markers drawn from a ratio of 100, found 39 partition inputs of the four copies at
+100 or more before the ECO (``scripts/antenna_inputs.py`` on run 13's GDS).
+
+Fix
+---
+
+A diode (``sg13g2_antennanp``) is placed inside the partition beside the input cell, where the Metal2 run ends, so
+that the partition protects its own gates whatever the top connects to its pins. A shorter Metal2 run would have
+meant moving input cells and rerouting more nets. The diode takes the place of fill in the cell's row or within two
+rows of it, and only the diode's net is routed again. The inputs are those without a diode whose cumulative ratio
+below Metal4, in the partition alone, reaches 100 (half the limit) in the router's own antenna report of release
+1.0: thirteen nets (``flow/eco/dsc_part.settings.tcl``). Two inputs over 200 on Metal4 in that report,
+``cw_data[22]`` and ``cw_data[53]``, already had a diode from the flow's antenna repair and were left alone.
+
+.. code-block:: text
+
+   eco: eco_diode_0 on cw_data[56] beside input9338 at (967.68 98.28)
+   eco: eco_diode_12 on scan_in[1] beside input9357 at (988.80 102.06)
+   eco: 13 diodes placed
+
+The detailed router moved one other net, ``net9432``, to clear a spacing conflict at a new diode pin, so the frozen
+table lists fourteen nets.
+
+Results
+-------
+
+Partition sign-off of ``signoff/dsc_part_eco.toml`` against run 12's sign-off of release 1.0. Slack is the worst
+over the corners of each mode.
+
+==================================  ===================  ===================
+Figure                              Release 1.0 (12)     Release 1.1 (16)
+==================================  ===================  ===================
+cells added, removed, resized       (start)              0, 0, 0
+cells moved                         (start)              0
+diodes added                        (start)              13, each on fill
+nets rerouted                       (start)              14
+setup func / shift (slow)           +0.346 / +1.132 ns   +0.346 / +1.132 ns
+hold func / shift (fast)            +0.070 / +0.070 ns   +0.070 / +0.070 ns
+hold at slow                        +0.264 ns            +0.264 ns
+placed cells                        36,787               36,800
+cell area                           578,378 um2          578,449 um2
+wire, vias                          1,820,984 um, 244,131  1,821,002 um, 244,152
+power (typ, bench activity)         8.808 mW             8.808 mW
+worst stricter-deck ratio at a      203.8 (cw_data[56])  147.7 (tc_data[40],
+partition input, top GDS                                 copy 2, to Metal4)
+partition inputs at 100 or more     39                   5
+==================================  ===================  ===================
+
+Twelve of the thirteen nets fall under 100. ``cw_data[17]`` stays at 125.2 in every copy, because the router joined
+its diode through Metal3, so the Metal2 run to the cell still has no diode at the Metal2 step. It is under the
+limit and is listed as a weakness. ``tc_data[40]`` (147.7 in one copy, up to Metal4) is the worst input, as it was
+before.
+
+The partition's sign-off gave 30 checks passed and failed only ``record``, because the ECO configuration had no
+recorded figures yet. The frozen check shows what the ECO touched:
+
+.. code-block:: text
+
+   PASS  frozen       16 of 16 items passed
+           note: base_layers: frozen.except allows 54 changes
+           note: layer/Metal2: frozen.except allows 14 changes
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=14
+
+Top and boundary
+----------------
+
+The top's frozen table keeps every item of release 1.0's routed top, Metal1 to TopMetal2 included. About 16 mm of
+the top's wire runs in the gaps of the partition's abstract (run 12), so the ECO's added shapes were checked against
+it: ``make eco-overlap`` finds the 55 shapes that the partition's GDS gained, places them in each of the four copies,
+and looks for a top wire within spacing that is not on the same pin. None was found. Its refusal test lays a top
+wire over one added Metal3 shape and is refused. DRC and LVS of the merged top are the sign-off's.
+
+Flat timing at typical
+----------------------
+
+Flat timing now runs at typ_1p20V_25C as well. On release 1.0's layouts (run 12's sign-off extraction):
+
+.. code-block:: text
+
+   FLAT TIMING PASS at typ: clk_core skew 0.406 insertion 2.045 ns over 21431 pins, 17832 in the partitions;
+   clk_link skew 0.115 insertion 0.774 ns over 665 pins, 0 in the partitions; setup 2.153 hold 0.187 ns
+
+Not checked
+-----------
+
+The stricter antenna deck and the overlap check are the project's own and run outside the sign-off. The kit's
+extra DRC rules were not run again over the whole top. The diode of ``cw_data[17]`` leaves its Metal2 run without
+protection at the Metal2 step (125.2, under the limit).

@@ -5,6 +5,8 @@ The architecture was reviewed against the requirements before design work began,
 fixes. Every finding below was shown with a concrete failing case. The architecture was changed for each finding of
 those two rounds (O, L, B and R). Rows P1 and P2 were found later, while the benches were written and the mutants
 run, and rows C1 to C5 are the items left open by the last sign-off runs, which closure runs 11 and later address.
+Rows C6 and C7 were found after release 1.0, by the stricter antenna deck and by the protocol models' long-stall
+case.
 The specification and the interface document describe the design after these changes.
 
 Severity is high where data is lost, corrupted or misfiled, or a target of the requirements cannot be met. It is
@@ -269,3 +271,26 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
        with first reads issued at age 504. It is an extra bench of the partition's sign-off configuration, so
        the partition's mutant check catches the mutant with it (run 13, mutant 101), while a release, which
        leaves extra benches out, still lists it.
+   * - C6
+     - The stricter antenna deck over release 1.0's top marks the input delay cell of ``cw_data[56]``
+       (``input9338``) in two partition copies at a ratio of 203.8 and 203.0 against 200. Metal2 carries 195.9 of
+       it, on the partition's own run of about 100 um from its south-edge pin, and the deck counts no diode for the
+       gate.
+     - medium
+     - Release 1.1 places a diode beside the input cell of the thirteen partition inputs whose ratio below Metal4
+       reaches 100 in the partition alone, by an ECO on the routed partition that reroutes only those nets and one
+       neighbour. The top keeps its routed database.
+     - Run 16: no partition input at or over 200 in any copy; the worst is 147.7 (``tc_data[40]``, one copy, up
+       to Metal4), and 12 of the 13 nets fall under 100 (``make antenna-strict``). The partition's sign-off of the
+       ECO passes its frozen table with 14 nets rerouted and no cell moved, and ``make eco-overlap`` finds no added
+       shape within spacing of a top wire.
+   * - C7
+     - Protocol models' case 1 (waiting entries wrap): with the read credits used up and rd_ready withheld for
+       2^23 + 1,000 time steps, the windows of a parked trigger never close once credits return. An overrun entry
+       that is picked while no segment is open and the output buffer has no room neither starts nor is skipped, so
+       its age wraps, which breaks the interface's rule that a waiting entry never ages past the guard.
+     - high
+     - Not fixed in release 1.1. The fix skips such an entry without a packet (rtl/part/dsc_sequencer.v, the skip
+       term), and needs a functional ECO of the routed partition.
+     - Partition bench run long_stall (``make sim-long-stall``, outside CI): fails on the released RTL at cycle
+       134,302,477 (run 14). Listed in ``signoff/pending``.

@@ -4,9 +4,16 @@ Integration notes
 The block is delivered as the routed top ``dsc_top``, 3,760.32 x 2,850.12 um, with its four partitions flat in the
 GDS, and as the partition ``dsc_part`` alone for checks at its own level. ``make handoff`` collects the views under
 ``build/handoff``. Every figure below names the run that produced it, and the run records in ``runs/`` give the
-commit of each run's flow. Run 12 is the signed-off layout of both levels and carries the merge fix of review
-finding P1. The partition's layout in run 12 is that of run 10 but for the repair of one clock trunk net, so the
-figures of the partition's abstract still name run 10.
+commit of each run's flow. Run 12 is the signed-off layout of both levels of release 1.0 and carries the merge fix
+of review finding P1. The partition's layout in run 12 is that of run 10 but for the repair of one clock trunk net,
+so the figures of the partition's abstract still name run 10.
+
+Release 1.1 (run 16) is an ECO on run 12's layouts and is what ``make handoff`` delivers. It adds an antenna diode
+beside the input cell of thirteen partition inputs (``cw_data`` bits 8, 13, 16 to 18, 20, 26, 28, 30, 37, 40 and
+56, and ``scan_in[1]``) and reroutes those nets and one neighbour. No logic cell is added, moved or resized, the
+pins and outline are unchanged, and the top's routed database is release 1.0's, with the new partition merged
+into its GDS. The partition's timing moves by less than 1 ps, so the figures of run 12 below stand for release 1.1
+unless a row names run 16.
 
 Views
 -----
@@ -189,8 +196,8 @@ dsc_top Liberty, clk_core min / max         2.218 / 2.759      1.425 / 1.774    
 dsc_top Liberty, clk_link min / max         0.780 / 0.950      0.501 / 0.610      0.338 / 0.411      12
 dsc_top sign-off, clk_core mean             2.670              1.672              1.128              12
 dsc_top sign-off, clk_link mean             1.123              0.692              0.453              12
-Flat, clk_core insertion / skew             3.291 / 0.594      not run            1.426 / 0.311      12
-Flat, clk_link insertion / skew             1.287 / 0.184      not run            0.519 / 0.086      12
+Flat, clk_core insertion / skew             3.291 / 0.594      2.045 / 0.406      1.426 / 0.311      12, 16
+Flat, clk_link insertion / skew             1.287 / 0.184      0.774 / 0.115      0.519 / 0.086      12, 16
 ==========================================  =================  =================  =================  ==========
 
 The limits are 5.1 ns insertion and 0.8 ns skew per clock through the hierarchy. The latest registers of the block
@@ -333,15 +340,17 @@ First read of a segment                 the issue cycle is specified (Interface 
                                         entries and reads") and checked by the partition bench's run
                                         test=guard_start. Run 12's partition sign-off ran the bench of the
                                         commit before that test, in which mutant dsc_sequencer.v:280 survived.
-Bench gaps                              mutant dsc_sequencer.v:349 changes no output. Protocol counterexample
-                                        cases 1, 7 and 9 have no full bench run (Test cases, section "Protocol
-                                        counterexamples").
+Long output stall                       protocol models' case 1 fails on the released RTL (run 14, design
+                                        review C7): with rd_ready withheld and every read credit used for 2^23
+                                        time steps (1.34 s) or more, a parked window's age wraps and the window
+                                        is not closed when credits return. Until a functional ECO fixes the
+                                        sequencer's skip, the parent must not stall the capture output that
+                                        long. The run stays in as a listed miss.
 Liberty views                           the aged views of run 12's models pass the hand-off's Liberty derate check
                                         at every corner of both levels. Their checks are aged against the
                                         largest clock insertion, which over-tightens a check by up to 0.06 times
                                         the clock's insertion spread at slow (about 25 ps for the partition). No
                                         parent has yet timed the block from them.
-Flat timing at typical                  not run. Flat timing runs at slow and fast.
 Power and IR load                       at typ_1p20V_25C from bench activity without glitches, the partition with
                                         its own bench's run rather than the top's workload. The IR drop is
                                         measured with every supply pin of a level fed, so it leaves out the drop

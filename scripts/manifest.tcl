@@ -1,6 +1,6 @@
-lassign $argv folder
-if {$folder eq "" || ![file isdirectory $folder]} {
-  puts stderr "usage: manifest.tcl HANDOFF_FOLDER"
+lassign $argv folder release
+if {$folder eq "" || ![file isdirectory $folder] || $release eq ""} {
+  puts stderr "usage: manifest.tcl HANDOFF_FOLDER RELEASE"
   exit 1
 }
 
@@ -27,7 +27,8 @@ proc files {folder} {
   return $found
 }
 
-puts "Hand-off views of commit $commit, $state."
+puts "Hand-off views of $release."
+puts "Built from commit $commit, $state."
 puts ""
 puts [format "%14s  %s" bytes file]
 set start [expr {[string length $folder] + 1}]

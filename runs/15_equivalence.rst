@@ -71,8 +71,9 @@ Mutant                                                                Against mu
 The top's survivor is proved on the partition with ``part_id`` held at 3 and every other input free. In the top,
 ``u_part3`` is the only instance that carries the mutation, its ``part_id`` is tied to 3 and, in the functional
 mode, its other inputs can take no value that the partition proof leaves out. The proof starts from any register
-state followed by three reset cycles, which covers whatever ``u_part3`` did before its reset input fell. The
-mutation sets bit 0 of the register that holds ``part_id``. With ``part_id`` at 3 that bit is 1 from the first
+state followed by three reset cycles, which covers whatever ``u_part3`` did before its reset input fell. Its
+``rst_n`` follows the synchronized core reset through three flops, so a core reset of the specification's minimum
+length (30 ns, over three core cycles) holds it low longer than the proof's three cycles. The mutation sets bit 0 of the register that holds ``part_id``. With ``part_id`` at 3 that bit is 1 from the first
 clock edge on, so the two designs agree after reset.
 
 The sequencer's survivor is not proved. Pairing registers by name, the checker narrows the difference to the data

@@ -73,8 +73,9 @@ The top's survivor is proved on the partition with ``part_id`` held at 3 and eve
 mode, its other inputs can take no value that the partition proof leaves out. The proof starts from any register
 state followed by three reset cycles, which covers whatever ``u_part3`` did before its reset input fell. Its
 ``rst_n`` follows the synchronized core reset through three flops, so a core reset of the specification's minimum
-length (30 ns, over three core cycles) holds it low longer than the proof's three cycles. The mutation sets bit 0 of the register that holds ``part_id``. With ``part_id`` at 3 that bit is 1 from the first
-clock edge on, so the two designs agree after reset.
+length (30 ns, over three core cycles) holds it low longer than the proof's three cycles. The mutation sets bit 0
+of the register that holds ``part_id``. With ``part_id`` at 3 that bit is 1 from the first clock edge on, so the
+two designs agree after reset.
 
 The sequencer's survivor is not proved. Pairing registers by name, the checker narrows the difference to the data
 input of ``u_seq.wb_first`` but finds no relation between the registers that rules it out, and stops when the

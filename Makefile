@@ -321,7 +321,8 @@ handoff:
 SIGNOFF_RUN ?= signoff run
 SIGNOFF_LEVELS := dsc_part dsc_top dsc_part_eco dsc_top_eco
 SIGNOFF_CHECKS ?= own-checks sim-scan-part sim-scan-top own-checks-eco sim-scan-eco eco-overlap antenna-strict \
-  sim-four-state own-checks-selftest sim-scan-selftest sim-four-state-selftest eco-overlap-selftest test-grade \
+  equiv-final equiv-eco-final equiv-mutants sim-four-state sim-long-stall own-checks-selftest sim-scan-selftest \
+  sim-four-state-selftest eco-overlap-selftest equiv-final-selftest equiv-mutants-selftest test-grade \
   test-check-floorplan handoff
 SIGNOFF_SUMMARY = $(BUILD)/signoff/summary.txt
 signoff_verdict = python3 -c "import json, sys; print('SIGNOFF', json.load(open(sys.argv[1]))['verdict'].removeprefix('SIGNOFF '))" \

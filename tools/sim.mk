@@ -103,7 +103,7 @@ sim-four-state-selftest:
 	@echo "four-state check refused the unknown cap_tuser"
 
 # the partition bench's long output stall (2^23 + 1,000 time steps, about 1.3e8 cycles) on the patched sources of
-# release 1.1; it takes about 20 minutes, so it stays out of CI and out of the sign-off configuration
+# release 1.1; it takes about 16 minutes, so it stays out of CI and out of the sign-off configuration
 LONG_STALL_SRC = $(BUILD)/eco/src
 LONG_STALL_ARGS ?= +cycles=140000000
 .PHONY: sim-long-stall

@@ -79,9 +79,9 @@ empty_segment   dsc_sequencer.v: a segment may start in a cycle in    ``BENCH FA
                 which the write path takes the bank                   14 (tag 3 bank 2 span 132..252) step 164:
                                                                       expected 0008a4ee64d24b69, seen
                                                                       0008dde5e1a0625a``
-long_stall      dsc_sequencer.v: ``skip_only`` tied to 0, so an       see below
-                overrun entry is skipped only when a segment starts
-                on it, the models' first rule
+long_stall      dsc_sequencer.v: ``skip_only`` tied to 0, so an       ``BENCH FAIL long_stall cycle 134302477:
+                overrun entry is skipped only when a segment starts   overrun during the long stall: window 4 (tag 1
+                on it, the models' first rule                         bank 0 span 16777162..446) is still open``
 ==============  ====================================================  =============================================
 
 Results on the released RTL
@@ -128,7 +128,9 @@ output buffer. Once the stalled segment has ended at the guard, with the buffer 
 their ages pass 2^23 and they look 2^23 steps ahead. This is the models' finding on waiting entries, and the
 Interface document's rule that every overrun entry outside the open segment is skipped before the next write to
 its bank is not met. The run stays in as a miss until the RTL is changed. The same run with a stall of 2,000 steps
-passes, because the entries are then skipped once the credits return.
+passes, because the entries are then skipped once the credits return. The faulty copy with ``skip_only`` tied to 0
+prints exactly the same lines as the released RTL (903 s), so in this arrangement the run does not tell the
+release from the models' first rule.
 
 Not covered
 -----------

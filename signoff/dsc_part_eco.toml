@@ -89,9 +89,9 @@ layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 except = [
     "FILLER_*", "eco_diode_*",
     "cw_data[8]", "cw_data[13]", "cw_data[16]", "cw_data[17]", "cw_data[18]", "cw_data[20]", "cw_data[26]",
-    "cw_data[28]", "cw_data[30]", "cw_data[37]", "cw_data[40]", "cw_data[56]", "scan_in[1]", "net9432"
+    "cw_data[28]", "cw_data[30]", "cw_data[37]", "cw_data[56]", "scan_in[1]", "net9432"
 ]
-reason = "antenna diodes on the thirteen partition inputs with the most wire below Metal4, where fill gives way to them and their nets are routed again"
+reason = "antenna diodes on the twelve partition inputs with the most wire below Metal4, where fill gives way to them and their nets are routed again"
 
 # the ECO's own bounds: no logic cell moves, changes or goes, and no other net is routed again
 [[goal]]
@@ -108,4 +108,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 14
+max = 13

@@ -17,6 +17,8 @@ measured on the partition bench with the output stalled and the channelizer at f
 Simulator                                       Cycles          Wall time   Rate
 ==============================================  ==============  ==========  ==================
 The simulator of ``tools/sim.mk``, full run     134,302,523     954 s       141,000 cycles/s
+Verilator as the sign-off builds the bench,     134,302,523     1,012 s     133,000 cycles/s
+full run
 Verilator as the sign-off builds the bench      1,608,818       13.1 s      123,000 cycles/s
 The simulator of ``tools/sim.mk``, same run     1,608,818       13.3 s      121,000 cycles/s
 ==============================================  ==============  ==========  ==================
@@ -122,7 +124,8 @@ The long run fails on the released RTL:
    long_stall: 13 commands, 2 headers, 13 data words in 134302523 cycles
    BENCH FAIL long_stall: 22 mismatches
 
-No packet of the second trigger leaves in the 60,000 cycles after the credits return. The sequencer skips a
+Verilator, with the bench binary of the sign-off run above, printed the same lines in 1,012 s. No packet of the
+second trigger leaves in the 60,000 cycles after the credits return. The sequencer skips a
 waiting overrun entry only behind an open segment or when a segment starts on it, and a start needs room in the
 output buffer. Once the stalled segment has ended at the guard, with the buffer full, no unit moves the entries,
 their ages pass 2^23 and they look 2^23 steps ahead. This is the models' finding on waiting entries, and the

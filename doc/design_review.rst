@@ -277,12 +277,12 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
        it, on the partition's own run of about 100 um from its south-edge pin, and the deck counts no diode for the
        gate.
      - medium
-     - Release 1.1 places a diode beside the input cell of the thirteen partition inputs whose ratio below Metal4
+     - Release 1.1 places a diode beside the input cell of twelve partition inputs whose ratio below Metal4
        reaches 100 in the partition alone, by an ECO on the routed partition that reroutes only those nets and one
        neighbour. The top keeps its routed database.
      - Run 16: no partition input at or over 200 in any copy; the worst is 147.7 (``tc_data[40]``, one copy, up
-       to Metal4), and 12 of the 13 nets fall under 100 (``make antenna-strict``). The partition's sign-off of the
-       ECO passes its frozen table with 14 nets rerouted and no cell moved, and ``make eco-overlap`` finds no added
+       to Metal4), and 11 of the 12 nets fall under 100 (``make antenna-strict``). The partition's sign-off of the
+       ECO passes its frozen table with 13 nets rerouted and no cell moved, and ``make eco-overlap`` finds no added
        shape within spacing of a top wire.
    * - C7
      - Protocol models' case 1 (waiting entries wrap): with the read credits used up and rd_ready withheld for

@@ -9,8 +9,8 @@ of review finding P1. The partition's layout in run 12 is that of run 10 but for
 so the figures of the partition's abstract still name run 10.
 
 Release 1.1 (run 16) is an ECO on run 12's layouts and is what ``make handoff`` delivers. It adds an antenna diode
-beside the input cell of thirteen partition inputs (``cw_data`` bits 8, 13, 16 to 18, 20, 26, 28, 30, 37, 40 and
-56, and ``scan_in[1]``) and reroutes those nets and one neighbour. No logic cell is added, moved or resized, the
+beside the input cell of twelve partition inputs (``cw_data`` bits 8, 13, 16 to 18, 20, 26, 28, 30, 37 and 56,
+and ``scan_in[1]``) and reroutes those nets and one neighbour. No logic cell is added, moved or resized, the
 pins and outline are unchanged, and the top's routed database is release 1.0's, with the new partition merged
 into its GDS. The partition's timing moves by less than 1 ps, so the figures of run 12 below stand for release 1.1
 unless a row names run 16.

@@ -27,17 +27,34 @@ that the partition protects its own gates whatever the top connects to its pins.
 meant moving input cells and rerouting more nets. The diode takes the place of fill in the cell's row or within two
 rows of it, and only the diode's net is routed again. The inputs are those without a diode whose cumulative ratio
 below Metal4, in the partition alone, reaches 100 (half the limit) in the router's own antenna report of release
-1.0: thirteen nets (``flow/eco/dsc_part.settings.tcl``). Two inputs over 200 on Metal4 in that report,
-``cw_data[22]`` and ``cw_data[53]``, already had a diode from the flow's antenna repair and were left alone.
+1.0 (``flow/eco/dsc_part.settings.tcl``). Two inputs over 200 on Metal4 in that report, ``cw_data[22]`` and
+``cw_data[53]``, already had a diode from the flow's antenna repair and were left alone.
+
+The first ECO took thirteen inputs. The top's sign-off then failed its routing check with two Metal4 spacing
+markers between the partition ``u_part1`` and the top's net ``net4932``, which ends on the partition's
+``cw_data[57]`` pin:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed
+         fail rules/Metal_Spacing/Metal4: 2 in .../violations.txt: inst:u_part1 and net4932 at 2865.840 1606.688 um,
+         inst:u_part1 and net4932 at 2866.080 1606.688 um
+
+The new route of ``cw_data[40]`` reached its pin through a Metal4 via at the partition's edge (963.36, 0.42), and
+the partition's abstract merged it with the obstruction beside the ``cw_data[57]`` pin, which grew from x = 971.42
+to 963.26 um along the edge and so reached the top's wire to that pin. In the GDS no added shape lies within
+spacing of a top wire (``make eco-overlap``), so only the abstract was wrong. ``cw_data[40]`` (122 in the
+partition alone, 120 at the top) is therefore left out, and its wire stays as it was. The second ECO takes the
+other twelve inputs, and its abstract is release 1.0's along that edge.
 
 .. code-block:: text
 
    eco: eco_diode_0 on cw_data[56] beside input9338 at (967.68 98.28)
-   eco: eco_diode_12 on scan_in[1] beside input9357 at (988.80 102.06)
-   eco: 13 diodes placed
+   eco: eco_diode_11 on scan_in[1] beside input9357 at (988.80 102.06)
+   eco: 12 diodes placed
 
 The detailed router moved one other net, ``net9432``, to clear a spacing conflict at a new diode pin, so the frozen
-table lists fourteen nets.
+table lists thirteen nets.
 
 Results
 -------

@@ -290,7 +290,9 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
        that is picked while no segment is open and the output buffer has no room neither starts nor is skipped, so
        its age wraps, which breaks the interface's rule that a waiting entry never ages past the guard.
      - high
-     - Not fixed in release 1.1. The fix skips such an entry without a packet (rtl/part/dsc_sequencer.v, the skip
-       term), and needs a functional ECO of the routed partition.
+     - Not fixed in release 1.1. Two changes pass in simulation: the sequencer skips every picked overrun entry
+       that does not start, and a done entry is granted only while the output buffer has room, since it would
+       otherwise win every grant with the buffer full (run 14, ``eco/proposed``). They need a functional ECO of
+       the routed partition.
      - Partition bench run long_stall (``make sim-long-stall``, outside CI): fails on the released RTL at cycle
        134,302,477 (run 14). Listed in ``signoff/pending``.

@@ -135,6 +135,39 @@ passes, because the entries are then skipped once the credits return. The faulty
 prints exactly the same lines as the released RTL (903 s), so in this arrangement the run does not tell the
 release from the models' first rule.
 
+Proposed fix, in simulation only
+--------------------------------
+
+Two RTL changes, kept as ``eco/proposed/1_dsc_sequencer_skip.patch`` and ``eco/proposed/2_dsc_grant_room.patch``,
+make long_stall pass. ``make eco-src`` does not apply them, because they need a functional ECO of the routed
+partition that release 1.1 does not carry.
+
+The first lets the sequencer skip every picked overrun entry that does not start, so that a full output buffer no
+longer stops the skip (``skip_only = sa_valid & sa_over & ~start & ~seg_done & ~close & ~close_now``, which equals
+the released term while a segment is open or closing). Alone it still failed, with windows in banks 1 and 3 and the
+stalled window left open. An entry skipped to the end of its span becomes a done entry, which wins its bank's grant
+and the sequencer's pick, and with the buffer full it cannot send its closing packet, so it keeps winning and the
+other overrun entries still wrap. The second change grants a done entry only while the output buffer has room for
+one word (room_one, routed from the output buffer to the four bank grants through the parking store).
+
+==========================================  ============  ============  ============
+Run                                         Released      First change  Both changes
+==========================================  ============  ============  ============
+long_stall, full length                     fail (893 s)  fail (857 s)  pass (894 s)
+12 partition bench runs, sign-off bench     pass          pass          pass
+guard_start, tags_cycle, close_behind,      pass          pass          pass
+empty_segment
+12 top bench runs                                                       pass
+==========================================  ============  ============  ============
+
+With both changes the long stall ends with ``long_stall: 13 commands, 9 headers, 13 data words in 134242561
+cycles`` and ``BENCH PASS``. The reference model predicts no lost count from timing, so it needs no change. The
+interface's words would change in three places: an overrun entry that cannot start for any reason is moved
+without a packet, a done entry is granted only while the output buffer has room, and a waiting entry is skipped
+whenever it is picked rather than before the next write to its bank, which the RTL does not guarantee with or
+without the fix. Coverage, mutants, gate-level simulation, synthesis, equivalence and timing of the changed RTL
+were not run, and the protocol models do not yet hold the done-entry starvation.
+
 Not covered
 -----------
 

@@ -1,5 +1,5 @@
-Run 16: release 1.1, antenna diodes on partition inputs by ECO
-================================================================
+Release 1.1: antenna diodes on partition inputs by ECO
+======================================================
 
 Release 1.1 is an ECO on release 1.0's routed databases (commit 29026c6). The release 1.0 RTL and layout scripts
 are unchanged, so ``make signoff`` still builds release 1.0 first, byte for byte (partition GDS bfcf5775, rebuilt in
@@ -59,42 +59,50 @@ table lists thirteen nets.
 Results
 -------
 
-Partition sign-off of ``signoff/dsc_part_eco.toml`` against run 12's sign-off of release 1.0. Slack is the worst
-over the corners of each mode.
+Partition sign-off of ``signoff/dsc_part_eco.toml`` (second ECO) against run 12's sign-off of release 1.0. Slack is
+the worst over the corners of each mode. The antenna rows come from ``make antenna-strict`` over each top GDS.
 
-==================================  ===================  ===================
-Figure                              Release 1.0 (12)     Release 1.1 (16)
-==================================  ===================  ===================
-cells added, removed, resized       (start)              0, 0, 0
-cells moved                         (start)              0
-diodes added                        (start)              13, each on fill
-nets rerouted                       (start)              14
-setup func / shift (slow)           +0.346 / +1.132 ns   +0.346 / +1.132 ns
-hold func / shift (fast)            +0.070 / +0.070 ns   +0.070 / +0.070 ns
-hold at slow                        +0.264 ns            +0.264 ns
-placed cells                        36,787               36,800
-cell area                           578,378 um2          578,449 um2
-wire, vias                          1,820,984 um, 244,131  1,821,002 um, 244,152
-power (typ, bench activity)         8.808 mW             8.808 mW
-worst stricter-deck ratio at a      203.8 (cw_data[56])  147.7 (tc_data[40],
-partition input, top GDS                                 copy 2, to Metal4)
-partition inputs at 100 or more     39                   5
-==================================  ===================  ===================
+=======================================  ======================  ======================
+Figure                                   Release 1.0 (run 12)    Release 1.1 (run 16)
+=======================================  ======================  ======================
+cells added, removed, resized, moved     (start)                 0, 0, 0, 0
+diodes added, each in place of fill      (start)                 12
+nets rerouted                            (start)                 13
+setup, func and shift (slow)             +0.346, +1.132 ns       +0.346, +1.132 ns
+hold, func and shift (fast)              +0.070, +0.070 ns       +0.070, +0.070 ns
+hold at slow                             +0.264 ns               +0.264 ns
+placed cells                             36,787                  36,799
+cell area                                578,378 um2             578,443 um2
+wire                                     1,820,984 um            1,821,001 um
+vias                                     244,131                 244,149
+power (typ, bench activity)              8.808 mW                8.808 mW
+worst ratio at a partition input         203.8                   147.7
+partition inputs at 100 or more          39 in the 4 copies      9 in the 4 copies
+=======================================  ======================  ======================
 
-Twelve of the thirteen nets fall under 100. ``cw_data[17]`` stays at 125.2 in every copy, because the router joined
-its diode through Metal3, so the Metal2 run to the cell still has no diode at the Metal2 step. It is under the
-limit and is listed as a weakness. ``tc_data[40]`` (147.7 in one copy, up to Metal4) is the worst input, as it was
-before.
+The worst input before the ECO is ``cw_data[56]``. After it, ``tc_data[40]`` is the worst (147.7 in one copy, up to
+Metal4), as it was before, and the other inputs at 100 or more are ``cw_data[17]`` (125.2 in every copy) and
+``cw_data[40]`` (120.0, left out). ``cw_data[17]``'s diode was joined through Metal3 by the router, so the Metal2
+run to the cell still has no diode at the Metal2 step. It is under the limit and is listed as a weakness.
 
-The partition's sign-off gave 30 checks passed and failed only ``record``, because the ECO configuration had no
-recorded figures yet. The frozen check shows what the ECO touched:
+.. code-block:: text
+
+   ANTENNA INPUTS PASS: no marker at or over the limit of 200; worst partition input 147.7
+
+The partition's sign-off passed every check, with the figures recorded for the first time (``--record``):
 
 .. code-block:: text
 
    PASS  frozen       16 of 16 items passed
-           note: base_layers: frozen.except allows 54 changes
-           note: layer/Metal2: frozen.except allows 14 changes
-   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=14
+           note: base_layers: frozen.except allows 50 changes
+           note: layer/Metal2: frozen.except allows 13 changes
+   PASS  goals        6 of 6 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=13
+   SIGNOFF PASS dsc_part_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+With the three new extra benches the control mutants reach 100 % (95 % in run 12). dsc_sequencer.v:349 is still
+the one survivor of the partition (run 15).
 
 Top and boundary
 ----------------

@@ -45,3 +45,17 @@ dsc_top,setup_slack_ns,1.38454
 dsc_top,synth_cells,10922
 dsc_top,timed_endpoints,19283
 dsc_top,wire_length_um,1.97299e+06
+dsc_top_eco,bench_drain_pct,100
+dsc_top_eco,cell_area_um2,453384
+dsc_top_eco,core_area_um2,1.06321e+07
+dsc_top_eco,die_area_um2,1.07174e+07
+dsc_top_eco,excepted_endpoints,118
+dsc_top_eco,exceptions,13
+dsc_top_eco,hold_slack_ns,0.076522
+dsc_top_eco,max_delays_ns,8
+dsc_top_eco,period_ns,8.695
+dsc_top_eco,power_mw,57.4627
+dsc_top_eco,setup_slack_ns,1.38454
+dsc_top_eco,synth_cells,10922
+dsc_top_eco,timed_endpoints,19283
+dsc_top_eco,wire_length_um,1.97299e+06

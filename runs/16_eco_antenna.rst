@@ -107,25 +107,58 @@ the one survivor of the partition (run 15).
 Top and boundary
 ----------------
 
-The top's frozen table keeps every item of release 1.0's routed top, Metal1 to TopMetal2 included. About 16 mm of
-the top's wire runs in the gaps of the partition's abstract (run 12), so the ECO's added shapes were checked against
-it: ``make eco-overlap`` finds the 55 shapes that the partition's GDS gained, places them in each of the four copies,
-and looks for a top wire within spacing that is not on the same pin. None was found. Its refusal test lays a top
-wire over one added Metal3 shape and is refused. DRC and LVS of the merged top are the sign-off's.
+The top's sign-off of ``signoff/dsc_top_eco.toml`` passed every check (31) on release 1.0's routed top with the new
+partition views and GDS. Its timing is that of run 12 to the picosecond: setup +1.385 ns (func) and +4.432 ns
+(shift) at slow, hold +0.077 ns at fast and +0.315 ns at slow, and power 57.463 mW against 57.462 mW. Its frozen
+table compares the top's netlist, ports and clock tree with release 1.0's routed netlist, because the sign-off
+refuses a start equal to the final DEF, which is a copy of release 1.0's:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        4 of 4 items passed
+   SIGNOFF PASS dsc_top_eco: 31 passed; not applicable: rebuilt, faults, record
+
+The sign-off's DRC and LVS of the top take the partition as a black box that passed at its own level, and its
+routing check reads the partition's abstract, so they judge the top's wires against the new abstract only. About
+16 mm of the top's wire runs in the gaps of that abstract (run 12), so the ECO's added shapes were checked against
+the top's wires in the GDS as well: ``make eco-overlap`` finds the shapes that the partition's GDS gained (55 in the
+first ECO), places them in each of the four copies, and looks for a top wire within spacing that is not on the
+same pin. None was found in either ECO. Its refusal test lays a top wire over one added Metal3 shape and is
+refused.
 
 Flat timing at typical
 ----------------------
 
-Flat timing now runs at typ_1p20V_25C as well. On release 1.0's layouts (run 12's sign-off extraction):
+Flat timing now runs at typ_1p20V_25C as well. On release 1.0's layouts (run 12's sign-off extraction), before the
+ECO:
 
 .. code-block:: text
 
    FLAT TIMING PASS at typ: clk_core skew 0.406 insertion 2.045 ns over 21431 pins, 17832 in the partitions;
    clk_link skew 0.115 insertion 0.774 ns over 665 pins, 0 in the partitions; setup 2.153 hold 0.187 ns
 
+Release mode and continuous integration
+---------------------------------------
+
+After the figures were recorded, each ECO configuration ran again in the sign-off's release mode, which compares
+the run with the record and leaves the kit's extra rules out above 10,000 cells:
+
+.. code-block:: text
+
+   SIGNOFF PASS dsc_part_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS dsc_top_eco: 32 passed; not applicable: rebuilt, faults
+   PASS  record       16 of 16 items passed
+
+``.ci/run`` in a clean clone of 990f956 with an empty ``HOME`` ran the bench, coverage and mutants on release 1.1's
+patched copy: ``ci: 12 passed, 0 failed`` in 43 minutes, beside the release-mode runs. Later commits change records
+and documents only.
+
 Not checked
 -----------
 
 The stricter antenna deck and the overlap check are the project's own and run outside the sign-off. The kit's
-extra DRC rules were not run again over the whole top. The diode of ``cw_data[17]`` leaves its Metal2 run without
+extra DRC rules were not run again over the whole top. A clean checkout's ``make signoff`` and ``make handoff`` were
+not run for release 1.1, which is not cut while the long-stall run fails (run 14). The diode of ``cw_data[17]`` leaves its Metal2 run without
 protection at the Metal2 step (125.2, under the limit).

@@ -282,8 +282,9 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
        neighbour. The top keeps its routed database.
      - Run 16: no partition input at or over 200 in any copy; the worst is 147.7 (``tc_data[40]``, one copy, up
        to Metal4), and 11 of the 12 nets fall under 100 (``make antenna-strict``). The partition's sign-off of the
-       ECO passes its frozen table with 13 nets rerouted and no cell moved, and ``make eco-overlap`` finds no added
-       shape within spacing of a top wire.
+       ECO passes its frozen table with 13 nets rerouted and no cell moved, ``make eco-overlap`` finds no added
+       shape within spacing of a top wire, and the kit's main BEOL DRC over the merged top finds only the SRAM
+       macros' off-grid pin vertices.
    * - C7
      - Protocol models' case 1 (waiting entries wrap): with the read credits used up and rd_ready withheld for
        2^23 + 1,000 time steps, the windows of a parked trigger never close once credits return. An overrun entry

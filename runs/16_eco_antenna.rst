@@ -127,6 +127,15 @@ first ECO), places them in each of the four copies, and looks for a top wire wit
 same pin. None was found in either ECO. Its refusal test lays a top wire over one added Metal3 shape and is
 refused.
 
+The kit's DRC deck (``run_drc.py``, main rules, with the FEOL tables, density and the extra rules left out, three
+processes) ran over the merged top GDS of the second ECO in 2,393 s. Its only markers are the 16,384
+``metal1_pin_Offgrid`` vertices inside the kit's 512x64 SRAM macros that run 13 found on release 1.0:
+
+.. code-block:: text
+
+   Violated rules are : {'metal1_pin_Offgrid'}
+   final_dsc_top_full.lyrdb: metal1_pin_Offgrid 16384
+
 Flat timing at typical
 ----------------------
 
@@ -159,6 +168,7 @@ Not checked
 -----------
 
 The stricter antenna deck and the overlap check are the project's own and run outside the sign-off. The kit's
-extra DRC rules were not run again over the whole top. A clean checkout's ``make signoff`` and ``make handoff`` were
+extra DRC rules and its FEOL tables were not run again over the whole top. The partition's own sign-off ran the
+whole deck, extra rules included, on the new partition (the run with ``--record``). A clean checkout's ``make signoff`` and ``make handoff`` were
 not run for release 1.1, which is not cut while the long-stall run fails (run 14). The diode of ``cw_data[17]`` leaves its Metal2 run without
 protection at the Metal2 step (125.2, under the limit).

@@ -326,20 +326,25 @@ Top DRC                                 the top's sign-off runs the kit's main r
                                         but no metal fill.
 Antennas across the partition boundary  the sign-off judges them at the top from the partition's abstract, with a
                                         diode beside every partition input, and finds none. The stricter antenna
-                                        deck on run 12's top GDS marks four gates, two in each east partition
-                                        (P1 and P3). They are the partition's input delay cells of the
-                                        channelizer data inputs cw_data (near cells input9321 and input9338),
-                                        about 968 um from the partition's west edge and 103 um inside its pin
-                                        edge. Their cumulative Metal1 to Metal3 antenna ratios are 203.0 and
-                                        203.8 against the deck's limit of 200, which the sign-off's notes on
-                                        this deck allow up to 220. No diode sits on those nets at Metal2, and no
-                                        top-level net is marked.
+                                        deck (``make antenna-strict``) on release 1.0's top marked the input
+                                        cell of cw_data[56] in two partitions at 203.8 and 203.0 against 200.
+                                        Release 1.1 adds diodes inside the partition, and the worst partition
+                                        input is then 147.7 (tc_data[40], one copy, run 16). cw_data[17] keeps
+                                        125.2 because its diode joins on Metal3.
 Top wire over the partitions            about 16 mm of the top's wire runs over the partitions, in the gaps of
-                                        their abstract on Metal3 to Metal5 (run 12). DRC and LVS of the merged GDS pass.
+                                        their abstract on Metal3 to Metal5 (run 12). The sign-off's top DRC and
+                                        LVS take the partition as a black box. The ECO's added shapes keep their
+                                        spacing to the top's wires in the GDS (``make eco-overlap``), and the
+                                        kit's main BEOL DRC over the merged top finds only the SRAM macros'
+                                        off-grid pin vertices (run 16).
 First read of a segment                 the issue cycle is specified (Interface document, section "Parking
                                         entries and reads") and checked by the partition bench's run
                                         test=guard_start. Run 12's partition sign-off ran the bench of the
                                         commit before that test, in which mutant dsc_sequencer.v:280 survived.
+Equivalence                             each level's final routed netlist is proved equal to its RTL with scan
+                                        off (``make equiv-final``, ``make equiv-eco-final``), which covers the
+                                        122 partition points that the sign-off's RTL check leaves to random
+                                        runs. Mutant dsc_sequencer.v:349 is neither caught nor proved (run 15).
 Long output stall                       protocol models' case 1 fails on the released RTL (run 14, design
                                         review C7): with rd_ready withheld and every read credit used for 2^23
                                         time steps (1.34 s) or more, a parked window's age wraps and the window

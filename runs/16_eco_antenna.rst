@@ -164,6 +164,16 @@ the run with the record and leaves the kit's extra rules out above 10,000 cells:
 patched copy: ``ci: 12 passed, 0 failed`` in 43 minutes, beside the release-mode runs. Later commits change records
 and documents only.
 
+``make own-checks-eco`` passed on the ECO's layouts and sign-off extraction: clock trunks (423 and 365 nets on the
+rule), clock-path slew, TopMetal2 spacing, channels, SRAM paths, and flat timing at slow, typ and fast with the
+figures of release 1.0. ``make sim-scan-eco`` shifted every chain of both ECO netlists. ``make handoff`` then wrote
+release 1.1's views in the working build at b51a55f, and its manifest begins:
+
+.. code-block:: text
+
+   Hand-off views of release 1.1, the ECO of release 1.0 (commit 29026c6) that adds antenna diodes on partition inputs.
+   Built from commit b51a55f2b403da2903547b905cd3b314d9890654, from a clean working tree.
+
 Not checked
 -----------
 

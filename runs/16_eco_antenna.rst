@@ -174,11 +174,23 @@ release 1.1's views in the working build at b51a55f, and its manifest begins:
    Hand-off views of release 1.1, the ECO of release 1.0 (commit 29026c6) that adds antenna diodes on partition inputs.
    Built from commit b51a55f2b403da2903547b905cd3b314d9890654, from a clean working tree.
 
+A clean clone of b51a55f with an empty build folder rebuilt the layouts of both releases
+(``make layout-dsc_part layout-dsc_top layout-dsc_part_eco layout-dsc_top_eco``, eight threads, 8 minutes), and
+every GDS came out byte for byte that of the working build:
+
+==========  ============================  ============================
+Level       Release 1.0                   Release 1.1
+==========  ============================  ============================
+dsc_part    ``bfcf5775a3df0d22...``       ``4b5dcbb07c7bd030...``
+dsc_top     ``18edd07c8439dcf0...``       ``2aa4bf24e912b0a6...``
+==========  ============================  ============================
+
 Not checked
 -----------
 
 The stricter antenna deck and the overlap check are the project's own and run outside the sign-off. The kit's
 extra DRC rules and its FEOL tables were not run again over the whole top. The partition's own sign-off ran the
 whole deck, extra rules included, on the new partition (the run with ``--record``). A clean checkout's ``make signoff`` and ``make handoff`` were
-not run for release 1.1, which is not cut while the long-stall run fails (run 14). The diode of ``cw_data[17]`` leaves its Metal2 run without
+not run for release 1.1, which is not cut while the long-stall run fails (run 14). The sign-off runs, own checks
+and hand-off above ran in the working build, whose layouts the clean clone reproduced. The diode of ``cw_data[17]`` leaves its Metal2 run without
 protection at the Metal2 step (125.2, under the limit).

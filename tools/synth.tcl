@@ -29,7 +29,11 @@ set blackboxes {}
 if {[info exists ::env(SYNTH_BLACKBOX)]} {
     foreach module $::env(SYNTH_BLACKBOX) { lappend blackboxes -blackbox $module }
 }
-read_rtl -top $::env(SYNTH_TOP) -include rtl {*}$blackboxes {*}$::env(SYNTH_SOURCES)
+set include rtl
+if {[info exists ::env(SYNTH_INCLUDE)]} {
+    set include $::env(SYNTH_INCLUDE)
+}
+read_rtl -top $::env(SYNTH_TOP) -include $include {*}$blackboxes {*}$::env(SYNTH_SOURCES)
 link_design
 
 # instantiated clock gates stay, also those whose enable is constant

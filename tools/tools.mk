@@ -27,6 +27,17 @@ $(BUILD)/dsc_part/synth/synth.v: $(BUILD)/dsc_part/stamps/synth
 	  $(GATESYN_RUN)
 	@cat $(@D)/results.txt
 
+# the partition from the ECO's patched RTL, for the cones that the functional ECO puts into the routed database
+ECO_SYNTH_SOURCES = $(sort $(wildcard $(BUILD)/eco/src/rtl/common/*.v)) $(sort $(wildcard $(BUILD)/eco/src/rtl/part/*.v))
+$(BUILD)/dsc_part_eco/stamps/synth: $(BUILD)/eco/src/applied FORCE
+	@$(STAMP) $@ tools/synth.tcl tools/tools.mk $(BUILD)/eco/src/rtl/dsc_params.vh $(ECO_SYNTH_SOURCES) $(CONSTRAINTS)
+$(BUILD)/dsc_part_eco/synth/synth.v: $(BUILD)/dsc_part_eco/stamps/synth
+	@mkdir -p $(@D) && rm -f $@
+	env $(SYNTH_ENV) SYNTH_TOP=dsc_part SYNTH_OUT=$(@D) SYNTH_SOURCES="$(ECO_SYNTH_SOURCES)" \
+	  SYNTH_INCLUDE=$(BUILD)/eco/src/rtl SYNTH_MACROS=RM_IHPSG13_1P_512x64_c2_bm_bist \
+	  SYNTH_SDC=constraints/dsc_part.func.sdc $(GATESYN_RUN)
+	@cat $(@D)/results.txt
+
 # the partition is hardened apart, so the top is built with it as a black box
 $(BUILD)/dsc_top/synth/synth.v: $(BUILD)/dsc_top/stamps/synth
 	@mkdir -p $(@D) && rm -f $@

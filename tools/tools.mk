@@ -38,6 +38,31 @@ $(BUILD)/dsc_part_eco/synth/synth.v: $(BUILD)/dsc_part_eco/stamps/synth
 	  SYNTH_SDC=constraints/dsc_part.func.sdc $(GATESYN_RUN)
 	@cat $(@D)/results.txt
 
+# the functional ECO's cone patch: random simulation pairs the nets of the new cones with the database's, and a
+# proof register by register of the patched database against the patched synthesis gives its counterexamples to
+# the next round, until the proof passes; the proof runs on one thread, so that its counterexamples and the
+# patch repeat exactly
+ECO_LOGIC = $(BUILD)/dsc_part_eco/logic
+ECO_CONE_ROUNDS ?= 8
+ECO_CONES = python3 scripts/eco_cones.py $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(ECO_LOGIC)/old.txt $(ECO_LOGIC)/new.txt $(ECO_LOGIC)/patch.tcl.tmp --constant scan_en=0 --constant test_mode=0 \
+  --witnesses $(ECO_LOGIC)/witnesses.json --netlists $(ECO_LOGIC)/proof/in/net.v $(ECO_LOGIC)/proof/in/gold.v
+ECO_PROOF = eqcheck in/gold.v in/net.v --top dsc_part --paired --const scan_en=0 --clock clk_core \
+  --lib $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --lib $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  --threads 1 --wall 900 --report report.json
+$(ECO_LOGIC)/patch.tcl: $(ECO_LOGIC)/old.txt $(ECO_LOGIC)/new.txt scripts/eco_cones.py tools/eco_witnesses.py
+	rm -rf $(ECO_LOGIC)/proof && mkdir -p $(ECO_LOGIC)/proof/in && echo '[]' > $(ECO_LOGIC)/witnesses.json
+	for round in $$(seq $(ECO_CONE_ROUNDS)); do \
+	  $(ECO_CONES) > $(ECO_LOGIC)/cones.log || exit 1; \
+	  grep -v "changed next" $(ECO_LOGIC)/cones.log; \
+	  (cd $$(realpath $(ECO_LOGIC)/proof) && $(ECO_PROOF) > proof.$$round.log 2>&1); code=$$?; \
+	  grep -m 1 "EQUIVALENT\|first difference\|UNCHECKABLE\|UNDECIDED" $(ECO_LOGIC)/proof/proof.$$round.log; \
+	  if [ $$code = 0 ]; then mv $@.tmp $@; exit 0; fi; \
+	  [ $$code = 1 ] || { tail -n 20 $(ECO_LOGIC)/proof/proof.$$round.log; exit 1; }; \
+	  python3 tools/eco_witnesses.py $(ECO_LOGIC)/proof/report.json $(ECO_LOGIC)/witnesses.json || exit 1; \
+	done; echo "the cone patch is not proved after $(ECO_CONE_ROUNDS) rounds"; exit 1
+
 # the partition is hardened apart, so the top is built with it as a black box
 $(BUILD)/dsc_top/synth/synth.v: $(BUILD)/dsc_top/stamps/synth
 	@mkdir -p $(@D) && rm -f $@
@@ -91,8 +116,9 @@ $(EQUIV_PLACED)/equiv.log: $(BUILD)/dsc_part/pnr/2_global_place.odb tools/dsc_pa
 	@tail -n 1 $@
 
 # the final routed netlist of a level against its RTL, with scan_en held at 0 and the scan outputs taken
-# off both sides; the hints come from the release synthesis, because an ECO changes the routed database only
-# $(1) level, $(2) folder of the database, $(3) RTL folder, $(4) SRAM view, $(5) options of the reference
+# off both sides; the hints come from the synthesis of that RTL
+# $(1) level, $(2) folder of the database, $(3) RTL folder, $(4) SRAM view, $(5) options of the reference,
+# $(6) folder of the synthesis
 define equiv_final
 $(BUILD)/$(2)/equiv_final/equiv.log: $(BUILD)/$(2)/final/final.odb $$(wildcard $(3)/*.vh $(3)/*/*.v) \
   tools/$(1).eqcheck.yaml tools/equiv_netlist.tcl
@@ -103,7 +129,7 @@ $(BUILD)/$(2)/equiv_final/equiv.log: $(BUILD)/$(2)/final/final.odb $$(wildcard $
 	  -o $$(@D)/in/ref.v $(3)/common/*.v $(3)/part/*.v $(3)/top/*.v > $$(@D)/ref.log 2>&1 \
 	  || { cat $$(@D)/ref.log; exit 1; }
 	env EQUIV_DB=$$< EQUIV_NETLIST=$$(@D)/in/net.v $$(PNR) -log $$(@D)/copy.log tools/equiv_netlist.tcl > /dev/null
-	cp -r $(BUILD)/$(1)/synth/stages $$(@D)/in/stages
+	cp -r $(BUILD)/$(6)/synth/stages $$(@D)/in/stages
 	sed -e 's|@KIT_LIBS@|$(KIT_LIBS)|g' -e 's|@THREADS@|$(EQUIV_THREADS)|g' tools/$(1).eqcheck.yaml > $$(@D)/job.yaml
 	echo "constants: {scan_en: 0}" >> $$(@D)/job.yaml
 	cd $$$$(realpath $$(@D)) && eqcheck --config job.yaml > equiv.out 2>&1 \
@@ -118,10 +144,11 @@ ECO_RTL = $(BUILD)/eco/src/rtl
 equiv-final: $(BUILD)/dsc_part/equiv_final/equiv.log $(BUILD)/dsc_top/equiv_final/equiv.log
 equiv-eco-final: $(BUILD)/dsc_part_eco/equiv_final/equiv.log $(BUILD)/dsc_top_eco/equiv_final/equiv.log
 
-$(eval $(call equiv_final,dsc_part,dsc_part,rtl,RM_IHPSG13_1P_512x64_c2_bm_bist,))
-$(eval $(call equiv_final,dsc_top,dsc_top,rtl,RM_IHPSG13_2P_512x32_c2_bm_bist,--blackbox dsc_part))
-$(eval $(call equiv_final,dsc_part,dsc_part_eco,$(ECO_RTL),RM_IHPSG13_1P_512x64_c2_bm_bist,))
-$(eval $(call equiv_final,dsc_top,dsc_top_eco,$(ECO_RTL),RM_IHPSG13_2P_512x32_c2_bm_bist,--blackbox dsc_part))
+$(eval $(call equiv_final,dsc_part,dsc_part,rtl,RM_IHPSG13_1P_512x64_c2_bm_bist,,dsc_part))
+$(eval $(call equiv_final,dsc_top,dsc_top,rtl,RM_IHPSG13_2P_512x32_c2_bm_bist,--blackbox dsc_part,dsc_top))
+$(eval $(call equiv_final,dsc_part,dsc_part_eco,$(ECO_RTL),RM_IHPSG13_1P_512x64_c2_bm_bist,,dsc_part_eco))
+$(eval $(call equiv_final,dsc_top,dsc_top_eco,$(ECO_RTL),RM_IHPSG13_2P_512x32_c2_bm_bist,--blackbox dsc_part,dsc_top))
+$(BUILD)/dsc_part_eco/equiv_final/equiv.log: $(BUILD)/dsc_part_eco/synth/synth.v
 
 # a copy of a final proof on an altered netlist, which has to end with the exit code given
 # $(1) level, $(2) name of the copy, $(3) exit code expected, $(4) shell edit of in/net.v in the copy

@@ -28,12 +28,28 @@ $(PART_ECO)/pnr/7_antenna.odb: $(PART_ECO)/stamps/antenna
 	env DESIGN=dsc_part ECO_START=$(PART)/final/final.odb SDC_FILES=constraints/dsc_part.func.sdc OUT=$(PART_ECO)/pnr \
 	  ROUTE_SETTINGS=$(ROUTE_SETTINGS) $(PNR) -log $(PART_ECO)/pnr/7_antenna.log $(FLOW_DIR)/eco/dsc_part.tcl > /dev/null
 
-$(PART_ECO)/stamps/finish: $(PART_ECO)/pnr/7_antenna.odb FORCE
-	@$(STAMP) $@ $(PART_ECO)/pnr/7_antenna.def flow/lib/finish.tcl $(CONSTRAINTS)
+# partition: the long-stall fix, as the changed registers' cones of the patched synthesis put into the database
+# in place of the old ones
+$(PART_ECO)/logic/new.txt: $(PART_ECO)/synth/synth.v flow/eco/dump_netlist.tcl
+	@mkdir -p $(@D)
+	env DESIGN=dsc_part CORNERS=slow NETLIST=$< DUMP_OUT=$@ $(PNR) -log $(@D)/new.log flow/eco/dump_netlist.tcl > /dev/null
+$(PART_ECO)/logic/old.txt: $(PART_ECO)/pnr/7_antenna.odb flow/eco/dump_netlist.tcl
+	@mkdir -p $(@D)
+	env DESIGN=dsc_part CORNERS=slow DUMP_DB=$< DUMP_OUT=$@ $(PNR) -log $(@D)/old.log flow/eco/dump_netlist.tcl > /dev/null
+$(PART_ECO)/stamps/logic: $(PART_ECO)/logic/patch.tcl FORCE
+	@$(STAMP) $@ $(PART_ECO)/pnr/7_antenna.def $(PART_ECO)/logic/patch.tcl flow/eco/dsc_part_logic.tcl $(FLOW_LIB) \
+	  $(wildcard flow/dsc_part/*.tcl) $(CONSTRAINTS)
+$(PART_ECO)/pnr/8_logic.odb: $(PART_ECO)/stamps/logic
+	env DESIGN=dsc_part ECO_START=$(PART_ECO)/pnr/7_antenna.odb ECO_PATCH=$(PART_ECO)/logic/patch.tcl \
+	  SDC_FILES=constraints/dsc_part.func.sdc OUT=$(PART_ECO)/pnr ROUTE_SETTINGS=$(ROUTE_SETTINGS) \
+	  $(PNR) -log $(PART_ECO)/pnr/8_logic.log $(FLOW_DIR)/eco/dsc_part_logic.tcl > /dev/null
+
+$(PART_ECO)/stamps/finish: $(PART_ECO)/pnr/8_logic.odb FORCE
+	@$(STAMP) $@ $(PART_ECO)/pnr/8_logic.def flow/lib/finish.tcl $(CONSTRAINTS)
 $(PART_ECO)/final/final.odb: $(PART_ECO)/stamps/finish
 	@mkdir -p $(PART_ECO)/final
 	env DESIGN=dsc_part SDC_FILES=constraints/dsc_part.func.sdc OUT=$(PART_ECO)/pnr FINAL=$(PART_ECO)/final \
-	  FINISH_FROM=7_antenna $(call pnr_stage,finish,$(PART_ECO)/final/finish.log)
+	  FINISH_FROM=8_logic $(call pnr_stage,finish,$(PART_ECO)/final/finish.log)
 
 $(PART_ECO)/final/final.gds: $(PART_ECO)/final/final.odb scripts/def2gds.py
 	$(PYTHON_EXE) scripts/def2gds.py $@ $(PART_ECO)/final/final.def dsc_part --map $(KIT_PLATFORM)/sg13g2.map \

@@ -262,11 +262,13 @@ A span whose start lies 2^22 steps or more ahead of the write pointer when its e
 whole.
 
 The grant of a bank is its ready or overrun entry with the greatest age, decided in one cycle from registered state.
-Ties go to the lowest entry index. The sequencer starts a segment with the bank grant of greatest age (ties to the
-lowest bank) and reads one word a cycle from that entry until the segment ends: after 64 data words, at the end of
-the span, when the next word is not yet written, or when the next word has reached the guard. A cycle in which the
-write path takes the bank pauses the segment. The newest word of an open segment is held back until the next read is
-issued or the segment ends, so rd_last always marks the true last word.
+Ties go to the lowest entry index. An entry with nothing left to read (a done entry) ranks above every entry with
+words, lowest index first, but it is granted only while the output buffer has room for one word, the closing header
+that it needs. The sequencer starts a segment with the bank grant of greatest age (ties to the lowest bank) and
+reads one word a cycle from that entry until the segment ends: after 64 data words, at the end of the span, when
+the next word is not yet written, or when the next word has reached the guard. A cycle in which the write path
+takes the bank pauses the segment. The newest word of an open segment is held back until the next read is issued or
+the segment ends, so rd_last always marks the true last word.
 
 Cycle k is the cycle that follows edge k. A bank grant decided in cycle n is held in the bank's grant register from
 edge n+1. The sequencer registers its pick at edge n+2, and the entry's fields and any overrun skip at edge n+3.
@@ -295,22 +297,39 @@ that case a header with block time s on rd_data in cycle t satisfies ``1 <= C_b(
 a window's span is either sent once as a data word or added once to its lost count, and a data word is always the
 channel word written for its step.
 
-A segment starts only on an entry that is still eligible in the cycle it starts, and every overrun entry outside
-the open segment is skipped before the next write to its bank, so a waiting entry never ages past the guard. An
-entry with nothing left to read is granted first, whatever its age. The header of a segment is held back like its
-newest word, so a segment that ends before its first read gives a header-only packet with rd_last and without the
-final flag. tag_oldest counts the trigger whose spans are being parked.
+A segment starts only on an entry that is still eligible in the cycle it starts. The header of a segment is held
+back like its newest word, so a segment that ends before its first read gives a header-only packet with rd_last and
+without the final flag. tag_oldest counts the trigger whose spans are being parked.
 
 Every window ends with exactly one closing packet: a header alone, with rd_last on it, the final flag set, the
 window's total lost count and the span end as its block time. It follows the window's last data segment, and the
 entry is freed (park_free pulse) with it. The final flag is never set on a data segment, because a segment can
 still be cut at the guard or at an unwritten word after its header has left. In the closing packet of a window that
-had data segments, first is 0, and overrun is set only if words were lost since the last data segment. A window that has no word left to read (wholly lost, or a span taken as
-lost whole) gives its closing packet alone, with first, overrun and final set.
-Such an entry goes ahead of every ready entry of its bank in the grant, lowest index first. An overrun entry picked
-while another segment of the partition is open, or while no word of its span is readable yet, is moved and its lost
-count raised without a packet, and the count appears in the window's next header. park_free carries at most one
-pulse per bank per cycle, and a second release in the same cycle follows one cycle later.
+had data segments, first is 0, and overrun is set only if words were lost since the last data segment. A window
+that has no word left to read (wholly lost, or a span taken as lost whole) gives its closing packet alone, with
+first, overrun and final set. park_free carries at most one pulse per bank per cycle, and a second release in the
+same cycle follows one cycle later.
+
+An overrun entry that is picked and cannot start, for any reason, is moved to the oldest safe word and its lost
+count is raised without a packet. The reasons are another segment of the partition open or closing, an output
+buffer without room for the header and the first word, a write to its bank in the issue cycle, and no word of its
+span readable yet. The count appears in the window's next header. A waiting entry is therefore skipped whenever it
+is picked, including while the capture output is stalled, but the RTL does not guarantee a time for it. The
+sequencer picks the partition's greatest grant, a done entry first while the output buffer has room, and starts or
+skips at most one entry in four cycles. A pick in a cycle in which the open segment ends or a closing header is
+issued is dropped, and the entry is picked again later. While several entries are overrun, an entry can therefore
+wait past the next write to its bank and age beyond the guard. Its words at or beyond the guard are then lost and
+never sent. A stall of any length leaves every window to close with its lost count once the output runs again.
+
+The age of a waiting entry is not bounded while windows with nothing left to read (spans lost whole, or windows
+read or skipped to their end) arrive without a break at least as fast as the partition sends their closing
+headers, because a done entry is then granted at every pick while the output buffer has room. Such a stream must
+not last 2^23 time steps (1.34 s) or more, after which a waiting entry's age wraps and its window is not closed.
+
+Release 1.0 skips a picked overrun entry only while another segment is open or closing, or as a segment starts on
+it, and grants a done entry whatever the room in the output buffer. With the output stalled and the buffer full,
+its waiting entries are then neither started nor skipped, so release 1.0 must not see a capture output stall of
+2^23 time steps (1.34 s) or more, after which an entry's age wraps and its window is not closed.
 
 Capture packets
 ---------------
@@ -410,7 +429,12 @@ A read and the write that overwrites its word       Cannot meet. A read is issue
                                                     the array.
 Two ready entries of equal age in one bank          The lower entry index is granted.
 Grants of equal age in two banks                    The lower bank starts the next segment.
-An entry lost whole and ready entries in one bank   The entry lost whole is granted first, lowest index first.
+An entry lost whole and ready entries in one bank   The entry lost whole is granted first, lowest index first,
+                                                    while the output buffer has room for one word. Otherwise
+                                                    the ready entries are granted.
+Done entries in two banks                           The lower bank's is granted first. Windows skipped to their ends
+                                                    during an output stall therefore close in bank order once the
+                                                    output runs again.
 An older entry becomes ready during a segment       The open segment runs to its own end. The older entry can start
                                                     the next segment.
 A continuation whose earlier window is still        The continuation's span is aligned with the earlier span computed
@@ -469,8 +493,9 @@ cap_tready falls in mid-packet                      The word stays on the port. 
                                                     FIFO, the staging FIFO, the skid buffers and the partitions'
                                                     output buffers fill in turn, and the sequencers then issue no
                                                     reads. Channel words are still written, so parked windows can be
-                                                    overrun, and their losses are reported in later headers. No word is
-                                                    dropped between a partition and cap_tdata.
+                                                    overrun. Their overrun entries are skipped as they are picked, for
+                                                    a stall of any length, and the losses are reported in later
+                                                    headers. No word is dropped between a partition and cap_tdata.
 The staging FIFO full                               The drain waits at the next word, also inside a packet. The last
                                                     word of a packet also waits while 7 whole packets are in the FIFO.
 ==================================================  ==================================================================

@@ -87,11 +87,8 @@ plusargs = ["+test=guard_start +part=0", "+test=tags_cycle +part=1", "+test=clos
 [frozen]
 start = "build/dsc_part/final/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = [
-    "FILLER_*", "eco_diode_*", "eco_logic_*",
-    "u_seq._*_", "u_park.g_bank*u_grant._*_", "u_park._*_", "_*_", "rebuffer*", "fanout*", "remap*", "max_length*"
-]
-reason = "the ECO adds antenna diodes and the fix's new cones, and removes the gates that only the old cones used"
+except = ["u_seq._*_", "u_park.g_bank*u_grant._*_", "u_park._*_", "_*_", "rebuffer*", "fanout*", "remap*", "max_length*"]
+reason = "the fix removes the gates and buffers that only the changed registers' old cones used"
 
 # the ECO's own bounds: no cell that stays moves or changes, and the counts are those of the ECO stages' logs
 [[goal]]
@@ -104,7 +101,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 910
+max = 1110
 
 [[goal]]
 figure = "cells_removed"

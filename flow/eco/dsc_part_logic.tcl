@@ -2,10 +2,14 @@ source $::env(FLOW_DIR)/lib/kit.tcl
 read_db $::env(ECO_START)
 source $::env(FLOW_DIR)/dsc_part/setup.tcl
 source $::env(FLOW_DIR)/dsc_part/clock.tcl
+set ::clock_tree_built 1
 source $::env(FLOW_DIR)/lib/read_constraints.tcl
 source $::env(FLOW_DIR)/lib/rc.tcl
 set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
+
+# the port budgets follow the propagated tree, so the constraints are read once more
+source $::env(FLOW_DIR)/lib/read_constraints.tcl
+set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_global_routing_layer_adjustment $signal_layers 0.3
 set detail_route_args {}
@@ -145,95 +149,106 @@ foreach inst $eco_new {
   $inst setPlacementStatus PLACED
 }
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
-# the new cones are sized and buffered, and hold is mended on them; the cells that stay are left as they are
+# the new cones are sized and buffered, and hold is mended on them, while the cells that stay and the nets that
+# join no new cell are left as they are; the setup margin covers the 0.3 ns by which these estimates read the new
+# cones' long wires better than the sign-off's extraction does
+set eco_setup_margin 0.45
 foreach inst $eco_new {
   set eco_is_new([$inst getName]) 1
 }
-set kept {}
-foreach inst [$block getInsts] {
-  if {![info exists eco_is_new([$inst getName])]} {
-    lappend kept [$inst getName]
-    set eco_kept([$inst getName]) 1
-  }
-}
-set open_nets {}
-foreach inst $eco_new {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-      set open_net([[$iterm getNet] getName]) 1
+set repair_index 0
+
+proc eco_repair {parasitics} {
+  global block eco_is_new eco_setup_margin hold_margin repair_index
+  array unset ::eco_kept
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {![info exists eco_is_new([$inst getName])]} {
+      lappend kept [$inst getName]
+      set ::eco_kept([$inst getName]) 1
     }
   }
-}
-set closed_nets {}
-foreach net [$block getNets] {
-  if {![info exists open_net([$net getName])] && [$net getSigType] ni {POWER GROUND}} {
-    lappend closed_nets [$net getName]
-  }
-}
-set_dont_touch [get_cells $kept]
-set_dont_touch [get_nets $closed_nets]
-
-# the output paths keep their cells and wires, and their port budgets read worse here than at sign-off, so
-# that the repair would spend itself on them
-set_false_path -to [all_outputs]
-estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-unset_dont_touch [get_cells $kept]
-unset_dont_touch [get_nets $closed_nets]
-source $::env(FLOW_DIR)/lib/read_constraints.tcl
-set_propagated_clock [all_clocks]
-set repair_new {}
-foreach inst [$block getInsts] {
-  if {![info exists eco_is_new([$inst getName])] && ![info exists eco_kept([$inst getName])]} {
-    lappend repair_new $inst
-  }
-}
-puts "eco: [llength $repair_new] cells added by the repair"
-
-# the repair's cells take the ECO's prefix, so that no name of a removed cell comes back on another cell
-set index 0
-foreach inst $repair_new {
-  $inst rename eco_logic_repair_$index
-  incr index
-}
-foreach inst $repair_new {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-      eco_touch [$iterm getNet]
+  array unset open_net
+  foreach name [array names eco_is_new] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      unset eco_is_new($name)
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        set open_net([[$iterm getNet] getName]) 1
+      }
     }
   }
-}
-foreach inst $locked {
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  set closed_nets {}
+  foreach net [$block getNets] {
+    if {![info exists open_net([$net getName])] && [$net getSigType] ni {POWER GROUND}} {
+      lappend closed_nets [$net getName]
+    }
+  }
+  set_dont_touch [get_cells $kept]
+  set_dont_touch [get_nets $closed_nets]
+
+  # the output paths keep their cells and wires, and their port budgets read worse here than at sign-off, so
+  # that the repair would spend itself on them
+  set_false_path -to [all_outputs]
+  estimate_parasitics $parasitics
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  unset_dont_touch [get_cells $kept]
+  unset_dont_touch [get_nets $closed_nets]
+  unset_path_exceptions -to [all_outputs]
+
+  # the repair's cells take the ECO's prefix, so that no name of a removed cell comes back on another cell
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[info exists eco_is_new([$inst getName])] || [info exists ::eco_kept([$inst getName])]} {
+      continue
+    }
+    $inst rename eco_logic_repair_$repair_index
+    incr repair_index
+    incr added
+    set eco_is_new([$inst getName]) 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        eco_touch [$iterm getNet]
+      }
+    }
+  }
+  puts "eco: $added cells added by the repair"
+  detailed_placement
 }
 
-set wires 0
-foreach name [dict keys $eco_touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    dict unset eco_touched $name
-    continue
+proc eco_reroute {} {
+  set wires 0
+  foreach name [dict keys $::eco_touched] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      dict unset ::eco_touched $name
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr wires
+    }
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr wires
-  }
+  puts "eco: [dict size $::eco_touched] nets touched, $wires wires removed"
+  global_connect
+  global_route -end_incremental
 }
-puts "eco: [dict size $eco_touched] nets touched, $wires wires removed"
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-global_route -end_incremental
+eco_repair -placement
+eco_reroute
+
+# a second round on the global routes
+global_route -start_incremental
+eco_repair -global_routing
+eco_reroute
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
@@ -249,6 +264,10 @@ if {[info exists ::env(ECO_PLACE_ONLY)]} {
   exit
 }
 
+# the cells that stay were locked from the first placement of the new ones on, through every repair
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 detailed_route -output_drc $::env(OUT)/8_logic.drc.rpt -droute_end_iter 64 {*}$detail_route_args
 

@@ -1,6 +1,6 @@
 BUILD := ../build/model
 RUMUR := rumur
-RUMURFLAGS := --threads 2 --deadlock-detection stuck
+RUMURFLAGS := --threads 4 --deadlock-detection stuck
 CC := gcc
 CFLAGS := -O2 -mcx16
 TIME_LIMIT := 300
@@ -16,11 +16,12 @@ $(BUILD):
 	mkdir -p $@
 
 # the full message model does not finish in five minutes, so it is checked
-# twice, with two partitions and one entry per bank, and with one partition,
-# two entries per bank and a late copy of tag_oldest at the top.
+# twice, with two partitions, one entry per bank and a 4-bit pointer, and with
+# one partition, two entries per bank and a late copy of tag_oldest at the top.
 $(BUILD)/parking_messages_partitions.m: parking_messages.m | $(BUILD)
-	sed 's/^  ENTRIES: 2;$$/  ENTRIES: 1;/' $< > $@
+	sed -e 's/^  ENTRIES: 2;$$/  ENTRIES: 1;/' -e 's/^  POINTER: 32;$$/  POINTER: 16;/' $< > $@
 	grep -q '^  ENTRIES: 1;$$' $@
+	grep -q '^  POINTER: 16;$$' $@
 
 $(BUILD)/parking_messages_entries.m: parking_messages.m | $(BUILD)
 	sed -e 's/^  PARTS: 2;$$/  PARTS: 1;/' -e 's/^  OLDEST_DELAY: false;$$/  OLDEST_DELAY: true;/' $< > $@

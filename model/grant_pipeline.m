@@ -14,10 +14,17 @@ const
   RD_SKID: 2;
   OUT_WORDS: 3;
   STALL_LIMIT: 4;
+  TRIGGERS: 2;
 
   -- the switches select the rules that the counterexamples forced
   QUALIFY_GRANT: true;
   HOLD_NEWEST: true;
+  SKIP_WAITING: true;
+  DONE_ROOM: true;
+
+  -- windows with nothing to read that keep coming hold off the skip, so the
+  -- triggers after reset are counted
+  TRIGGER_BOUND: true;
 
 type
   bank_t: 0..BANKS-1;
@@ -107,6 +114,7 @@ var
   -- observer
   packet: packet_r;
   stalled: 0..STALL_LIMIT;
+  triggers: 0..TRIGGERS;
 
 -- modular view
 function wrap(value: time_t): time_t;
@@ -150,26 +158,32 @@ begin
   endif;
 end;
 
+function in_segment(b: bank_t; i: entry_t): boolean;
+begin
+  return segment.open & segment.bank = b & segment.entry = i;
+end;
+
+-- a done entry that cannot send its closing header would win every grant
+function candidate(b: bank_t; i: entry_t; room: boolean): boolean;
+begin
+  return eligible(b, entry[b][i]) & !in_segment(b, i) & (!DONE_ROOM | !entry[b][i].done | room);
+end;
+
 -- greatest age, ties to the lowest entry
-function bank_grant(b: bank_t): grant_r;
+function bank_grant(b: bank_t; room: boolean): grant_r;
 var
   g: grant_r;
 begin
   undefine g;
   g.valid := false;
   for i: entry_t do
-    if eligible(b, entry[b][i]) & (!g.valid | rank(entry[b][i]) > g.rank) then
+    if candidate(b, i, room) & (!g.valid | rank(entry[b][i]) > g.rank) then
       g.valid := true;
       g.entry := i;
       g.rank := rank(entry[b][i]);
     endif;
   endfor;
   return g;
-end;
-
-function in_segment(b: bank_t; i: entry_t): boolean;
-begin
-  return segment.open & segment.bank = b & segment.entry = i;
 end;
 
 function in_flight(): 0..2;
@@ -340,6 +354,7 @@ begin
   undefine packet;
   packet.open := false;
   stalled := 0;
+  triggers := 0;
 end;
 
 -- one core cycle
@@ -348,12 +363,14 @@ ruleset credit: boolean do
 ruleset shape: 0..SHAPES do
 rule "cycle"
   (valid -> phase = 0)
-  & (shape > 0 -> phase = STEP_CYCLES - 1
+  & (shape > 0 -> phase = STEP_CYCLES - 1 & (!TRIGGER_BOUND | triggers < TRIGGERS)
                   & forall b: bank_t do exists i: entry_t do !entry[b][i].held endexists endforall)
 ==>
 var
   next_grant: array [bank_t] of grant_r;
   room: boolean;
+  picked: boolean;
+  ended: boolean;
   started: boolean;
   start_bank: bank_t;
   start_entry: entry_t;
@@ -367,10 +384,10 @@ var
   words: lost_t;
 begin
   -- grant from registered state
-  for b: bank_t do
-    next_grant[b] := bank_grant(b);
-  endfor;
   room := out.count + in_flight() < OUT_WORDS;
+  for b: bank_t do
+    next_grant[b] := bank_grant(b, room);
+  endfor;
   busy := segment.open | out.count > 0 | in_flight() > 0
         | exists b: bank_t do exists i: entry_t do eligible(b, entry[b][i]) endexists endexists;
   progress := false;
@@ -421,19 +438,22 @@ begin
     dout_read.valid := false;
   endif;
 
-  -- segment start from the grant register, ties to the lowest bank
+  -- pick from the grant register, ties to the lowest bank
+  picked := false;
+  best := -HALF;
+  for b: bank_t do
+    if grant[b].valid & (!picked | grant[b].rank > best) then
+      picked := true;
+      best := grant[b].rank;
+      start_bank := b;
+      start_entry := grant[b].entry;
+    endif;
+  endfor;
+  ended := false;
+
+  -- segment start
   if !segment.open then
-    found := false;
-    best := -HALF;
-    for b: bank_t do
-      if grant[b].valid & (!found | grant[b].rank > best) then
-        found := true;
-        best := grant[b].rank;
-        start_bank := b;
-        start_entry := grant[b].entry;
-      endif;
-    endfor;
-    if found & room & (!QUALIFY_GRANT | eligible(start_bank, entry[start_bank][start_entry])) then
+    if picked & room & (!QUALIFY_GRANT | eligible(start_bank, entry[start_bank][start_entry])) then
       started := true;
       progress := true;
       alias e: entry[start_bank][start_entry] do
@@ -473,6 +493,7 @@ begin
     alias e: entry[segment.bank][segment.entry] do
       if segment.words = SEGMENT_WORDS | e.next = e.finish | age(e) < 1 | age(e) >= SAFE then
         progress := true;
+        ended := true;
         end_segment();
       elsif input_word.valid & input_word.bank = segment.bank then
         progress := true;
@@ -493,21 +514,13 @@ begin
     endalias;
   endif;
 
-  -- overrun skip, one waiting entry per bank
-  for b: bank_t do
-    found := false;
-    for i: entry_t do
-      if !found & overrun(b, entry[b][i]) & !in_segment(b, i)
-         & !(started & start_bank = b & start_entry = i)
-         & forall j: entry_t do
-             (overrun(b, entry[b][j]) & !in_segment(b, j) -> age(entry[b][j]) <= age(entry[b][i]))
-           endforall then
-        found := true;
-        progress := true;
-        skip(b, entry[b][i]);
-      endif;
-    endfor;
-  endfor;
+  -- a picked overrun entry that does not start is skipped all the same,
+  -- except in a cycle that ends the segment, which takes the write-back
+  if SKIP_WAITING & picked & !started & !ended & !in_segment(start_bank, start_entry)
+     & overrun(start_bank, entry[start_bank][start_entry]) then
+    progress := true;
+    skip(start_bank, entry[start_bank][start_entry]);
+  endif;
 
   -- SRAM access and address register
   if address_read.valid then
@@ -538,6 +551,9 @@ begin
 
   -- one trigger a step, same span in every bank
   if shape > 0 then
+    if TRIGGER_BOUND then
+      triggers := triggers + 1;
+    endif;
     start := shape_start(shape);
     words := shape_words(shape);
     for b: bank_t do

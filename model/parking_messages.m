@@ -3,7 +3,7 @@ const
   PARTS: 2;
   BANKS: 2;
   ENTRIES: 2;
-  POINTER: 16;
+  POINTER: 32;
   HALF: POINTER / 2;
   AHEAD: POINTER / 4;
   RING: 4;
@@ -19,6 +19,7 @@ const
 
   -- the switches select the rules that the counterexamples forced
   SKIP_WAITING: true;
+  DONE_ROOM: true;
   CLOSE_PACKET: true;
   OLDEST_WITH_WORK: true;
   OLDEST_DELAY: false;
@@ -134,6 +135,18 @@ begin
   return e.held & (e.done | ready(e));
 end;
 
+function in_segment(p: part_t; b: bank_t; i: entry_t): boolean;
+begin
+  return segment[p].open & segment[p].bank = b & segment[p].entry = i;
+end;
+
+-- a done entry that cannot send its closing header would win every grant
+function candidate(p: part_t; b: bank_t; i: entry_t): boolean;
+begin
+  return eligible(entry[p][b][i]) & !in_segment(p, b, i)
+       & (!DONE_ROOM | !entry[p][b][i].done | out[p].count < OUT_WORDS);
+end;
+
 -- done entries need one header word and go first
 function rank(e: entry_r): time_t;
 begin
@@ -150,7 +163,7 @@ var
 begin
   best := -HALF;
   for i: entry_t do
-    if eligible(entry[p][b][i]) & rank(entry[p][b][i]) > best then
+    if candidate(p, b, i) & rank(entry[p][b][i]) > best then
       best := rank(entry[p][b][i]);
     endif;
   endfor;
@@ -160,7 +173,7 @@ end;
 -- greatest age over the banks, ties to the lowest bank
 function granted(p: part_t; b: bank_t; i: entry_t): boolean;
 begin
-  return eligible(entry[p][b][i])
+  return candidate(p, b, i)
        & rank(entry[p][b][i]) = best_rank(p, b)
        & forall c: bank_t do
            (c < b -> best_rank(p, c) < best_rank(p, b))
@@ -168,9 +181,19 @@ begin
          endforall;
 end;
 
-function in_segment(p: part_t; b: bank_t; i: entry_t): boolean;
+-- room for the closing header alone, or for a header and the first word
+function start_room(p: part_t; e: entry_r): boolean;
 begin
-  return segment[p].open & segment[p].bank = b & segment[p].entry = i;
+  return out[p].count + (e.done ? 1 : 2) <= OUT_WORDS;
+end;
+
+-- a closing packet that has room goes out within the time step
+function closing_due(p: part_t): boolean;
+begin
+  return !segment[p].open
+       & exists b: bank_t do exists i: entry_t do
+           granted(p, b, i) & entry[p][b][i].done & start_room(p, entry[p][b][i])
+         endexists endexists;
 end;
 
 -- count the trigger being parked as held, because tag_oldest would step
@@ -382,13 +405,24 @@ end;
 
 -- channelizer, one time step
 rule "write"
-  true
+  forall p: part_t do !closing_due(p) endforall
 ==>
+var
+  pick: array [part_t] of array [bank_t] of array [entry_t] of boolean;
 begin
+  -- the sequencer picks at least once in a step, and a picked overrun entry
+  -- is skipped whether or not it can start
   for p: part_t do
     for b: bank_t do
       for i: entry_t do
-        if SKIP_WAITING & !in_segment(p, b, i) & overrun(entry[p][b][i]) then
+        pick[p][b][i] := SKIP_WAITING & granted(p, b, i) & overrun(entry[p][b][i]);
+      endfor;
+    endfor;
+  endfor;
+  for p: part_t do
+    for b: bank_t do
+      for i: entry_t do
+        if pick[p][b][i] then
           skip(entry[p][b][i]);
         endif;
       endfor;
@@ -530,7 +564,7 @@ ruleset p: part_t do
   ruleset b: bank_t do
     ruleset i: entry_t do
       rule "start segment"
-        !segment[p].open & out[p].count + 2 <= OUT_WORDS & granted(p, b, i)
+        !segment[p].open & granted(p, b, i) & start_room(p, entry[p][b][i])
       ==>
       begin
         alias e: entry[p][b][i] do

@@ -6,14 +6,14 @@ written. The message model (``parking_messages.m``) follows commands, parking en
 the top's dispatch, the write path, the parking store, the sequencer and the drain, one message at a time. The
 pipeline model (``grant_pipeline.m``) follows one partition cycle by cycle, from the grant register to the output
 buffer. Both are explicit-state models checked with rumur, and every error trace is a counterexample to the
-protocol as modelled. The rules that follow from them are proposed for Interface, section Parking entries and
-reads, and listed below under Proposed contract changes.
+protocol as modelled. The rules that follow from them are stated in Interface, section Parking entries and reads,
+and listed below under Contract changes.
 
 Running the models
 ------------------
 
 ``make model`` calls ``make -C model``, which generates the C verifier of each model with rumur, compiles it with
-``gcc -O2 -mcx16`` and runs it on two threads. Generated C, binaries and logs go to ``build/model/``. A model fails
+``gcc -O2 -mcx16`` and runs it on four threads. Generated C, binaries and logs go to ``build/model/``. A model fails
 on an error trace, on a run longer than 300 s, and when rumur or the compiler is missing. The run is not part of
 CI. Deadlock is checked with invariants, because a rumur liveness property did not finish at these sizes.
 
@@ -33,13 +33,20 @@ is empty) and reads windows in segments. Each segment is a header and up to ``SE
 takes whole packets from the partition streams in any order. The channelizer writes one time step into every bank
 at once.
 
+The sequencer picks its partition's grant at least once in every time step, so the write rule first skips every
+granted overrun entry outside the open segment, whether or not a segment could start on it. A done entry is granted
+only while the output buffer has room for its closing header, and a closing packet that has that room is sent
+before the next time step. A waiting entry can then be picked some steps after it is overrun, so the write pointer
+has five bits. Half its range, 16 steps, lets an entry be picked late without a false error and still shows a wait
+without limit.
+
 ====================  ===================  =====================================
 Quantity              Model                Block
 ====================  ===================  =====================================
 Partitions            2                    4
 Banks per partition   2                    4
 Entries per bank      2                    ``N_PARK/4``
-Write pointer         4 bits               24 bits
+Write pointer         5 bits               24 bits
 Ring, guard           4 words, 1 word      512 words, 8 words
 Segment               2 words              64 words
 Span                  1 or 2 words         margins plus the dispersion sweep
@@ -51,9 +58,10 @@ Tags, spare           4, 1                 4096, 64
 
 A span is parked in one of four shapes relative to the write pointer: partly overwritten, half written, ahead, and
 at least a quarter of the pointer range ahead (lost whole). The full size does not finish in five minutes, so the
-model is run twice. The first run has two partitions with one entry per bank, and the second has one partition
-with two entries per bank and a late copy of tag_oldest at the top. Each collision of the protocol lies in one of
-the two runs, but two partitions that each hold two windows in one bank are never checked together.
+model is run twice. The first run has two partitions with one entry per bank and a pointer of four bits, and the
+second has one partition with two entries per bank and a late copy of tag_oldest at the top. Each collision of the
+protocol lies in one of the two runs, but two partitions that each hold two windows in one bank are never checked
+together.
 
 The model checks these properties:
 
@@ -66,10 +74,12 @@ The model checks these properties:
 - Deadlock. In every reachable state some unit can move, or every held entry waits for words not yet written.
 - Pointer range. No waiting entry grows older than half the pointer range.
 
-The message model leaves out continuations and the merge history, configuration writes (which use a command credit
-like a trigger whose spans are all empty), time sync, resets, the link side and the staging FIFO. Messages take one
-step, credits return in the step that frees them (a later return only holds the top back), and the first run reads
-tag_oldest without delay, which the second run and the step-back assertion justify. Lost counts and the first and
+The message model leaves out continuations and the merge history, the sequencer's picks beyond one per time step,
+configuration writes (which use a command credit like a trigger whose spans are all empty), time sync, resets, the
+link side and the staging FIFO. Messages take one step, credits return in the step that frees them (a later return
+only holds the top back), and the first run reads tag_oldest without delay, which the second run and the step-back
+assertion justify. Because a closing packet that has room is sent within the time step, the model cannot hold the
+case of done entries that keep coming, which the pipeline model finds. Lost counts and the first and
 overrun flags are checked in the pipeline model.
 
 Pipeline model
@@ -90,6 +100,10 @@ t+3    address register at the SRAM pins, SRAM access at the end of the cycle
 t+4    DOUT register, word written into the output buffer at the end of the cycle
 =====  ===========================================================================================
 
+The sequencer picks the greatest grant of the registers in every cycle. A picked overrun entry that does not start
+is skipped all the same, except in a cycle in which the open segment ends, and a done entry is granted only while
+the output buffer has room for one word.
+
 A channelizer word sits in the input register for one cycle and in the pin register for the next, and is written
 into the SRAM at the end of that cycle, when the write pointer also moves. A read issued while the input register
 holds a word for the same bank would meet that write at the SRAM, so the segment pauses for that cycle. A segment
@@ -109,6 +123,7 @@ Span                1 to 3 words
 Time step           4 cycles
 Read credits        2
 Output buffer       3 words
+Triggers            2 after reset
 ==================  ===================
 
 A ring of 8 words with a guard of 2 and 3-word segments ran past five minutes (over 15 million states), so the
@@ -117,7 +132,9 @@ issue to the SRAM with one write to a bank every four cycles, so the guard is ch
 the same span in both banks, one trigger at most in each time step, in one of three shapes: three words starting
 two steps behind the write pointer (two ready, one ahead), two words starting three steps behind (one lost), and a
 span a quarter of the pointer range ahead. Two triggers in successive steps give two entries of one bank whose ages
-differ by one, the case of design review finding O1.
+differ by one, the case of design review finding O1. The model parks at most two triggers after reset. With three
+it ran past five minutes (over 22 million states), and without a bound it holds the case of the last finding below,
+in which triggers keep coming. No entry is therefore parked again after it is freed.
 
 The pipeline model checks these properties:
 
@@ -129,22 +146,25 @@ The pipeline model checks these properties:
 - Ownership. A segment starts only on an eligible entry, and the output buffer never overflows.
 - Deadlock. While the top has room and the partition has work, the sequencer is never idle for four cycles in a
   row, and an open packet always has more words coming.
+- Pointer range. No waiting entry grows older than half the pointer range.
 
 The pipeline model leaves out the top, the tags, more than two banks and different spans in the banks of one
-trigger. It spends one cycle on the header and one on the end of every segment, which gives about 14.8 words in 16
-cycles with 64-word segments and one write in 16 cycles. The RTL has to overlap the end of a segment with the start
-of the next to reach 15 words in 16 cycles, and that overlap, in which the grant register has not yet seen the last
-read, is not checked.
+trigger. It picks in every cycle, while the RTL registers its pick twice and then voids two picks after every start
+or skip, so one entry in four cycles at most is started or skipped there. It spends one cycle on the header and one
+on the end of every segment, which gives about 14.8 words in 16 cycles with 64-word segments and one write in 16
+cycles. The RTL has to overlap the end of a segment with the start of the next to reach 15 words in 16 cycles, and
+that overlap, in which the grant register has not yet seen the last read, is not checked.
 
 Decisions
 ---------
 
 The models fix these rules, which Interface does not settle.
 
-- A waiting entry that is overrun is skipped at once by the parking store (one entry per bank per cycle, the
-  overrun entry of greatest age outside the open segment), not only when a segment starts on it.
+- An overrun entry that the sequencer picks is skipped whether or not a segment starts on it, for any reason that it
+  cannot start. No time is set for the skip.
 - An entry with no word left to read (read to its end, skipped to its end, or a span lost whole) stays held until
-  its closing packet is written. It is granted ahead of every entry with words, because it needs one word.
+  its closing packet is written. It is granted ahead of every entry with words, because it needs one word, but only
+  while the output buffer has room for that word.
 - The final flag is set only on the closing packet, a header-only packet that ends every window. It carries the
   final lost count and, in bits 23:0, the end of the span.
 - The overrun flag is set when words of the window were lost since its previous packet.
@@ -168,8 +188,25 @@ brings it back when set to false is given in parentheses. Sizes are those of the
 **Waiting entries wrap (SKIP_WAITING).** An overrun entry is skipped only when a segment starts on it. While the
 capture output is stalled, no segment starts, and the entry ages without limit. After 2^23 time steps (1.34 s) its
 age wraps and it looks 2^23 steps ahead. It is then read about 1.3 s later, with words of a later epoch and no
-overrun flag. The trace parks a partly overwritten span and writes until the age wraps. The parking store must
-therefore skip waiting overrun entries, and an entry with nothing left waits as a done entry whose age is not used.
+overrun flag. The trace parks a partly overwritten span and writes until the age wraps. The sequencer must
+therefore skip every overrun entry that it picks and cannot start, and an entry with nothing left waits as a done
+entry whose age is not used. Release 1.0 also skipped an entry picked behind an open segment, which does not help
+while the output is stalled and no segment is open.
+
+**Done entry holds the grant (DONE_ROOM).** With the skip on every pick, a done entry still wins its bank's grant
+and the sequencer's pick while the output buffer is full, because it ranks above every entry with words, yet it
+cannot send its closing header. No other entry is picked, so no overrun entry is skipped, and the ages wrap as in
+the finding above. An entry skipped to the end of its span during the stall becomes such a done entry. A done entry
+is therefore granted only while the output buffer has room for one word.
+
+**Done entries that keep coming (TRIGGER_BOUND).** With both rules above, a done entry still ranks above every entry
+with words while the output buffer has room. In the trace a span lost whole is parked in both banks in every time
+step, and the top returns credits about as fast as the closing headers leave, so a done entry is granted at every
+pick and a partly read window of bank 0 is never picked again until its age wraps. The RTL orders its grants in the
+same way, so it does not bound the age of a waiting entry while windows with nothing left to read arrive, without a
+break, at least as fast as the partition sends their closing headers. This is left open, and Interface, section
+Parking entries and reads, states it. The pipeline model therefore bounds the triggers after reset, and the trace
+came from a copy with one read credit and no bound.
 
 **Final flag on a cut segment (CLOSE_PACKET).** The header of a segment that should end the window carries the
 final flag, but the segment can still stop short. The trace starts a final segment of two written words, stalls the
@@ -203,14 +240,15 @@ and a segment that ends before its first read gives an empty segment.
 header into the output buffer before the last data word of the previous segment, which left DOUT in the same cycle.
 The drain then saw a header inside an open packet. The fix is the ordering rule above.
 
-Proposed contract changes
--------------------------
+Contract changes
+----------------
 
-Interface, section Parking entries and reads, would read as follows, in addition to what it states now.
+These rules are stated in Interface, section Parking entries and reads.
 
-- The parking store skips every overrun entry outside the open segment before the next write to its bank, so no
-  waiting entry is ever more than 504 steps old. An entry with nothing left to read is granted first, whatever its
-  age.
+- An overrun entry that is picked and cannot start is skipped without a packet. An entry with nothing left to read
+  is granted first, whatever its age, but only while the output buffer has room for one word. No time is set for the
+  skip, so a waiting entry can age past the guard, and the words beyond it are counted lost. While done entries keep
+  coming as fast as their closing headers leave, the age of a waiting entry is not bounded.
 - A segment starts only on an entry that is eligible in the cycle in which the segment starts.
 - The newest word of an open segment, the header included, is held back until the next read is issued or the
   segment ends. A segment that ends before its first read is a header-only packet with rd_last.
@@ -222,20 +260,37 @@ Interface, section Parking entries and reads, would read as follows, in addition
 Results of the last run
 -----------------------
 
-The figures below are from the last ``make model``, run on two threads after ``make -C model clean``. No run found
-an error.
+The figures below are from the last ``make model``, run on four threads from an empty build folder. No run found an
+error, and the whole ``make model`` took 6 min 4 s.
 
 ==============================================  ===========  ============  ======
 Run                                             States       Rules fired   Time
 ==============================================  ===========  ============  ======
-Messages, two partitions, one entry per bank    3,961,212    18,593,962    124 s
-Messages, one partition, two entries per bank   3,374,482    12,015,354    79 s
-Pipeline                                        6,500,699    17,200,436    141 s
+Messages, two partitions, one entry per bank    8,109,963    36,625,933    180 s
+Messages, one partition, two entries per bank   5,767,906    19,520,702    134 s
+Pipeline, two triggers                          3,154,134    7,654,236     24 s
 ==============================================  ===========  ============  ======
 
-The whole ``make model`` took 6 min 16 s. The counterexamples were reproduced with the switches set as in each
-finding, in copies of the models under ``build/model/`` and in the run with one partition. The tag reuse with a late
-copy of tag_oldest took 67 s (1,833,318 states), and every other trace came within a second.
+The counterexamples of the two rules of release 1.1 were reproduced in copies of the models with one switch set to
+false, each through ``make -C model``, which stopped with ``model grant_pipeline failed`` (or the name of the
+message run) and an error exit. Every trace ends with ``entry waited until its age wrapped``. The length counts
+rules fired, which are cycles in the pipeline model.
+
+==============================  ==============================  ==========  ===========  ======
+Switch set to false             Run                             Length      States       Time
+==============================  ==============================  ==========  ===========  ======
+SKIP_WAITING                    Pipeline                        31 cycles   43,410       0 s
+SKIP_WAITING                    Messages, two partitions        9 rules     8,219        0 s
+SKIP_WAITING                    Messages, one partition         16 rules    271,716      4 s
+DONE_ROOM                       Pipeline                        35 cycles   63,054       1 s
+DONE_ROOM                       Messages, two partitions        12 rules    107,333      2 s
+DONE_ROOM                       Messages, one partition         20 rules    3,007,003    57 s
+TRIGGER_BOUND, one read credit  Pipeline                        39 cycles   30,210,921   450 s
+==============================  ==============================  ==========  ===========  ======
+
+The last run took 450 s on two threads with a time limit raised for it. The counterexamples of the other findings
+were not run again with this version of the models. With the version before it, each came within a second, apart
+from the tag reuse with a late copy of tag_oldest (67 s, 1,833,318 states).
 
 Cases for the testbenches
 -------------------------
@@ -276,3 +331,12 @@ at full rate unless a case says otherwise, and every packet is compared with the
 10. Ages one apart. Park two windows in bank 0 with starts one step apart (ages 300 and 299) and spans of 200 steps.
     Every packet holds consecutive time steps of one window, and every segment starts on the window whose next word
     is older at that time.
+11. Closing order after a stall. Fill the output buffer as in case 1, wait until no segment is open, then park a
+    trigger whose spans have all passed the guard by the end of a stall of 2,000 time steps, the oldest in bank 3
+    and the youngest in bank 0. Once credits return, the four windows close with header-only packets in bank order
+    0 to 3, because each was skipped to its end during the stall and done entries of equal rank go to the lower
+    bank. A skip that waits for a segment start, or a done entry granted without room, closes them in another
+    order.
+12. Done entries that keep coming. Keep one window waiting while triggers whose spans are lost whole arrive at least
+    as fast as the partition sends their closing headers, for 2^23 + 1,000 time steps, then stop them. The waiting
+    window must close with its lost count. The RTL of release 1.1 is expected to fail this case, and it has no run.

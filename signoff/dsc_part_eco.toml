@@ -71,14 +71,15 @@ names = ["tc_data[24]", "tc_data[25]", "tc_data[26]", "tc_data[27]", "tc_data[28
 reason = "bits 28:24 of the partition command word are reserved in every command type"
 
 # the design description lists the twelve runs that the bench may hold, so these runs count for coverage and
-# mutants alone, and tags_cycle, close_behind and empty_segment, protocol counterexample cases 4, 9 and 7, come
-# with release 1.1's bench patches
+# mutants alone, and tags_cycle, close_behind, empty_segment and closing_order, protocol counterexample cases 4, 9,
+# 7 and 11, come with release 1.1's bench patches
 [[extra_bench]]
 top = "dsc_part_tb"
 files = ["build/eco/src/tb/dsc_ref_pkg.sv", "build/eco/src/tb/dsc_part_tb.sv"]
 inc = ["build/eco/src/rtl"]
 timescale = "1ns/1ps"
-plusargs = ["+test=guard_start +part=0", "+test=tags_cycle +part=1", "+test=close_behind +part=2", "+test=empty_segment +part=3"]
+plusargs = ["+test=guard_start +part=0", "+test=tags_cycle +part=1", "+test=close_behind +part=2", "+test=empty_segment +part=3",
+            "+test=closing_order +part=1"]
 
 # release 1.1 changes release 1.0's routed partition in two stages: a diode beside the input cell of twelve
 # partition inputs, in place of fill, and the long-stall fix, whose changed registers take the cones of the patched

@@ -121,6 +121,15 @@ inc = ["build/eco/src/rtl"]
 timescale = "1ns/1ps"
 plusargs = ["+test=merge_chain"]
 
+# the top bench never holds its output long enough to reach the partition's skip and grant rules of release 1.1,
+# so the partition bench's run for them (protocol counterexample case 11) counts for the top's mutants too
+[[extra_bench]]
+top = "dsc_part_tb"
+files = ["build/eco/src/tb/dsc_ref_pkg.sv", "build/eco/src/tb/dsc_part_tb.sv"]
+inc = ["build/eco/src/rtl"]
+timescale = "1ns/1ps"
+plusargs = ["+test=closing_order +part=1"]
+
 # release 1.1 keeps release 1.0's routed top whole: its DEF is copied unchanged, so the frozen table, which refuses
 # a start equal to the final layout, starts from release 1.0's routed netlist
 [frozen]

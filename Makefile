@@ -173,6 +173,7 @@ EARLY_VIEWS := $(PART)/early_views/dsc_part.lef $(PART)/early_views/dsc_part_slo
   $(PART)/early_views/dsc_part_typ.lib $(PART)/early_views/dsc_part_fast.lib
 
 include eco/eco.mk
+include formal/formal.mk
 
 place: $(PART)/pnr/3_place.odb $(TOP)/pnr/3_place.odb
 views: $(PART_VIEWS)

@@ -3,10 +3,9 @@ Design review
 
 The architecture was reviewed against the requirements before design work began, and again after the first
 fixes. Every finding below was shown with a concrete failing case. The architecture was changed for each finding of
-those two rounds (O, L, B and R). Rows P1 and P2 were found later, while the benches were written and the mutants
+those two rounds (O, L, B and R). Rows P1 to P3 were found later, while the benches were written and the mutants
 run, and rows C1 to C5 are the items left open by the last sign-off runs, which closure runs 11 and later address.
-Rows C6 and C7 were found after release 1.0, by the stricter antenna deck and by the protocol models' long-stall
-case.
+Rows C6 to C8 were found after release 1.0, by the stricter antenna deck and by the protocol models.
 The specification and the interface document describe the design after these changes.
 
 Severity is high where data is lost, corrupted or misfiled, or a target of the requirements cannot be met. It is
@@ -213,7 +212,20 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
      - low
      - None needed. The mutant is listed as a survivor that no test can catch.
      - Mutant run of the top bench in the sign-off of run 10, where it stays the one survivor
-       (rtl/part/dsc_part.v:34, u_part3.part[0] stuck at 1).
+       (rtl/part/dsc_part.v:34, u_part3.part[0] stuck at 1). ``make equiv-mutants`` proves that it changes no
+       output, with part_id held at 3 (run 15).
+   * - P3
+     - Found in the mutant runs. ``start_sent`` stuck at 0 in the logic of ``wb_first``
+       (rtl/part/dsc_sequencer.v:349) acts only in a cycle with a stage write-back, a started read and the first
+       flag. That needs a segment that starts with reads on a plan of no words, which by reasoning no parked entry
+       can reach, since every span holds 1 to 2^23 - 1 steps and every write-back keeps the next step before the
+       end or marks the entry done.
+     - low
+     - None needed if the reasoning holds. The mutant is listed as a survivor that no test can catch.
+     - Not proved. The equivalence proof of the partition is undecided after 772 s (run 15) and after 724 s with
+       test_mode held at 0. A property proof passes for the span bound, and its induction for the parking store
+       and the sequencer is still undecided after 39 minutes on both releases' RTL (run 17, ``make
+       equiv-mutants``). Listed in ``signoff/pending``.
    * - C1
      - Clock trunk nets off the Metal4 and Metal5 double-width rule: 8 of 423 in the partition and 13 of 350 at
        the top (run 10, ``make own-clock-trunks``). clknet_1_0_0_clk_link has 3.65 um of Metal5 at single width,
@@ -291,9 +303,22 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
        that is picked while no segment is open and the output buffer has no room neither starts nor is skipped, so
        its age wraps, which breaks the interface's rule that a waiting entry never ages past the guard.
      - high
-     - Not fixed in release 1.1. Two changes pass in simulation: the sequencer skips every picked overrun entry
-       that does not start, and a done entry is granted only while the output buffer has room, since it would
-       otherwise win every grant with the buffer full (run 14, ``eco/proposed``). They need a functional ECO of
-       the routed partition.
-     - Partition bench run long_stall (``make sim-long-stall``, outside CI): fails on the released RTL at cycle
-       134,302,477 (run 14). Listed in ``signoff/pending``.
+     - Fixed in release 1.1 by a functional ECO of the routed partition (run 17): the sequencer skips every
+       picked overrun entry that does not start, and a done entry is granted only while the output buffer has
+       room, since it would otherwise win every grant with the buffer full (Interface document, section "Parking
+       entries and reads"). Release 1.0 keeps the fault, and must not see a capture output stall of 1.34 s or
+       more.
+     - Partition bench run long_stall (``make sim-long-stall``, outside CI): fails on release 1.0's RTL at cycle
+       134,302,477 (run 14) and passes on release 1.1's (run 17). Run closing_order (protocol case 11), an extra
+       bench of both ECO sign-off configurations: passes on release 1.1's RTL and fails on release 1.0's skip
+       rule, on ``room`` tied to 1 and on the top's survivor of the new skip term (run 17).
+   * - C8
+     - Protocol models, after release 1.1's rules were added: a done entry still ranks above every entry with words
+       while the output buffer has room. If windows with nothing left to read keep arriving at least as fast as
+       their closing headers leave (in the trace a span lost whole in both banks every time step), a waiting
+       entry is never picked and its age wraps (39 cycles, 30,210,921 states).
+     - medium
+     - Not fixed. The Interface document states the limit: such a stream must not last 2^23 time steps (1.34 s)
+       or more. It holds for both releases.
+     - Protocol case 12 has no bench run, and no RTL run has shown the fault. The pipeline model parks at most
+       two triggers after reset because of it (Protocol models, section Findings).

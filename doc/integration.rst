@@ -8,12 +8,14 @@ commit of each run's flow. Run 12 is the signed-off layout of both levels of rel
 of review finding P1. The partition's layout in run 12 is that of run 10 but for the repair of one clock trunk net,
 so the figures of the partition's abstract still name run 10.
 
-Release 1.1 (run 16) is an ECO on run 12's layouts and is what ``make handoff`` delivers. It adds an antenna diode
-beside the input cell of twelve partition inputs (``cw_data`` bits 8, 13, 16 to 18, 20, 26, 28, 30, 37 and 56,
-and ``scan_in[1]``) and reroutes those nets and one neighbour. No logic cell is added, moved or resized, the
-pins and outline are unchanged, and the top's routed database is release 1.0's, with the new partition merged
-into its GDS. The partition's timing moves by less than 1 ps, so the figures of run 12 below stand for release 1.1
-unless a row names run 16.
+Release 1.1 (runs 16 and 17) is an ECO on run 12's layouts and is what ``make handoff`` delivers. Its first stage
+adds an antenna diode beside the input cell of twelve partition inputs (``cw_data`` bits 8, 13, 16 to 18, 20, 26,
+28, 30, 37 and 56, and ``scan_in[1]``) and reroutes those nets and one neighbour. Its second stage is the
+long-stall fix (design review C7): the changed registers' cones from the patched RTL's synthesis replace the old
+ones in the routed partition, 1,110 cells added and 783 removed, with no cell that stays moved or resized and no
+register added, so the scan chains are those of release 1.0. The pins and outline are unchanged, and the top's
+routed database is release 1.0's, with the new partition merged into its GDS and timed from its new views. The
+figures of run 12 below stand for release 1.1 unless a row names run 16 or 17.
 
 Views
 -----
@@ -344,13 +346,20 @@ First read of a segment                 the issue cycle is specified (Interface 
 Equivalence                             each level's final routed netlist is proved equal to its RTL with scan
                                         off (``make equiv-final``, ``make equiv-eco-final``), which covers the
                                         122 partition points that the sign-off's RTL check leaves to random
-                                        runs. Mutant dsc_sequencer.v:349 is neither caught nor proved (run 15).
-Long output stall                       protocol models' case 1 fails on the released RTL (run 14, design
-                                        review C7): with rd_ready withheld and every read credit used for 2^23
-                                        time steps (1.34 s) or more, a parked window's age wraps and the window
-                                        is not closed when credits return. Until a functional ECO fixes the
-                                        sequencer's skip, the parent must not stall the capture output that
-                                        long. The run stays in as a listed miss.
+                                        runs. Release 1.1's partition is proved against the patched RTL (run
+                                        17). Mutant dsc_sequencer.v:349 is neither caught nor proved (design
+                                        review P3).
+Long output stall                       release 1.0 only: with rd_ready withheld and every read credit used for
+                                        2^23 time steps (1.34 s) or more, a parked window's age wraps and the
+                                        window is not closed when credits return (design review C7), so the
+                                        parent must not stall release 1.0's capture output that long. Release
+                                        1.1 skips waiting entries during the stall and passes the bench run
+                                        long_stall (run 17).
+Stream of windows with nothing to read  both releases: while windows with nothing left to read (spans lost
+                                        whole) arrive at least as fast as their closing headers leave, a waiting
+                                        window is never picked. Such a stream must not last 1.34 s or more (Interface
+                                        document, section "Parking entries and reads", design review C8). No
+                                        RTL run has shown it.
 Liberty views                           the aged views of run 12's models pass the hand-off's Liberty derate check
                                         at every corner of both levels. Their checks are aged against the
                                         largest clock insertion, which over-tightens a check by up to 0.06 times

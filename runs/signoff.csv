@@ -19,18 +19,18 @@ dsc_part_eco,bench_part_credit_latency,3
 dsc_part_eco,bench_part_free_latency,5
 dsc_part_eco,bench_part_header_latency,10
 dsc_part_eco,bench_part_read_pct,93.9
-dsc_part_eco,cell_area_um2,578443
+dsc_part_eco,cell_area_um2,580916
 dsc_part_eco,core_area_um2,2.28088e+06
 dsc_part_eco,die_area_um2,2.3197e+06
 dsc_part_eco,excepted_endpoints,0
 dsc_part_eco,exceptions,4
-dsc_part_eco,hold_slack_ns,0.070168
+dsc_part_eco,hold_slack_ns,0.073255
 dsc_part_eco,period_ns,8.695
-dsc_part_eco,power_mw,8.80791
-dsc_part_eco,setup_slack_ns,0.34571
-dsc_part_eco,synth_cells,24887
+dsc_part_eco,power_mw,8.82053
+dsc_part_eco,setup_slack_ns,0.285918
+dsc_part_eco,synth_cells,24913
 dsc_part_eco,timed_endpoints,18712
-dsc_part_eco,wire_length_um,1.821e+06
+dsc_part_eco,wire_length_um,1.89091e+06
 dsc_top,bench_drain_pct,100
 dsc_top,cell_area_um2,453384
 dsc_top,core_area_um2,1.06321e+07

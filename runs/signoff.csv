@@ -54,7 +54,7 @@ dsc_top_eco,exceptions,13
 dsc_top_eco,hold_slack_ns,0.076522
 dsc_top_eco,max_delays_ns,8
 dsc_top_eco,period_ns,8.695
-dsc_top_eco,power_mw,57.4627
+dsc_top_eco,power_mw,57.5132
 dsc_top_eco,setup_slack_ns,1.38454
 dsc_top_eco,synth_cells,10922
 dsc_top_eco,timed_endpoints,19283

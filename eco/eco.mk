@@ -5,7 +5,7 @@ TOP_ECO := $(BUILD)/dsc_top_eco
 ECO_SRC := $(BUILD)/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco-src eco-layout
+.PHONY: eco-src eco-layout images-eco
 eco-src: $(ECO_SRC)/applied
 eco-layout: $(PART_ECO)/final/final.gds $(TOP_ECO)/final/final.gds
 
@@ -56,6 +56,15 @@ $(PART_ECO)/final/final.gds: $(PART_ECO)/final/final.odb scripts/def2gds.py
 	  --lef $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_LEFS) \
 	  --gds $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_GDS) > $(PART_ECO)/final/gds.log 2>&1 \
 	  || { cat $(PART_ECO)/final/gds.log; exit 1; }
+
+# the partition after the ECO, with the cells that the long-stall fix added highlighted
+$(PART_ECO)/pictures/8_logic.png: $(PART_ECO)/pnr/8_logic.odb scripts/layout_image.tcl
+	@mkdir -p $(@D)
+	env QT_QPA_PLATFORM=offscreen DEF=$(PART_ECO)/pnr/8_logic.def IMAGE=$@ WIDTH=800 HIGHLIGHT='eco_logic*' \
+	  openroad -gui -exit scripts/layout_image.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+images-eco: $(PART_ECO)/pictures/8_logic.png
+	@mkdir -p doc/images
+	cp $< doc/images/dsc_part_eco.png
 
 $(eval $(call part_views,$(PART_ECO)/views,$(PART_ECO)/final,final,$(PART_ECO)/final/final.spef))
 PART_ECO_VIEWS := $(PART_ECO)/views/dsc_part.lef $(PART_ECO)/views/dsc_part_slow.lib \

@@ -16,6 +16,13 @@ gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
+# cells of one name pattern, such as an ECO's, stand out in the first highlight colour over the cell outlines,
+# with the wires hidden
+if {[info exists ::env(HIGHLIGHT)]} {
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  select -type Inst -name $::env(HIGHLIGHT) -highlight 0
+}
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \

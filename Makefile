@@ -274,7 +274,7 @@ HANDOFF_SDC := $(foreach level,dsc_part dsc_top,$(foreach mode,func shift,$(fore
   $(BUILD)/$(level)_eco/views/$(level).$(mode).$(CORNER_$(corner)).sdc)))
 TOP_ECO_VIEWS := $(TOP_ECO)/views/dsc_top.lef $(TOP_ECO)/views/dsc_top_slow.lib $(TOP_ECO)/views/dsc_top_typ.lib \
   $(TOP_ECO)/views/dsc_top_fast.lib
-HANDOFF_RELEASE := release 1.1, the ECO of release 1.0 (commit 29026c6) that adds antenna diodes on partition inputs
+HANDOFF_RELEASE := release 1.1, the ECO of release 1.0 (commit 29026c6) that adds antenna diodes on partition inputs and the partition's long-stall fix
 
 # every view is made and checked before the first failure is reported, so that one run lists all that is missing
 HANDOFF := $(BUILD)/handoff

@@ -130,6 +130,34 @@ The top's sign-off of ``signoff/dsc_top_eco.toml`` (``--record``) passes every c
 views and GDS. Setup is +1.385 ns and hold +0.077 ns as in run 12, and power 57.513 mW (57.463 mW in run 16), with
 each partition at 8.821 mW. Its LVS and DRC take the partition as the black box that passed at its own level.
 
+The project's own checks on the ECO's layouts (``make own-checks-eco``) pass. The clock trunks are as in run 16
+(423 and 365 nets on the rule), and flat timing of the top with the four partitions' netlists and extractions
+gives:
+
+.. code-block:: text
+
+   FLAT TIMING PASS at slow: clk_core skew 0.614 insertion 3.311 ns over 21431 pins, 17832 in the partitions; clk_link skew 0.184 insertion 1.287 ns over 665 pins, 0 in the partitions; setup 0.285 hold 0.265 ns
+   FLAT TIMING PASS at typ: clk_core skew 0.406 insertion 2.045 ns over 21431 pins, 17832 in the partitions; clk_link skew 0.115 insertion 0.774 ns over 665 pins, 0 in the partitions; setup 2.153 hold 0.187 ns
+   FLAT TIMING PASS at fast: clk_core skew 0.311 insertion 1.426 ns over 21431 pins, 17832 in the partitions; clk_link skew 0.086 insertion 0.519 ns over 665 pins, 0 in the partitions; setup 2.482 hold 0.073 ns
+
+In the sign-off's release mode the partition's ECO passes too (31 checks, record 18 of 18, 29 minutes):
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dsc_part_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The top's ECO passes in release mode as well (32 checks, record 16 of 16, 16 minutes), with the survivor
+``dsc_sequencer.v:284`` still listed among the control mutants:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dsc_top_eco: 32 passed; not applicable: rebuilt, faults
+
+``make handoff`` writes release 1.1's views, and the manifest names the long-stall fix. The test command
+(``.ci/run`` on a clean clone of cfe35ff with an empty home folder) passed 12 of 12 checks in 40 minutes.
+
 Simulation
 ----------
 

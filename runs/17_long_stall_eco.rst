@@ -72,6 +72,10 @@ drives 24 pointer muxes through an ``sg13g2_inv_1`` with 73 fF at 0.46 ns and an
 takes the extraction's maximum RC at 1.12 times nominal. The stage now repairs to a 0.45 ns margin in both
 rounds, and the sign-off passes.
 
+The patch and the stage repeat exactly. Two runs of the cone patch gave the same patch and counterexamples, and
+the stage gave the same DEF at 4 and at 8 threads (``8_logic.def`` 1e63c293). Release 1.1's GDS files are
+315f07d9 (partition) and 7eb09366 (top), by MD5.
+
 .. image:: ../doc/images/dsc_part_eco.png
    :width: 480
 

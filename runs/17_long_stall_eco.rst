@@ -159,6 +159,15 @@ The top's ECO passes in release mode as well (32 checks, record 16 of 16, 16 min
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS dsc_top_eco: 32 passed; not applicable: rebuilt, faults
 
+The kit's DRC deck (``run_drc.py``, main rules, with the FEOL tables, density and the extra rules left out, three
+processes) ran over the merged top GDS of release 1.1 in 2,749 s. As in run 16, its only markers are the 16,384
+``metal1_pin_Offgrid`` vertices inside the kit's 512x64 SRAM macros:
+
+.. code-block:: text
+
+   Violated rules are : {'metal1_pin_Offgrid'}
+   final_dsc_top_full.lyrdb: metal1_pin_Offgrid 16384
+
 ``make handoff`` writes release 1.1's views, and the manifest names the long-stall fix. The test command
 (``.ci/run`` on a clean clone of cfe35ff with an empty home folder) passed 12 of 12 checks in 40 minutes.
 
@@ -218,7 +227,7 @@ Not run or still open
 ---------------------
 
 - A clean checkout's whole ``make signoff`` and ``make handoff`` with this ECO, which takes over three hours.
-- The kit's main BEOL DRC over the merged top GDS was run on run 16's partition, not on this one. The sign-off's
-  DRC of the partition (all rules) and of the top (black box) pass.
+- The kit's extra DRC rules over the merged top GDS of release 1.1. The main BEOL rules were run (below), and the
+  sign-off's DRC of the partition (all rules) and of the top (black box) pass.
 - ``make equiv-mutants`` fails on the start_sent survivor.
 - Protocol case 12 has no run.

@@ -73,8 +73,9 @@ takes the extraction's maximum RC at 1.12 times nominal. The stage now repairs t
 rounds, and the sign-off passes.
 
 The patch and the stage repeat exactly. Two runs of the cone patch gave the same patch and counterexamples, and
-the stage gave the same DEF at 4 and at 8 threads (``8_logic.def`` 1e63c293). Release 1.1's GDS files are
-315f07d9 (partition) and 7eb09366 (top), by MD5.
+the stage gave the same DEF at 4 and at 8 threads (``8_logic.def`` 1e63c293 by MD5). Release 1.1's GDS files are
+3b451778 (partition) and 93a5baff (top) by SHA-256, and a clean clone of 9daeda4 with an empty build folder
+rebuilt both byte for byte with ``make eco-layout`` in 5 minutes at the default thread count.
 
 .. image:: ../doc/images/dsc_part_eco.png
    :width: 480

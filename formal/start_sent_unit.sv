@@ -172,7 +172,7 @@ module start_sent_unit (
   // start_sent clears the first flag of a stage write-back only in this case, which never occurs
   always @(*) begin
     if (checking) begin
-      assert (!(u_seq.wb_from_stage & u_seq.start_sent & u_seq.sa_first));
+      first_kept: assert (!(u_seq.wb_from_stage & u_seq.start_sent & u_seq.sa_first));
     end
   end
 

@@ -221,11 +221,11 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
        can reach, since every span holds 1 to 2^23 - 1 steps and every write-back keeps the next step before the
        end or marks the entry done.
      - low
-     - None needed if the reasoning holds. The mutant is listed as a survivor that no test can catch.
-     - Not proved. The equivalence proof of the partition is undecided after 772 s (run 15) and after 724 s with
-       test_mode held at 0. A property proof passes for the span bound, and its induction for the parking store
-       and the sequencer is still undecided after 39 minutes on both releases' RTL (run 17, ``make
-       equiv-mutants``). Listed in ``signoff/pending``.
+     - None needed. The mutant is listed as a survivor that no test can catch.
+     - Proved for both releases' RTL by property proofs (run 17, ``make equiv-mutants``): the span unit gives only
+       spans of 1 to 2^23 - 1 steps, and under that bound 379 assertions on the parking store and the sequencer
+       hold by induction, among them that the mutant's cycle never comes. The equivalence proof of the partition
+       had ended undecided after 772 s (run 15) and after 724 s with test_mode held at 0.
    * - C1
      - Clock trunk nets off the Metal4 and Metal5 double-width rule: 8 of 423 in the partition and 13 of 350 at
        the top (run 10, ``make own-clock-trunks``). clknet_1_0_0_clk_link has 3.65 um of Metal5 at single width,

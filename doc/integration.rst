@@ -347,8 +347,8 @@ Equivalence                             each level's final routed netlist is pro
                                         off (``make equiv-final``, ``make equiv-eco-final``), which covers the
                                         122 partition points that the sign-off's RTL check leaves to random
                                         runs. Release 1.1's partition is proved against the patched RTL (run
-                                        17). Mutant dsc_sequencer.v:349 is neither caught nor proved (design
-                                        review P3).
+                                        17). Mutant dsc_sequencer.v:349 is proved to change no output by
+                                        property proofs (run 17, design review P3).
 Long output stall                       release 1.0 only: with rd_ready withheld and every read credit used for
                                         2^23 time steps (1.34 s) or more, a parked window's age wraps and the
                                         window is not closed when credits return (design review C7), so the

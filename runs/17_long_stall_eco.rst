@@ -208,12 +208,30 @@ Mutant dsc_sequencer.v:349
 
 The mutant changes ``wb_first`` only in a cycle with a stage write-back, a started read and the first flag. That
 needs a segment that starts with reads on a plan of no words, which by reasoning from the RTL no parked entry
-reaches, so no bench run can catch it. The equivalence proof of the partition is undecided again with test_mode
-held at 0 as well (724 s, 900 s budget, 4 threads). A property proof with SymbiYosys (``formal/``, ``make
-equiv-mutants``) then tries to show that the cycle never comes. The span unit with every input free gives only
-spans of 1 to 2^23 - 1 steps (pass in about 1 s on both releases' RTL, and a copy without the empty test fails).
-The induction for the parking store and the sequencer under that bound is undecided after 39 minutes on both
-releases' RTL, so the mutant stays in ``signoff/pending`` (design review P3).
+reaches, so no bench run can catch it. The equivalence proof of the partition was undecided again with test_mode
+held at 0 as well (724 s, 900 s budget, 4 threads), so property proofs with SymbiYosys take its place (``formal/``,
+``make equiv-mutants``), on the released and on the patched RTL:
+
+- The span unit, with every input and both products free, gives only spans of 1 to 2^23 - 1 steps. It passes in
+  about 1 s, and a copy without its empty test fails.
+- The parking store and the sequencer, with every other input free and the span bound assumed, never reach the
+  mutant's cycle. The induction over all 379 assertions (the target and its helper invariants) was undecided after
+  39 minutes, and so were z3 (400 s) and abc pdr (202 of 380 properties after 16 minutes). Split into one run per
+  assertion, each helper run assumes every other assertion in the cycle before, and the target assumes the helpers
+  in its own cycle. Together the runs are one inductive invariant, with the base case checked in each. Each run
+  takes a few seconds, and all 379 pass on both RTLs (5 minutes 46 s with the equivalence proof of dsc_part.v:34,
+  6 runs at once).
+
+A plain one-cycle delay on the assumptions proved a false toy property, because the checker's preparation moves
+such an assumption back into the goal's cycle. Each delayed assumption therefore gets a skip gate, with which the
+false toy fails and a true one passes. The refusal test ``start-sent-selftest`` needs the span proof to fail on a
+span copy without its empty test, and the unit proof to fail when the span bound admits spans of no steps, where
+exactly the 16 entry-length assertions fail. ``signoff/pending`` is empty.
+
+.. code-block:: text
+
+   start_sent on the released RTL: 379 assertions proved
+   start_sent on the patched RTL: 379 assertions proved
 
 Protocol models
 ---------------
@@ -228,7 +246,8 @@ Not run or still open
 ---------------------
 
 - A clean checkout's whole ``make signoff`` and ``make handoff`` with this ECO, which takes over three hours.
-- The kit's extra DRC rules over the merged top GDS of release 1.1. The main BEOL rules were run (below), and the
+- The kit's extra DRC rules over the merged top GDS of release 1.1. The main BEOL rules were run (above), and the
   sign-off's DRC of the partition (all rules) and of the top (black box) pass.
-- ``make equiv-mutants`` fails on the start_sent survivor.
 - Protocol case 12 has no run.
+- The toy designs that showed the skip gate's need are not in the repository.
+- The top's own bench leaves the survivor dsc_sequencer.v:284, which only the extra bench closing_order catches.

@@ -62,7 +62,7 @@ start-sent-selftest: $(START_SENT_FORMAL)
 	cp formal/start_sent_span.sv formal/free_outputs.v tb/models/sg13g2_slgcp_1.v $(START_SENT_REFUSAL)
 	sed -e "s|@RTL@|$$(realpath rtl)|g" -e "s|@BUDGET@|600|" formal/start_sent_span.sby \
 	  > $(START_SENT_REFUSAL)/start_sent_span.sby
-	cd $(START_SENT_REFUSAL) && sby -f start_sent_span.sby > start_sent_span.log 2>&1; \
+	(cd $(START_SENT_REFUSAL) && sby -f start_sent_span.sby > start_sent_span.log 2>&1); \
 	  tail -n 2 $(START_SENT_REFUSAL)/start_sent_span.log
 	grep -q 'failed assertion' $(START_SENT_REFUSAL)/start_sent_span.log
 	! grep -q 'DONE (PASS' $(START_SENT_REFUSAL)/start_sent_span.log

@@ -226,7 +226,8 @@ A plain one-cycle delay on the assumptions proved a false toy property, because 
 such an assumption back into the goal's cycle. Each delayed assumption therefore gets a skip gate, with which the
 false toy fails and a true one passes. The refusal test ``start-sent-selftest`` needs the span proof to fail on a
 span copy without its empty test, and the unit proof to fail when the span bound admits spans of no steps, where
-exactly the 16 entry-length assertions fail. ``signoff/pending`` is empty.
+exactly the 16 entry-length assertions fail. ``make equiv-mutants-selftest`` passes (2 minutes 23 s for the
+start_sent part, after its span log was read from the project folder). ``signoff/pending`` is empty.
 
 .. code-block:: text
 

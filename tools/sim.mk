@@ -115,3 +115,31 @@ sim-long-stall: eco-src
 	  python3 -c "import json; print('\n'.join('$(LONG_STALL_SRC)/' + f for f in json.load(open('designs/dsc_part.json'))['files']))" && \
 	  printf '%s\n' $(LONG_STALL_SRC)/tb/dsc_ref_pkg.sv $(LONG_STALL_SRC)/tb/dsc_part_tb.sv; } > $(SIM_DIR)/long_stall.f
 	$(call sim_run,-f $(SIM_DIR)/long_stall.f --top dsc_part_tb +test=long_stall +part=1 $(LONG_STALL_ARGS),$(SIM_DIR)/long_stall.log,BENCH PASS)
+
+# protocol case 12 on the same sources: a partly read window waits while windows lost whole keep coming for
+# 2^23 + 1,000 time steps (about 1.3e8 cycles, 22 minutes), then must close with its lost count. Release 1.1 is
+# expected to fail it, so it stays out of CI and out of the sign-off configuration. The short run streams for
+# 4,000 steps and must pass
+DONE_STREAM_ARGS ?= +cycles=140000000
+DONE_STREAM_SHORT_ARGS ?= +stream_steps=4000 +cycles=300000
+
+# $(call done_stream_run,ARGUMENTS,NAME): passes on the testbench's verdict, and shows the stream's figures
+define done_stream_run
+@mkdir -p $(SIM_DIR)
+@grep -q '"done_stream"' $(LONG_STALL_SRC)/tb/dsc_part_tb.sv || { echo "the patched bench has no done_stream run"; exit 1; }
+{ printf '%s\n' +incdir+$(LONG_STALL_SRC)/rtl --timescale 1ns/1ps $(SIM_SRAM_1P) $(LONG_STALL_SRC)/tb/models/sg13g2_slgcp_1.v && \
+  python3 -c "import json; print('\n'.join('$(LONG_STALL_SRC)/' + f for f in json.load(open('designs/dsc_part.json'))['files']))" && \
+  printf '%s\n' $(LONG_STALL_SRC)/tb/dsc_ref_pkg.sv $(LONG_STALL_SRC)/tb/dsc_part_tb.sv; } > $(SIM_DIR)/$(2).f
+$(POPPY_SIM) -f $(SIM_DIR)/$(2).f --top dsc_part_tb +test=done_stream +part=1 $(1) > $(SIM_DIR)/$(2).log 2>&1; \
+status=$$?; grep -E '^(done stream|BENCH )' $(SIM_DIR)/$(2).log | head -n 40; \
+if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(SIM_DIR)/$(2).log; then \
+  echo "simulation failed with exit $$status, see $(SIM_DIR)/$(2).log"; exit 1; fi
+endef
+
+.PHONY: sim-done-stream sim-done-stream-short
+sim-done-stream: SIM_TIMEOUT = 3600
+sim-done-stream: eco-src
+	$(call done_stream_run,$(DONE_STREAM_ARGS),done_stream)
+
+sim-done-stream-short: eco-src
+	$(call done_stream_run,$(DONE_STREAM_SHORT_ARGS),done_stream_short)

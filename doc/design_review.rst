@@ -5,7 +5,8 @@ The architecture was reviewed against the requirements before design work began,
 fixes. Every finding below was shown with a concrete failing case. The architecture was changed for each finding of
 those two rounds (O, L, B and R). Rows P1 to P3 were found later, while the benches were written and the mutants
 run, and rows C1 to C5 are the items left open by the last sign-off runs, which closure runs 11 and later address.
-Rows C6 to C8 were found after release 1.0, by the stricter antenna deck and by the protocol models.
+Rows C6 to C9 were found after release 1.0, by the stricter antenna deck, by the protocol models and while a bench
+run was written.
 The specification and the interface document describe the design after these changes.
 
 Severity is high where data is lost, corrupted or misfiled, or a target of the requirements cannot be met. It is
@@ -311,7 +312,10 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
      - Partition bench run long_stall (``make sim-long-stall``, outside CI): fails on release 1.0's RTL at cycle
        134,302,477 (run 14) and passes on release 1.1's (run 17). Run closing_order (protocol case 11), an extra
        bench of both ECO sign-off configurations: passes on release 1.1's RTL and fails on release 1.0's skip
-       rule, on ``room`` tied to 1 and on the top's survivor of the new skip term (run 17).
+       rule, on ``room`` tied to 1 and on the top's survivor of the new skip term (run 17). Top bench run
+       test=overrun, as release 1.1's bench patch leaves it, stalls the capture output for 2,000 time steps with
+       overrun windows parked and checks that they close in bank order, so the top's own runs catch that survivor
+       (run 18).
    * - C8
      - Protocol models, after release 1.1's rules were added: a done entry still ranks above every entry with words
        while the output buffer has room. If windows with nothing left to read keep arriving at least as fast as
@@ -320,5 +324,26 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
      - medium
      - Not fixed. The Interface document states the limit: such a stream must not last 2^23 time steps (1.34 s)
        or more. It holds for both releases.
-     - Protocol case 12 has no bench run, and no RTL run has shown the fault. The pipeline model parks at most
-       two triggers after reset because of it (Protocol models, section Findings).
+     - Partition bench run done_stream (protocol case 12, ``make sim-done-stream``, outside CI and the sign-off)
+       parks a chain of continuations lost whole in every bank, four done entries a time step, while a window of
+       bank 0 waits partly read. Every closing header follows the one before by exactly 4 cycles, the waiting
+       window starts no segment, and after 2^23 + 1,000 time steps it is never closed. The run fails on both
+       releases' RTL and stays a listed miss (run 18). With a stream of 4,000 time steps it passes
+       (``make sim-done-stream-short``). The pipeline model parks at most two triggers after reset because of
+       this finding (Protocol models, section Findings).
+   * - C9
+     - Found while run done_stream was written. DM 4, margins 0 and 31, one trigger at wp - 400: a segment of
+       bank 2's window ends at age 317 while it is still the oldest, and the next segment goes to bank 1's window
+       at age 285. An entry in an open segment takes no part in its bank's grant until its write-back, and the
+       next pick comes from grants decided three cycles before the segment's header. Every word is sent in that
+       arrangement, one segment later. Near the guard the extra segment can cost words: with the trigger at
+       wp - 560, bank 2's window loses 57 words where a pick that saw it would lose 38. Separately, a skip whose
+       safe word was registered before a write to its bank lands one step short of the oldest safe word, so
+       that skip gains nothing and the entry is skipped again, with the lost count right.
+     - low
+     - Not changed in the RTL. The Interface document states the order (section "Resource conflicts", a segment
+       that ends while its window is still the oldest), which no earlier version gave. Near the guard, words
+       lost while an entry waits fall under the document's rule that no time is set for the skip.
+     - No bench run. The partition bench's order check, which is stricter than the document for the segment
+       after a window's own last read, refuses the arrangement on both releases' RTL in the simulator (run 18).
+       Its runs pass because none of them parks windows of different ages in several banks in that way.

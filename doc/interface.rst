@@ -325,6 +325,9 @@ The age of a waiting entry is not bounded while windows with nothing left to rea
 read or skipped to their end) arrive without a break at least as fast as the partition sends their closing
 headers, because a done entry is then granted at every pick while the output buffer has room. Such a stream must
 not last 2^23 time steps (1.34 s) or more, after which a waiting entry's age wraps and its window is not closed.
+New triggers cannot keep such a stream going, because the waiting window holds the oldest tag, so the top rejects
+new triggers once 4,032 tags have been given out after it. A chain of continuations under one tag, each arriving
+within the sum of the margins of the one before, can.
 
 Release 1.0 skips a picked overrun entry only while another segment is open or closing, or as a segment starts on
 it, and grants a done entry whatever the room in the output buffer. With the output stalled and the buffer full,
@@ -437,6 +440,14 @@ Done entries in two banks                           The lower bank's is granted 
                                                     output runs again.
 An older entry becomes ready during a segment       The open segment runs to its own end. The older entry can start
                                                     the next segment.
+A segment ends while its window is still the        An entry in an open segment takes no part in its bank's grant
+oldest                                              until its write-back, and its bank's grant register holds it again
+                                                    from the third cycle after its last read. The next segment is
+                                                    picked from grants decided before that, so it can go to a younger
+                                                    window of another bank, and the ended window can start the segment
+                                                    after it. The order is free for that one segment. No word is lost
+                                                    while the output drains, but an ended window near the guard can
+                                                    lose words behind the extra segment.
 A continuation whose earlier window is still        The continuation's span is aligned with the earlier span computed
 parked or being read                                from the two arrival times, whatever the state of the earlier
                                                     entry. Both entries are held side by side and never share a step.

@@ -121,8 +121,8 @@ inc = ["build/eco/src/rtl"]
 timescale = "1ns/1ps"
 plusargs = ["+test=merge_chain"]
 
-# the top bench never holds its output long enough to reach the partition's skip and grant rules of release 1.1,
-# so the partition bench's run for them (protocol counterexample case 11) counts for the top's mutants too
+# the partition bench's run for the skip and grant rules of release 1.1 (protocol counterexample case 11) counts
+# for the top's mutants too, beside the top bench's run overrun, which reaches the skip rule alone
 [[extra_bench]]
 top = "dsc_part_tb"
 files = ["build/eco/src/tb/dsc_ref_pkg.sv", "build/eco/src/tb/dsc_part_tb.sv"]

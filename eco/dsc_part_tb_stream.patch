@@ -31,41 +31,84 @@
        if (id >= 0)
          fail($sformatf("header %h has continuation flag %0d for %s", data, cont, window_name(id)));
      end
-@@ -1993,6 +1998,163 @@
+@@ -1993,6 +1998,171 @@
      check_quiet("closing order");
    endtask
  
++  // done stream figures, taken in every cycle while the stream runs. A process of the module takes them, since a
++  // fork inside the run's task keeps the simulator from inlining the bench and makes its model compile for an hour
++  bit          stream_on;
++  int          stream_waiting;
++  int          stream_elapsed;
++  int          stream_words;
++  int          stream_closes;
++  int          stream_closes_before;
++  int          stream_last_close;
++  int          stream_gaps [9];
++  int          stream_triggers;
++  int          stream_fewest_held;
++  int          stream_segments_before;
++  logic [23:0] stream_next_seen;
++  int          stream_age_from;
++  int          stream_age_at;
++
++  initial begin : stream_monitor
++    logic [23:0] last_step;
++    logic [23:0] last_pointer;
++    int          gap;
++    int          held;
++
++    stream_on = 1'b0;
++    forever begin
++      wait (stream_on);
++      last_step = chan_step;
++      last_pointer = wp[0];
++      while (stream_on) begin
++        clock(1);
++        stream_elapsed += step_diff(chan_step, last_step);
++        last_step = chan_step;
++        stream_words += step_diff(wp[0], last_pointer);
++        last_pointer = wp[0];
++        if (finals[0] + finals[1] + finals[2] + finals[3] - stream_closes_before > stream_closes) begin
++          gap = cycle - stream_last_close;
++          if (stream_closes > 0) begin
++            stream_gaps[(gap > 8) ? 8 : gap]++;
++          end else begin
++            stream_segments_before = win[stream_waiting].segments;
++            stream_next_seen = win[stream_waiting].next;
++            stream_age_from = step_diff(wp[0], stream_next_seen);
++            stream_age_at = stream_words;
++            $display("done stream: first closing header in cycle %0d, %s waits at step %0d with %0d words sent, write pointer %0d",
++                     cycle, window_name(stream_waiting), stream_next_seen, win[stream_waiting].words, wp[0]);
++          end
++          stream_closes++;
++          stream_last_close = cycle;
++        end
++        held = open_count[0] + open_count[1] + open_count[2] + open_count[3] - (win[stream_waiting].open ? 1 : 0);
++        if (stream_triggers > 8 && held < stream_fewest_held) stream_fewest_held = held;
++        if (stream_closes > 0 && win[stream_waiting].next != stream_next_seen) begin
++          stream_next_seen = win[stream_waiting].next;
++          stream_age_from = step_diff(wp[0], win[stream_waiting].next);
++          stream_age_at = stream_words;
++        end
++      end
++    end
++  end
++
 +  // a partly read window of bank 0 waits while a chain of continuations parks spans lost whole in every bank as
 +  // fast as the parking credits come back, for 2^23 + 1,000 time steps
 +  task automatic test_done_stream();
 +    int          ids [BANKS];
 +    int          waiting;
 +    int          steps;
-+    int          elapsed;
-+    int          bank_words;
 +    int          reported;
-+    int          triggers;
-+    int          closes;
-+    int          closes_before;
-+    int          last_close;
-+    int          gap;
-+    int          gaps [9];
-+    int          held;
-+    int          fewest_held;
-+    int          segments_before;
 +    int          start_cycle;
-+    logic [23:0] next_seen;
-+    int          age_from;
-+    int          age_at;
 +    int          age;
 +    int          diff;
 +    int          credit_waits_before;
-+    bit          streaming;
 +    logic [23:0] base;
 +    logic [23:0] lead;
 +    logic [23:0] arrival;
-+    logic [23:0] last_step;
-+    logic [23:0] last_pointer;
 +
 +    fill(520);
 +
@@ -97,86 +140,51 @@
 +
 +    steps = (1 << 23) + 1000;
 +    void'($value$plusargs("stream_steps=%d", steps));
-+    elapsed = 0;
-+    bank_words = 0;
 +    reported = 0;
-+    triggers = 1;
-+    closes = 0;
-+    closes_before = finals[0] + finals[1] + finals[2] + finals[3];
-+    last_close = cycle;
-+    foreach (gaps[k]) gaps[k] = 0;
-+    fewest_held = N_PARK;
++    stream_waiting = waiting;
++    stream_elapsed = 0;
++    stream_words = 0;
++    stream_triggers = 1;
++    stream_closes = 0;
++    stream_closes_before = finals[0] + finals[1] + finals[2] + finals[3];
++    stream_last_close = cycle;
++    foreach (stream_gaps[k]) stream_gaps[k] = 0;
++    stream_fewest_held = N_PARK;
++    stream_age_at = 0;
 +    start_cycle = cycle;
-+    age_at = 0;
 +    credit_waits_before = credit_waits;
-+    streaming = 1'b1;
++    stream_on = 1'b1;
 +
-+    // closing headers, done entries held and the age of the waiting window, cycle by cycle from the first
-+    // closing header on
-+    fork
-+      begin
-+        last_step = chan_step;
-+        last_pointer = wp[0];
-+        while (streaming) begin
-+          clock(1);
-+          elapsed += step_diff(chan_step, last_step);
-+          last_step = chan_step;
-+          bank_words += step_diff(wp[0], last_pointer);
-+          last_pointer = wp[0];
-+          if (finals[0] + finals[1] + finals[2] + finals[3] - closes_before > closes) begin
-+            gap = cycle - last_close;
-+            if (closes > 0) begin
-+              gaps[(gap > 8) ? 8 : gap]++;
-+            end else begin
-+              segments_before = win[waiting].segments;
-+              next_seen = win[waiting].next;
-+              age_from = step_diff(wp[0], next_seen);
-+              age_at = bank_words;
-+              $display("done stream: first closing header in cycle %0d, %s waits at step %0d with %0d words sent, write pointer %0d",
-+                       cycle, window_name(waiting), next_seen, win[waiting].words, wp[0]);
-+            end
-+            closes++;
-+            last_close = cycle;
-+          end
-+          held = open_count[0] + open_count[1] + open_count[2] + open_count[3] - (win[waiting].open ? 1 : 0);
-+          if (triggers > 8 && held < fewest_held) fewest_held = held;
-+          if (closes > 0 && win[waiting].next != next_seen) begin
-+            next_seen = win[waiting].next;
-+            age_from = step_diff(wp[0], win[waiting].next);
-+            age_at = bank_words;
-+          end
-+        end
-+      end
-+    join_none
-+
-+    while (elapsed < steps) begin
++    while (stream_elapsed < steps) begin
 +      diff = step_diff(wp[0] + lead, arrival);
 +      if (diff < 1) diff = 1;
 +      if (diff > margin_pre + margin_post) diff = margin_pre + margin_post;
 +      arrival = arrival + 24'(diff);
 +      trigger_cont(16'd0, arrival, 0);
-+      triggers++;
-+      if (elapsed - reported >= (1 << 20)) begin
-+        reported = elapsed;
++      stream_triggers++;
++      if (stream_elapsed - reported >= (1 << 20)) begin
++        reported = stream_elapsed;
 +        $display("done stream: step %0d, %0d triggers, %0d closing headers, %0d more than 4 cycles apart, waiting window %0d segments",
-+                 elapsed, triggers, closes, closes - 1 - gaps[4] - gaps[3] - gaps[2] - gaps[1] - gaps[0],
-+                 win[waiting].segments - segments_before);
++                 stream_elapsed, stream_triggers, stream_closes,
++                 stream_closes - 1 - stream_gaps[4] - stream_gaps[3] - stream_gaps[2] - stream_gaps[1] - stream_gaps[0],
++                 win[waiting].segments - stream_segments_before);
 +      end
 +    end
-+    streaming = 1'b0;
++    stream_on = 1'b0;
 +    clock(1);
 +
-+    age = age_from + bank_words - age_at;
++    age = stream_age_from + stream_words - stream_age_at;
 +    $display("done stream: %0d steps in %0d cycles, %0d triggers, %0d done entries parked, %0d closing headers",
-+             elapsed, cycle - start_cycle, triggers, 4 * triggers, closes);
-+    $display("done stream: %0.3f done entries parked and %0.3f closing headers sent per time step", 4.0 * triggers / elapsed,
-+             1.0 * closes / elapsed);
++             stream_elapsed, cycle - start_cycle, stream_triggers, 4 * stream_triggers, stream_closes);
++    $display("done stream: %0.3f done entries parked and %0.3f closing headers sent per time step",
++             4.0 * stream_triggers / stream_elapsed, 1.0 * stream_closes / stream_elapsed);
 +    $display("done stream: closing headers 1 to 8 and more cycles apart: %0d %0d %0d %0d %0d %0d %0d %0d",
-+             gaps[1], gaps[2], gaps[3], gaps[4], gaps[5], gaps[6], gaps[7], gaps[8]);
++             stream_gaps[1], stream_gaps[2], stream_gaps[3], stream_gaps[4], stream_gaps[5], stream_gaps[6],
++             stream_gaps[7], stream_gaps[8]);
 +    $display("done stream: fewest chain windows open after the first eight triggers %0d, %0d cycles waited for command credits",
-+             fewest_held, credit_waits - credit_waits_before);
++             stream_fewest_held, credit_waits - credit_waits_before);
 +    $display("done stream: waiting window started %0d segments during the stream, age %0d steps at the stop (%0d as a 24-bit difference)",
-+             win[waiting].segments - segments_before, age, step_diff(wp[0], win[waiting].next));
++             win[waiting].segments - stream_segments_before, age, step_diff(wp[0], win[waiting].next));
 +
 +    // the waiting window must close with every unsent step counted lost
 +    for (int waited = 0; waited < 60000; waited++) begin
@@ -195,7 +203,7 @@
    // random commands, stalls and channelizer gaps under the top's rules
    task automatic test_random();
      logic [23:0] arrival;
-@@ -2141,6 +2303,7 @@
+@@ -2141,6 +2311,7 @@
        "empty_segment": test_empty_segment();
        "long_stall": test_long_stall();
        "closing_order": test_closing_order();

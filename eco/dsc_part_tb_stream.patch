@@ -31,12 +31,13 @@
        if (id >= 0)
          fail($sformatf("header %h has continuation flag %0d for %s", data, cont, window_name(id)));
      end
-@@ -1993,6 +1998,171 @@
+@@ -1993,6 +1998,172 @@
      check_quiet("closing order");
    endtask
  
 +  // done stream figures, taken in every cycle while the stream runs. A process of the module takes them, since a
-+  // fork inside the run's task keeps the simulator from inlining the bench and makes its model compile for an hour
++  // fork inside the run's task keeps the simulator from inlining the bench, and its model then compiled for over
++  // half an hour
 +  bit          stream_on;
 +  int          stream_waiting;
 +  int          stream_elapsed;
@@ -203,7 +204,7 @@
    // random commands, stalls and channelizer gaps under the top's rules
    task automatic test_random();
      logic [23:0] arrival;
-@@ -2141,6 +2311,7 @@
+@@ -2141,6 +2312,7 @@
        "empty_segment": test_empty_segment();
        "long_stall": test_long_stall();
        "closing_order": test_closing_order();

@@ -358,8 +358,13 @@ Long output stall                       release 1.0 only: with rd_ready withheld
 Stream of windows with nothing to read  both releases: while windows with nothing left to read (spans lost
                                         whole) arrive at least as fast as their closing headers leave, a waiting
                                         window is never picked. Such a stream must not last 1.34 s or more (Interface
-                                        document, section "Parking entries and reads", design review C8). No
-                                        RTL run has shown it.
+                                        document, section "Parking entries and reads", design review C8). Only a
+                                        chain of continuations under one tag can keep it going. The partition
+                                        bench run done_stream shows it on both releases' RTL (run 18).
+Segment after a segment end             both releases: the next segment can go to a younger window of another
+                                        bank, so an ended window near the guard can lose words that a later
+                                        pick would have sent (Interface document, section "Resource
+                                        conflicts", design review C9).
 Liberty views                           the aged views of run 12's models pass the hand-off's Liberty derate check
                                         at every corner of both levels. Their checks are aged against the
                                         largest clock insertion, which over-tightens a check by up to 0.06 times

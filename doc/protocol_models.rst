@@ -339,4 +339,5 @@ at full rate unless a case says otherwise, and every packet is compared with the
     order.
 12. Done entries that keep coming. Keep one window waiting while triggers whose spans are lost whole arrive at least
     as fast as the partition sends their closing headers, for 2^23 + 1,000 time steps, then stop them. The waiting
-    window must close with its lost count. The RTL of release 1.1 is expected to fail this case, and it has no run.
+    window must close with its lost count. The RTL of both releases fails this case (partition bench run
+    done_stream, run 18).

@@ -175,7 +175,8 @@ top 24 minutes at 5, side by side:
 The top's only survivor is the one that run 15 proved to change no output, and its control mutants are all caught
 by its own runs. The partition's bench, coverage (99.4 % of lines, 98.7 % of branches) and mutants (survivor
 ``dsc_sequencer.v:349``, proved in run 17) are as in run 17, and its bench figures were renewed with ``--record``
-without change.
+without change. The test command (``.ci/run`` on a clean clone of 472ab95 with an empty home folder) passed 12 of 12
+checks in 39 minutes, the partition bench's build about two minutes longer than in run 17.
 
 
 Not run or still open

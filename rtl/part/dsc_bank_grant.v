@@ -4,6 +4,7 @@ module dsc_bank_grant #(
   input  wire                    clk,
   input  wire                    rst_n,
   input  wire [23:0]             write_ptr,
+  input  wire                    room,
   input  wire [ENTRIES-1:0]      valid,
   input  wire [ENTRIES-1:0]      busy,
   input  wire [ENTRIES-1:0]      flush,
@@ -36,8 +37,9 @@ module dsc_bank_grant #(
 
       assign ahead = next_flat[24*i +: 24] - write_ptr;
       assign ready = ahead[23];
-      assign candidate[i] = valid[i] & ~busy[i] & (flush[i] | ready);
-      assign urgent[i] = valid[i] & ~busy[i] & flush[i];
+      // a finished window waits out a full output buffer, so that it does not hold off the overrun skips
+      assign candidate[i] = valid[i] & ~busy[i] & (flush[i] ? room : ready);
+      assign urgent[i] = valid[i] & ~busy[i] & flush[i] & room;
 
       // order holds, for i < j, whether entry i is at least as old as entry j
       for (j = 0; j < ENTRIES; j = j + 1) begin : g_pair

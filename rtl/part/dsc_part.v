@@ -202,6 +202,7 @@ module dsc_part (
   wire [3:0]           grant_flush;
   wire [4*ENTRIES-1:0] grant_onehot;
   wire [95:0]          grant_next;
+  wire                 room_one;
 
   dsc_park_store #(
     .ENTRIES (ENTRIES)
@@ -210,6 +211,7 @@ module dsc_part (
     .rst_n          (reset_n),
     .test_mode      (test_mode),
     .write_ptr_flat (write_ptr_flat),
+    .room           (room_one),
     .span_valid     (span_valid),
     .span_bank      (span_bank),
     .span_tag       (span_tag),
@@ -246,7 +248,6 @@ module dsc_part (
   );
 
   // sequencer and output buffer
-  wire        room_one;
   wire        room_two;
   wire        header_alloc;
   wire [63:0] header_word;

@@ -14,6 +14,7 @@ module dsc_part_tb;
   import dsc_ref_pkg::config_word;
   import dsc_ref_pkg::header_t;
   import dsc_ref_pkg::header_decode;
+  import dsc_ref_pkg::dsc_oldest_trace;
 
   `include "dsc_params.vh"
 
@@ -28,6 +29,8 @@ module dsc_part_tb;
   // tag_oldest comes from a sweep over the entries and may trail by two sweeps
   localparam int TAG_SETTLE = 2 * N_PARK + 16;
   localparam int QUIET_AFTER_STALL = 64;
+  // ages are modulo 2^24, so the age checks mean nothing for a window parked over 2^22 steps ago
+  localparam int ANCIENT_CYCLES = 16 * (1 << 22);
 
   // the top spends edges 0 to 2 of the 11-cycle trigger latency, the partition the other nine
   localparam int ENTRY_LATENCY = 9;
@@ -36,6 +39,8 @@ module dsc_part_tb;
   // 30 ns at rst_core_n and the top's two synchronizer stages
   localparam int RESET_CYCLES = 5;
   localparam int TRIGGER_GAP = 5;
+  localparam int OLDEST_LAG = 2 * N_PARK + ENTRY_LATENCY + 4;
+  localparam int OLDEST_LEAD = 8;
 
   logic        clk_core;
   logic        rst_n;
@@ -197,6 +202,20 @@ module dsc_part_tb;
   bit          tags_dirty;
   logic [11:0] oldest_expected;
   int          tag_mismatch;
+  logic [11:0] park_hold_tag;
+  int          park_hold_until;
+  bit          oldest_each_cycle;
+  int          oldest_checks;
+  logic [11:0] oldest_seen [256];
+  dsc_oldest_trace oldest_trace;
+
+  // packets as they left, for order checks
+  bit          allow_empty;
+  int          empty_segments;
+  int          log_window [$];
+  int          log_words [$];
+  int          log_cycle [$];
+  bit          log_final [$];
 
   localparam int DRAIN_FULL = 0;
   localparam int DRAIN_OFF = 1;
@@ -260,21 +279,58 @@ module dsc_part_tb;
   endfunction
 
   function automatic logic [11:0] compute_oldest();
-    int best;
+    bit found;
+    logic [11:0] best_tag;
     logic [11:0] distance;
     logic [11:0] best_distance;
-    best = -1;
+    found = 1'b0;
+    best_tag = 12'd0;
     best_distance = 0;
     for (int i = 0; i < MAX_WINDOWS; i++) begin
       if (win[i].open) begin
         distance = newest - win[i].tag;
-        if (best < 0 || distance > best_distance) begin
-          best = i;
+        if (!found || distance > best_distance) begin
+          found = 1'b1;
+          best_tag = win[i].tag;
           best_distance = distance;
         end
       end
     end
-    return (best < 0) ? newest + 12'd1 : win[best].tag;
+
+    // the trigger being parked holds its tag until its last octet is done, whether or not it writes an entry
+    if (cycle < park_hold_until) begin
+      distance = newest - park_hold_tag;
+      if (!found || distance > best_distance) begin
+        found = 1'b1;
+        best_tag = park_hold_tag;
+      end
+    end
+    return found ? best_tag : newest + 12'd1;
+  endfunction
+
+  function automatic bit ancient(int id);
+    return cycle - win[id].sent > ANCIENT_CYCLES;
+  endfunction
+
+  function automatic void log_packet(int id, int words, bit final_flag);
+    log_window.push_back(id);
+    log_words.push_back(words);
+    log_cycle.push_back(cycle);
+    log_final.push_back(final_flag);
+  endfunction
+
+  // the port value is judged OLDEST_LEAD cycles late, against the model's values around it
+  function automatic void check_oldest_cycle();
+    int judged;
+    oldest_trace.record(cycle, oldest_expected);
+    oldest_seen[cycle % 256] = tag_oldest;
+    judged = cycle - OLDEST_LEAD;
+    if (cycle - last_stall > QUIET_AFTER_STALL + OLDEST_LEAD && judged - watch_from > 2) begin
+      oldest_checks++;
+      if (!oldest_trace.allowed(judged, oldest_seen[judged % 256], OLDEST_LAG, OLDEST_LEAD))
+        fail($sformatf("tag_oldest %0d in cycle %0d, which the held tags gave in none of the %0d cycles before it and %0d after (model %0d, newest %0d)",
+                       oldest_seen[judged % 256], judged, OLDEST_LAG, OLDEST_LEAD, oldest_expected, newest));
+    end
   endfunction
 
   function automatic string window_name(int id);
@@ -310,12 +366,17 @@ module dsc_part_tb;
     tags_dirty = 1'b1;
   endfunction
 
-  function automatic int find_window(int b, logic [11:0] tag, bit cont, logic [23:0] time_field);
+  // a closing packet carries the span end, which is also the start of the next window of a chain
+  function automatic int find_window(int b, logic [11:0] tag, bit cont, logic [23:0] time_field, bit closing);
     int best;
     int best_skip;
     int skip;
     best = -1;
     best_skip = 0;
+    if (closing)
+      for (int i = 0; i < MAX_WINDOWS; i++)
+        if (win[i].open && win[i].bank == b && win[i].tag == tag && win[i].cont == cont && win[i].stop == time_field)
+          return i;
     for (int i = 0; i < MAX_WINDOWS; i++) begin
       if (win[i].open && win[i].bank == b && win[i].tag == tag && win[i].cont == cont) begin
         skip = step_diff(time_field, win[i].next);
@@ -396,9 +457,9 @@ module dsc_part_tb;
       fail($sformatf("header %h names octet %0d, not one of partition %0d", data, octet, part));
       return;
     end
-    id = find_window(b, tag, cont, time_field);
+    id = find_window(b, tag, cont, time_field, final_flag && last);
     if (id < 0) begin
-      id = find_window(b, tag, !cont, time_field);
+      id = find_window(b, tag, !cont, time_field, final_flag && last);
       if (id >= 0)
         fail($sformatf("header %h has continuation flag %0d for %s", data, cont, window_name(id)));
     end
@@ -425,7 +486,7 @@ module dsc_part_tb;
         fail($sformatf("%s skipped %0d words to %0d, lost count %0d, expected %0d", window_name(id), skip,
                        time_field, lost, lost_expected));
       age = step_diff(wp[b], time_field - 24'd1);
-      if (!win[id].far && age < SAFE_AGE && age <= written[b])
+      if (!win[id].far && !ancient(id) && age < SAFE_AGE && age <= written[b])
         fail($sformatf("%s skipped to %0d, but word %0d was still safe at age %0d", window_name(id),
                        time_field, time_field - 24'd1, age));
     end else if (lost != win[id].lost) begin
@@ -456,7 +517,11 @@ module dsc_part_tb;
     win[id].segments++;
 
     // every window ends with one closing packet, a header alone at the span end
-    if (last) begin
+    if (last) log_packet(id, 0, final_flag);
+    if (last && allow_empty && !final_flag && time_field != win[id].stop) begin
+      win[id].header_only++;
+      empty_segments++;
+    end else if (last) begin
       win[id].header_only++;
       if (time_field != win[id].stop || !final_flag)
         fail($sformatf("header-only packet %h for %s is not a closing packet with the final flag at %0d", data,
@@ -518,12 +583,13 @@ module dsc_part_tb;
         fail($sformatf("%s step %0d: expected %h, seen %h (octet %0d step %0d)",
                        window_name(pk_window), step, expected, data, dsc_ref_pkg::word_octet(data),
                        dsc_ref_pkg::word_step(data) - chan_offset));
-      if (step_diff(wp[pk_bank], step) < 1)
+      if (step_diff(wp[pk_bank], step) < 1 && !ancient(pk_window))
         fail($sformatf("%s step %0d read before it was written", window_name(pk_window), step));
     end
     if (pk_words == SEGMENT + 1)
       fail($sformatf("segment at %0d of bank %0d runs past %0d data words", pk_time, pk_bank, SEGMENT));
 
+    if (last) log_packet(pk_window, pk_words, 1'b0);
     pk_arrival[index % 16] = cycle;
     if (!last && index >= 14 && pk_window >= 0 && cycle - last_stall > QUIET_AFTER_STALL
         && cycle - pk_arrival[(index - 14) % 16] > 15)
@@ -573,6 +639,8 @@ module dsc_part_tb;
     pk_open = 1'b0;
     tags_dirty = 1'b1;
     tag_mismatch = 0;
+    park_hold_until = -1;
+    oldest_trace.clear();
   endfunction
 
   // clock
@@ -683,10 +751,11 @@ module dsc_part_tb;
         end
       end
 
-      if (tags_dirty) begin
+      if (tags_dirty || cycle == park_hold_until) begin
         oldest_expected = compute_oldest();
         tags_dirty = 1'b0;
       end
+      if (oldest_each_cycle) check_oldest_cycle();
       if (tag_oldest != oldest_expected && cycle - last_stall > QUIET_AFTER_STALL) begin
         tag_mismatch++;
         if (tag_mismatch == TAG_SETTLE)
@@ -826,6 +895,8 @@ module dsc_part_tb;
     send_command(part_trigger_word(tag, dm, cont, 2'(slot), arrival), TRIGGER_GAP);
     trig_tag = int'(tag);
     trig_cycle = last_send;
+    park_hold_tag = tag;
+    park_hold_until = last_send + ENTRY_LATENCY + 4;
     if (!cont) begin
       newest = tag;
       next_tag = next_tag + 12'd1;
@@ -1655,6 +1726,444 @@ module dsc_part_tb;
     check_quiet("guard start");
   endtask
 
+  // the first trigger after reset parks at each phase of the entry sweep, and tag_oldest is judged in every cycle
+  task automatic test_tags_cycle();
+    int ids [BANKS];
+    int open;
+    int waited;
+    int freed;
+
+    oldest_each_cycle = 1'b1;
+    for (int phase = 0; phase < N_PARK; phase++) begin
+      reset_partition(RESET_CYCLES);
+      fill(40);
+      clock(phase);
+      trigger_new(16'd0, chan_step + 24'd20);
+      for (int b = 0; b < BANKS; b++) ids[b] = trig_window[b];
+      if (trig_tag != 0) fail($sformatf("first trigger after reset sent with tag %0d", trig_tag));
+
+      // tag 0 is held from the command until its last entry is freed
+      waited = 0;
+      open = BANKS;
+      while (open > 0 && waited < 4000) begin
+        if (tag_oldest !== 12'd0)
+          fail($sformatf("phase %0d: tag_oldest %0d %0d cycles after the trigger, with tag 0 held", phase, tag_oldest,
+                         cycle - trig_cycle));
+        clock(1);
+        waited++;
+        open = 0;
+        for (int b = 0; b < BANKS; b++)
+          if (ids[b] >= 0 && win[ids[b]].open) open++;
+      end
+      if (open > 0) list_open("tag 0 never freed");
+      freed = cycle;
+
+      // then newest + 1 once the sweep has seen every entry free
+      clock(2 * N_PARK + 4);
+      for (int n = 0; n < 2 * N_PARK; n++) begin
+        if (tag_oldest !== 12'd1)
+          fail($sformatf("phase %0d: tag_oldest %0d %0d cycles after the last entry was freed, expected 1", phase,
+                         tag_oldest, cycle - freed));
+        clock(1);
+      end
+    end
+    $display("tags cycle: %0d cycles judged against the model", oldest_checks);
+    wait_all_done(4000);
+    check_quiet("tags cycle");
+  endtask
+
+  // a segment of bank 0 and, right behind it, the closing packet of a window lost whole in bank 1, parked in 16
+  // successive cycles
+  task automatic test_close_behind();
+    int          first [BANKS];
+    int          lost [BANKS];
+    int          sent_first;
+    int          end_offset;
+    int          segment_end;
+    int          position;
+    int          behind;
+    logic [23:0] arrival;
+
+    oldest_each_cycle = 1'b1;
+    end_offset = -1;
+    behind = 0;
+    for (int k = -1; k < 16; k++) begin
+      reset_partition(RESET_CYCLES);
+
+      // octet spans 60 steps apart, bank b from T + 60b
+      write_seeds(part, 24'h000000, 24'h078000, 24'h000000, 24'h000000);
+      set_margins(10, 0);
+      fill(100);
+      trigger_new(16'd1, chan_step - 24'd80);
+      for (int b = 0; b < BANKS; b++) first[b] = trig_window[b];
+      sent_first = trig_cycle;
+      log_window.delete();
+      log_words.delete();
+      log_cycle.delete();
+      log_final.delete();
+
+      // the first run finds where the 64-word segment of bank 0 ends
+      if (k < 0) begin
+        while (log_window.size() == 0 && cycle - sent_first < 2000) clock(1);
+        if (log_window.size() == 0 || log_window[0] != first[0] || log_words[0] != SEGMENT) begin
+          fail("no 64-word segment of bank 0 came first");
+          return;
+        end
+        end_offset = log_cycle[0] - sent_first;
+        $display("close behind: segment of bank 0 ends %0d cycles after its trigger", end_offset);
+        continue;
+      end
+
+      // bank 0 of the second trigger stays parked just short of 2^22 ahead, banks 1 to 3 are lost whole
+      while (cycle < sent_first + end_offset - 40 + k) clock(1);
+      arrival = chan_step + 24'(1 << 22) - 24'd20;
+      trigger_new(16'd1, arrival);
+      for (int b = 0; b < BANKS; b++) lost[b] = trig_window[b];
+      if (lost[1] < 0 || !win[lost[1]].far || win[lost[0]].far)
+        fail("reference: the second trigger is not lost whole in bank 1 alone");
+
+      while ((win[lost[1]].open || win[first[0]].open) && cycle - sent_first < 6000) clock(1);
+      if (win[lost[1]].open || win[first[0]].open) list_open("closing packet behind a segment");
+
+      // the packet right after the first segment of bank 0
+      position = -1;
+      foreach (log_window[i])
+        if (position < 0 && log_window[i] == first[0] && log_words[i] == SEGMENT) position = i;
+      if (position < 0 || position + 1 >= log_window.size()) begin
+        fail($sformatf("park cycle %0d: no 64-word segment of bank 0 with a packet behind it", k));
+      end else begin
+        segment_end = log_cycle[position];
+        if (log_window[position + 1] != lost[1] || log_words[position + 1] != 0 || !log_final[position + 1])
+          fail($sformatf("park cycle %0d: the packet behind the segment of %s is not the closing packet of %s", k,
+                         window_name(first[0]), window_name(lost[1])));
+        else if (log_cycle[position + 1] <= segment_end)
+          fail($sformatf("park cycle %0d: closing packet of %s in cycle %0d, before rd_last of bank 0 in cycle %0d",
+                         k, window_name(lost[1]), log_cycle[position + 1], segment_end));
+        else if (log_cycle[position + 1] - segment_end == 1)
+          behind++;
+      end
+      expect_window(lost[1], $sformatf("lost whole, parked in cycle %0d", k), 1, 0, -1, 1, -1);
+      expect_window(first[0], $sformatf("bank 0 segment, park cycle %0d", k), -1, 71, 0, 1, -1);
+    end
+    $display("close behind: closing packet in the cycle after rd_last of bank 0 in %0d of 16 park cycles", behind);
+    reset_partition(RESET_CYCLES);
+    clock(40);
+    check_quiet("close behind");
+  endtask
+
+  // a window 520 steps old in every bank, parked at each of the 16 cycles of a time step with the output free
+  task automatic test_empty_segment();
+    int          ids [BANKS];
+    int          ready;
+    int          later;
+    int          checks_before;
+    logic [23:0] base;
+
+    allow_empty = 1'b1;
+    oldest_each_cycle = 1'b1;
+    ready = 0;
+    later = 0;
+    fill(560);
+    set_margins(0, 119);
+    for (int phase = 0; phase < 16; phase++) begin
+      wait_all_done(4000);
+      while (chan_slot != (4 * part + phase) % 16) clock(1);
+      checks_before = issue_checks;
+      base = wp[0];
+      trigger_new(16'd0, base - 24'd520);
+      for (int b = 0; b < BANKS; b++) ids[b] = trig_window[b];
+      settle(4000);
+      wait_all_done(4000);
+      for (int b = 0; b < BANKS; b++) begin
+        expect_window(ids[b], $sformatf("520 steps old, parked at phase %0d", phase), -1, -1, -1, -1, -1);
+        if (win[ids[b]].words + win[ids[b]].lost != 120)
+          fail($sformatf("%s: %0d words sent and %0d lost, expected 120 in all", window_name(ids[b]),
+                         win[ids[b]].words, win[ids[b]].lost));
+      end
+      if (issue_checks == checks_before)
+        fail($sformatf("phase %0d: no segment header judged at its issue cycle", phase));
+      if (win[ids[0]].first_time == base - 24'd503) ready++;
+      else later++;
+    end
+    $display("empty segment: first word of bank 0 at step wp - 503 of the park in %0d phases, later in %0d, %0d empty segments",
+             ready, later, empty_segments);
+    if (ready == 0 || later == 0)
+      fail("the write to bank 0 never fell between the park and the first read on both sides");
+    wait_all_done(6000);
+    check_quiet("empty segment");
+  endtask
+
+  // an overrun window waits while the output is stalled for 2^23 + 1,000 time steps, past the wrap of its age
+  task automatic test_long_stall();
+    int          stalled [BANKS];
+    int          waiting [BANKS];
+    int          steps;
+    bit          open;
+    logic [23:0] base;
+
+    fill(520);
+
+    // K at the edges is (e - 12)^2 / 2, so that bank 1 holds the oldest span and bank 0 starts 800 steps later;
+    // the stalled segment then reaches the guard and ends long before the second window is skipped to its end
+    write_seeds(part, 24'h480000, 24'hF48000, 24'h010000, 24'h000000);
+    set_margins(0, 0);
+    align_banks();
+    drain_mode = DRAIN_OFF;
+    trigger_new(16'd100, wp[1] - 24'd463);
+    for (int b = 0; b < BANKS; b++) stalled[b] = trig_window[b];
+    while (!pk_open || pk_bank != 1) clock(1);
+    clock(200);
+
+    write_seeds(part, 24'h000000, 24'h000000, 24'h000000, 24'h000000);
+    set_margins(0, 499);
+    align_banks();
+    base = wp[0];
+    trigger_new(16'd0, base - 24'd600);
+    for (int b = 0; b < BANKS; b++) waiting[b] = trig_window[b];
+
+    // wait_steps takes less than half the step range at a time
+    steps = (1 << 23) + 1000;
+    void'($value$plusargs("stall_steps=%d", steps));
+    while (steps > 0) begin
+      wait_steps((steps > (1 << 22)) ? (1 << 22) : steps);
+      steps -= (1 << 22);
+    end
+    $display("long stall: credits return at cycle %0d, step %0d", cycle, chan_step);
+    drain_mode = DRAIN_FULL;
+    for (int waited = 0; waited < 60000; waited++) begin
+      open = win[stalled[1]].open;
+      for (int b = 0; b < BANKS; b++) open |= win[waiting[b]].open;
+      if (!open) break;
+      clock(1);
+    end
+    for (int b = 0; b < BANKS; b++)
+      expect_window(waiting[b], "overrun during the long stall", 1, 0, 500, 1, int'(base) - 100);
+    expect_window(stalled[1], "window of the stalled segment", -1, -1, -1, 1, -1);
+
+    // the long spans of banks 0, 2 and 3 may still be open after a shortened stall
+    reset_partition(RESET_CYCLES);
+    clock(40);
+    check_quiet("long stall");
+  endtask
+
+  // windows overrun to their ends during an output stall become done entries, which close in bank order
+  task automatic test_closing_order();
+    int          ids [BANKS];
+    bit          open;
+    logic [23:0] base;
+
+    fill(520);
+
+    // a window of bank 1 takes the read credits and fills the output buffer
+    write_seeds(part, 24'h480000, 24'hF48000, 24'h010000, 24'h000000);
+    set_margins(0, 0);
+    align_banks();
+    drain_mode = DRAIN_OFF;
+    trigger_new(16'd100, wp[1] - 24'd463);
+    while (!pk_open || pk_bank != 1) clock(1);
+    clock(200);
+
+    // once that segment has ended at the guard, no segment is open until credits return
+    wait_steps(100);
+
+    // K at the edges is (32 - e)^2 / 8, so with DM 1 the youngest span lies in bank 0 and the oldest in bank 3; the
+    // spans of banks 1 to 3 have passed the guard when they are parked, and that of bank 0 does 33 steps later
+    write_seeds(part, 24'h800000, 24'hF82000, 24'h004000, 24'h000000);
+    align_banks();
+    base = wp[0];
+    trigger_new(16'd1, base - 24'd600);
+    for (int b = 0; b < BANKS; b++) ids[b] = trig_window[b];
+    wait_steps(2000);
+    drain_mode = DRAIN_FULL;
+    for (int waited = 0; waited < 20000; waited++) begin
+      open = 1'b0;
+      for (int b = 0; b < BANKS; b++) open |= win[ids[b]].open;
+      if (!open) break;
+      clock(1);
+    end
+
+    for (int b = 0; b < BANKS; b++)
+      expect_window(ids[b], "overrun to its end during the stall", 1, 0, int'(win[ids[b]].stop - win[ids[b]].start),
+                    1, int'(win[ids[b]].stop));
+    for (int b = 1; b < BANKS; b++)
+      if (!win[ids[b]].open && !win[ids[b - 1]].open && win[ids[b]].done <= win[ids[b - 1]].done)
+        fail($sformatf("%s closed in cycle %0d, not after %s in cycle %0d", window_name(ids[b]), win[ids[b]].done,
+                       window_name(ids[b - 1]), win[ids[b - 1]].done));
+    $display("closing order: banks 0 to 3 closed in cycles %0d, %0d, %0d and %0d", win[ids[0]].done,
+             win[ids[1]].done, win[ids[2]].done, win[ids[3]].done);
+
+    // the long spans of the first trigger are still open
+    reset_partition(RESET_CYCLES);
+    clock(40);
+    check_quiet("closing order");
+  endtask
+
+  // done stream figures, taken in every cycle while the stream runs. A process of the module takes them, since a
+  // fork inside the run's task keeps the simulator from inlining the bench, and its model then compiled for over
+  // half an hour
+  bit          stream_on;
+  int          stream_waiting;
+  int          stream_elapsed;
+  int          stream_words;
+  int          stream_closes;
+  int          stream_closes_before;
+  int          stream_last_close;
+  int          stream_gaps [9];
+  int          stream_triggers;
+  int          stream_fewest_held;
+  int          stream_segments_before;
+  logic [23:0] stream_next_seen;
+  int          stream_age_from;
+  int          stream_age_at;
+
+  initial begin : stream_monitor
+    logic [23:0] last_step;
+    logic [23:0] last_pointer;
+    int          gap;
+    int          held;
+
+    stream_on = 1'b0;
+    forever begin
+      wait (stream_on);
+      last_step = chan_step;
+      last_pointer = wp[0];
+      while (stream_on) begin
+        clock(1);
+        stream_elapsed += step_diff(chan_step, last_step);
+        last_step = chan_step;
+        stream_words += step_diff(wp[0], last_pointer);
+        last_pointer = wp[0];
+        if (finals[0] + finals[1] + finals[2] + finals[3] - stream_closes_before > stream_closes) begin
+          gap = cycle - stream_last_close;
+          if (stream_closes > 0) begin
+            stream_gaps[(gap > 8) ? 8 : gap]++;
+          end else begin
+            stream_segments_before = win[stream_waiting].segments;
+            stream_next_seen = win[stream_waiting].next;
+            stream_age_from = step_diff(wp[0], stream_next_seen);
+            stream_age_at = stream_words;
+            $display("done stream: first closing header in cycle %0d, %s waits at step %0d with %0d words sent, write pointer %0d",
+                     cycle, window_name(stream_waiting), stream_next_seen, win[stream_waiting].words, wp[0]);
+          end
+          stream_closes++;
+          stream_last_close = cycle;
+        end
+        held = open_count[0] + open_count[1] + open_count[2] + open_count[3] - (win[stream_waiting].open ? 1 : 0);
+        if (stream_triggers > 8 && held < stream_fewest_held) stream_fewest_held = held;
+        if (stream_closes > 0 && win[stream_waiting].next != stream_next_seen) begin
+          stream_next_seen = win[stream_waiting].next;
+          stream_age_from = step_diff(wp[0], win[stream_waiting].next);
+          stream_age_at = stream_words;
+        end
+      end
+    end
+  end
+
+  // a partly read window of bank 0 waits while a chain of continuations parks spans lost whole in every bank as
+  // fast as the parking credits come back, for 2^23 + 1,000 time steps
+  task automatic test_done_stream();
+    int          ids [BANKS];
+    int          waiting;
+    int          steps;
+    int          reported;
+    int          start_cycle;
+    int          age;
+    int          diff;
+    int          credit_waits_before;
+    logic [23:0] base;
+    logic [23:0] lead;
+    logic [23:0] arrival;
+
+    fill(520);
+
+    // K at the edges is (32 - e)^2 / 8, so with DM 1 bank 0 holds the youngest span, which runs 44 steps past
+    // the write pointer, while the spans of banks 1 to 3 are written whole and take one segment each
+    write_seeds(part, 24'h800000, 24'hF82000, 24'h004000, 24'h000000);
+    set_margins(0, 15);
+    align_banks();
+    base = wp[0];
+    trigger_new(16'd1, base - 24'd100);
+    for (int b = 0; b < BANKS; b++) ids[b] = trig_window[b];
+    waiting = ids[0];
+    for (int waited = 0; waited < 20000; waited++) begin
+      if (!win[ids[1]].open && !win[ids[2]].open && !win[ids[3]].open) break;
+      clock(1);
+    end
+    for (int b = 1; b < BANKS; b++)
+      expect_window(ids[b], "written whole before the stream", -1, int'(win[ids[b]].stop - win[ids[b]].start), 0, 1,
+                    -1);
+    if (!win[waiting].started || win[waiting].next == win[waiting].stop)
+      fail($sformatf("reference: %s is not partly read when the stream starts", window_name(waiting)));
+
+    // the chain runs 3 * 2^21 steps ahead, in the middle of the range taken as lost whole. Every continuation
+    // extends it by 1 to M steps, as the top merges it, and parks a span of that length in every bank. New tags
+    // would stop at the tag rule after about 4,030 triggers, because the waiting window holds the oldest tag
+    lead = 24'(3 << 21);
+    arrival = wp[0] + lead;
+    trigger_new(16'd0, arrival);
+
+    steps = (1 << 23) + 1000;
+    void'($value$plusargs("stream_steps=%d", steps));
+    reported = 0;
+    stream_waiting = waiting;
+    stream_elapsed = 0;
+    stream_words = 0;
+    stream_triggers = 1;
+    stream_closes = 0;
+    stream_closes_before = finals[0] + finals[1] + finals[2] + finals[3];
+    stream_last_close = cycle;
+    foreach (stream_gaps[k]) stream_gaps[k] = 0;
+    stream_fewest_held = N_PARK;
+    stream_age_at = 0;
+    start_cycle = cycle;
+    credit_waits_before = credit_waits;
+    stream_on = 1'b1;
+
+    while (stream_elapsed < steps) begin
+      diff = step_diff(wp[0] + lead, arrival);
+      if (diff < 1) diff = 1;
+      if (diff > margin_pre + margin_post) diff = margin_pre + margin_post;
+      arrival = arrival + 24'(diff);
+      trigger_cont(16'd0, arrival, 0);
+      stream_triggers++;
+      if (stream_elapsed - reported >= (1 << 20)) begin
+        reported = stream_elapsed;
+        $display("done stream: step %0d, %0d triggers, %0d closing headers, %0d more than 4 cycles apart, waiting window %0d segments",
+                 stream_elapsed, stream_triggers, stream_closes,
+                 stream_closes - 1 - stream_gaps[4] - stream_gaps[3] - stream_gaps[2] - stream_gaps[1] - stream_gaps[0],
+                 win[waiting].segments - stream_segments_before);
+      end
+    end
+    stream_on = 1'b0;
+    clock(1);
+
+    age = stream_age_from + stream_words - stream_age_at;
+    $display("done stream: %0d steps in %0d cycles, %0d triggers, %0d done entries parked, %0d closing headers",
+             stream_elapsed, cycle - start_cycle, stream_triggers, 4 * stream_triggers, stream_closes);
+    $display("done stream: %0.3f done entries parked and %0.3f closing headers sent per time step",
+             4.0 * stream_triggers / stream_elapsed, 1.0 * stream_closes / stream_elapsed);
+    $display("done stream: closing headers 1 to 8 and more cycles apart: %0d %0d %0d %0d %0d %0d %0d %0d",
+             stream_gaps[1], stream_gaps[2], stream_gaps[3], stream_gaps[4], stream_gaps[5], stream_gaps[6],
+             stream_gaps[7], stream_gaps[8]);
+    $display("done stream: fewest chain windows open after the first eight triggers %0d, %0d cycles waited for command credits",
+             stream_fewest_held, credit_waits - credit_waits_before);
+    $display("done stream: waiting window started %0d segments during the stream, age %0d steps at the stop (%0d as a 24-bit difference)",
+             win[waiting].segments - stream_segments_before, age, step_diff(wp[0], win[waiting].next));
+
+    // the waiting window must close with every unsent step counted lost
+    for (int waited = 0; waited < 60000; waited++) begin
+      if (!win[waiting].open) break;
+      clock(1);
+    end
+    expect_window(waiting, "waiting through the done stream", -1, -1,
+                  int'(win[waiting].stop - win[waiting].start) - win[waiting].words, 1, -1);
+    if (!win[waiting].open)
+      $display("done stream: %s closed in cycle %0d with %0d words sent and %0d lost", window_name(waiting),
+               win[waiting].done, win[waiting].words, win[waiting].lost);
+    wait_all_done(20000);
+    check_quiet("done stream");
+  endtask
+
   // random commands, stalls and channelizer gaps under the top's rules
   task automatic test_random();
     logic [23:0] arrival;
@@ -1764,6 +2273,11 @@ module dsc_part_tb;
     word_before = 0;
     rate_on = 1'b0;
     oldest_expected = 12'd0;
+    oldest_each_cycle = 1'b0;
+    oldest_checks = 0;
+    allow_empty = 1'b0;
+    empty_segments = 0;
+    oldest_trace = new(512);
     reset_model();
 
     fork
@@ -1793,6 +2307,12 @@ module dsc_part_tb;
       "reset": test_reset();
       "random": test_random();
       "guard_start": test_guard_start();
+      "tags_cycle": test_tags_cycle();
+      "close_behind": test_close_behind();
+      "empty_segment": test_empty_segment();
+      "long_stall": test_long_stall();
+      "closing_order": test_closing_order();
+      "done_stream": test_done_stream();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 

@@ -10,6 +10,7 @@ package dsc_ref_pkg;
   localparam int LOST_LIMIT = 65535;
   localparam int MARGIN_RESET = 16;
   localparam int HISTORY_DEPTH = 4;
+  localparam int GUARD_AGE = 512 - GUARD;
 
   // trigger stream types
   localparam bit [3:0] TYPE_TRIGGER = 4'd1;
@@ -546,6 +547,10 @@ package dsc_ref_pkg;
     bit sent_steps [bit [55:0]];
     int sent_count [bit [31:0]];
     bit [15:0] tag_round [bit [11:0]];
+    int closings;
+    int order_serial;
+    int order_closed [16];
+    bit order_behind [16];
 
     function new();
       serial = 0;
@@ -553,6 +558,8 @@ package dsc_ref_pkg;
       packets = 0;
       data_words = 0;
       lost_windows = 0;
+      closings = 0;
+      order_serial = -1;
       for (int o = 0; o < 16; o++)
         live[o] = 0;
     endfunction
@@ -857,6 +864,9 @@ package dsc_ref_pkg;
         window.done = 1'b1;
         live[window.octet]--;
         completed++;
+        closings++;
+        if (window.serial == order_serial)
+          order_closed[window.octet] = closings;
         if (window.lost != 0)
           lost_windows++;
         if (message == "" && !window.relaxed && (window.lost < window.lost_low || window.lost > window.lost_high))
@@ -866,6 +876,44 @@ package dsc_ref_pkg;
           message = $sformatf("%s: completed although parked far ahead", window.text());
       end
       return message;
+    endfunction
+
+    // closing order of the windows of the last accepted trigger
+    function void watch_order();
+      order_serial = serial - 1;
+      for (int o = 0; o < 16; o++) begin
+        order_closed[o] = 0;
+        order_behind[o] = 1'b0;
+      end
+    endfunction
+
+    // a waiting entry is skipped whenever it is picked, also while the output is stalled, so a window whose span
+    // end has been behind the guard for slack steps of a stall is a done entry when the output runs again
+    function void stall_ends(step_t now, int slack);
+      foreach (windows[i])
+        if (windows[i].serial == order_serial && !windows[i].done)
+          order_behind[windows[i].octet] = step_diff(now, windows[i].span.stop) >= GUARD_AGE + slack;
+    endfunction
+
+    // done entries of two banks are granted lower bank first, so they close in bank order within a partition
+    function string check_order(output int judged);
+      int first;
+      int second;
+      judged = 0;
+      for (int o = 0; o < 16; o++)
+        for (int later = o + 1; later < 4 * (o / 4 + 1); later++) begin
+          if (!order_behind[o] || !order_behind[later])
+            continue;
+          first = order_closed[o];
+          second = order_closed[later];
+          if (first == 0 || second == 0)
+            return $sformatf("the window of octet %0d or %0d never closed", o, later);
+          if (second < first)
+            return $sformatf("octet %0d closed as closing packet %0d, before octet %0d as closing packet %0d, though both were done entries when the output ran again",
+                             later, second, o, first);
+          judged++;
+        end
+      return "";
     endfunction
 
     // the words are read when the drain takes the packet, so commands accepted after the request may count, and

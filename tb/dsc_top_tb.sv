@@ -14,6 +14,8 @@ module dsc_top_tb;
   localparam int ERROR_LIMIT = 20;
   localparam int ENTRIES_PER_BANK = N_PARK / 4;
   localparam int CREDIT_RETURN_CYCLES = 40;
+  localparam int STALL_STEPS = 2000;
+  localparam int STALL_SLACK = 1000;
   localparam real DELAY_SCALE = 4148.808 * 0.01 / 160.0e-9;
 
   localparam int READY_HIGH = 0;
@@ -1474,6 +1476,9 @@ module dsc_top_tb;
 
   task automatic run_overrun();
     step_t now;
+    seed_set_t descending;
+    string message;
+    int judged;
     lossless = 1'b0;
     start_up();
     send_margins(40, 40);
@@ -1507,6 +1512,42 @@ module dsc_top_tb;
     send_trigger(16'd20, epoch_now() + (24'd1 << 22) + 24'd50000, -1, LOST_LIMIT, LOST_LIMIT);
     send_status();
     wait_drain(5000);
+
+    // long spans in every octet fill the staging FIFO and the partitions' output buffers behind a stalled output
+    ready_mode = READY_LOW;
+    send_margins(0, 300);
+    send_trigger(16'd30, epoch_now() - 24'd320);
+    wait_commands();
+    wait_steps(100);
+
+    // K at the edges is (32 - e)^2 / 8, so with DM 1 each partition holds its oldest span in bank 3 and its
+    // youngest in bank 0. All four pass the guard during the stall and are skipped to their ends, and the done
+    // entries then close in bank order, the reverse of their age order.
+    descending[0] = 24'h800000;
+    descending[1] = 24'hf82000;
+    descending[2] = 24'h004000;
+    descending[3] = '0;
+    for (int p = 0; p < 4; p++)
+      send_seeds(p, descending);
+    send_margins(0, 0);
+    send_trigger(16'd1, epoch_now() - 24'd300);
+    wait_commands();
+    board.watch_order();
+    wait_steps(STALL_STEPS);
+    board.stall_ends(block_now(), STALL_SLACK);
+    ready_mode = READY_HIGH;
+    send_status();
+    wait_drain(30000);
+    message = board.check_order(judged);
+    if (message != "")
+      fail(message);
+    else if (judged == 0)
+      fail("bench: no pair of windows in one partition was behind the guard when the stall ended");
+    $display("closing order after a stall of %0d steps: %0d pairs of banks judged", STALL_STEPS, judged);
+    for (int p = 0; p < 4; p++)
+      $display("partition %0d: banks 0 to 3 closed as closing packets %0d, %0d, %0d and %0d", p,
+               board.order_closed[4 * p], board.order_closed[4 * p + 1], board.order_closed[4 * p + 2],
+               board.order_closed[4 * p + 3]);
   endtask
 
   // triggers of one DM at a chain's ends, each expected with its tag, slot and span in every octet

@@ -34,8 +34,9 @@ own_check = $(2) > $(1) 2>&1; status=$$?; verdict=$$(grep -E $(OWN_VERDICT) $(1)
   esac
 
 .PHONY: own-checks own-clock-trunks own-clock-slew own-tm2-spacing own-flat-timing own-channels own-sram-paths \
-  own-checks-selftest
-own-checks: own-clock-trunks own-clock-slew own-tm2-spacing own-flat-timing own-channels own-sram-paths
+  own-checks-selftest own-top-wire
+own-checks: own-clock-trunks own-clock-slew own-tm2-spacing own-flat-timing own-channels own-sram-paths \
+  own-top-wire
 
 # the two tables are hand-off items
 own-clock-trunks:
@@ -73,6 +74,12 @@ own-channels:
 	@mkdir -p $(OWN_DIR); \
 	$(call own_check,$(OWN_DIR)/channels.dsc_top.log,env DEF=$(OWN_TOP_DEF) PART_LEF=$(OWN_PART_LEF) \
 	  $(OWN_OPENROAD) scripts/channels.tcl)
+
+# top signal and clock wire inside the partition outlines, by layer, from the routed top
+own-top-wire:
+	@mkdir -p $(OWN_DIR); \
+	$(call own_check,$(OWN_DIR)/top_wire.dsc_top.log,env DEF=$(OWN_TOP_DEF) PART_LEF=$(OWN_PART_LEF) \
+	  $(OWN_OPENROAD) scripts/top_wire_in_partitions.tcl)
 
 # hold at every SRAM input pin and setup from every DOUT pin, on the routed netlists at both corners
 own-sram-paths:
@@ -117,6 +124,11 @@ own-checks-selftest:
 	$(call own_reject,channels,$(OWN_BAD)/channels.log,env DEF=$(OWN_BAD)/channel.def PART_LEF=$(OWN_PART_LEF) \
 	  $(OWN_OPENROAD) scripts/channels.tcl, \
 	  grep -qF -- "$$channel" $(OWN_BAD)/channels.log); \
+	placed=$$(tclsh tests/cases/own_checks/wire_in_partition.tcl $(OWN_TOP_DEF) $(OWN_BAD)/top_wire.def $(OWN_PART_LEF) 20) \
+	  || failed=1; \
+	$(call own_reject,top_wire,$(OWN_BAD)/top_wire.log,env DEF=$(OWN_BAD)/top_wire.def PART_LEF=$(OWN_PART_LEF) \
+	  $(OWN_OPENROAD) scripts/top_wire_in_partitions.tcl, \
+	  grep -qE "^  $$placed +[0-9.]+ um" $(OWN_BAD)/top_wire.log); \
 	echo 'set_clock_uncertainty -hold 2.0 [all_clocks]' > $(OWN_BAD)/hold_uncertainty.sdc; \
 	$(call own_reject,sram_paths,$(OWN_BAD)/sram_paths.log,env DESIGN=dsc_part CORNER=fast \
 	  NETLIST=$(OWN_PART_NETLIST) SPEF=$(OWN_PART_SPEF_fast) \

@@ -19,8 +19,65 @@ if {[info exists ::env(ROUTE_SETTINGS)]} {
 # that the trunk cannot return to a place it left, and all go again before the database is written
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set trunk_block_edge_um 1.0
 set obstructions {}
+
+# the top keeps its wires out of the partitions, so Metal1 to Metal5 stay closed over every partition outline for
+# the whole stage but for a window of 0.6 um round each signal pin, as in the partition's abstract
+set access [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {![info exists part_master_name] || [[$inst getMaster] getName] ne $part_master_name} {
+    continue
+  }
+  set outline [$inst getBBox]
+  set windows {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    lappend windows [list [expr {[$box xMin] - $access}] [expr {[$box yMin] - $access}] \
+      [expr {[$box xMax] + $access}] [expr {[$box yMax] + $access}]]
+  }
+
+  # the outline less the windows, in horizontal bands between the windows' edges
+  set ys [list [$outline yMin] [$outline yMax]]
+  foreach window $windows {
+    foreach y [list [lindex $window 1] [lindex $window 3]] {
+      if {$y > [$outline yMin] && $y < [$outline yMax]} {
+        lappend ys $y
+      }
+    }
+  }
+  set ys [lsort -integer -unique $ys]
+  set closed {}
+  foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
+    set open {}
+    foreach window $windows {
+      lassign $window left bottom right top
+      if {$bottom <= $y0 && $top >= $y1} {
+        lappend open [list $left $right]
+      }
+    }
+    set x [$outline xMin]
+    foreach span [lsort -integer -index 0 $open] {
+      lassign $span left right
+      if {$left > $x} {
+        lappend closed [list $x $y0 [expr {min($left, [$outline xMax])}] $y1]
+      }
+      set x [expr {max($x, $right)}]
+    }
+    if {$x < [$outline xMax]} {
+      lappend closed [list $x $y0 [$outline xMax] $y1]
+    }
+  }
+  foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    foreach box $closed {
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$box]
+    }
+  }
+  puts "trunk repair: [$inst getName] closed on Metal1 to Metal5 in [llength $closed] pieces, [llength $windows] pin windows"
+}
+
 for {set round 1} {$round <= 4} {incr round} {
   set pieces [narrow_trunk_pieces]
   puts "trunk repair: round $round, [llength $pieces] narrow pieces"
@@ -38,20 +95,6 @@ for {set round 1} {$round <= 4} {incr round} {
       [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
     if {$name ni $nets} {
       lappend nets $name
-    }
-
-    # a piece over a hardened block lies in the gaps of the block's own wiring, which the trunk leaves
-    # altogether: both trunk layers are closed over the block but for its pin edge
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      if {![[$inst getMaster] isBlock] || $x0 < [$box xMin] || $x1 > [$box xMax] || $y0 < [$box yMin] || $y1 > [$box yMax]} {
-        continue
-      }
-      set edge [expr {round($trunk_block_edge_um * [$block getDbUnitsPerMicron])}]
-      foreach trunk_layer [split $trunk_layers -] {
-        lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $trunk_layer] \
-          [expr {[$box xMin] + $edge}] [expr {[$box yMin] + $edge}] [expr {[$box xMax] - $edge}] [expr {[$box yMax] - $edge}]]
-      }
     }
   }
   foreach name $nets {

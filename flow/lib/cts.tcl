@@ -114,6 +114,8 @@ if {[info exists partition_clock_buffers]} {
   }
 }
 
+source $::env(FLOW_DIR)/lib/spare_clocks.tcl
+
 # trunk rule
 create_ndr -name clock_trunk -width $trunk_ndr_width -spacing $trunk_ndr_spacing
 set trunks [clock_trunk_nets]

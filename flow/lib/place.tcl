@@ -1,6 +1,7 @@
 set ::env(FROM) 2_global_place
 source $::env(FLOW_DIR)/lib/open.tcl
 set_routing_layers -signal $signal_layers
+source $::env(FLOW_DIR)/lib/spares.tcl
 
 estimate_parasitics -placement
 buffer_ports

@@ -34,8 +34,8 @@ own_check = $(2) > $(1) 2>&1; status=$$?; verdict=$$(grep -E $(OWN_VERDICT) $(1)
   esac
 
 .PHONY: own-checks own-clock-trunks own-clock-slew own-tm2-spacing own-flat-timing own-channels own-sram-paths \
-  own-checks-selftest own-top-wire
-own-checks: own-clock-trunks own-clock-slew own-tm2-spacing own-flat-timing own-channels own-sram-paths \
+  own-checks-selftest own-spares own-top-wire
+own-checks: own-clock-trunks own-clock-slew own-tm2-spacing own-flat-timing own-channels own-sram-paths own-spares \
   own-top-wire
 
 # the two tables are hand-off items
@@ -74,6 +74,15 @@ own-channels:
 	@mkdir -p $(OWN_DIR); \
 	$(call own_check,$(OWN_DIR)/channels.dsc_top.log,env DEF=$(OWN_TOP_DEF) PART_LEF=$(OWN_PART_LEF) \
 	  $(OWN_OPENROAD) scripts/channels.tcl)
+
+# spare count and distance on the routed layout of each level; the two spare tables are hand-off items
+own-spares:
+	@mkdir -p $(OWN_DIR); failed=0; \
+	$(call own_check,$(OWN_DIR)/spare_cells.dsc_part.log,env DEF=$(OWN_PART_DEF) REPORT=$(OWN_DIR)/spare_cells.dsc_part.rpt \
+	  $(OWN_OPENROAD) scripts/spare_cells.tcl) || failed=1; \
+	$(call own_check,$(OWN_DIR)/spare_cells.dsc_top.log,env DEF=$(OWN_TOP_DEF) REPORT=$(OWN_DIR)/spare_cells.dsc_top.rpt \
+	  PART_LEF=$(OWN_PART_LEF) $(OWN_OPENROAD) scripts/spare_cells.tcl) || failed=1; \
+	exit $$failed
 
 # top signal and clock wire inside the partition outlines, by layer, from the routed top
 own-top-wire:

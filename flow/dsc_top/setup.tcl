@@ -1,6 +1,8 @@
-# outline: four partitions round a horizontal spine; at 300 um the staging FIFO macros left 70 um of spine under
-# their pin edges, where the global route ended with 1,251 congested gcells (run 08)
-set spine_height 360.0
+# outline: four partitions round a horizontal spine. At 300 um the staging FIFO macros left 70 um of spine under
+# their pin edges, where the global route ended with 1,251 congested gcells (run 08). With the partitions closed
+# to the top's wires, a 360 um spine ended 957 tracks over, mostly round the lower corners of the west staging
+# macro, and a 440 um spine 7 tracks over
+set spine_height 440.0
 set channel_width 30.0
 
 # macros

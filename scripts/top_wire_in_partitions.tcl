@@ -258,7 +258,7 @@ set figures "$nets routed nets, pin access within $access_um um of a pin of the 
 set offenders [expr {[llength $ranked] / 2}]
 if {$total_wire > 0 || $total_vias > 0} {
   puts "TOP WIRE FAIL: [um $total_wire] um of top wire and $total_vias vias inside the partition outlines\
-    from $offenders nets, each counted once per partition ($figures)"
+    in $offenders pairs of net and partition ($figures)"
   exit 1
 }
 puts "TOP WIRE PASS: no top wire or via inside the partition outlines ($figures)"

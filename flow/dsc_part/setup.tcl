@@ -17,6 +17,12 @@ set channel_min_width 100.0
 set signal_layers Metal2-Metal5
 set pin_layers {Metal2 Metal4}
 
+# abstract: the top routes nothing over the partition below TopMetal1, and reaches each pin from outside
+# through an opening of 0.6 um round it, which takes a clock trunk wire (0.1 um wider than the pin, at 0.42 um
+# spacing) but no second wire beside the pin (0.2 um at 0.21 um spacing on each side)
+set abstract_blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set abstract_pin_access 0.6
+
 # power grid
 set rail_width 0.44
 set tm1_width 2.2

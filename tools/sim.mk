@@ -102,31 +102,30 @@ sim-four-state-selftest:
 	$(call sim_refused,-f $(SIM_DIR)/four_state_selftest.f --top dsc_top_tb +test=resets +domain=core,$(SIM_DIR)/four_state_selftest.log,XCHECK FAIL: .*cap_tuser [1-9])
 	@echo "four-state check refused the unknown cap_tuser"
 
-# the partition bench's long output stall (2^23 + 1,000 time steps, about 1.3e8 cycles) on the patched sources of
-# release 1.1; it takes about 16 minutes, so it stays out of CI and out of the sign-off configuration
-LONG_STALL_SRC = $(BUILD)/eco/src
+# the partition bench's long output stall (2^23 + 1,000 time steps, about 1.3e8 cycles); it takes about 16 minutes,
+# so it stays out of CI and out of the sign-off configuration, and make signoff runs it
+LONG_STALL_SRC = .
 LONG_STALL_ARGS ?= +cycles=140000000
 .PHONY: sim-long-stall
 sim-long-stall: SIM_TIMEOUT = 3600
-sim-long-stall: eco-src
+sim-long-stall:
 	@mkdir -p $(SIM_DIR)
-	@grep -q '"long_stall"' $(LONG_STALL_SRC)/tb/dsc_part_tb.sv || { echo "the patched bench has no long_stall run"; exit 1; }
+	@grep -q '"long_stall"' $(LONG_STALL_SRC)/tb/dsc_part_tb.sv || { echo "the bench has no long_stall run"; exit 1; }
 	{ printf '%s\n' +incdir+$(LONG_STALL_SRC)/rtl --timescale 1ns/1ps $(SIM_SRAM_1P) $(LONG_STALL_SRC)/tb/models/sg13g2_slgcp_1.v && \
 	  python3 -c "import json; print('\n'.join('$(LONG_STALL_SRC)/' + f for f in json.load(open('designs/dsc_part.json'))['files']))" && \
 	  printf '%s\n' $(LONG_STALL_SRC)/tb/dsc_ref_pkg.sv $(LONG_STALL_SRC)/tb/dsc_part_tb.sv; } > $(SIM_DIR)/long_stall.f
 	$(call sim_run,-f $(SIM_DIR)/long_stall.f --top dsc_part_tb +test=long_stall +part=1 $(LONG_STALL_ARGS),$(SIM_DIR)/long_stall.log,BENCH PASS)
 
-# protocol case 12 on the same sources: a partly read window waits while windows lost whole keep coming for
-# 2^23 + 1,000 time steps (about 1.3e8 cycles, 22 minutes), then must close with its lost count. Release 1.1 is
-# expected to fail it, so it stays out of CI and out of the sign-off configuration. The short run streams for
-# 4,000 steps and must pass
+# protocol case 12: a partly read window waits while windows lost whole keep coming for 2^23 + 1,000 time steps
+# (about 1.3e8 cycles, 22 minutes), then must close with its lost count. Release 1.1 fails it. It stays out of CI
+# and out of the sign-off configuration, and make signoff runs it. The short run streams for 4,000 steps
 DONE_STREAM_ARGS ?= +cycles=140000000
 DONE_STREAM_SHORT_ARGS ?= +stream_steps=4000 +cycles=300000
 
 # $(call done_stream_run,ARGUMENTS,NAME): passes on the testbench's verdict, and shows the stream's figures
 define done_stream_run
 @mkdir -p $(SIM_DIR)
-@grep -q '"done_stream"' $(LONG_STALL_SRC)/tb/dsc_part_tb.sv || { echo "the patched bench has no done_stream run"; exit 1; }
+@grep -q '"done_stream"' $(LONG_STALL_SRC)/tb/dsc_part_tb.sv || { echo "the bench has no done_stream run"; exit 1; }
 { printf '%s\n' +incdir+$(LONG_STALL_SRC)/rtl --timescale 1ns/1ps $(SIM_SRAM_1P) $(LONG_STALL_SRC)/tb/models/sg13g2_slgcp_1.v && \
   python3 -c "import json; print('\n'.join('$(LONG_STALL_SRC)/' + f for f in json.load(open('designs/dsc_part.json'))['files']))" && \
   printf '%s\n' $(LONG_STALL_SRC)/tb/dsc_ref_pkg.sv $(LONG_STALL_SRC)/tb/dsc_part_tb.sv; } > $(SIM_DIR)/$(2).f
@@ -138,8 +137,8 @@ endef
 
 .PHONY: sim-done-stream sim-done-stream-short
 sim-done-stream: SIM_TIMEOUT = 3600
-sim-done-stream: eco-src
+sim-done-stream:
 	$(call done_stream_run,$(DONE_STREAM_ARGS),done_stream)
 
-sim-done-stream-short: eco-src
+sim-done-stream-short:
 	$(call done_stream_run,$(DONE_STREAM_SHORT_ARGS),done_stream_short)

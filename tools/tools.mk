@@ -228,8 +228,7 @@ $(eval $(call equiv_mutant,part_bit0,dsc_part.v,$(PART_ID_3),$(MUTANT_PART_BIT0)
 $(eval $(call equiv_mutant,part_bit1,dsc_part.v,$(PART_ID_3),$(MUTANT_PART_BIT1)))
 
 .PHONY: equiv-mutants equiv-mutants-selftest
-equiv-mutants: $(EQUIV_MUTANTS)/part_bit0/equiv.log $(EQUIV_MUTANTS)/start_sent/released/proof.log \
-  $(EQUIV_MUTANTS)/start_sent/patched/proof.log
+equiv-mutants: $(EQUIV_MUTANTS)/part_bit0/equiv.log $(EQUIV_MUTANTS)/start_sent/released/proof.log
 
 # part[1] stuck at 0 gives partition 3 the number 1, which the headers carry, so the released RTL must refuse
 # it with a difference (exit 1) while the netlist still proves against its own mutated RTL

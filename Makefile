@@ -173,6 +173,32 @@ EARLY_VIEWS := $(PART)/early_views/dsc_part.lef $(PART)/early_views/dsc_part_slo
   $(PART)/early_views/dsc_part_typ.lib $(PART)/early_views/dsc_part_fast.lib
 
 include eco/eco.mk
+
+.PHONY: layout-dsc_part layout-dsc_top antenna-strict
+layout-dsc_part: $(PART)/final/final.gds
+layout-dsc_top: $(TOP)/final/final.gds
+
+# the kit's antenna deck made stricter at run time, as the sign-off's notes describe: a diode counts only on the
+# gates that it joins below the layer in question, and a driver that only a higher metal joins gives no credit;
+# markers are drawn from a ratio of 100, so that the worst ratio at every partition input can be read off
+ANTENNA_DIR := $(BUILD)/antenna_strict
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_FLOOR := 100
+ANTENNA_LIMIT := 200
+ANTENNA_THREADS ?= 8
+antenna-strict: $(TOP)/final/final.gds $(PART)/final/final.odb scripts/antenna_inputs.py
+	@mkdir -p $(ANTENNA_DIR); \
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" \
+	  -e 's/^ant_b_ratio = .*/ant_b_ratio = $(ANTENNA_FLOOR)/' $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc; \
+	for edit in 'area(d) > 0.16 ? 0 : area' '"d" => diode' 'ant_b_ratio = $(ANTENNA_FLOOR)'; do \
+	  grep -qF -- "$$edit" $(ANTENNA_DIR)/strict.drc || { echo "ANTENNA INPUTS FAIL: the kit's deck no longer takes the edit $$edit"; exit 1; }; done; \
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(TOP)/final/final.gds -rd topcell=dsc_top \
+	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/deck.log 2>&1 \
+	  || { tail -n 5 $(ANTENNA_DIR)/deck.log; echo "ANTENNA INPUTS FAIL: the deck stopped"; exit 1; }; \
+	$(call own_check,$(ANTENNA_DIR)/antenna_inputs.log,$(OWN_PYTHON) scripts/antenna_inputs.py $(ANTENNA_DIR)/antenna.lyrdb \
+	  $(PART)/final/final.def $(TOP)/final/final.gds --lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  --limit $(ANTENNA_LIMIT) --floor $(ANTENNA_FLOOR))
 include formal/formal.mk
 
 place: $(PART)/pnr/3_place.odb $(TOP)/pnr/3_place.odb
@@ -196,15 +222,15 @@ test-check-floorplan: $(PART)/pnr/check_floorplan.log
 	grep -E "^FAIL" $(PART)/pnr/bad_check.log
 	@echo "floorplan check refused the bad placement"
 
-# continuous integration: bench, coverage and mutants at both levels on release 1.1's patched copy, the partition
+# continuous integration: bench, coverage and mutants at both levels, the partition
 # through global placement with its checks and the equivalence of that netlist, the early sign-off of both levels,
 # the four-state run, and the refusal tests of the project's own checks; every step runs, and the last line counts
 # them
 SIGNOFF_JOBS ?= 8
-ci-function-part: eco-src
-	signoff run signoff/dsc_part_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part
-ci-function-top: eco-src
-	signoff run signoff/dsc_top_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top
+ci-function-part:
+	signoff run signoff/dsc_part.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part
+ci-function-top:
+	signoff run signoff/dsc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top
 ci-early-part: $(PART)/pnr/2_global_place.odb
 	signoff run signoff/dsc_part.toml --early $(PART)/pnr/2_global_place.def --out $(BUILD)/signoff/early_part
 ci-early-top: $(TOP)/synth/synth.v $(EARLY_VIEWS)
@@ -230,7 +256,7 @@ images: $(PART)/pictures/6_trunks.png $(TOP)/pictures/6_trunks.png
 	cp $(TOP)/pictures/6_trunks.png doc/images/dsc_top_routed.png
 
 # hand-off views of both levels: GDS, LEF, Liberty at three corners, netlists, SPEF, stand-alone constraints, the
-# grade and the clock trunk reports; release 1.1 hands off the ECO's layouts
+# grade and the clock trunk reports
 # $(1) the top's build folder, $(2) the environment with the partition's views
 define top_views
 $(1)/views/dsc_top.lef: $(1)/final/final.odb
@@ -245,7 +271,6 @@ $(1)/views/dsc_top_%.lib: $(1)/views/dsc_top.lef
 	  $$(call pnr_stage,views,$(1)/views/$$*.log)
 endef
 $(eval $(call top_views,$(TOP),$(TOP_ENV)))
-$(eval $(call top_views,$(TOP_ECO),$(TOP_ECO_ENV)))
 
 # stand-alone constraints of a level in one mode and corner, written by the timer from the routed netlist and the
 # extraction that sign-off timed, then read alone in a fresh session that must give sign-off's worst slack
@@ -268,38 +293,38 @@ endef
 
 HANDOFF_CORNERS := slow typ fast
 $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS), \
-  $(eval $(call handoff_sdc,dsc_part,$(mode),$(corner),,dsc_part_eco)) \
-  $(eval $(call handoff_sdc,dsc_top,$(mode),$(corner),$(PART_ECO)/views/dsc_part_$(corner).lib,dsc_top_eco))))
+  $(eval $(call handoff_sdc,dsc_part,$(mode),$(corner),,dsc_part)) \
+  $(eval $(call handoff_sdc,dsc_top,$(mode),$(corner),$(PART)/views/dsc_part_$(corner).lib,dsc_top))))
 HANDOFF_SDC := $(foreach level,dsc_part dsc_top,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS), \
-  $(BUILD)/$(level)_eco/views/$(level).$(mode).$(CORNER_$(corner)).sdc)))
-TOP_ECO_VIEWS := $(TOP_ECO)/views/dsc_top.lef $(TOP_ECO)/views/dsc_top_slow.lib $(TOP_ECO)/views/dsc_top_typ.lib \
-  $(TOP_ECO)/views/dsc_top_fast.lib
-HANDOFF_RELEASE := release 1.1, the ECO of release 1.0 (commit 29026c6) that adds antenna diodes on partition inputs and the partition's long-stall fix
+  $(BUILD)/$(level)/views/$(level).$(mode).$(CORNER_$(corner)).sdc)))
+TOP_VIEWS := $(TOP)/views/dsc_top.lef $(TOP)/views/dsc_top_slow.lib $(TOP)/views/dsc_top_typ.lib \
+  $(TOP)/views/dsc_top_fast.lib
+HANDOFF_RELEASE ?= release 2.0 work in progress, not signed off
 
 # every view is made and checked before the first failure is reported, so that one run lists all that is missing
 HANDOFF := $(BUILD)/handoff
 handoff:
 	@failed=0; \
-	$(MAKE) --no-print-directory -k $(PART_ECO)/final/final.gds $(TOP_ECO)/final/final.gds $(PART_ECO_VIEWS) \
-	  $(TOP_ECO_VIEWS) $(HANDOFF_SDC) || { echo "FAILED: not every hand-off view could be made"; failed=1; }; \
+	$(MAKE) --no-print-directory -k $(PART)/final/final.gds $(TOP)/final/final.gds $(PART_VIEWS) \
+	  $(TOP_VIEWS) $(HANDOFF_SDC) || { echo "FAILED: not every hand-off view could be made"; failed=1; }; \
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dsc_part $(HANDOFF)/dsc_top; \
 	take() { if [ -s "$$1" ]; then cp "$$1" "$$2"; else echo "FAILED: missing view $$1"; failed=1; fi; }; \
 	for level in dsc_part dsc_top; do \
 	  out=$(HANDOFF)/$$level; \
-	  folder=$(BUILD)/$${level}_eco; \
+	  folder=$(BUILD)/$$level; \
 	  take $$folder/final/final.gds $$out/$$level.gds; \
 	  take $$folder/final/final_nofill.v $$out/$$level.sim.v; \
 	  take $$folder/final/final.v $$out/$$level.lvs.v; \
 	  take $$folder/views/$$level.lef $$out/$$level.lef; \
 	  for corner in $(CORNER_slow) $(CORNER_fast); do \
-	    take $(BUILD)/signoff/$${level}_eco/parasitics/$$corner.spef $$out/$$level.$$corner.spef; done; \
+	    take $(BUILD)/signoff/$$level/parasitics/$$corner.spef $$out/$$level.$$corner.spef; done; \
 	  for mode in func shift; do for corner in $(foreach corner,$(HANDOFF_CORNERS),$(CORNER_$(corner))); do \
 	    take $$folder/views/$$level.$$mode.$$corner.sdc $$out/$$level.$$mode.$$corner.sdc; done; done; \
 	done; \
 	take scripts/grade.tcl $(HANDOFF)/grade.tcl; \
 	take constraints/grade.sdc $(HANDOFF)/grade.sdc; \
 	for level in dsc_part dsc_top; do for corner in $(HANDOFF_CORNERS); do \
-	  plain=$(BUILD)/$${level}_eco/views/$${level}_$$corner.lib; \
+	  plain=$(BUILD)/$$level/views/$${level}_$$corner.lib; \
 	  aged=$(HANDOFF)/$$level/$${level}_$$corner.lib; \
 	  case $$corner in slow) name=$(CORNER_slow) ;; typ) name=$(CORNER_typ) ;; fast) name=$(CORNER_fast) ;; esac; \
 	  if [ ! -s $$plain ]; then echo "FAILED: missing view $$plain"; failed=1; continue; fi; \
@@ -307,24 +332,23 @@ handoff:
 	    tclsh scripts/lib_derate.tcl $$aged $$plain $$name constraints/grade.sdc scripts/grade.tcl || failed=1; \
 	  if [ $$level = dsc_part ]; then cp $$plain $(HANDOFF)/dsc_part/dsc_part_$$corner.plain.lib; fi; \
 	done; done; \
-	$(MAKE) --no-print-directory own-clock-trunks $(OWN_ECO) || { echo "FAILED: a clock trunk net is off the rule"; failed=1; }; \
-	take $(OWN_ECO_DIR)/clock_trunks.dsc_part.rpt $(HANDOFF)/clock_trunks.dsc_part.rpt; \
-	take $(OWN_ECO_DIR)/clock_trunks.dsc_top.rpt $(HANDOFF)/clock_trunks.dsc_top.rpt; \
+	$(MAKE) --no-print-directory own-clock-trunks || { echo "FAILED: a clock trunk net is off the rule"; failed=1; }; \
+	take $(OWN_DIR)/clock_trunks.dsc_part.rpt $(HANDOFF)/clock_trunks.dsc_part.rpt; \
+	take $(OWN_DIR)/clock_trunks.dsc_top.rpt $(HANDOFF)/clock_trunks.dsc_top.rpt; \
 	tclsh scripts/manifest.tcl $(HANDOFF) "$(HANDOFF_RELEASE)" > $(HANDOFF)/MANIFEST.txt || { echo "FAILED: no manifest"; failed=1; }; \
 	cat $(HANDOFF)/MANIFEST.txt; \
 	if [ $$failed -ne 0 ]; then echo "handoff FAILED, see the lines above"; exit 1; fi; \
 	echo "handoff complete in $(HANDOFF)"
 
-# sign-off: every level of release 1.0 rebuilt from this checkout to GDS, then release 1.1's ECO on it, each judged
-# by the sign-off command, partition first, then the project's own checks, their refusal tests and the hand-off;
-# every item runs, one line each is printed at the end, and the run passes only with SIGNOFF PASS at every level
-# and every other item passed
+# sign-off: both levels rebuilt from this checkout to GDS, each judged by the sign-off command, partition first,
+# then the project's own checks, the long bench runs, their refusal tests and the hand-off; every item runs, one
+# line each is printed at the end, and the run passes only with SIGNOFF PASS at every level and every other item
+# passed
 SIGNOFF_RUN ?= signoff run
-SIGNOFF_LEVELS := dsc_part dsc_top dsc_part_eco dsc_top_eco
-SIGNOFF_CHECKS ?= own-checks sim-scan-part sim-scan-top own-checks-eco sim-scan-eco eco-overlap antenna-strict \
-  equiv-final equiv-eco-final equiv-mutants sim-four-state sim-long-stall own-checks-selftest sim-scan-selftest \
-  sim-four-state-selftest eco-overlap-selftest equiv-final-selftest equiv-mutants-selftest test-grade \
-  test-check-floorplan handoff
+SIGNOFF_LEVELS := dsc_part dsc_top
+SIGNOFF_CHECKS ?= own-checks sim-scan-part sim-scan-top antenna-strict equiv-final equiv-mutants sim-four-state \
+  sim-long-stall sim-done-stream own-checks-selftest sim-scan-selftest sim-four-state-selftest equiv-final-selftest \
+  equiv-mutants-selftest test-grade test-check-floorplan handoff
 SIGNOFF_SUMMARY = $(BUILD)/signoff/summary.txt
 signoff_verdict = python3 -c "import json, sys; print('SIGNOFF', json.load(open(sys.argv[1]))['verdict'].removeprefix('SIGNOFF '))" \
   $(BUILD)/signoff/$(1)/report.json 2>/dev/null || echo "no report.json"

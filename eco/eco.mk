@@ -84,9 +84,7 @@ $(TOP_ECO)/final/final.gds: $(TOP_ECO)/final/final.odb scripts/def2gds.py $(PART
 	  > $(TOP_ECO)/final/gds.log 2>&1 || { cat $(TOP_ECO)/final/gds.log; exit 1; }
 $(TOP_ECO)/final/final.gds: $(PART_ECO_VIEWS)
 
-.PHONY: layout-dsc_part layout-dsc_top layout-dsc_part_eco layout-dsc_top_eco
-layout-dsc_part: $(PART)/final/final.gds
-layout-dsc_top: $(TOP)/final/final.gds
+.PHONY: layout-dsc_part_eco layout-dsc_top_eco
 layout-dsc_part_eco: eco-src $(PART_ECO)/final/final.gds
 layout-dsc_top_eco: eco-src $(TOP_ECO)/final/final.gds
 
@@ -99,7 +97,7 @@ OWN_ECO := OWN_DIR=$(OWN_ECO_DIR) OWN_PART_DEF=$(PART_ECO)/final/final.def OWN_T
   $(foreach corner,slow typ fast,OWN_PART_SPEF_$(corner)=$(BUILD)/signoff/dsc_part_eco/parasitics/$(CORNER_$(corner)).spef \
   OWN_TOP_SPEF_$(corner)=$(BUILD)/signoff/dsc_top_eco/parasitics/$(CORNER_$(corner)).spef)
 
-.PHONY: own-checks-eco sim-scan-eco eco-overlap eco-overlap-selftest antenna-strict
+.PHONY: own-checks-eco sim-scan-eco eco-overlap eco-overlap-selftest
 own-checks-eco:
 	$(MAKE) --no-print-directory own-checks $(OWN_ECO)
 
@@ -112,28 +110,6 @@ eco-overlap: $(PART)/final/final.gds $(PART_ECO)/final/final.gds $(TOP_ECO)/fina
 	@mkdir -p $(OWN_ECO_DIR); \
 	$(call own_check,$(OWN_ECO_DIR)/eco_overlap.log,$(OWN_PYTHON) scripts/eco_overlap.py $(PART)/final/final.gds \
 	  $(PART_ECO)/final/final.gds $(TOP_ECO)/final/final.gds)
-
-# the kit's antenna deck made stricter at run time, as the sign-off's notes describe: a diode counts only on the
-# gates that it joins below the layer in question, and a driver that only a higher metal joins gives no credit;
-# markers are drawn from a ratio of 100, so that the worst ratio at every partition input can be read off
-ANTENNA_DIR := $(BUILD)/antenna_strict
-ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_FLOOR := 100
-ANTENNA_LIMIT := 200
-ANTENNA_THREADS ?= 8
-antenna-strict: $(TOP_ECO)/final/final.gds $(PART_ECO)/final/final.def scripts/antenna_inputs.py
-	@mkdir -p $(ANTENNA_DIR); \
-	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" \
-	  -e 's/^ant_b_ratio = .*/ant_b_ratio = $(ANTENNA_FLOOR)/' $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc; \
-	for edit in 'area(d) > 0.16 ? 0 : area' '"d" => diode' 'ant_b_ratio = $(ANTENNA_FLOOR)'; do \
-	  grep -qF -- "$$edit" $(ANTENNA_DIR)/strict.drc || { echo "ANTENNA INPUTS FAIL: the kit's deck no longer takes the edit $$edit"; exit 1; }; done; \
-	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(TOP_ECO)/final/final.gds -rd topcell=dsc_top \
-	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/deck.log 2>&1 \
-	  || { tail -n 5 $(ANTENNA_DIR)/deck.log; echo "ANTENNA INPUTS FAIL: the deck stopped"; exit 1; }; \
-	$(call own_check,$(ANTENNA_DIR)/antenna_inputs.log,$(OWN_PYTHON) scripts/antenna_inputs.py $(ANTENNA_DIR)/antenna.lyrdb \
-	  $(PART_ECO)/final/final.def $(TOP_ECO)/final/final.gds --lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
-	  --limit $(ANTENNA_LIMIT) --floor $(ANTENNA_FLOOR))
 
 # a top wire laid over one of the added shapes must be found
 eco-overlap-selftest: $(PART)/final/final.gds $(PART_ECO)/final/final.gds $(TOP_ECO)/final/final.gds

@@ -1,8 +1,7 @@
 # start_sent stuck at 0 changes wb_first only in a cycle with a stage write-back, a started read and the first
 # flag all high. The equivalence check found no relation between the registers for it (undecided after 772 s, and
 # after 724 s with test_mode also held at 0), so a property checker is to prove by induction that such a cycle
-# never comes, on the released and on the patched RTL, and the mutant then runs through the same states as the RTL. The parking
-# store and the sequencer are proved with every other input free, under the span bound that the second proof
+# never comes, and the mutant then runs through the same states as the RTL. The parking store and the sequencer are proved with every other input free, under the span bound that the second proof
 # gives for dsc_span with all its inputs and both products free. The unit's induction over all its assertions at
 # once was undecided after 39 minutes, so each assertion is proved in a run of its own: a helper assumes every other
 # assertion in the cycle before, and the target (first_kept) assumes the helpers in its own cycle. Together the
@@ -46,8 +45,7 @@ $(EQUIV_MUTANTS)/start_sent/$(1)/proof.log: $(START_SENT_FORMAL) $(3)
 	cat $$(@D)/mutation.diff $$(@D)/start_sent_span.log $$(@D)/goals.log > $$@
 endef
 
-$(eval $(call start_sent_proof,released,rtl,$(PART_RTL),))
-$(eval $(call start_sent_proof,patched,$(BUILD)/eco/src/rtl,$(BUILD)/eco/src/applied,-D ROOM_PORT))
+$(eval $(call start_sent_proof,released,rtl,$(PART_RTL),-D ROOM_PORT))
 
 # a lowered span of 2^23 steps taken as not empty must fail the span proof, so that the bound is shown to rest on
 # the RTL's own empty test, and a span bound that admits spans of no steps must leave the unit proof unproved, so
@@ -70,7 +68,7 @@ start-sent-selftest: $(START_SENT_FORMAL)
 	tclsh scripts/mutant.tcl formal/start_sent_unit.sv $(START_SENT_REFUSAL)/unit/start_sent_unit.sv \
 	  "(span_left != 24'd0) && " ""
 	cp tb/models/sg13g2_slgcp_1.v $(START_SENT_REFUSAL)/unit
-	sed -e "s|@RTL@|$$(realpath rtl)|g" -e "s|@DEFINES@||" formal/start_sent_unit.ys > $(START_SENT_REFUSAL)/unit/start_sent_unit.ys
+	sed -e "s|@RTL@|$$(realpath rtl)|g" -e "s|@DEFINES@|-D ROOM_PORT|" formal/start_sent_unit.ys > $(START_SENT_REFUSAL)/unit/start_sent_unit.ys
 	sed -e "s|@BUDGET@|600|" formal/start_sent.sby > $(START_SENT_REFUSAL)/unit/start_sent.sby
 	cd $(START_SENT_REFUSAL)/unit && yosys -q -l start_sent_unit.log start_sent_unit.ys
 	cd $(START_SENT_REFUSAL)/unit && xargs -P $(START_SENT_JOBS) -n 1 sh $(CURDIR)/formal/start_sent_goal.sh < goals.txt \

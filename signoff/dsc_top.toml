@@ -121,6 +121,15 @@ inc = ["rtl"]
 timescale = "1ns/1ps"
 plusargs = ["+test=merge_chain"]
 
+# the partition bench's run for the skip and grant rules (protocol counterexample case 11) counts for the top's
+# mutants too, beside the top bench's run overrun, which reaches the skip rule alone
+[[extra_bench]]
+top = "dsc_part_tb"
+files = ["tb/dsc_ref_pkg.sv", "tb/dsc_part_tb.sv"]
+inc = ["rtl"]
+timescale = "1ns/1ps"
+plusargs = ["+test=closing_order +part=1"]
+
 # the kit's extra rules run on one core and take hours over the whole top; a release of over 10,000 cells leaves
 # them out too, and each partition runs them at its own level
 [decks]

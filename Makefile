@@ -256,7 +256,7 @@ images: $(PART)/pictures/6_trunks.png $(TOP)/pictures/6_trunks.png
 	cp $(TOP)/pictures/6_trunks.png doc/images/dsc_top_routed.png
 
 # hand-off views of both levels: GDS, LEF, Liberty at three corners, netlists, SPEF, stand-alone constraints, the
-# grade and the clock trunk reports
+# grade, the clock trunk reports and the spare cell tables
 # $(1) the top's build folder, $(2) the environment with the partition's views
 define top_views
 $(1)/views/dsc_top.lef: $(1)/final/final.odb
@@ -335,6 +335,9 @@ handoff:
 	$(MAKE) --no-print-directory own-clock-trunks || { echo "FAILED: a clock trunk net is off the rule"; failed=1; }; \
 	take $(OWN_DIR)/clock_trunks.dsc_part.rpt $(HANDOFF)/clock_trunks.dsc_part.rpt; \
 	take $(OWN_DIR)/clock_trunks.dsc_top.rpt $(HANDOFF)/clock_trunks.dsc_top.rpt; \
+	$(MAKE) --no-print-directory own-spares || { echo "FAILED: the spare cells are off their rule"; failed=1; }; \
+	take $(OWN_DIR)/spare_cells.dsc_part.rpt $(HANDOFF)/dsc_part/spare_cells.dsc_part.rpt; \
+	take $(OWN_DIR)/spare_cells.dsc_top.rpt $(HANDOFF)/dsc_top/spare_cells.dsc_top.rpt; \
 	tclsh scripts/manifest.tcl $(HANDOFF) "$(HANDOFF_RELEASE)" > $(HANDOFF)/MANIFEST.txt || { echo "FAILED: no manifest"; failed=1; }; \
 	cat $(HANDOFF)/MANIFEST.txt; \
 	if [ $$failed -ne 0 ]; then echo "handoff FAILED, see the lines above"; exit 1; fi; \

@@ -11,62 +11,6 @@ if {[info exists ::env(SPEF)]} {
 }
 set_propagated_clock [all_clocks]
 
-if {$::env(VIEW) ne "lef"} {
-  write_timing_model -library_name $::env(DESIGN)_$::env(CORNERS) -corner $::env(CORNERS) $::env(VIEW_OUT)
-  return
-}
-if {![info exists abstract_blocked_layers]} {
-  write_abstract_lef $::env(VIEW_OUT)
-  return
-}
-
-# the writer gives the pins with their antenna figures and the TopMetal1 straps, but its obstructions below
-# leave gaps between the merged shapes, and the top's router ran wire through them, so the blocked layers are
-# written anew
-set written $::env(VIEW_OUT).writer
-write_abstract_lef $written
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set outline [$block getDieArea]
-set left [$outline xMin]
-set bottom [$outline yMin]
-set right [$outline xMax]
-set top [$outline yMax]
-set access [expr {round($abstract_pin_access * $dbu)}]
-
-# pin openings, each from the pin to the nearest edge of the outline
-array set openings {}
-set pins 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set layer [[$box getTechLayer] getName]
-      if {$layer ni $abstract_blocked_layers} {
-        error "abstract: pin [$bterm getName] on $layer, outside the blocked layers"
-      }
-      set x0 [expr {max($left, [$box xMin] - $access)}]
-      set y0 [expr {max($bottom, [$box yMin] - $access)}]
-      set x1 [expr {min($right, [$box xMax] + $access)}]
-      set y1 [expr {min($top, [$box yMax] + $access)}]
-      set edge [lindex [lsort -integer -index 1 [list \
-        [list west [expr {[$box xMin] - $left}]] [list east [expr {$right - [$box xMax]}]] \
-        [list south [expr {[$box yMin] - $bottom}]] [list north [expr {$top - [$box yMax]}]]]] 0 0]
-      switch $edge {
-        west {set x0 $left}
-        east {set x1 $right}
-        south {set y0 $bottom}
-        north {set y1 $top}
-      }
-      lappend openings($layer) [list $x0 $y0 $x1 $y1]
-    }
-    incr pins
-  }
-}
-
 # the outline less the openings, in bands between the openings' edges; a run of x that stays free from one
 # band to the next grows into one rectangle
 proc blocked_rectangles {left bottom right top holes} {
@@ -121,44 +65,97 @@ proc blocked_rectangles {left bottom right top holes} {
   }]
 }
 
-set obstruction {}
-foreach layer $abstract_blocked_layers {
-  set holes [expr {[info exists openings($layer)] ? $openings($layer) : {}}]
-  lappend obstruction "    LAYER $layer ;"
-  foreach rectangle [blocked_rectangles $left $bottom $right $top $holes] {
-    lappend obstruction "     RECT [join [lmap value $rectangle {format %.3f [expr {double($value) / $dbu}]}]] ;"
-  }
-  puts "abstract: $layer blocked but for [llength $holes] pin openings"
-}
+if {$::env(VIEW) ne "lef"} {
+  write_timing_model -library_name $::env(DESIGN)_$::env(CORNERS) -corner $::env(CORNERS) $::env(VIEW_OUT)
+} elseif {![info exists abstract_blocked_layers]} {
+  write_abstract_lef $::env(VIEW_OUT)
+} else {
+  # the writer gives the pins with their antenna figures and the TopMetal1 straps, but its obstructions below
+  # leave gaps between the merged shapes, and the top's router ran wire through them, so the blocked layers are
+  # written anew
+  set written $::env(VIEW_OUT).writer
+  write_abstract_lef $written
 
-# the writer's obstructions on the blocked layers give way to the new ones; those above stay
-set source [open $written]
-set lines [split [string trimright [read $source] "\n"] "\n"]
-close $source
-set result {}
-set in_obstruction 0
-set keep 1
-foreach line $lines {
-  if {$line eq "  OBS"} {
-    set in_obstruction 1
-    lappend result $line {*}$obstruction
-    continue
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set outline [$block getDieArea]
+  set left [$outline xMin]
+  set bottom [$outline yMin]
+  set right [$outline xMax]
+  set top [$outline yMax]
+  set access [expr {round($abstract_pin_access * $dbu)}]
+
+  # pin openings, each from the pin to the nearest edge of the outline
+  array set openings {}
+  set pins 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni $abstract_blocked_layers} {
+          error "abstract: pin [$bterm getName] on $layer, outside the blocked layers"
+        }
+        set x0 [expr {max($left, [$box xMin] - $access)}]
+        set y0 [expr {max($bottom, [$box yMin] - $access)}]
+        set x1 [expr {min($right, [$box xMax] + $access)}]
+        set y1 [expr {min($top, [$box yMax] + $access)}]
+        set edge [lindex [lsort -integer -index 1 [list \
+          [list west [expr {[$box xMin] - $left}]] [list east [expr {$right - [$box xMax]}]] \
+          [list south [expr {[$box yMin] - $bottom}]] [list north [expr {$top - [$box yMax]}]]]] 0 0]
+        switch $edge {
+          west {set x0 $left}
+          east {set x1 $right}
+          south {set y0 $bottom}
+          north {set y1 $top}
+        }
+        lappend openings($layer) [list $x0 $y0 $x1 $y1]
+      }
+      incr pins
+    }
   }
-  if {$in_obstruction && $line eq "  END"} {
-    set in_obstruction 0
-    set keep 1
-  } elseif {$in_obstruction && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
-    set keep [expr {$layer ni $abstract_blocked_layers}]
+
+  set obstruction {}
+  foreach layer $abstract_blocked_layers {
+    set holes [expr {[info exists openings($layer)] ? $openings($layer) : {}}]
+    lappend obstruction "    LAYER $layer ;"
+    foreach rectangle [blocked_rectangles $left $bottom $right $top $holes] {
+      lappend obstruction "     RECT [join [lmap value $rectangle {format %.3f [expr {double($value) / $dbu}]}]] ;"
+    }
+    puts "abstract: $layer blocked but for [llength $holes] pin openings"
   }
-  if {$keep} {
-    lappend result $line
+
+  # the writer's obstructions on the blocked layers give way to the new ones; those above stay
+  set source [open $written]
+  set lines [split [string trimright [read $source] "\n"] "\n"]
+  close $source
+  set result {}
+  set in_obstruction 0
+  set keep 1
+  foreach line $lines {
+    if {$line eq "  OBS"} {
+      set in_obstruction 1
+      lappend result $line {*}$obstruction
+      continue
+    }
+    if {$in_obstruction && $line eq "  END"} {
+      set in_obstruction 0
+      set keep 1
+    } elseif {$in_obstruction && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+      set keep [expr {$layer ni $abstract_blocked_layers}]
+    }
+    if {$keep} {
+      lappend result $line
+    }
   }
+  if {[lsearch -exact $result "  OBS"] < 0} {
+    error "abstract: the writer gave no obstructions"
+  }
+  set target [open $::env(VIEW_OUT) w]
+  puts $target [join $result "\n"]
+  close $target
+  file delete $written
+  puts "abstract: $pins pins with openings of $abstract_pin_access um"
 }
-if {[lsearch -exact $result "  OBS"] < 0} {
-  error "abstract: the writer gave no obstructions"
-}
-set target [open $::env(VIEW_OUT) w]
-puts $target [join $result "\n"]
-close $target
-file delete $written
-puts "abstract: $pins pins with openings of $abstract_pin_access um"

@@ -14,22 +14,22 @@ const
   RD_SKID: 2;
   OUT_WORDS: 3;
   STALL_LIMIT: 4;
-  TRIGGERS: 2;
+  LATE: 1;
 
   -- the switches select the rules that the counterexamples forced
   QUALIFY_GRANT: true;
   HOLD_NEWEST: true;
   SKIP_WAITING: true;
   DONE_ROOM: true;
-
-  -- windows with nothing to read that keep coming hold off the skip, so the
-  -- triggers after reset are counted
-  TRIGGER_BOUND: true;
+  WORDS_FIRST: true;
+  OVERRUN_FIRST: true;
+  LIVE_SAFE: true;
 
 type
   bank_t: 0..BANKS-1;
   entry_t: 0..ENTRIES-1;
   time_t: -POINTER..POINTER-1;
+  rank_t: -POINTER..2*POINTER-1;
   lost_t: 0..SPAN_WORDS;
   written_t: 0..SAFE;
   phase_t: 0..STEP_CYCLES-1;
@@ -49,7 +49,7 @@ type
   grant_r: record
     valid: boolean;
     entry: entry_t;
-    rank: time_t;
+    rank: rank_t;
   end;
 
   slot_r: record
@@ -99,6 +99,7 @@ var
   input_word: slot_r;
   pin_word: slot_r;
   written: array [bank_t] of written_t;
+  wrote: array [bank_t] of boolean;
 
   -- parking store and grant
   entry: array [bank_t] of array [entry_t] of entry_r;
@@ -110,11 +111,11 @@ var
   dout_read: read_r;
   out: out_r;
   rd_credit: 0..RD_SKID;
+  words_first: boolean;
 
   -- observer
   packet: packet_r;
   stalled: 0..STALL_LIMIT;
-  triggers: 0..TRIGGERS;
 
 -- modular view
 function wrap(value: time_t): time_t;
@@ -148,11 +149,16 @@ begin
   return e.held & (e.done | ready(e));
 end;
 
--- done entries need one header word and go first
-function rank(e: entry_r): time_t;
+-- done entries need one header word and go ahead of waiting entries, but
+-- behind overrun ones and behind every entry with words after a done pick
+function rank(b: bank_t; e: entry_r): rank_t;
 begin
-  if e.done then
+  if e.done & WORDS_FIRST & words_first then
+    return -HALF;
+  elsif e.done then
     return HALF;
+  elsif OVERRUN_FIRST & overrun(b, e) then
+    return POINTER + age(e);
   else
     return age(e);
   endif;
@@ -177,10 +183,10 @@ begin
   undefine g;
   g.valid := false;
   for i: entry_t do
-    if candidate(b, i, room) & (!g.valid | rank(entry[b][i]) > g.rank) then
+    if candidate(b, i, room) & (!g.valid | rank(b, entry[b][i]) > g.rank) then
       g.valid := true;
       g.entry := i;
-      g.rank := rank(entry[b][i]);
+      g.rank := rank(b, entry[b][i]);
     endif;
   endfor;
   return g;
@@ -209,6 +215,11 @@ begin
   if -written[b] > target then
     target := -written[b];
   endif;
+
+  -- a safe word taken before the last write to the bank
+  if !LIVE_SAFE & wrote[b] & written[b] = SAFE then
+    target := -SAFE;
+  endif;
   if e.next < target then
     if target >= e.finish then
       e.lost := e.lost + e.finish - e.next;
@@ -222,6 +233,7 @@ begin
       finish_window(e);
     endif;
   endif;
+  assert !overrun(b, e) "skip landed short of the oldest safe word";
 end;
 
 procedure push_out(w: word_r);
@@ -286,6 +298,7 @@ begin
   if written[b] < SAFE then
     written[b] := written[b] + 1;
   endif;
+  wrote[b] := true;
   for i: entry_t do
     alias e: entry[b][i] do
       if e.held & !e.done then
@@ -293,6 +306,7 @@ begin
         e.finish := e.finish - 1;
         e.expect := e.expect - 1;
         assert e.next > -HALF "entry waited until its age wrapped";
+        assert age(e) <= SAFE + LATE "waiting entry aged past the guard";
       endif;
     endalias;
   endfor;
@@ -335,6 +349,7 @@ begin
   pin_word.valid := false;
   for b: bank_t do
     written[b] := 0;
+    wrote[b] := false;
     undefine grant[b];
     grant[b].valid := false;
     for i: entry_t do
@@ -351,10 +366,10 @@ begin
   undefine out;
   out.count := 0;
   rd_credit := RD_SKID;
+  words_first := false;
   undefine packet;
   packet.open := false;
   stalled := 0;
-  triggers := 0;
 end;
 
 -- one core cycle
@@ -363,7 +378,7 @@ ruleset credit: boolean do
 ruleset shape: 0..SHAPES do
 rule "cycle"
   (valid -> phase = 0)
-  & (shape > 0 -> phase = STEP_CYCLES - 1 & (!TRIGGER_BOUND | triggers < TRIGGERS)
+  & (shape > 0 -> phase = STEP_CYCLES - 1
                   & forall b: bank_t do exists i: entry_t do !entry[b][i].held endexists endforall)
 ==>
 var
@@ -374,7 +389,7 @@ var
   started: boolean;
   start_bank: bank_t;
   start_entry: entry_t;
-  best: time_t;
+  best: rank_t;
   issued: read_r;
   progress: boolean;
   busy: boolean;
@@ -382,6 +397,7 @@ var
   found: boolean;
   start: time_t;
   words: lost_t;
+  was_done: boolean;
 begin
   -- grant from registered state
   room := out.count + in_flight() < OUT_WORDS;
@@ -458,6 +474,7 @@ begin
       progress := true;
       alias e: entry[start_bank][start_entry] do
         assert eligible(start_bank, e) "segment started on an entry that is not eligible";
+        was_done := e.done;
         if overrun(start_bank, e) then
           skip(start_bank, e);
         endif;
@@ -520,6 +537,9 @@ begin
      & overrun(start_bank, entry[start_bank][start_entry]) then
     progress := true;
     skip(start_bank, entry[start_bank][start_entry]);
+    words_first := false;
+  elsif started then
+    words_first := was_done;
   endif;
 
   -- SRAM access and address register
@@ -533,6 +553,9 @@ begin
   address_read := issued;
 
   -- write path
+  for b: bank_t do
+    wrote[b] := false;
+  endfor;
   if pin_word.valid then
     advance(pin_word.bank);
   endif;
@@ -551,9 +574,6 @@ begin
 
   -- one trigger a step, same span in every bank
   if shape > 0 then
-    if TRIGGER_BOUND then
-      triggers := triggers + 1;
-    endif;
     start := shape_start(shape);
     words := shape_words(shape);
     for b: bank_t do

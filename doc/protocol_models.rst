@@ -100,9 +100,11 @@ t+3    address register at the SRAM pins, SRAM access at the end of the cycle
 t+4    DOUT register, word written into the output buffer at the end of the cycle
 =====  ===========================================================================================
 
-The sequencer picks the greatest grant of the registers in every cycle. A picked overrun entry that does not start
-is skipped all the same, except in a cycle in which the open segment ends, and a done entry is granted only while
-the output buffer has room for one word.
+The sequencer picks the highest grant of the registers in every cycle. Overrun entries rank first, then done
+entries, then ready entries, and ready entries rank above done entries while the words-first flag is set (from a
+start on a done entry until the next start or skip of an entry with words). A picked overrun entry that does not
+start is skipped all the same, except in a cycle in which the open segment ends, and a done entry is granted only
+while the output buffer has room for one word. A skip lands on the oldest safe word of its own cycle.
 
 A channelizer word sits in the input register for one cycle and in the pin register for the next, and is written
 into the SRAM at the end of that cycle, when the write pointer also moves. A read issued while the input register
@@ -123,7 +125,7 @@ Span                1 to 3 words
 Time step           4 cycles
 Read credits        2
 Output buffer       3 words
-Triggers            2 after reset
+Triggers            without limit
 ==================  ===================
 
 A ring of 8 words with a guard of 2 and 3-word segments ran past five minutes (over 15 million states), so the
@@ -132,9 +134,8 @@ issue to the SRAM with one write to a bank every four cycles, so the guard is ch
 the same span in both banks, one trigger at most in each time step, in one of three shapes: three words starting
 two steps behind the write pointer (two ready, one ahead), two words starting three steps behind (one lost), and a
 span a quarter of the pointer range ahead. Two triggers in successive steps give two entries of one bank whose ages
-differ by one, the case of design review finding O1. The model parks at most two triggers after reset. With three
-it ran past five minutes (over 22 million states), and without a bound it holds the case of the last finding below,
-in which triggers keep coming. No entry is therefore parked again after it is freed.
+differ by one, the case of design review finding O1. Triggers come without limit, so entries are freed and parked
+again, and a stream of windows lost whole can run as long as the model allows.
 
 The pipeline model checks these properties:
 
@@ -147,6 +148,8 @@ The pipeline model checks these properties:
 - Deadlock. While the top has room and the partition has work, the sequencer is never idle for four cycles in a
   row, and an open packet always has more words coming.
 - Pointer range. No waiting entry grows older than half the pointer range.
+- Guard. No entry with words grows older than the guard age plus two steps (``SAFE + LATE``) at a write, under
+  any stream of triggers, done entries and credits, and every skip leaves its entry not overrun.
 
 The pipeline model leaves out the top, the tags, more than two banks and different spans in the banks of one
 trigger. It picks in every cycle, while the RTL registers its pick twice and then voids two picks after every start
@@ -177,7 +180,10 @@ The models fix these rules, which Interface does not settle.
   and without the final flag (an empty segment).
 - A word leaving DOUT enters the output buffer ahead of a header written in the same cycle.
 - tag_oldest counts the trigger that is being parked as held.
-- An overrun entry skips to the later of ``wp - 503`` and the oldest written word, and never past its end.
+- An overrun entry skips to the later of ``wp - 503`` and the oldest written word on the write pointer of the
+  skip's own cycle, and never past its end.
+- Overrun entries rank above done entries, and ready entries rank above done entries while the words-first flag is
+  set.
 
 Findings
 --------
@@ -199,14 +205,18 @@ cannot send its closing header. No other entry is picked, so no overrun entry is
 the finding above. An entry skipped to the end of its span during the stall becomes such a done entry. A done entry
 is therefore granted only while the output buffer has room for one word.
 
-**Done entries that keep coming (TRIGGER_BOUND).** With both rules above, a done entry still ranks above every entry
-with words while the output buffer has room. In the trace a span lost whole is parked in both banks in every time
-step, and the top returns credits about as fast as the closing headers leave, so a done entry is granted at every
-pick and a partly read window of bank 0 is never picked again until its age wraps. The RTL orders its grants in the
-same way, so it does not bound the age of a waiting entry while windows with nothing left to read arrive, without a
-break, at least as fast as the partition sends their closing headers. This is left open, and Interface, section
-Parking entries and reads, states it. The pipeline model therefore bounds the triggers after reset, and the trace
-came from a copy with one read credit and no bound.
+**Done entries that keep coming (OVERRUN_FIRST, WORDS_FIRST).** With both rules above, a done entry still ranked
+above every entry with words while the output buffer had room. With both switches false and the guard check in
+place, the trace (36 cycles) parks spans lost whole in both banks while an entry of bank 1 waits, the done entries
+win the picks, and the waiting entry reaches age ``SAFE + 3``. With only the words-first flag (OVERRUN_FIRST false),
+a second trace (32 cycles) lets a done entry win every pick during an open segment, which blocks the skips of
+overrun entries there. Overrun entries therefore rank above done entries, and ready entries rank above done entries
+after every start on a done entry. With only OVERRUN_FIRST the check passes too, but ready entries then wait behind
+done entries until they reach the guard.
+
+**Skip one step short (LIVE_SAFE).** A skip whose safe word was taken before a write to its bank lands on a word at
+the guard, so the entry is still overrun and the skip gains nothing. The trace is 16 cycles. The safe word is
+therefore taken from the write pointer of the skip's own cycle.
 
 **Final flag on a cut segment (CLOSE_PACKET).** The header of a segment that should end the window carries the
 final flag, but the segment can still stop short. The trace starts a final segment of two written words, stalls the
@@ -246,9 +256,8 @@ Contract changes
 These rules are stated in Interface, section Parking entries and reads.
 
 - An overrun entry that is picked and cannot start is skipped without a packet. An entry with nothing left to read
-  is granted first, whatever its age, but only while the output buffer has room for one word. No time is set for the
-  skip, so a waiting entry can age past the guard, and the words beyond it are counted lost. While done entries keep
-  coming as fast as their closing headers leave, the age of a waiting entry is not bounded.
+  is granted ahead of ready entries, but behind overrun entries, only while the output buffer has room for one word,
+  and behind ready entries after a start on a done entry. An entry with words is never older than 520 steps.
 - A segment starts only on an entry that is eligible in the cycle in which the segment starts.
 - The newest word of an open segment, the header included, is held back until the next read is issued or the
   segment ends. A segment that ends before its first read is a header-only packet with rd_last.
@@ -260,15 +269,18 @@ These rules are stated in Interface, section Parking entries and reads.
 Results of the last run
 -----------------------
 
-The figures below are from the last ``make model``, run on four threads from an empty build folder. No run found an
-error, and the whole ``make model`` took 6 min 4 s.
+The message figures below are from the last ``make model``, run on four threads from an empty build folder. The
+pipeline model with triggers without limit was run on three threads outside make. It found no error, but it took
+490 s (39,900,405 states, 100,491,558 rules fired), so ``make model`` stops it at the time limit and fails. A cut
+with one read credit was still running after 326 s (29 million states). A size that finishes in five minutes is
+still to be found.
 
 ==============================================  ===========  ============  ======
 Run                                             States       Rules fired   Time
 ==============================================  ===========  ============  ======
 Messages, two partitions, one entry per bank    8,109,963    36,625,933    180 s
 Messages, one partition, two entries per bank   5,767,906    19,520,702    134 s
-Pipeline, two triggers                          3,154,134    7,654,236     24 s
+Pipeline, triggers without limit                39,900,405   100,491,558   490 s
 ==============================================  ===========  ============  ======
 
 The counterexamples of the two rules of release 1.1 were reproduced in copies of the models with one switch set to
@@ -285,7 +297,9 @@ SKIP_WAITING                    Messages, one partition         16 rules    271,
 DONE_ROOM                       Pipeline                        35 cycles   63,054       1 s
 DONE_ROOM                       Messages, two partitions        12 rules    107,333      2 s
 DONE_ROOM                       Messages, one partition         20 rules    3,007,003    57 s
-TRIGGER_BOUND, one read credit  Pipeline                        39 cycles   30,210,921   450 s
+Both new ranks, guard check     Pipeline                        36 cycles   1,259,443    11 s
+OVERRUN_FIRST                   Pipeline                        32 cycles   6,218,984    64 s
+LIVE_SAFE                       Pipeline                        16 cycles   1,868        0 s
 ==============================  ==============================  ==========  ===========  ======
 
 The last run took 450 s on two threads with a time limit raised for it. The counterexamples of the other findings

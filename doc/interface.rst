@@ -261,10 +261,14 @@ words and to ``end``, and adds the skipped words that lie inside its span to its
 A span whose start lies 2^22 steps or more ahead of the write pointer when its entry is written is taken as lost
 whole.
 
-The grant of a bank is its ready or overrun entry with the greatest age, decided in one cycle from registered state.
-Ties go to the lowest entry index. An entry with nothing left to read (a done entry) ranks above every entry with
-words, lowest index first, but it is granted only while the output buffer has room for one word, the closing header
-that it needs. The sequencer starts a segment with the bank grant of greatest age (ties to the lowest bank) and
+The grant of a bank is decided in one cycle from registered state, in three classes. Overrun entries go first, then
+entries with nothing left to read (done entries), then ready entries. Within a class the greatest age wins, and ties
+and done entries go to the lowest entry index. A done entry is granted only while the output buffer has room for
+one word, the closing header that it needs. The sequencer holds a flag (words first) that is set when it starts the
+closing packet of a picked done entry and cleared when it starts or skips a picked entry with words. While the flag
+is set, ready entries rank above done entries in every bank grant and in the sequencer's pick, so a done entry never
+wins two picks in a row while an entry with words is eligible. The sequencer starts a segment with the bank grant of
+the highest class and greatest age (ties to the lowest bank) and
 reads one word a cycle from that entry until the segment ends: after 64 data words, at the end of the span, when
 the next word is not yet written, or when the next word has reached the guard. A cycle in which the write path
 takes the bank pauses the segment. The newest word of an open segment is held back until the next read is issued or
@@ -311,23 +315,21 @@ first, overrun and final set. park_free carries at most one pulse per bank per c
 same cycle follows one cycle later.
 
 An overrun entry that is picked and cannot start, for any reason, is moved to the oldest safe word and its lost
-count is raised without a packet. The reasons are another segment of the partition open or closing, an output
+count is raised without a packet. The oldest safe word is taken from the live write pointer and written count of
+the cycle in which the skip takes effect (the start cycle n+3), so a write loaded at edges n+2 or n+3 moves it too,
+and a skip always leaves the entry ready and not overrun. The reasons are another segment of the partition open or closing, an output
 buffer without room for the header and the first word, a write to its bank in the issue cycle, and no word of its
 span readable yet. The count appears in the window's next header. A waiting entry is therefore skipped whenever it
-is picked, including while the capture output is stalled, but the RTL does not guarantee a time for it. The
-sequencer picks the partition's greatest grant, a done entry first while the output buffer has room, and starts or
-skips at most one entry in four cycles. A pick in a cycle in which the open segment ends or a closing header is
-issued is dropped, and the entry is picked again later. While several entries are overrun, an entry can therefore
-wait past the next write to its bank and age beyond the guard. Its words at or beyond the guard are then lost and
-never sent. A stall of any length leaves every window to close with its lost count once the output runs again.
+is picked, including while the capture output is stalled. The sequencer starts or skips at most one entry in four
+cycles. A pick in a cycle in which the open segment ends or a closing header is issued is dropped, and the entry is
+picked again later. While several entries are overrun, an entry can therefore wait past the next write to its bank
+and age beyond the guard. Its words at or beyond the guard are then lost and never sent.
 
-The age of a waiting entry is not bounded while windows with nothing left to read (spans lost whole, or windows
-read or skipped to their end) arrive without a break at least as fast as the partition sends their closing
-headers, because a done entry is then granted at every pick while the output buffer has room. Such a stream must
-not last 2^23 time steps (1.34 s) or more, after which a waiting entry's age wraps and its window is not closed.
-New triggers cannot keep such a stream going, because the waiting window holds the oldest tag, so the top rejects
-new triggers once 4,032 tags have been given out after it. A chain of continuations under one tag, each arriving
-within the sum of the margins of the one before, can.
+Because overrun entries rank above done entries, no stream of done entries delays a skip. An entry with words that
+is not in an open segment is never older than 520 time steps at the end of any cycle, whatever the capture output
+and the triggers do. The bound is 504 plus 16 steps: with ``N_PARK`` = 32 entries, each overrun entry is reached
+within 32 starts or skips of four cycles, each delayed by at most one dropped pick, which is 256 cycles. A stall of
+any length leaves every window to close with its lost count once the output runs again.
 
 Release 1.0 skips a picked overrun entry only while another segment is open or closing, or as a segment starts on
 it, and grants a done entry whatever the room in the output buffer. With the output stalled and the buffer full,
@@ -432,9 +434,10 @@ A read and the write that overwrites its word       Cannot meet. A read is issue
                                                     the array.
 Two ready entries of equal age in one bank          The lower entry index is granted.
 Grants of equal age in two banks                    The lower bank starts the next segment.
-An entry lost whole and ready entries in one bank   The entry lost whole is granted first, lowest index first,
-                                                    while the output buffer has room for one word. Otherwise
-                                                    the ready entries are granted.
+An entry lost whole and ready entries in one bank   An overrun entry is granted first. Otherwise the entry lost
+                                                    whole is granted, lowest index first, while the output
+                                                    buffer has room for one word and the words-first flag is
+                                                    clear. Otherwise the oldest ready entry is granted.
 Done entries in two banks                           The lower bank's is granted first. Windows skipped to their ends
                                                     during an output stall therefore close in bank order once the
                                                     output runs again.
@@ -442,12 +445,17 @@ An older entry becomes ready during a segment       The open segment runs to its
                                                     the next segment.
 A segment ends while its window is still the        An entry in an open segment takes no part in its bank's grant
 oldest                                              until its write-back, and its bank's grant register holds it again
-                                                    from the third cycle after its last read. The next segment is
-                                                    picked from grants decided before that, so it can go to a younger
-                                                    window of another bank, and the ended window can start the segment
-                                                    after it. The order is free for that one segment. No word is lost
-                                                    while the output drains, but an ended window near the guard can
-                                                    lose words behind the extra segment.
+                                                    from the third cycle after its last read. The next segment goes to
+                                                    the highest grant among the other entries, and the ended window can
+                                                    start the segment after it at the earliest. The bench must accept
+                                                    either the ended window or that grant for the one segment that
+                                                    follows a segment end, and nothing else. While it waits behind that
+                                                    segment, the ended window loses at most the words that reach the
+                                                    guard in 72 cycles (5 words). This order is kept on purpose. A pick
+                                                    that saw the ended window would need a compare of its age against
+                                                    the pick in the pick stage, or an idle gap of three cycles after
+                                                    every segment end, which costs about 4.5 % of the read bandwidth
+                                                    with 64-word segments.
 A continuation whose earlier window is still        The continuation's span is aligned with the earlier span computed
 parked or being read                                from the two arrival times, whatever the state of the earlier
                                                     entry. Both entries are held side by side and never share a step.

@@ -26,6 +26,12 @@ module dsc_part_tb;
   localparam int FREE_SLACK = 16;
   localparam int EARLY_SLACK = 24;
   localparam int AGE_SLACK = 2;
+  // interface bounds: the age of an entry with words, the wait of a window behind one segment, and the closing
+  // packets that may go ahead of a ready entry once it reaches the port's view
+  localparam int AGE_BOUND = 520;
+  localparam int ENDED_WAIT = 72;
+  localparam int WORDS_FIRST_PASSES = 2;
+  localparam int WORDS_FIRST_LATENCY = 8;
   // tag_oldest comes from a sweep over the entries and may trail by two sweeps
   localparam int TAG_SETTLE = 2 * N_PARK + 16;
   localparam int QUIET_AFTER_STALL = 64;
@@ -105,7 +111,7 @@ module dsc_part_tb;
   int          chan_slot;
   logic [23:0] chan_step;
   logic [23:0] wp [BANKS];
-  logic [23:0] wp_log [BANKS][64];
+  logic [23:0] wp_log [BANKS][256];
   int          written [BANKS];
   int          write_cycle [BANKS][4096];
   logic [23:0] chan_offset;
@@ -211,11 +217,42 @@ module dsc_part_tb;
 
   // packets as they left, for order checks
   bit          allow_empty;
+  int          ended_window;
+  int          ended_cycle;
+  int          ended_packets;
+  logic [23:0] ended_next;
+  int          ended_passed;
+  int          ended_waits;
+  int          ended_worst;
+  int          exact_skips;
   int          empty_segments;
   int          log_window [$];
   int          log_words [$];
   int          log_cycle [$];
   bit          log_final [$];
+
+  // done stream
+  bit          stream_on;
+  int          stream_waiting;
+  int          stream_elapsed;
+  int          stream_words;
+  int          stream_closes;
+  int          stream_closes_before;
+  int          stream_last_close;
+  int          stream_gaps [9];
+  int          stream_triggers;
+  int          stream_fewest_held;
+  int          stream_segments_before;
+  logic [23:0] stream_next_seen;
+  int          stream_age_from;
+  int          stream_age_at;
+  int          stream_age_max;
+  int          stream_age_worst;
+  int          stream_ready_cycle;
+  int          stream_passed;
+  int          stream_passed_worst;
+  int          stream_served;
+  int          stream_bound_checks;
 
   localparam int DRAIN_FULL = 0;
   localparam int DRAIN_OFF = 1;
@@ -389,7 +426,7 @@ module dsc_part_tb;
     return best;
   endfunction
 
-  function automatic void check_order(int id, int b);
+  function automatic void check_order(int id, int b, int passed);
     int age_w;
     int age_v;
     int bv;
@@ -406,11 +443,57 @@ module dsc_part_tb;
         bv = win[i].bank;
         age_v = step_diff(wp[bv], win[i].next);
         if (age_v >= 1 && win[i].next != win[i].stop && age_v < SAFE_AGE - 1 && age_v <= written[bv]
-            && age_v > age_w + AGE_SLACK)
-          fail($sformatf("segment of %s started at age %0d while %s waited at age %0d",
-                         window_name(id), age_w, window_name(i), age_v));
+            && age_v > age_w + AGE_SLACK) begin
+          if (i == passed) ended_passed++;
+          else
+            fail($sformatf("segment of %s started at age %0d while %s waited at age %0d",
+                           window_name(id), age_w, window_name(i), age_v));
+        end
       end
     end
+  endfunction
+
+  // the window that ended the last segment waits behind one segment at most, and loses no more than the words that
+  // reach the guard in 72 cycles of that wait
+  function automatic void check_ended_wait(int id, int b, logic [23:0] time_field);
+    logic [23:0] pointer;
+    int          allowed;
+    int          lost;
+    pointer = (cycle - ended_cycle >= ENDED_WAIT) ? wp_log[b][(ended_cycle + ENDED_WAIT) % 256] : wp[b];
+    allowed = step_diff(pointer, ended_next) - (SAFE_AGE - 1);
+    if (allowed < 0) allowed = 0;
+    lost = step_diff(time_field, ended_next);
+    ended_waits++;
+    if (lost > ended_worst) ended_worst = lost;
+    if (lost > allowed)
+      fail($sformatf("%s lost %0d words from step %0d while it waited behind one segment, where %0d reached the guard in %0d cycles",
+                     window_name(id), lost, ended_next, allowed, ENDED_WAIT));
+  endfunction
+
+  // an entry with words is never older than AGE_BOUND steps, so a waiting window seen older than that by the
+  // write pointer must show the words skipped in its next header
+  function automatic void stream_header(int id, logic [23:0] time_field);
+    int skipped;
+    skipped = step_diff(time_field, win[id].next);
+    stream_bound_checks++;
+    if (stream_age_max > stream_age_worst) stream_age_worst = stream_age_max;
+    if (stream_age_max > AGE_BOUND + AGE_SLACK && skipped < stream_age_max - AGE_BOUND - AGE_SLACK)
+      fail($sformatf("%s reached age %0d at step %0d, but its next header at step %0d shows %0d words skipped",
+                     window_name(id), stream_age_max, win[id].next, time_field, skipped));
+    if (time_field != win[id].stop) stream_served++;
+    stream_age_max = 0;
+    stream_ready_cycle = -1;
+    stream_passed = 0;
+  endfunction
+
+  // ready entries rank above done entries after every start of a closing packet
+  function automatic void stream_closing();
+    if (stream_ready_cycle < 0 || cycle < stream_ready_cycle + WORDS_FIRST_LATENCY) return;
+    stream_passed++;
+    if (stream_passed > stream_passed_worst) stream_passed_worst = stream_passed;
+    if (stream_passed == WORDS_FIRST_PASSES + 1)
+      fail($sformatf("%0d closing headers left while %s could be read from step %0d (ready since cycle %0d)",
+                     stream_passed, window_name(stream_waiting), win[stream_waiting].next, stream_ready_cycle));
   endfunction
 
   function automatic void take_header(logic [63:0] data, bit last);
@@ -494,17 +577,31 @@ module dsc_part_tb;
                      lost));
     end
 
+    // the segment right after a segment end may pass over the window that ended it
+    ended_packets++;
     if (cycle - last_stall > QUIET_AFTER_STALL && !win[id].far && !last)
-      check_order(id, b);
+      check_order(id, b, (ended_packets == 1) ? ended_window : -1);
+    if (id == ended_window && ended_packets == 2 && !win[id].far && cycle - last_stall > QUIET_AFTER_STALL)
+      check_ended_wait(id, b, time_field);
+    if (stream_on && id == stream_waiting) stream_header(id, time_field);
+    if (stream_on && id != stream_waiting && last && final_flag) stream_closing();
 
     // a header that follows a quiet read stream with credits held reaches rd_valid two edges after its issue cycle,
     // so the bank's word count at the edge before that cycle gives the first word's age at issue
     if (!last && !win[id].far && cycle - word_before > 4 && cycle - last_stall > 8 && cycle - watch_from > 8) begin
-      age = step_diff(wp_log[b][(cycle - 5) % 64], time_field);
+      age = step_diff(wp_log[b][(cycle - 5) % 256], time_field);
       issue_checks++;
       if (age < 1 || age >= SAFE_AGE)
         fail($sformatf("first read of a segment of %s at step %0d issued at age %0d, outside 1 to %0d",
                        window_name(id), time_field, age, SAFE_AGE - 1));
+
+      // a skip lands on the oldest safe word of the live write pointer, and the segment may start on it at once
+      if (skip > 0 && written[b] >= 512 && !ancient(id)) begin
+        exact_skips++;
+        if (age != SAFE_AGE - 1)
+          fail($sformatf("%s skipped to step %0d, which was %0d steps old when its segment was issued, not %0d",
+                         window_name(id), time_field, age, SAFE_AGE - 1));
+      end
     end
 
     if (win[id].first_header < 0) begin
@@ -521,6 +618,10 @@ module dsc_part_tb;
     if (last && allow_empty && !final_flag && time_field != win[id].stop) begin
       win[id].header_only++;
       empty_segments++;
+      ended_window = id;
+      ended_cycle = cycle;
+      ended_packets = 0;
+      ended_next = time_field;
     end else if (last) begin
       win[id].header_only++;
       if (time_field != win[id].stop || !final_flag)
@@ -547,6 +648,10 @@ module dsc_part_tb;
     win[id].next = pk_time + 24'(pk_words);
     win[id].words += pk_words;
     reaches = (win[id].next == win[id].stop);
+    ended_window = reaches ? -1 : id;
+    ended_cycle = cycle;
+    ended_packets = 0;
+    ended_next = win[id].next;
     if (!reaches && (win[id].short_segment < 0 || pk_words < win[id].short_segment))
       win[id].short_segment = pk_words;
 
@@ -684,7 +789,7 @@ module dsc_part_tb;
         if (chan_slot == 0) chan_step = chan_step + 24'd1;
       end
     end
-    for (int k = 0; k < BANKS; k++) wp_log[k][cycle % 64] = wp[k];
+    for (int k = 0; k < BANKS; k++) wp_log[k][cycle % 256] = wp[k];
   end
 
   // read stream, credits and free pulses as the top sees them
@@ -2001,26 +2106,13 @@ module dsc_part_tb;
   // done stream figures, taken in every cycle while the stream runs. A process of the module takes them, since a
   // fork inside the run's task keeps the simulator from inlining the bench, and its model then compiled for over
   // half an hour
-  bit          stream_on;
-  int          stream_waiting;
-  int          stream_elapsed;
-  int          stream_words;
-  int          stream_closes;
-  int          stream_closes_before;
-  int          stream_last_close;
-  int          stream_gaps [9];
-  int          stream_triggers;
-  int          stream_fewest_held;
-  int          stream_segments_before;
-  logic [23:0] stream_next_seen;
-  int          stream_age_from;
-  int          stream_age_at;
 
   initial begin : stream_monitor
     logic [23:0] last_step;
     logic [23:0] last_pointer;
     int          gap;
     int          held;
+    int          age;
 
     stream_on = 1'b0;
     forever begin
@@ -2049,6 +2141,14 @@ module dsc_part_tb;
           stream_last_close = cycle;
         end
         held = open_count[0] + open_count[1] + open_count[2] + open_count[3] - (win[stream_waiting].open ? 1 : 0);
+
+        // age and readiness of the waiting window between its packets
+        if (win[stream_waiting].open && !(pk_open && pk_window == stream_waiting)) begin
+          age = step_diff(wp[win[stream_waiting].bank], win[stream_waiting].next);
+          if (age > stream_age_max) stream_age_max = age;
+          if (age >= 1 && win[stream_waiting].next != win[stream_waiting].stop && stream_ready_cycle < 0)
+            stream_ready_cycle = cycle;
+        end
         if (stream_triggers > 8 && held < stream_fewest_held) stream_fewest_held = held;
         if (stream_closes > 0 && win[stream_waiting].next != stream_next_seen) begin
           stream_next_seen = win[stream_waiting].next;
@@ -2060,12 +2160,15 @@ module dsc_part_tb;
   end
 
   // a partly read window of bank 0 waits while a chain of continuations parks spans lost whole in every bank as
-  // fast as the parking credits come back, for 2^23 + 1,000 time steps
+  // fast as the parking credits come back, for 2^23 + 1,000 time steps; a new waiting window joins every 2^20 steps
   task automatic test_done_stream();
     int          ids [BANKS];
     int          waiting;
     int          steps;
     int          reported;
+    int          chain_slot;
+    int          joined;
+    int          waiting_windows;
     int          start_cycle;
     int          age;
     int          diff;
@@ -2115,6 +2218,16 @@ module dsc_part_tb;
     foreach (stream_gaps[k]) stream_gaps[k] = 0;
     stream_fewest_held = N_PARK;
     stream_age_at = 0;
+    stream_age_max = 0;
+    stream_age_worst = 0;
+    stream_ready_cycle = -1;
+    stream_passed = 0;
+    stream_passed_worst = 0;
+    stream_served = 0;
+    stream_bound_checks = 0;
+    chain_slot = 0;
+    joined = 0;
+    waiting_windows = 1;
     start_cycle = cycle;
     credit_waits_before = credit_waits;
     stream_on = 1'b1;
@@ -2124,8 +2237,24 @@ module dsc_part_tb;
       if (diff < 1) diff = 1;
       if (diff > margin_pre + margin_post) diff = margin_pre + margin_post;
       arrival = arrival + 24'(diff);
-      trigger_cont(16'd0, arrival, 0);
+      trigger_cont(16'd0, arrival, chain_slot);
+      chain_slot = 0;
       stream_triggers++;
+
+      // the new trigger takes history slot 0, so the chain's next continuation names slot 1
+      if (stream_elapsed - joined >= (1 << 20) && !win[stream_waiting].open) begin
+        joined = stream_elapsed;
+        align_banks();
+        trigger_new(16'd1, wp[0] - 24'd100);
+        waiting = trig_window[0];
+        stream_waiting = waiting;
+        stream_segments_before = win[waiting].segments;
+        stream_age_max = 0;
+        stream_ready_cycle = -1;
+        stream_passed = 0;
+        waiting_windows++;
+        chain_slot = 1;
+      end
       if (stream_elapsed - reported >= (1 << 20)) begin
         reported = stream_elapsed;
         $display("done stream: step %0d, %0d triggers, %0d closing headers, %0d more than 4 cycles apart, waiting window %0d segments",
@@ -2149,6 +2278,11 @@ module dsc_part_tb;
              stream_fewest_held, credit_waits - credit_waits_before);
     $display("done stream: waiting window started %0d segments during the stream, age %0d steps at the stop (%0d as a 24-bit difference)",
              win[waiting].segments - stream_segments_before, age, step_diff(wp[0], win[waiting].next));
+    $display("done stream: %0d waiting windows, %0d of their segments during the stream, %0d headers judged against the age bound, oldest seen %0d steps",
+             waiting_windows, stream_served, stream_bound_checks, stream_age_worst);
+    $display("done stream: at most %0d closing headers left while a waiting window could be read", stream_passed_worst);
+    if (stream_served == 0)
+      fail($sformatf("no waiting window started a segment in %0d steps of done entries", stream_elapsed));
 
     // the waiting window must close with every unsent step counted lost
     for (int waited = 0; waited < 60000; waited++) begin
@@ -2162,6 +2296,101 @@ module dsc_part_tb;
                win[waiting].done, win[waiting].words, win[waiting].lost);
     wait_all_done(20000);
     check_quiet("done stream");
+  endtask
+
+  // windows of four ages, so that segments end while their window is still the oldest; the first trigger keeps
+  // clear of the guard, the second loses words to it
+  task automatic test_segment_order();
+    int          ages [2] = '{400, 560};
+    int          ids [BANKS];
+    int          length;
+    logic [23:0] base;
+
+    fill(600);
+
+    // K at the edges is (32 - e)^2 / 8, so with DM 4 bank 3 holds the oldest span and bank 0 the youngest
+    write_seeds(part, 24'h800000, 24'hF82000, 24'h004000, 24'h000000);
+    set_margins(0, 31);
+    foreach (ages[n]) begin
+      wait_all_done(8000);
+      align_banks();
+      base = wp[0];
+      ended_passed = 0;
+      ended_waits = 0;
+      ended_worst = 0;
+      trigger_new(16'd4, base - 24'(ages[n]));
+      for (int b = 0; b < BANKS; b++) ids[b] = trig_window[b];
+      wait_all_done(20000);
+      for (int b = 0; b < BANKS; b++) begin
+        length = step_diff(win[ids[b]].stop, win[ids[b]].start);
+        expect_window(ids[b], $sformatf("trigger at wp - %0d", ages[n]), -1, -1, length - win[ids[b]].words, 1, -1);
+        if (ages[n] == 400)
+          expect_window(ids[b], "trigger at wp - 400, clear of the guard", -1, length, 0, 1, -1);
+        $display("segment order: wp - %0d: %s, %0d segments, %0d words sent, %0d lost", ages[n], window_name(ids[b]),
+                 win[ids[b]].segments, win[ids[b]].words, win[ids[b]].lost);
+      end
+      $display("segment order: wp - %0d: ended window passed over %0d times, %0d waits behind one segment judged, at most %0d words lost in one",
+               ages[n], ended_passed, ended_waits, ended_worst);
+    end
+    $display("segment order: %0d skips judged at their landing", exact_skips);
+    wait_all_done(8000);
+    check_quiet("segment order");
+  endtask
+
+  // a window overrun when it is parked, against a ready window parked in the same cycle of a time step; where no
+  // write takes bank 0 in the ready window's start cycle, the skip must not cost the overrun window a pick
+  task automatic test_skip_live();
+    int          ready_latency [16];
+    int          skip_latency [16];
+    int          fastest;
+    int          matched;
+    int          first;
+    int          skips_before;
+    int          ages [2] = '{300, 520};
+
+    fill(600);
+    set_margins(0, 39);
+    for (int phase = 0; phase < 16; phase++) begin
+      foreach (ages[n]) begin
+        wait_all_done(4000);
+        clock(TAG_SETTLE);
+        while (chan_slot != (4 * part + phase) % 16) clock(1);
+        skips_before = exact_skips;
+        trigger_new(16'd0, chan_step - 24'(ages[n]));
+        while (win[trig_window[0]].first_header < 0 && cycle - trig_cycle < 2000) clock(1);
+        wait_all_done(4000);
+        first = -1;
+        for (int b = 0; b < BANKS; b++)
+          if (win[trig_window[b]].first_header >= 0 && (first < 0 || win[trig_window[b]].first_header < first))
+            first = win[trig_window[b]].first_header;
+        if (n == 0) ready_latency[phase] = first - trig_cycle;
+        else skip_latency[phase] = first - trig_cycle;
+        if (n == 1 && exact_skips == skips_before)
+          fail($sformatf("phase %0d: no skip of the overrun window judged at its landing", phase));
+        for (int b = 0; b < BANKS; b++)
+          expect_window(trig_window[b], $sformatf("%0d steps old at phase %0d", ages[n], phase), -1, 40 - (n == 1 ?
+                        win[trig_window[b]].lost : 0), -1, 1, -1);
+      end
+    end
+
+    fastest = ready_latency[0];
+    foreach (ready_latency[phase])
+      if (ready_latency[phase] < fastest) fastest = ready_latency[phase];
+    matched = 0;
+    foreach (ready_latency[phase]) begin
+      $display("skip live: phase %0d, first header %0d cycles after the ready trigger and %0d after the overrun one",
+               phase, ready_latency[phase], skip_latency[phase]);
+      if (ready_latency[phase] != fastest) continue;
+      matched++;
+      if (skip_latency[phase] != ready_latency[phase])
+        fail($sformatf("phase %0d: first header of the overrun window %0d cycles after its trigger, of a ready window %0d",
+                       phase, skip_latency[phase], ready_latency[phase]));
+    end
+    $display("skip live: %0d phases with the ready window's first header at %0d cycles, %0d skips judged at their landing",
+             matched, fastest, exact_skips);
+    if (matched < 12)
+      fail($sformatf("the ready window's first header came at %0d cycles in only %0d phases", fastest, matched));
+    check_quiet("skip live");
   endtask
 
   // random commands, stalls and channelizer gaps under the top's rules
@@ -2277,6 +2506,16 @@ module dsc_part_tb;
     oldest_checks = 0;
     allow_empty = 1'b0;
     empty_segments = 0;
+    ended_window = -1;
+    ended_cycle = 0;
+    ended_packets = 2;
+    ended_next = 24'd0;
+    ended_passed = 0;
+    ended_waits = 0;
+    ended_worst = 0;
+    exact_skips = 0;
+    stream_on = 1'b0;
+    stream_waiting = 0;
     oldest_trace = new(512);
     reset_model();
 
@@ -2313,6 +2552,8 @@ module dsc_part_tb;
       "long_stall": test_long_stall();
       "closing_order": test_closing_order();
       "done_stream": test_done_stream();
+      "segment_order": test_segment_order();
+      "skip_live": test_skip_live();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 

@@ -14,7 +14,8 @@ const
   RD_SKID: 2;
   OUT_WORDS: 3;
   STALL_LIMIT: 4;
-  LATE: 1;
+  -- the block's 504 + 16 steps in model terms: 4 entries, a start or skip every cycle, twice, is 8 cycles
+  LATE: 2;
 
   -- the switches select the rules that the counterexamples forced
   QUALIFY_GRANT: true;
@@ -201,10 +202,14 @@ end;
 procedure finish_window(var e: entry_r);
 begin
   assert e.finish - e.expect = e.lost - e.seen "words of the window neither sent nor counted lost";
+  assert e.skipped = (e.lost > e.seen) "overrun flag disagrees with the lost count";
   e.done := true;
   undefine e.next;
   undefine e.finish;
   undefine e.expect;
+  undefine e.lost;
+  undefine e.seen;
+  undefine e.skipped;
 end;
 
 procedure skip(b: bank_t; var e: entry_r);
@@ -482,7 +487,6 @@ begin
         w.bank := start_bank;
         w.entry := start_entry;
         if e.done then
-          assert e.skipped = (e.lost > e.seen) "overrun flag disagrees with the lost count";
           w.last := true;
           w.newest := false;
           push_out(w);
@@ -569,6 +573,7 @@ begin
   else
     undefine input_word;
     input_word.valid := false;
+    step_valid := false;
   endif;
   phase := (phase + 1) % STEP_CYCLES;
 
@@ -583,13 +588,11 @@ begin
         found := true;
         alias e: entry[b][i] do
           e.held := true;
-          e.seen := 0;
           if wrap(start) >= AHEAD then
             e.done := true;
-            e.lost := words;
-            e.skipped := true;
           else
             e.done := false;
+            e.seen := 0;
             e.lost := 0;
             e.skipped := false;
             e.next := start;

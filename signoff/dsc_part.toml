@@ -71,11 +71,12 @@ names = ["tc_data[24]", "tc_data[25]", "tc_data[26]", "tc_data[27]", "tc_data[28
 reason = "bits 28:24 of the partition command word are reserved in every command type"
 
 # designs/dsc_part.json lists the twelve runs that the bench may hold, so these runs count for coverage and mutants
-# alone; tags_cycle, close_behind, empty_segment and closing_order are protocol counterexample cases 4, 9, 7 and 11
+# alone; tags_cycle, close_behind, empty_segment and closing_order are protocol counterexample cases 4, 9, 7 and 11,
+# segment_order and skip_live the segment order and the live skip of design review C9
 [[extra_bench]]
 top = "dsc_part_tb"
 files = ["tb/dsc_ref_pkg.sv", "tb/dsc_part_tb.sv"]
 inc = ["rtl"]
 timescale = "1ns/1ps"
 plusargs = ["+test=guard_start +part=0", "+test=tags_cycle +part=1", "+test=close_behind +part=2", "+test=empty_segment +part=3",
-            "+test=closing_order +part=1"]
+            "+test=closing_order +part=1", "+test=segment_order +part=2", "+test=skip_live +part=1"]

@@ -117,8 +117,9 @@ sim-long-stall:
 	$(call sim_run,-f $(SIM_DIR)/long_stall.f --top dsc_part_tb +test=long_stall +part=1 $(LONG_STALL_ARGS),$(SIM_DIR)/long_stall.log,BENCH PASS)
 
 # protocol case 12: a partly read window waits while windows lost whole keep coming for 2^23 + 1,000 time steps
-# (about 1.3e8 cycles, 22 minutes), then must close with its lost count. Release 1.1 fails it. It stays out of CI
-# and out of the sign-off configuration, and make signoff runs it. The short run streams for 4,000 steps
+# (about 1.3e8 cycles, 22 minutes), and must be read, stay within the age bound and close with its lost count.
+# Release 1.1 fails it. It stays out of CI and out of the sign-off configuration, and make signoff runs it. The
+# short run streams for 4,000 steps
 DONE_STREAM_ARGS ?= +cycles=140000000
 DONE_STREAM_SHORT_ARGS ?= +stream_steps=4000 +cycles=300000
 
@@ -142,3 +143,25 @@ sim-done-stream:
 
 sim-done-stream-short:
 	$(call done_stream_run,$(DONE_STREAM_SHORT_ARGS),done_stream_short)
+
+# the runs segment_order and skip_live on their own, for an RTL folder given as LONG_STALL_SRC; the sign-off runs
+# them as extra benches
+# $(call part_run,TEST,NAME)
+define part_run
+@mkdir -p $(SIM_DIR)
+@grep -q '"$(1)"' $(LONG_STALL_SRC)/tb/dsc_part_tb.sv || { echo "the bench has no $(1) run"; exit 1; }
+{ printf '%s\n' +incdir+$(LONG_STALL_SRC)/rtl --timescale 1ns/1ps $(SIM_SRAM_1P) $(LONG_STALL_SRC)/tb/models/sg13g2_slgcp_1.v && \
+  python3 -c "import json; print('\n'.join('$(LONG_STALL_SRC)/' + f for f in json.load(open('designs/dsc_part.json'))['files']))" && \
+  printf '%s\n' $(LONG_STALL_SRC)/tb/dsc_ref_pkg.sv $(LONG_STALL_SRC)/tb/dsc_part_tb.sv; } > $(SIM_DIR)/$(2).f
+$(POPPY_SIM) -f $(SIM_DIR)/$(2).f --top dsc_part_tb +test=$(1) $(3) > $(SIM_DIR)/$(2).log 2>&1; \
+status=$$?; grep -E '^(segment order|skip live|BENCH )' $(SIM_DIR)/$(2).log | head -n 40; \
+if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(SIM_DIR)/$(2).log; then \
+  echo "simulation failed with exit $$status, see $(SIM_DIR)/$(2).log"; exit 1; fi
+endef
+
+.PHONY: sim-segment-order sim-skip-live
+sim-segment-order:
+	$(call part_run,segment_order,segment_order,+part=2)
+
+sim-skip-live:
+	$(call part_run,skip_live,skip_live,+part=1)

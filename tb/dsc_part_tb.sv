@@ -2168,6 +2168,7 @@ module dsc_part_tb;
     int          reported;
     int          chain_slot;
     int          joined;
+    int          join_steps;
     int          waiting_windows;
     int          start_cycle;
     int          age;
@@ -2207,6 +2208,8 @@ module dsc_part_tb;
 
     steps = (1 << 23) + 1000;
     void'($value$plusargs("stream_steps=%d", steps));
+    join_steps = 1 << 20;
+    void'($value$plusargs("join_steps=%d", join_steps));
     reported = 0;
     stream_waiting = waiting;
     stream_elapsed = 0;
@@ -2242,7 +2245,7 @@ module dsc_part_tb;
       stream_triggers++;
 
       // the new trigger takes history slot 0, so the chain's next continuation names slot 1
-      if (stream_elapsed - joined >= (1 << 20) && !win[stream_waiting].open) begin
+      if (stream_elapsed - joined >= join_steps && !win[stream_waiting].open) begin
         joined = stream_elapsed;
         align_banks();
         trigger_new(16'd1, wp[0] - 24'd100);

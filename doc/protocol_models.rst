@@ -20,7 +20,9 @@ CI. Deadlock is checked with invariants, because a rumur liveness property did n
 Times are held relative to the write pointer of the bank, so a write moves every time of that bank down by one and
 the absolute pointer is not part of the state. The protocol itself still compares times modulo the pointer width,
 as the RTL does, and the model checks that the true age of every waiting entry stays below half the pointer range.
-Idle fields (a free entry, a closed segment, an empty buffer slot) are undefined so that they add no states.
+Idle fields (a free entry, a closed segment, an empty buffer slot, the lost count and overrun flag of a done entry
+once they are checked) are undefined, and the step flag is cleared after the last word of a time step, so that they
+add no states.
 
 Message model
 -------------
@@ -79,8 +81,9 @@ configuration writes (which use a command credit like a trigger whose spans are 
 link side and the staging FIFO. Messages take one step, credits return in the step that frees them (a later return
 only holds the top back), and the first run reads tag_oldest without delay, which the second run and the step-back
 assertion justify. Because a closing packet that has room is sent within the time step, the model cannot hold the
-case of done entries that keep coming, which the pipeline model finds. Lost counts and the first and
-overrun flags are checked in the pipeline model.
+case of done entries that keep coming, which the pipeline model finds. The message model keeps release 1.1's
+ranking, with done entries above every entry with words, so the grant classes and the words-first flag are checked
+in the pipeline model only. Lost counts and the first and overrun flags are checked in the pipeline model.
 
 Pipeline model
 --------------
@@ -137,6 +140,9 @@ span a quarter of the pointer range ahead. Two triggers in successive steps give
 differ by one, the case of design review finding O1. Triggers come without limit, so entries are freed and parked
 again, and a stream of windows lost whole can run as long as the model allows.
 
+``make model`` runs the pipeline model at this size, with nothing cut, in 75 s to 86 s on four threads. Before the
+idle fields of done entries were undefined, the same size took 490 s on three threads (39,900,405 states).
+
 The pipeline model checks these properties:
 
 - Data. Every read reaches the SRAM while the ring holds its word, and never in a cycle in which the write path
@@ -148,8 +154,15 @@ The pipeline model checks these properties:
 - Deadlock. While the top has room and the partition has work, the sequencer is never idle for four cycles in a
   row, and an open packet always has more words coming.
 - Pointer range. No waiting entry grows older than half the pointer range.
-- Guard. No entry with words grows older than the guard age plus two steps (``SAFE + LATE``) at a write, under
-  any stream of triggers, done entries and credits, and every skip leaves its entry not overrun.
+- Guard. No entry with words grows older than ``SAFE + LATE`` at a write, under any stream of triggers, done
+  entries and credits, and every skip leaves its entry not overrun.
+
+``LATE`` is 2 steps. It is the bound of Interface, section Parking entries and reads, in the model's terms. The
+block's 16 steps beyond the guard age are 32 entries, one start or skip each in four cycles, twice over, which is
+256 cycles. The model has four entries and starts or skips one in every cycle, so twice over is 8 cycles, or two
+time steps of four cycles. With ``LATE`` at 1 the check fails in a 28-cycle trace (954,128 states, 7 s), in which
+four triggers are parked, three of them partly overwritten, and no entry is ever done. Several overrun entries
+competing for the picks take the second step without any done entry.
 
 The pipeline model leaves out the top, the tags, more than two banks and different spans in the banks of one
 trigger. It picks in every cycle, while the RTL registers its pick twice and then voids two picks after every start
@@ -203,20 +216,33 @@ while the output is stalled and no segment is open.
 and the sequencer's pick while the output buffer is full, because it ranks above every entry with words, yet it
 cannot send its closing header. No other entry is picked, so no overrun entry is skipped, and the ages wrap as in
 the finding above. An entry skipped to the end of its span during the stall becomes such a done entry. A done entry
-is therefore granted only while the output buffer has room for one word.
+is therefore granted only while the output buffer has room for one word. Since overrun entries rank above done
+entries, the pipeline model passes every check with this switch alone set to false (8,526,701 states, 87 s),
+because an overrun entry then wins the grant over a done entry that cannot send. The rule is kept, and the message
+model, which keeps release 1.1's ranking, still needs it.
 
-**Done entries that keep coming (OVERRUN_FIRST, WORDS_FIRST).** With both rules above, a done entry still ranked
-above every entry with words while the output buffer had room. With both switches false and the guard check in
-place, the trace (36 cycles) parks spans lost whole in both banks while an entry of bank 1 waits, the done entries
-win the picks, and the waiting entry reaches age ``SAFE + 3``. With only the words-first flag (OVERRUN_FIRST false),
-a second trace (32 cycles) lets a done entry win every pick during an open segment, which blocks the skips of
-overrun entries there. Overrun entries therefore rank above done entries, and ready entries rank above done entries
-after every start on a done entry. With only OVERRUN_FIRST the check passes too, but ready entries then wait behind
-done entries until they reach the guard.
+**Done entries that keep coming (OVERRUN_FIRST, WORDS_FIRST).** This is design review finding C8. With both rules
+above, release 1.1 still ranks a done entry above every entry with words while the output buffer has room. If
+windows with nothing left to read keep arriving at least as fast as their closing headers leave, a waiting entry is
+never picked and its age wraps after 2^23 steps. With both switches false, the guard check fails in a 28-cycle trace
+(399,770 states, 3 s). A half-written span, a partly lost span and a span lost whole are parked in both banks, the
+done entries win the picks, and a waiting entry ages past ``SAFE + LATE``. With only OVERRUN_FIRST false, the check
+fails in another 28-cycle trace (3,046,459 states, 24 s), in which a done entry wins the picks during an open
+segment, where it can neither start nor be skipped, while an overrun entry of the other bank waits. With only
+WORDS_FIRST false the model passes (7,827,214 states, 87 s), but ready entries then wait behind every done entry
+until they are overrun, and their words at the guard are lost. Overrun entries therefore rank above done entries,
+and ready entries rank above done entries after every start on a done entry. A waiting entry is then never older
+than ``SAFE + LATE`` at a write, and the stream needs no limit.
 
-**Skip one step short (LIVE_SAFE).** A skip whose safe word was taken before a write to its bank lands on a word at
-the guard, so the entry is still overrun and the skip gains nothing. The trace is 16 cycles. The safe word is
-therefore taken from the write pointer of the skip's own cycle.
+**Skip one step short (LIVE_SAFE).** This is the skip of design review finding C9. A skip whose safe word was taken
+before a write to its bank lands on a word at the guard, so the entry is still overrun and the skip gains nothing.
+With the switch false, the check that every skip leaves its entry not overrun fails in a 16-cycle trace (2,196
+states, under 1 s). The safe word is therefore taken from the write pointer of the skip's own cycle.
+
+**Segment order after a segment end.** The other half of design review finding C9 is not a counterexample. An entry
+in an open segment takes no part in its bank's grant, and the model picks from a grant register one cycle old, so
+the segment after a segment end can go to a younger window of another bank. The model checks no order between
+windows, only the age bound, which holds with that order. Interface, section Resource conflicts, states the order.
 
 **Final flag on a cut segment (CLOSE_PACKET).** The header of a segment that should end the window carries the
 final flag, but the segment can still stop short. The trace starts a final segment of two written words, stalls the
@@ -269,42 +295,61 @@ These rules are stated in Interface, section Parking entries and reads.
 Results of the last run
 -----------------------
 
-The message figures below are from the last ``make model``, run on four threads from an empty build folder. The
-pipeline model with triggers without limit was run on three threads outside make. It found no error, but it took
-490 s (39,900,405 states, 100,491,558 rules fired), so ``make model`` stops it at the time limit and fails. A cut
-with one read credit was still running after 326 s (29 million states). A size that finishes in five minutes is
-still to be found.
+The figures below are from the last ``make model``, run whole on four threads from an empty build folder. It
+passed in 7 min 43 s, and each model printed its summary line:
+
+.. code-block:: text
+
+   model parking_messages_partitions: 8109963 states, 36625933 rules fired in 199s.
+   model parking_messages_entries: 5767906 states, 19520702 rules fired in 144s.
+   model grant_pipeline: 7260656 states, 18806688 rules fired in 86s.
 
 ==============================================  ===========  ============  ======
 Run                                             States       Rules fired   Time
 ==============================================  ===========  ============  ======
-Messages, two partitions, one entry per bank    8,109,963    36,625,933    180 s
-Messages, one partition, two entries per bank   5,767,906    19,520,702    134 s
-Pipeline, triggers without limit                39,900,405   100,491,558   490 s
+Messages, two partitions, one entry per bank    8,109,963    36,625,933    199 s
+Messages, one partition, two entries per bank   5,767,906    19,520,702    144 s
+Pipeline, full size                             7,260,656    18,806,688    86 s
 ==============================================  ===========  ============  ======
 
-The counterexamples of the two rules of release 1.1 were reproduced in copies of the models with one switch set to
-false, each through ``make -C model``, which stopped with ``model grant_pipeline failed`` (or the name of the
-message run) and an error exit. Every trace ends with ``entry waited until its age wrapped``. The length counts
-rules fired, which are cycles in the pipeline model.
+The counterexamples of the pipeline model were run again with this version, each on a copy of the model with the
+switches named set to false (or ``LATE`` set to 1), built and run with the flags and time limit of ``make model``.
+The length counts cycles. The message model has not changed since its own runs, whose traces end with ``entry
+waited until its age wrapped`` and whose length counts rules fired.
 
-==============================  ==============================  ==========  ===========  ======
-Switch set to false             Run                             Length      States       Time
-==============================  ==============================  ==========  ===========  ======
-SKIP_WAITING                    Pipeline                        31 cycles   43,410       0 s
-SKIP_WAITING                    Messages, two partitions        9 rules     8,219        0 s
-SKIP_WAITING                    Messages, one partition         16 rules    271,716      4 s
-DONE_ROOM                       Pipeline                        35 cycles   63,054       1 s
-DONE_ROOM                       Messages, two partitions        12 rules    107,333      2 s
-DONE_ROOM                       Messages, one partition         20 rules    3,007,003    57 s
-Both new ranks, guard check     Pipeline                        36 cycles   1,259,443    11 s
-OVERRUN_FIRST                   Pipeline                        32 cycles   6,218,984    64 s
-LIVE_SAFE                       Pipeline                        16 cycles   1,868        0 s
-==============================  ==============================  ==========  ===========  ======
+=============================  ========================  =========  ===========  ======  =============================
+Switch set to false            Run                       Length     States       Time    Error
+=============================  ========================  =========  ===========  ======  =============================
+WORDS_FIRST and OVERRUN_FIRST  Pipeline                  28 cycles  399,770      3 s     waiting entry aged past the
+                                                                                         guard
+OVERRUN_FIRST                  Pipeline                  28 cycles  3,046,459    24 s    waiting entry aged past the
+                                                                                         guard
+WORDS_FIRST                    Pipeline                  no error   7,827,214    87 s
+LIVE_SAFE                      Pipeline                  16 cycles  2,196        0 s     skip landed short of the
+                                                                                         oldest safe word
+``LATE`` at 1                  Pipeline                  28 cycles  954,128      7 s     waiting entry aged past the
+                                                                                         guard
+SKIP_WAITING                   Pipeline                  23 cycles  73,896       0 s     waiting entry aged past the
+                                                                                         guard
+DONE_ROOM                      Pipeline                  no error   8,526,701    87 s
+QUALIFY_GRANT                  Pipeline                  7 cycles   42           0 s     segment started on an entry
+                                                                                         that is not eligible
+HOLD_NEWEST                    Pipeline                  20 cycles  14,738       0 s     segment ended after its last
+                                                                                         word left without rd_last
+SKIP_WAITING                   Messages, two partitions  9 rules    8,219        0 s     entry waited until its age
+                                                                                         wrapped
+SKIP_WAITING                   Messages, one partition   16 rules   271,716      4 s     entry waited until its age
+                                                                                         wrapped
+DONE_ROOM                      Messages, two partitions  12 rules   107,333      2 s     entry waited until its age
+                                                                                         wrapped
+DONE_ROOM                      Messages, one partition   20 rules   3,007,003    57 s    entry waited until its age
+                                                                                         wrapped
+=============================  ========================  =========  ===========  ======  =============================
 
-The last run took 450 s on two threads with a time limit raised for it. The counterexamples of the other findings
-were not run again with this version of the models. With the version before it, each came within a second, apart
-from the tag reuse with a late copy of tag_oldest (67 s, 1,833,318 states).
+With SKIP_WAITING false, the guard check now stops the pipeline model before the age wraps. The traces of the
+message model's other findings (CLOSE_PACKET, OLDEST_WITH_WORK) were not run again with this version. With the
+version before it, each came within a second, apart from the tag reuse with a late copy of tag_oldest (67 s,
+1,833,318 states).
 
 Cases for the testbenches
 -------------------------
@@ -353,5 +398,21 @@ at full rate unless a case says otherwise, and every packet is compared with the
     order.
 12. Done entries that keep coming. Keep one window waiting while triggers whose spans are lost whole arrive at least
     as fast as the partition sends their closing headers, for 2^23 + 1,000 time steps, then stop them. The waiting
-    window must close with its lost count. The RTL of both releases fails this case (partition bench run
-    done_stream, run 18).
+    window must be skipped and read while the stream lasts and close with its lost count. The RTL of releases 1.0
+    and 1.1 fails this case (run 18), and the RTL of release 2.0 is expected to pass it (partition bench run
+    done_stream).
+13. Ages under a stream of done entries. In the arrangement of case 12, with a half-written and a partly lost window
+    parked in every bank as well, every window with words is skipped or read before its age passes 520 steps, so its
+    next header arrives while the stream still runs. Release 1.1's ranking fails the model's guard check here
+    (partition bench run done_stream).
+14. Skip on the live write pointer. Let an overrun window be skipped in the cycle after a write to its bank, and
+    sweep the park cycle over the 16 cycles of a time step. The skip lands on ``wp - 503`` of that cycle's write
+    pointer, so the window's next header starts there with the skipped words in its lost count, and the window is
+    not skipped a second time (partition bench run skip_live).
+15. Segment order after a segment end. Park one trigger with DM 4 and margins 0 and 31 at ``wp - 400``, and in a
+    second run at ``wp - 560``, near the guard. The segment after a segment end goes to the window that ended or to
+    the highest grant among the other entries, and to no other window, and every step of every window is sent once
+    or counted lost once. The words that the ended window loses while it waits stay within the bound of Interface,
+    section Resource conflicts (partition bench run segment_order).
+
+Cases 13 to 15 are listed for the partition bench, and their runs are not yet part of it.

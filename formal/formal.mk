@@ -5,7 +5,9 @@
 # gives for dsc_span with all its inputs and both products free. The unit's induction over all its assertions at
 # once was undecided after 39 minutes, so each assertion is proved in a run of its own: a helper assumes every other
 # assertion in the cycle before, and the target (first_kept) assumes the helpers in its own cycle. Together the
-# runs make the whole set one inductive invariant, with no assertion resting on itself.
+# runs make the whole set one inductive invariant, with no assertion resting on itself. Every proof runs on smtbmc
+# with Yices and again with z3, and counts only where both pass, because the installed Yices can pass a false
+# property on wide sums.
 START_SENT_FORMAL = formal/start_sent.sby formal/start_sent_unit.sv formal/start_sent_unit.ys \
   formal/start_sent_goal.sh formal/start_sent_span.sby formal/start_sent_span.sv formal/free_outputs.v \
   tb/models/sg13g2_slgcp_1.v scripts/mutant.tcl
@@ -30,10 +32,14 @@ $(EQUIV_MUTANTS)/start_sent/$(1)/proof.log: $(START_SENT_FORMAL) $(3)
 	tclsh scripts/mutant.tcl $(2)/part/dsc_park_store.v $$(@D)/dsc_park_store.v $(GATED_PARK)
 	tclsh scripts/mutant.tcl $(2)/part/dsc_span.v $$(@D)/dsc_span.v $(GATED_SPAN)
 	cp formal/start_sent_unit.sv formal/start_sent_span.sv formal/free_outputs.v tb/models/sg13g2_slgcp_1.v $$(@D)
-	sed -e "s|@RTL@|$$$$(realpath $(2))|g" -e "s|@BUDGET@|$(START_SENT_BUDGET)|" formal/start_sent_span.sby \
-	  > $$(@D)/start_sent_span.sby
-	(cd $$(@D) && sby -f start_sent_span.sby > start_sent_span.log 2>&1); tail -n 1 $$(@D)/start_sent_span.log
-	grep -q 'DONE (PASS' $$(@D)/start_sent_span.log || { echo "start_sent_span on the $(1) RTL: not proved"; exit 1; }
+	for solver in yices z3; do \
+	  sed -e "s|@RTL@|$$$$(realpath $(2))|g" -e "s|@BUDGET@|$(START_SENT_BUDGET)|" -e "s|@ENGINE@|smtbmc $$$$solver|" \
+	    formal/start_sent_span.sby > $$(@D)/start_sent_span_$$$$solver.sby; \
+	  (cd $$(@D) && sby -f start_sent_span_$$$$solver.sby > start_sent_span_$$$$solver.log 2>&1); \
+	  tail -n 1 $$(@D)/start_sent_span_$$$$solver.log; \
+	  grep -q 'DONE (PASS' $$(@D)/start_sent_span_$$$$solver.log \
+	    || { echo "start_sent_span on the $(1) RTL with $$$$solver: not proved"; exit 1; }; \
+	done
 	sed -e "s|@RTL@|$$$$(realpath $(2))|g" -e "s|@DEFINES@|$(4)|" formal/start_sent_unit.ys > $$(@D)/start_sent_unit.ys
 	sed -e "s|@BUDGET@|$(START_SENT_BUDGET)|" formal/start_sent.sby > $$(@D)/start_sent.sby
 	(cd $$(@D) && yosys -q -l start_sent_unit.log start_sent_unit.ys)
@@ -42,7 +48,7 @@ $(EQUIV_MUTANTS)/start_sent/$(1)/proof.log: $(START_SENT_FORMAL) $(3)
 	test $$$$(grep -c ' pass ' $$(@D)/goals.log) = $$$$(wc -l < $$(@D)/goals.txt) \
 	  || { grep -v ' pass ' $$(@D)/goals.log; echo "start_sent on the $(1) RTL: not proved"; exit 1; }
 	echo "start_sent on the $(1) RTL: $$$$(wc -l < $$(@D)/goals.txt) assertions proved"
-	cat $$(@D)/mutation.diff $$(@D)/start_sent_span.log $$(@D)/goals.log > $$@
+	cat $$(@D)/mutation.diff $$(@D)/start_sent_span_yices.log $$(@D)/start_sent_span_z3.log $$(@D)/goals.log > $$@
 endef
 
 $(eval $(call start_sent_proof,released,rtl,$(PART_RTL),-D ROOM_PORT))
@@ -58,7 +64,7 @@ start-sent-selftest: $(START_SENT_FORMAL)
 	tclsh scripts/mutant.tcl $(START_SENT_REFUSAL)/gated/dsc_span.v $(START_SENT_REFUSAL)/dsc_span.v \
 	  'empty = diff_limit;' "empty = 1'b0;"
 	cp formal/start_sent_span.sv formal/free_outputs.v tb/models/sg13g2_slgcp_1.v $(START_SENT_REFUSAL)
-	sed -e "s|@RTL@|$$(realpath rtl)|g" -e "s|@BUDGET@|600|" formal/start_sent_span.sby \
+	sed -e "s|@RTL@|$$(realpath rtl)|g" -e "s|@BUDGET@|600|" -e "s|@ENGINE@|smtbmc z3|" formal/start_sent_span.sby \
 	  > $(START_SENT_REFUSAL)/start_sent_span.sby
 	(cd $(START_SENT_REFUSAL) && sby -f start_sent_span.sby > start_sent_span.log 2>&1); \
 	  tail -n 2 $(START_SENT_REFUSAL)/start_sent_span.log

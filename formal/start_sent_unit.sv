@@ -43,6 +43,8 @@ module start_sent_unit (
   wire                 look_overrun;
   wire [3:0]           grant_valid;
   wire [3:0]           grant_flush;
+  wire [3:0]           grant_over;
+  wire                 words_first;
   wire [4*ENTRIES-1:0] grant_onehot;
   wire [95:0]          grant_next;
   wire [11:0]          tag_oldest;
@@ -65,9 +67,11 @@ module start_sent_unit (
     .rst_n          (rst_n),
     .test_mode      (1'b0),
     .write_ptr_flat (write_ptr_flat),
+    .limit_flat     (limit_flat),
 `ifdef ROOM_PORT
     .room           (room_one),
 `endif
+    .words_first    (words_first),
     .span_valid     (span_valid),
     .span_bank      (span_bank),
     .span_tag       (span_tag),
@@ -96,6 +100,7 @@ module start_sent_unit (
     .look_overrun   (look_overrun),
     .grant_valid    (grant_valid),
     .grant_flush    (grant_flush),
+    .grant_over     (grant_over),
     .grant_onehot   (grant_onehot),
     .grant_next     (grant_next),
     .newest_tag     (newest_tag),
@@ -114,8 +119,10 @@ module start_sent_unit (
     .write_claim    (write_claim),
     .grant_valid    (grant_valid),
     .grant_flush    (grant_flush),
+    .grant_over     (grant_over),
     .grant_onehot   (grant_onehot),
     .grant_next     (grant_next),
+    .words_first    (words_first),
     .look_select    (look_select),
     .look_end       (look_end),
     .look_lost      (look_lost),

@@ -200,6 +200,8 @@ module dsc_part (
   wire                 look_overrun;
   wire [3:0]           grant_valid;
   wire [3:0]           grant_flush;
+  wire [3:0]           grant_over;
+  wire                 words_first;
   wire [4*ENTRIES-1:0] grant_onehot;
   wire [95:0]          grant_next;
   wire                 room_one;
@@ -211,7 +213,9 @@ module dsc_part (
     .rst_n          (reset_n),
     .test_mode      (test_mode),
     .write_ptr_flat (write_ptr_flat),
+    .limit_flat     (limit_flat),
     .room           (room_one),
+    .words_first    (words_first),
     .span_valid     (span_valid),
     .span_bank      (span_bank),
     .span_tag       (span_tag),
@@ -240,6 +244,7 @@ module dsc_part (
     .look_overrun   (look_overrun),
     .grant_valid    (grant_valid),
     .grant_flush    (grant_flush),
+    .grant_over     (grant_over),
     .grant_onehot   (grant_onehot),
     .grant_next     (grant_next),
     .newest_tag     (newest_tag),
@@ -269,8 +274,10 @@ module dsc_part (
     .write_claim    (write_claim),
     .grant_valid    (grant_valid),
     .grant_flush    (grant_flush),
+    .grant_over     (grant_over),
     .grant_onehot   (grant_onehot),
     .grant_next     (grant_next),
+    .words_first    (words_first),
     .look_select    (look_select),
     .look_end       (look_end),
     .look_lost      (look_lost),

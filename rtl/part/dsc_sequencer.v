@@ -9,8 +9,10 @@ module dsc_sequencer #(
   input  wire [3:0]            write_claim,
   input  wire [3:0]            grant_valid,
   input  wire [3:0]            grant_flush,
+  input  wire [3:0]            grant_over,
   input  wire [4*ENTRIES-1:0]  grant_onehot,
   input  wire [95:0]           grant_next,
+  output reg                   words_first,
   output wire [4*ENTRIES-1:0]  look_select,
   input  wire [23:0]           look_end,
   input  wire [15:0]           look_lost,
@@ -49,9 +51,10 @@ module dsc_sequencer #(
   localparam integer GUARD_AGE = 512 - GUARD;
   localparam [6:0] MAX_WORDS = 7'd64;
 
-  // bank pick by greatest grant age, ties to the lowest bank
+  // bank pick by class and greatest grant age, ties to the lowest bank
   wire [95:0]          grant_rank;
   wire [95:0]          safe_flat;
+  wire                 done_last;
   wire [3:0]           pick_win;
   wire [1:0]           pick_win_bank;
   reg  [ENTRIES-1:0]   pick_win_onehot;
@@ -67,6 +70,9 @@ module dsc_sequencer #(
   wire                 activate;
   integer              k;
 
+  // a done grant drops below every entry with words after a closing header, and below an overrun grant
+  assign done_last = words_first | (|grant_over);
+
   genvar a;
   genvar c;
   generate
@@ -80,8 +86,8 @@ module dsc_sequencer #(
       // oldest step that may still be read
       assign safe = write_ptr_flat[24*a +: 24] - {15'd0, limit_flat[9*a +: 9]};
       assign safe_flat[24*a +: 24] = safe;
-      // a finished window has no age and ranks above every other
-      assign grant_rank[24*a +: 24] = grant_flush[a] ? 24'h800000 : {1'b0, age[22:0]};
+
+      assign grant_rank[24*a +: 24] = grant_flush[a] ? {~done_last, 23'd0} : {grant_over[a], age[22:0]};
 
       for (c = 0; c < 4; c = c + 1) begin : g_other
         if (c == a) begin : g_self
@@ -284,6 +290,15 @@ module dsc_sequencer #(
   assign skip_only = sa_valid & sa_over & ~start & ~seg_done & ~close & ~close_now;
 
   assign activate = start | skip_only;
+
+  // words-first flag
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      words_first <= 1'b0;
+    end else if (activate) begin
+      words_first <= start & sa_done & ~sa_over;
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin

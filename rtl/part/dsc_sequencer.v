@@ -50,10 +50,12 @@ module dsc_sequencer #(
 
   localparam integer GUARD_AGE = 512 - GUARD;
   localparam [6:0] MAX_WORDS = 7'd64;
+  localparam [8:0] LIMIT_MAX = 9'd511 - GUARD[8:0];
 
   // bank pick by class and greatest grant age, ties to the lowest bank
   wire [95:0]          grant_rank;
   wire [95:0]          safe_flat;
+  wire [3:0]           full_flat;
   wire                 done_last;
   wire [3:0]           pick_win;
   wire [1:0]           pick_win_bank;
@@ -64,8 +66,12 @@ module dsc_sequencer #(
   reg  [4*ENTRIES-1:0] pick_select;
   reg  [23:0]          pick_next;
   reg  [23:0]          pick_safe;
+  reg                  pick_full;
+  reg                  pick_moved;
   reg                  pick_flush;
   reg  [23:0]          win_safe;
+  reg                  win_full;
+  reg                  win_moved;
   reg                  kill_hold;
   wire                 activate;
   integer              k;
@@ -86,6 +92,7 @@ module dsc_sequencer #(
       // oldest step that may still be read
       assign safe = write_ptr_flat[24*a +: 24] - {15'd0, limit_flat[9*a +: 9]};
       assign safe_flat[24*a +: 24] = safe;
+      assign full_flat[a] = (limit_flat[9*a +: 9] == LIMIT_MAX);
 
       assign grant_rank[24*a +: 24] = grant_flush[a] ? {~done_last, 23'd0} : {grant_over[a], age[22:0]};
 
@@ -107,9 +114,13 @@ module dsc_sequencer #(
   always @(*) begin
     pick_win_onehot = {ENTRIES{1'b0}};
     win_safe = 24'd0;
+    win_full = 1'b0;
+    win_moved = 1'b0;
     for (k = 0; k < 4; k = k + 1) begin
       pick_win_onehot = pick_win_onehot | ({ENTRIES{pick_win[k]}} & grant_onehot[ENTRIES*k +: ENTRIES]);
       win_safe = win_safe | ({24{pick_win[k]}} & safe_flat[24*k +: 24]);
+      win_full = win_full | (pick_win[k] & full_flat[k]);
+      win_moved = win_moved | (pick_win[k] & write_claim[k]);
     end
   end
 
@@ -129,6 +140,8 @@ module dsc_sequencer #(
     pick_onehot <= pick_win_onehot;
     pick_next <= grant_next[24*pick_win_bank +: 24];
     pick_safe <= win_safe;
+    pick_full <= win_full;
+    pick_moved <= win_moved;
     pick_flush <= grant_flush[pick_win_bank];
     for (k = 0; k < 4; k = k + 1) begin
       pick_select[ENTRIES*k +: ENTRIES] <= {ENTRIES{pick_win[k]}} & grant_onehot[ENTRIES*k +: ENTRIES];
@@ -186,6 +199,8 @@ module dsc_sequencer #(
   reg                sa_readable;
   reg                sa_done;
   reg                sa_over;
+  reg                sa_late;
+  reg                sa_moved;
   reg  [15:0]        sa_lost_add;
   reg                sa_lost_add_big;
   reg  [15:0]        sa_lost;
@@ -211,6 +226,8 @@ module dsc_sequencer #(
     sa_readable <= readable;
     sa_done <= look_flush | (over & gone);
     sa_over <= over;
+    sa_late <= over & ~gone & pick_full;
+    sa_moved <= pick_moved | write_claim[pick_bank];
     sa_lost_add <= lost_add[15:0];
     sa_lost_add_big <= |lost_add[23:16];
     sa_lost <= look_lost;
@@ -220,11 +237,21 @@ module dsc_sequencer #(
     sa_overrun <= look_overrun | over;
   end
 
+  // late write to a full ring
+  // the skip's safe word comes from the write pointer of the pick, so a write to the bank loaded at the next two
+  // edges or waiting in the input register moves it on by one step. A bank takes one write in 16 cycles, so one
+  // step is enough.
+  wire skip_late;
+  wire skip_ends;
+
+  assign skip_late = sa_late & (sa_moved | write_claim[sa_bank]);
+  assign skip_ends = skip_late & sa_ends_span & (sa_plan == 7'd1);
+
   // lost count of the header
   wire [16:0] lost_sum;
   wire [15:0] lost_total;
 
-  assign lost_sum = {1'b0, sa_lost} + {1'b0, sa_lost_add};
+  assign lost_sum = {1'b0, sa_lost} + {1'b0, sa_lost_add} + {16'd0, skip_late};
   assign lost_total = (sa_lost_add_big | lost_sum[16]) ? 16'hffff : lost_sum[15:0];
 
   // open segment
@@ -358,11 +385,11 @@ module dsc_sequencer #(
     if (wb_from_stage) begin
       wb_bank <= sa_bank;
       wb_onehot <= sa_onehot;
-      wb_next <= sa_next + {23'd0, start_sent};
+      wb_next <= sa_next + {23'd0, start_sent | skip_late};
       wb_lost <= lost_total;
       wb_overrun <= sa_overrun & ~start_sent;
       wb_first <= sa_first & ~start_sent;
-      wb_done <= sa_done;
+      wb_done <= sa_done | skip_ends;
       wb_free <= start & sa_done;
     end else if (wb_from_segment) begin
       wb_bank <= seg_bank;

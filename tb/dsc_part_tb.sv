@@ -26,10 +26,12 @@ module dsc_part_tb;
   localparam int FREE_SLACK = 16;
   localparam int EARLY_SLACK = 24;
   localparam int AGE_SLACK = 2;
-  // interface bounds: the age of an entry with words, the wait of a window behind one segment, and the closing
-  // packets that may go ahead of a ready entry once it reaches the port's view
-  localparam int AGE_BOUND = 520;
-  localparam int ENDED_WAIT = 72;
+  // interface bounds: the age of an entry with words from its first grant, the cycles from the rd_last of the
+  // segment that passed over an ended window to that window's start or skip, and the closing packets that may go
+  // ahead of a ready entry once it reaches the port's view
+  localparam int AGE_BOUND = SAFE_AGE + N_PARK / 2;
+  localparam int PICK_DELAY = 4;
+  localparam int START_SPACING = 4;
   localparam int WORDS_FIRST_PASSES = 2;
   localparam int WORDS_FIRST_LATENCY = 8;
   // tag_oldest comes from a sweep over the entries and may trail by two sweeps
@@ -221,9 +223,16 @@ module dsc_part_tb;
   int          ended_cycle;
   int          ended_packets;
   logic [23:0] ended_next;
+  bit          ended_oldest;
   int          ended_passed;
   int          ended_waits;
   int          ended_worst;
+  int          wait_window;
+  int          wait_following;
+  int          wait_bank;
+  logic [23:0] wait_next;
+  int          wait_until;
+  bit          wait_quiet;
   int          exact_skips;
   int          empty_segments;
   int          log_window [$];
@@ -453,21 +462,34 @@ module dsc_part_tb;
     end
   endfunction
 
-  // the window that ended the last segment waits behind one segment at most, and loses no more than the words that
-  // reach the guard in 72 cycles of that wait
-  function automatic void check_ended_wait(int id, int b, logic [23:0] time_field);
+  // the window that ended the last segment while it was the oldest waits behind one segment at most, and loses
+  // no more than the words that reach the guard by the fourth cycle after that segment's rd_last
+  function automatic void check_ended_wait(int id, logic [23:0] time_field);
     logic [23:0] pointer;
     int          allowed;
     int          lost;
-    pointer = (cycle - ended_cycle >= ENDED_WAIT) ? wp_log[b][(ended_cycle + ENDED_WAIT) % 256] : wp[b];
-    allowed = step_diff(pointer, ended_next) - (SAFE_AGE - 1);
+    pointer = (cycle > wait_until + 1) ? wp_log[wait_bank][wait_until % 256] : wp[wait_bank];
+    allowed = step_diff(pointer, wait_next) - (SAFE_AGE - 1);
     if (allowed < 0) allowed = 0;
-    lost = step_diff(time_field, ended_next);
+    lost = step_diff(time_field, wait_next);
     ended_waits++;
     if (lost > ended_worst) ended_worst = lost;
     if (lost > allowed)
-      fail($sformatf("%s lost %0d words from step %0d while it waited behind one segment, where %0d reached the guard in %0d cycles",
-                     window_name(id), lost, ended_next, allowed, ENDED_WAIT));
+      fail($sformatf("%s lost %0d words from step %0d while it waited behind one segment, where %0d reached the guard by %0d cycles after its rd_last",
+                     window_name(id), lost, wait_next, allowed, PICK_DELAY));
+  endfunction
+
+  // whether the window of a segment that just ended is the oldest window with words of the partition
+  function automatic bit oldest_window(int id);
+    int age_w;
+    int age_v;
+    age_w = step_diff(wp[win[id].bank], win[id].next);
+    for (int i = 0; i < MAX_WINDOWS; i++)
+      if (i != id && win[i].open && !win[i].far && win[i].next != win[i].stop) begin
+        age_v = step_diff(wp[win[i].bank], win[i].next);
+        if (age_v >= 1 && age_v > age_w + AGE_SLACK) return 1'b0;
+      end
+    return 1'b1;
   endfunction
 
   // an entry with words is never older than AGE_BOUND steps, so a waiting window seen older than that by the
@@ -581,8 +603,20 @@ module dsc_part_tb;
     ended_packets++;
     if (cycle - last_stall > QUIET_AFTER_STALL && !win[id].far && !last)
       check_order(id, b, (ended_packets == 1) ? ended_window : -1);
-    if (id == ended_window && ended_packets == 2 && !win[id].far && cycle - last_stall > QUIET_AFTER_STALL)
-      check_ended_wait(id, b, time_field);
+    if (id == wait_window) begin
+      if (wait_until >= 0 && wait_quiet && !win[id].far && !ancient(id) && cycle - last_stall > QUIET_AFTER_STALL)
+        check_ended_wait(id, time_field);
+      wait_window = -1;
+    end
+    if (ended_packets == 1 && ended_window >= 0 && id != ended_window && ended_oldest && win[ended_window].open
+        && !win[ended_window].far) begin
+      wait_window = ended_window;
+      wait_following = id;
+      wait_bank = win[ended_window].bank;
+      wait_next = ended_next;
+      wait_until = last ? cycle + PICK_DELAY - 2 : -1;
+      wait_quiet = cycle - last_stall > QUIET_AFTER_STALL;
+    end
     if (stream_on && id == stream_waiting) stream_header(id, time_field);
     if (stream_on && id != stream_waiting && last && final_flag) stream_closing();
 
@@ -622,6 +656,7 @@ module dsc_part_tb;
       ended_cycle = cycle;
       ended_packets = 0;
       ended_next = time_field;
+      ended_oldest = oldest_window(id);
     end else if (last) begin
       win[id].header_only++;
       if (time_field != win[id].stop || !final_flag)
@@ -652,6 +687,11 @@ module dsc_part_tb;
     ended_cycle = cycle;
     ended_packets = 0;
     ended_next = win[id].next;
+    ended_oldest = !reaches && oldest_window(id);
+
+    // rd_last is on rd_data in the cycle before this edge, and the bank's word count at the edge PICK_DELAY cycles
+    // after that cycle is logged PICK_DELAY - 2 edges from now
+    if (id == wait_following && wait_until < 0) wait_until = cycle + PICK_DELAY - 2;
     if (!reaches && (win[id].short_segment < 0 || pk_words < win[id].short_segment))
       win[id].short_segment = pk_words;
 
@@ -2340,8 +2380,9 @@ module dsc_part_tb;
     check_quiet("segment order");
   endtask
 
-  // a window overrun when it is parked, against a ready window parked in the same cycle of a time step; where no
-  // write takes bank 0 in the ready window's start cycle, the skip must not cost the overrun window a pick
+  // a window overrun when it is parked, against a ready window parked in the same cycle of a time step. Where no
+  // write takes the bank in the ready window's start cycle, the skip must not cost the overrun window a pick. Where
+  // one does, the skip in that cycle lands past the write, and the window starts at its next pick
   task automatic test_skip_live();
     int          ready_latency [16];
     int          skip_latency [16];
@@ -2383,11 +2424,15 @@ module dsc_part_tb;
     foreach (ready_latency[phase]) begin
       $display("skip live: phase %0d, first header %0d cycles after the ready trigger and %0d after the overrun one",
                phase, ready_latency[phase], skip_latency[phase]);
-      if (ready_latency[phase] != fastest) continue;
-      matched++;
-      if (skip_latency[phase] != ready_latency[phase])
-        fail($sformatf("phase %0d: first header of the overrun window %0d cycles after its trigger, of a ready window %0d",
-                       phase, skip_latency[phase], ready_latency[phase]));
+      if (ready_latency[phase] == fastest) begin
+        matched++;
+        if (skip_latency[phase] != ready_latency[phase])
+          fail($sformatf("phase %0d: first header of the overrun window %0d cycles after its trigger, of a ready window %0d",
+                         phase, skip_latency[phase], ready_latency[phase]));
+      end else if (skip_latency[phase] > fastest + START_SPACING) begin
+        fail($sformatf("phase %0d: first header of the overrun window %0d cycles after its trigger, more than one pick after %0d",
+                       phase, skip_latency[phase], fastest));
+      end
     end
     $display("skip live: %0d phases with the ready window's first header at %0d cycles, %0d skips judged at their landing",
              matched, fastest, exact_skips);
@@ -2510,6 +2555,10 @@ module dsc_part_tb;
     allow_empty = 1'b0;
     empty_segments = 0;
     ended_window = -1;
+    ended_oldest = 1'b0;
+    wait_window = -1;
+    wait_following = -1;
+    wait_until = -1;
     ended_cycle = 0;
     ended_packets = 2;
     ended_next = 24'd0;

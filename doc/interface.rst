@@ -315,21 +315,24 @@ first, overrun and final set. park_free carries at most one pulse per bank per c
 same cycle follows one cycle later.
 
 An overrun entry that is picked and cannot start, for any reason, is moved to the oldest safe word and its lost
-count is raised without a packet. The oldest safe word is taken from the live write pointer and written count of
-the cycle in which the skip takes effect (the start cycle n+3), so a write loaded at edges n+2 or n+3 moves it too,
-and a skip always leaves the entry ready and not overrun. The reasons are another segment of the partition open or closing, an output
-buffer without room for the header and the first word, a write to its bank in the issue cycle, and no word of its
-span readable yet. The count appears in the window's next header. A waiting entry is therefore skipped whenever it
+count is raised without a packet. The oldest safe word is ``wp - 503`` on the live write pointer of cycle n+3, plus
+one when a write to that bank is in the input register in that cycle (the write loaded at edge n+4), limited to the
+written words and to ``end``. A skip therefore always leaves the entry ready and not overrun, whatever the phase of
+the write. The reasons are another segment of the partition open or closing, an output buffer without room for
+the header and the first word, a write to its bank in the issue cycle, and no word of its span readable yet. The
+count appears in the window's next header. A waiting entry is therefore skipped whenever it
 is picked, including while the capture output is stalled. The sequencer starts or skips at most one entry in four
 cycles. A pick in a cycle in which the open segment ends or a closing header is issued is dropped, and the entry is
 picked again later. While several entries are overrun, an entry can therefore wait past the next write to its bank
 and age beyond the guard. Its words at or beyond the guard are then lost and never sent.
 
-Because overrun entries rank above done entries, no stream of done entries delays a skip. An entry with words that
-is not in an open segment is never older than 520 time steps at the end of any cycle, whatever the capture output
-and the triggers do. The bound is 504 plus 16 steps: with ``N_PARK`` = 32 entries, each overrun entry is reached
-within 32 starts or skips of four cycles, each delayed by at most one dropped pick, which is 256 cycles. A stall of
-any length leaves every window to close with its lost count once the output runs again.
+Because overrun entries rank above done entries, no stream of done entries delays a skip. From its first grant on,
+an entry with words that is not in an open segment is never older than ``504 + N_PARK/2`` time steps at the end of
+any cycle, whatever the capture output and the triggers do. Each overrun entry is reached within ``N_PARK`` starts
+or skips of four cycles, each delayed by at most one dropped pick, which is ``8 * N_PARK`` cycles or ``N_PARK/2``
+steps. The bound is 512 steps at ``N_PARK`` = 16 and 528 at 48. An entry parked already older than the guard (a
+span that starts 600 steps behind the write pointer, for example) is skipped at its first grant. A stall of any
+length leaves every window to close with its lost count once the output runs again.
 
 Release 1.0 skips a picked overrun entry only while another segment is open or closing, or as a segment starts on
 it, and grants a done entry whatever the room in the output buffer. With the output stalled and the buffer full,
@@ -406,8 +409,9 @@ park_free          tc_valid, cw_valid and rd_ready are ignored then, and the par
 tag_oldest         0 after reset, then as above
 =================  ==========================================================================================
 
-A core reset clears the write pointers, written counts, parking entries, command queues, merge history, margins,
-seeds (and so the octet bounds), epoch base, tags and status counters. A link reset clears only the read side of the
+A core reset clears the write pointers, written counts, parking entries, the sequencer's words-first flag, command
+queues, merge history, margins, seeds (and so the octet bounds), epoch base, tags and status counters. A link
+reset clears only the read side of the
 staging FIFO, the register FIFO and the capture output, and with them every whole packet not yet sent.
 
 Resource conflicts
@@ -449,13 +453,18 @@ oldest                                              until its write-back, and it
                                                     the highest grant among the other entries, and the ended window can
                                                     start the segment after it at the earliest. The bench must accept
                                                     either the ended window or that grant for the one segment that
-                                                    follows a segment end, and nothing else. While it waits behind that
-                                                    segment, the ended window loses at most the words that reach the
-                                                    guard in 72 cycles (5 words). This order is kept on purpose. A pick
-                                                    that saw the ended window would need a compare of its age against
-                                                    the pick in the pick stage, or an idle gap of three cycles after
-                                                    every segment end, which costs about 4.5 % of the read bandwidth
-                                                    with 64-word segments.
+                                                    follows a segment end, and nothing else. The ended window is then
+                                                    started or skipped by the fourth cycle after the one in which that
+                                                    segment's rd_last is on rd_data. It can lose the words that reach
+                                                    the guard while that one segment is open, which are the writes to
+                                                    its bank during the segment, and nothing more. No figure is set,
+                                                    because the segment stays open as long as the output is stalled
+                                                    (about 300 cycles under the top's round robin with a backlog in
+                                                    every partition, 15 to 17 words). This order is kept on purpose. A
+                                                    pick that saw the ended window would need a compare of its age
+                                                    against the pick in the pick stage, or an idle gap of three cycles
+                                                    after every segment end, which costs about 4.5 % of the read
+                                                    bandwidth with 64-word segments.
 A continuation whose earlier window is still        The continuation's span is aligned with the earlier span computed
 parked or being read                                from the two arrival times, whatever the state of the earlier
                                                     entry. Both entries are held side by side and never share a step.

@@ -237,17 +237,25 @@ ci-early-top: $(TOP)/synth/synth.v $(EARLY_VIEWS)
 	signoff run signoff/dsc_top.toml --early $(TOP)/synth/synth.v -D part_views=$(PART)/early_views \
 	  --out $(BUILD)/signoff/early_top
 
-CI_STEPS := test-grade grade ci-function-part ci-function-top $(PART)/pnr/placed_checks.log check-floorplan \
-  test-check-floorplan equiv-part-placed ci-early-part ci-early-top sim-four-state sim-four-state-selftest
+# two lanes side by side, so that the partition's bench, coverage and mutants overlap the rest: each lane's steps
+# run in order, every step runs, and the lanes' logs are printed whole once both end
+CI_PART_STEPS := ci-function-part
+CI_TOP_STEPS := test-grade grade ci-function-top $(PART)/pnr/placed_checks.log check-floorplan test-check-floorplan \
+  equiv-part-placed ci-early-part ci-early-top sim-four-state sim-four-state-selftest
+CI_JOBS ?= 7
+CI_DIR = $(BUILD)/ci
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR); \
+	lane() { name=$$1; shift; for step in "$$@"; do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
-	done; \
+	  if $(MAKE) --no-print-directory SIGNOFF_JOBS=$(CI_JOBS) SYNTH_THREADS=$(CI_JOBS) EQUIV_THREADS=$(CI_JOBS) $$step; \
+	  then echo "$$step" >> $(CI_DIR)/passed; else echo "$$step" >> $(CI_DIR)/failed; echo "FAILED: $$step"; fi; \
+	done > $(CI_DIR)/$$name.log 2>&1; }; \
+	lane part $(CI_PART_STEPS) & lane top $(CI_TOP_STEPS) & wait; \
+	cat $(CI_DIR)/part.log $(CI_DIR)/top.log; \
+	passed=$$(cat $(CI_DIR)/passed 2>/dev/null | wc -l); failed=$$(cat $(CI_DIR)/failed 2>/dev/null | wc -l); \
 	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 && test $$passed -eq $(words $(CI_PART_STEPS) $(CI_TOP_STEPS))
 
 # layout pictures in the documents, copied from the routed levels
 images: $(PART)/pictures/6_trunks.png $(TOP)/pictures/6_trunks.png

@@ -158,9 +158,10 @@ The pipeline model checks these properties:
   entries and credits, and every skip leaves its entry not overrun.
 
 ``LATE`` is 2 steps. It is the bound of Interface, section Parking entries and reads, in the model's terms. The
-block's 16 steps beyond the guard age are 32 entries, one start or skip each in four cycles, twice over, which is
-256 cycles. The model has four entries and starts or skips one in every cycle, so twice over is 8 cycles, or two
-time steps of four cycles. With ``LATE`` at 1 the check fails in a 28-cycle trace (954,128 states, 7 s), in which
+block's ``N_PARK/2`` steps beyond the guard age are ``N_PARK`` entries, one start or skip each in four cycles, twice
+over, which is ``8 * N_PARK`` cycles (128 cycles or 8 steps at ``N_PARK`` = 16). The model has four entries and a
+pick in every cycle, so twice over is 8 cycles, or two time steps of four cycles. In both the bound is counted from
+the entry's first grant. With ``LATE`` at 1 the check fails in a 28-cycle trace (954,128 states, 7 s), in which
 four triggers are parked, three of them partly overwritten, and no entry is ever done. Several overrun entries
 competing for the picks take the second step without any done entry.
 
@@ -177,10 +178,11 @@ Decisions
 The models fix these rules, which Interface does not settle.
 
 - An overrun entry that the sequencer picks is skipped whether or not a segment starts on it, for any reason that it
-  cannot start. No time is set for the skip.
+  cannot start. The skip takes effect in the cycle of the pick's start, and every overrun entry is reached within
+  the age bound of Interface, section Parking entries and reads.
 - An entry with no word left to read (read to its end, skipped to its end, or a span lost whole) stays held until
-  its closing packet is written. It is granted ahead of every entry with words, because it needs one word, but only
-  while the output buffer has room for that word.
+  its closing packet is written. It is granted behind overrun entries and ahead of ready entries, and behind ready
+  entries while the words-first flag is set, and only while the output buffer has room for its one word.
 - The final flag is set only on the closing packet, a header-only packet that ends every window. It carries the
   final lost count and, in bits 23:0, the end of the span.
 - The overrun flag is set when words of the window were lost since its previous packet.
@@ -283,7 +285,8 @@ These rules are stated in Interface, section Parking entries and reads.
 
 - An overrun entry that is picked and cannot start is skipped without a packet. An entry with nothing left to read
   is granted ahead of ready entries, but behind overrun entries, only while the output buffer has room for one word,
-  and behind ready entries after a start on a done entry. An entry with words is never older than 520 steps.
+  and behind ready entries after a start on a done entry. An entry with words is never older than
+  ``504 + N_PARK/2`` steps (512 at ``N_PARK`` = 16) from its first grant.
 - A segment starts only on an entry that is eligible in the cycle in which the segment starts.
 - The newest word of an open segment, the header included, is held back until the next read is issued or the
   segment ends. A segment that ends before its first read is a header-only packet with rd_last.
@@ -402,7 +405,7 @@ at full rate unless a case says otherwise, and every packet is compared with the
     and 1.1 fails this case (run 18), and the RTL of release 2.0 is expected to pass it (partition bench run
     done_stream).
 13. Ages under a stream of done entries. In the arrangement of case 12, with a half-written and a partly lost window
-    parked in every bank as well, every window with words is skipped or read before its age passes 520 steps, so its
+    parked in every bank as well, every window with words is skipped or read before its age passes 512 steps, so its
     next header arrives while the stream still runs. Release 1.1's ranking fails the model's guard check here
     (partition bench run done_stream).
 14. Skip on the live write pointer. Let an overrun window be skipped in the cycle after a write to its bank, and
@@ -412,7 +415,8 @@ at full rate unless a case says otherwise, and every packet is compared with the
 15. Segment order after a segment end. Park one trigger with DM 4 and margins 0 and 31 at ``wp - 400``, and in a
     second run at ``wp - 560``, near the guard. The segment after a segment end goes to the window that ended or to
     the highest grant among the other entries, and to no other window, and every step of every window is sent once
-    or counted lost once. The words that the ended window loses while it waits stay within the bound of Interface,
-    section Resource conflicts (partition bench run segment_order).
+    or counted lost once. The ended window loses no more than the words that reach the guard while the one following
+    segment is open, as Interface, section Resource conflicts, gives it (partition bench run segment_order).
 
-Cases 13 to 15 are listed for the partition bench, and their runs are not yet part of it.
+Cases 12 and 13 run in done_stream outside CI and the sign-off, and cases 14 and 15 are extra runs of the partition
+sign-off.

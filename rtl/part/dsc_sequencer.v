@@ -55,6 +55,7 @@ module dsc_sequencer #(
   // bank pick by class and greatest grant age, ties to the lowest bank
   wire [95:0]          grant_rank;
   wire [95:0]          safe_flat;
+  wire [95:0]          moved_flat;
   wire [3:0]           full_flat;
   wire                 done_last;
   wire [3:0]           pick_win;
@@ -66,11 +67,12 @@ module dsc_sequencer #(
   reg  [4*ENTRIES-1:0] pick_select;
   reg  [23:0]          pick_next;
   reg  [23:0]          pick_safe;
-  reg                  pick_full;
+  reg  [23:0]          pick_moved_safe;
+  reg  [3:0]           pick_full;
   reg                  pick_moved;
   reg                  pick_flush;
   reg  [23:0]          win_safe;
-  reg                  win_full;
+  reg  [23:0]          win_moved_safe;
   reg                  win_moved;
   reg                  kill_hold;
   wire                 activate;
@@ -85,6 +87,7 @@ module dsc_sequencer #(
     for (a = 0; a < 4; a = a + 1) begin : g_pick
       wire [23:0] age;
       wire [23:0] safe;
+      wire [23:0] back;
       wire [3:0]  beats;
 
       assign age = write_ptr_flat[24*a +: 24] - grant_next[24*a +: 24];
@@ -93,6 +96,10 @@ module dsc_sequencer #(
       assign safe = write_ptr_flat[24*a +: 24] - {15'd0, limit_flat[9*a +: 9]};
       assign safe_flat[24*a +: 24] = safe;
       assign full_flat[a] = (limit_flat[9*a +: 9] == LIMIT_MAX);
+
+      // oldest safe step after one more write
+      assign back = 24'd1 - {15'd0, limit_flat[9*a +: 9]};
+      assign moved_flat[24*a +: 24] = write_ptr_flat[24*a +: 24] + back;
 
       assign grant_rank[24*a +: 24] = grant_flush[a] ? {~done_last, 23'd0} : {grant_over[a], age[22:0]};
 
@@ -114,13 +121,13 @@ module dsc_sequencer #(
   always @(*) begin
     pick_win_onehot = {ENTRIES{1'b0}};
     win_safe = 24'd0;
-    win_full = 1'b0;
+    win_moved_safe = 24'd0;
     win_moved = 1'b0;
     for (k = 0; k < 4; k = k + 1) begin
       pick_win_onehot = pick_win_onehot | ({ENTRIES{pick_win[k]}} & grant_onehot[ENTRIES*k +: ENTRIES]);
       win_safe = win_safe | ({24{pick_win[k]}} & safe_flat[24*k +: 24]);
-      win_full = win_full | (pick_win[k] & full_flat[k]);
-      win_moved = win_moved | (pick_win[k] & write_claim[k]);
+      win_moved_safe = win_moved_safe | ({24{pick_win[k]}} & moved_flat[24*k +: 24]);
+      win_moved = win_moved | (pick_win[k] & full_flat[k] & write_claim[k]);
     end
   end
 
@@ -140,7 +147,8 @@ module dsc_sequencer #(
     pick_onehot <= pick_win_onehot;
     pick_next <= grant_next[24*pick_win_bank +: 24];
     pick_safe <= win_safe;
-    pick_full <= win_full;
+    pick_moved_safe <= win_moved_safe;
+    pick_full <= pick_win & full_flat;
     pick_moved <= win_moved;
     pick_flush <= grant_flush[pick_win_bank];
     for (k = 0; k < 4; k = k + 1) begin
@@ -165,6 +173,7 @@ module dsc_sequencer #(
   wire [23:0] lost_add;
   wire        rest_fits;
   wire        readable;
+  wire        safe_moved;
 
   assign look_select = pick_select;
   assign look_next = pick_next;
@@ -175,9 +184,12 @@ module dsc_sequencer #(
 
   assign age = pick_ptr - look_next;
   assign remaining = look_end - look_next;
-  assign safe = pick_safe;
-  assign skipped = safe - look_next;
-  assign beyond = look_end - safe;
+  // a write to a full ring loaded at the next two edges moves the safe step on before the start is judged
+  assign safe_moved = pick_moved | (|(pick_full & write_claim));
+  // the moved step is pick_safe + 1, so the choice enters both subtractions as their carry
+  assign safe = safe_moved ? pick_moved_safe : pick_safe;
+  assign skipped = pick_moved_safe + ~look_next + {23'd0, safe_moved};
+  assign beyond = look_end + ~pick_safe + {23'd0, ~safe_moved};
 
   assign over = ~look_flush & ~age[23] & ((|age[22:9]) | (age[8:0] > pick_limit));
   assign gone = beyond[23] | (beyond == 24'd0);
@@ -200,7 +212,6 @@ module dsc_sequencer #(
   reg                sa_done;
   reg                sa_over;
   reg                sa_late;
-  reg                sa_moved;
   reg  [15:0]        sa_lost_add;
   reg                sa_lost_add_big;
   reg  [15:0]        sa_lost;
@@ -226,8 +237,7 @@ module dsc_sequencer #(
     sa_readable <= readable;
     sa_done <= look_flush | (over & gone);
     sa_over <= over;
-    sa_late <= over & ~gone & pick_full;
-    sa_moved <= pick_moved | write_claim[pick_bank];
+    sa_late <= over & ~gone & (|pick_full);
     sa_lost_add <= lost_add[15:0];
     sa_lost_add_big <= |lost_add[23:16];
     sa_lost <= look_lost;
@@ -237,14 +247,13 @@ module dsc_sequencer #(
     sa_overrun <= look_overrun | over;
   end
 
-  // late write to a full ring
-  // the skip's safe word comes from the write pointer of the pick, so a write to the bank loaded at the next two
-  // edges or waiting in the input register moves it on by one step. A bank takes one write in 16 cycles, so one
-  // step is enough.
+  // write waiting for a full ring
+  // a write in the input register in the start cycle takes the bank, so the entry can only be skipped, and the
+  // skip lands one step past the write. A bank takes one write in 16 cycles, so one step is enough.
   wire skip_late;
   wire skip_ends;
 
-  assign skip_late = sa_late & (sa_moved | write_claim[sa_bank]);
+  assign skip_late = sa_late & write_claim[sa_bank];
   assign skip_ends = skip_late & sa_ends_span & (sa_plan == 7'd1);
 
   // lost count of the header

@@ -95,8 +95,7 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
   }
   foreach iterm $sinks {
     lassign [$iterm getAvgXY] found x y
-    set cell_y [[$iterm getInst] getBBox]
-    set cell_y [$cell_y yMin]
+    set cell_y [[[$iterm getInst] getBBox] yMin]
     set toward [expr {$pin_y < $cell_y ? -$row_height : $row_height}]
 
     # the site nearest to the pin's track in the three rows on either side, toward the pin first, so that a

@@ -8,7 +8,7 @@ PART_RTL := rtl/dsc_params.vh $(sort $(wildcard rtl/common/*.v)) $(sort $(wildca
 TOP_RTL := $(PART_RTL) $(sort $(wildcard rtl/top/*.v))
 CONSTRAINTS := $(sort $(wildcard constraints/*))
 # the stages before the routed repair, which lists its own scripts
-FLOW_LIB := $(filter-out flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/trunk_repair.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+FLOW_LIB := $(filter-out flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/trunk_repair.tcl flow/lib/views.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 STAMP := scripts/stamp.sh
 
 PART := $(BUILD)/dsc_part

@@ -7,6 +7,7 @@ OWN_DIR ?= $(BUILD)/own_checks
 OWN_PART_DEF ?= $(BUILD)/dsc_part/final/final.def
 OWN_TOP_DEF ?= $(BUILD)/dsc_top/final/final.def
 OWN_TOP_GDS ?= $(BUILD)/dsc_top/final/final.gds
+OWN_PART_GDS ?= $(BUILD)/dsc_part/final/final.gds
 OWN_PART_LEF ?= $(BUILD)/dsc_part/views/dsc_part.lef
 OWN_PART_LIB_slow ?= $(BUILD)/dsc_part/views/dsc_part_slow.lib
 OWN_PART_LIB_fast ?= $(BUILD)/dsc_part/views/dsc_part_fast.lib
@@ -34,9 +35,9 @@ own_check = $(2) > $(1) 2>&1; status=$$?; verdict=$$(grep -E $(OWN_VERDICT) $(1)
   esac
 
 .PHONY: own-checks own-clock-trunks own-clock-slew own-tm2-spacing own-flat-timing own-channels own-sram-paths \
-  own-checks-selftest own-spares own-top-wire
+  own-checks-selftest own-spares own-top-wire own-abstract
 own-checks: own-clock-trunks own-clock-slew own-tm2-spacing own-flat-timing own-channels own-sram-paths own-spares \
-  own-top-wire
+  own-top-wire own-abstract
 
 # the two tables are hand-off items
 own-clock-trunks:
@@ -85,6 +86,13 @@ own-spares:
 	exit $$failed
 
 # top signal and clock wire inside the partition outlines, by layer, from the routed top
+# the partition's abstract against its routed layout: Metal1 to Metal5 blocked but for the pin openings, no metal
+# of its own in them, TopMetal2 free, and the antenna figures of every pin
+own-abstract:
+	@mkdir -p $(OWN_DIR); \
+	$(call own_check,$(OWN_DIR)/abstract.dsc_part.log,$(OWN_PYTHON) scripts/check_abstract.py $(OWN_PART_LEF) \
+	  --def $(OWN_PART_DEF) --gds $(OWN_PART_GDS) --cells $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef)
+
 own-top-wire:
 	@mkdir -p $(OWN_DIR); \
 	$(call own_check,$(OWN_DIR)/top_wire.dsc_top.log,env DEF=$(OWN_TOP_DEF) PART_LEF=$(OWN_PART_LEF) \
@@ -138,6 +146,15 @@ own-checks-selftest:
 	$(call own_reject,top_wire,$(OWN_BAD)/top_wire.log,env DEF=$(OWN_BAD)/top_wire.def PART_LEF=$(OWN_PART_LEF) \
 	  $(OWN_OPENROAD) scripts/top_wire_in_partitions.tcl, \
 	  grep -qE "^  $$placed +[0-9.]+ um" $(OWN_BAD)/top_wire.log); \
+	sed 's/spare_g/extra_g/g' $(OWN_PART_DEF) > $(OWN_BAD)/no_spares.def; \
+	$(call own_reject,spare_cells,$(OWN_BAD)/spare_cells.log,env DEF=$(OWN_BAD)/no_spares.def \
+	  REPORT=$(OWN_BAD)/spare_cells.rpt $(OWN_OPENROAD) scripts/spare_cells.tcl, \
+	  grep -qE 'FAIL +0 spare cells' $(OWN_BAD)/spare_cells.log); \
+	awk '/^  OBS/ { obs = 1 } obs && /LAYER / { drop = ($$0 ~ /LAYER Metal3 ;/) } !(obs && drop) { print } \
+	  /^  END$$/ { obs = 0; drop = 0 }' $(OWN_PART_LEF) > $(OWN_BAD)/open.lef; \
+	$(call own_reject,abstract,$(OWN_BAD)/abstract.log,$(OWN_PYTHON) scripts/check_abstract.py $(OWN_BAD)/open.lef \
+	  --def $(OWN_PART_DEF) --gds $(OWN_PART_GDS) --cells $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef, \
+	  grep -qE '^FAIL +Metal3: ' $(OWN_BAD)/abstract.log); \
 	echo 'set_clock_uncertainty -hold 2.0 [all_clocks]' > $(OWN_BAD)/hold_uncertainty.sdc; \
 	$(call own_reject,sram_paths,$(OWN_BAD)/sram_paths.log,env DESIGN=dsc_part CORNER=fast \
 	  NETLIST=$(OWN_PART_NETLIST) SPEF=$(OWN_PART_SPEF_fast) \

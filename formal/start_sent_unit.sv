@@ -207,6 +207,7 @@ module start_sent_unit (
       if (u_seq.pick_valid) begin
         assert (single(u_seq.pick_onehot));
         assert (u_seq.pick_select == ({{(3*ENTRIES){1'b0}}, u_seq.pick_onehot} << (ENTRIES*u_seq.pick_bank)));
+        assert (u_seq.pick_moved_safe == u_seq.pick_safe + 24'd1);
       end
       if (u_seq.sa_valid) begin
         assert (single(u_seq.sa_onehot));

@@ -13,6 +13,9 @@ set trunk_ndr_spacing {Metal4 *2 Metal5 *2}
 
 # hold is repaired at both corners with a margin for the SRAM inputs
 set hold_margin 0.1
-# the flow extracts at nominal RC and sign-off at 1.12 times the capacitance, worth about 0.2 ns on the
-# longest paths
-set setup_margin 0.2
+# the parking store's compare paths read 0.42 ns worse after detailed routing than at global route (release
+# 2.0 work, run 19), more than the 0.2 ns that sign-off's 1.12 times capacitance costs elsewhere
+set setup_margin 0.45
+
+# an SRAM clock pin takes the shallowest leaf within this distance of its nearest leaf
+set sram_clock_reach 200.0

@@ -29,3 +29,6 @@ set hold_margin 0.05
 # the flow extracts at nominal RC and sign-off at 1.12 times the capacitance, worth about 0.2 ns on the
 # longest paths
 set setup_margin 0.2
+
+# an SRAM clock pin takes the shallowest leaf within this distance of its nearest leaf
+set sram_clock_reach 200.0

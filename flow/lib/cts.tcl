@@ -24,12 +24,36 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
 
-# each SRAM clock pin joins the nearest ungated leaf net of its own clock with room under the fanout limit
+# buffers between a net and its clock port
+proc clock_depth {net} {
+  set depth 0
+  while {$net ne "NULL" && $depth < 32} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+    incr depth
+  }
+  return $depth
+}
+
+# each SRAM clock pin joins an ungated leaf net of its own clock with room under the fanout limit: of the leaves
+# within sram_clock_reach of the nearest one, the one with the fewest buffers above it, because the read path
+# from the SRAM binds and a deeper leaf starts it later
 foreach pair $sram_clocks {
   lassign $pair iterm root_port
   lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 1e12
+  set leaves {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -51,14 +75,27 @@ foreach pair $sram_clocks {
       continue
     }
     lassign [$driver getLocation] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$distance < $best_distance && [scan_clock_root $register 1] eq $root_port} {
-      set best $net
-      set best_distance $distance
+    if {[scan_clock_root $register 1] eq $root_port} {
+      lappend leaves [list $net [expr {abs($dx - $x) + abs($dy - $y)}]]
     }
   }
-  if {$best eq ""} {
+  if {$leaves eq {}} {
     error "no leaf net for [[$iterm getInst] getName]"
+  }
+  set leaves [lsort -real -index 1 $leaves]
+  set reach [expr {[lindex $leaves 0 1] + $sram_clock_reach * [$block getDbUnitsPerMicron]}]
+  set best ""
+  set best_depth 0
+  foreach leaf $leaves {
+    lassign $leaf net distance
+    if {$distance > $reach} {
+      break
+    }
+    set depth [clock_depth $net]
+    if {$best eq "" || $depth < $best_depth} {
+      set best $net
+      set best_depth $depth
+    }
   }
   set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 

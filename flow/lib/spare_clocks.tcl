@@ -10,6 +10,7 @@ foreach net [$block getNets] {
   set driver ""
   set register ""
   set sinks 0
+  set others 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
@@ -17,10 +18,14 @@ foreach net [$block getNets] {
       incr sinks
       if {[string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
         set register $iterm
+      } else {
+        incr others
       }
     }
   }
-  if {$driver eq "" || $register eq "" || $sinks >= 8 || [scan_clock_root $register 1] ne {clk_core 0}} {
+  # leaves that clock an SRAM or a clock gate are balanced against their own short paths, so only leaves of
+  # registers alone take a spare
+  if {$driver eq "" || $register eq "" || $others > 0 || $sinks >= 8 || [scan_clock_root $register 1] ne {clk_core 0}} {
     continue
   }
   dict set leaves $net [list {*}[$driver getLocation] $sinks]

@@ -139,8 +139,8 @@ TOP_ENV := PART_LEF=$(PART)/views/dsc_part.lef PART_LIB_SLOW=$(PART)/views/dsc_p
 PART_VIEWS := $(PART)/views/dsc_part.lef $(PART)/views/dsc_part_slow.lib $(PART)/views/dsc_part_typ.lib \
   $(PART)/views/dsc_part_fast.lib
 
-# the partition's trunks are repaired on its detailed route, the top's after a repair of the routed layout
-$(eval $(call pnr_level,dsc_part,$(PART),constraints/dsc_part.func.sdc,$(PART_ENV),,,6_route))
+# the trunks of both levels are repaired after a repair of the routed layout
+$(eval $(call pnr_level,dsc_part,$(PART),constraints/dsc_part.func.sdc,$(PART_ENV),,,6_eco))
 $(eval $(call pnr_level,dsc_top,$(TOP),constraints/dsc_top.func.sdc,$(TOP_ENV),$(PART_VIEWS),$(PART)/final/final.gds,6_eco))
 
 # the partition's views for the top, one corner a session and from constraints without the driving cells,

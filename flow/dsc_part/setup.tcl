@@ -38,3 +38,11 @@ set max_wire_length 400
 # scan: six chains on the core clock, stitched in bands of rows
 set scan_chains {{clk_core 0 6}}
 set scan_band 40.0
+
+# repair on the routed layout, from the flow's extraction, with the top's limit margins; setup keeps 0.15 ns in
+# hand because sign-off extracts 1.12 times the capacitance at the slow corner (the parking store's compare paths
+# read 0.13 ns worse in sign-off than in the flow, run 19)
+set eco_slew_margin 30
+set eco_cap_margin 15
+set eco_clock_slew 0.4
+set eco_setup_margin 0.15

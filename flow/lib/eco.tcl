@@ -69,6 +69,12 @@ set_propagated_clock [all_clocks]
 if {$::env(ECO_ROUND) == 1} {
   repair_timing -hold -hold_margin $hold_margin
 }
+
+# a level whose setup paths lose more than the earlier margins after detailed routing repairs them here, on the
+# extraction that sign-off's comes nearest to
+if {[info exists eco_setup_margin]} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
 detailed_placement
 
 # wires of every net whose pins changed or whose cells moved or changed are routed again

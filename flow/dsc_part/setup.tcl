@@ -39,10 +39,12 @@ set max_wire_length 400
 set scan_chains {{clk_core 0 6}}
 set scan_band 40.0
 
-# repair on the routed layout, from the flow's extraction, with the top's limit margins; setup keeps 0.15 ns in
-# hand because sign-off extracts 1.12 times the capacitance at the slow corner (the parking store's compare paths
-# read 0.13 ns worse in sign-off than in the flow, run 19)
+# repair on the routed layout, from the flow's extraction, with the top's limit margins. The parking store's
+# compare paths read 0.18 ns worse in sign-off than on this extraction (run 19), so setup keeps 0.35 ns in hand.
+# Hold is left as the tree's repair made it, which sign-off passes with 0.12 ns, since the 0.1 ns margin on this
+# extraction would add about 1,200 hold cells
 set eco_slew_margin 30
 set eco_cap_margin 15
 set eco_clock_slew 0.4
-set eco_setup_margin 0.15
+set eco_setup_margin 0.35
+set eco_hold_repair 0

@@ -45,8 +45,10 @@ foreach net [[ord::get_db_block] getNets] {
 # nets and places before the repair
 set block [ord::get_db_block]
 array set pins_before {}
+array set wired_before {}
 foreach net [$block getNets] {
   set pins_before([$net getName]) [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  set wired_before([$net getName]) [expr {[$net getWire] ne "NULL"}]
 }
 array set places_before {}
 foreach inst [$block getInsts] {
@@ -66,7 +68,7 @@ source $::env(FLOW_DIR)/lib/read_constraints.tcl
 set_propagated_clock [all_clocks]
 
 # hold is repaired in the first round alone, so that later rounds move only the cells of the limits
-if {$::env(ECO_ROUND) == 1} {
+if {$::env(ECO_ROUND) == 1 && (![info exists eco_hold_repair] || $eco_hold_repair)} {
   repair_timing -hold -hold_margin $hold_margin
 }
 
@@ -96,6 +98,13 @@ foreach net [$block getNets] {
   }
   if {$changed && [$net getWire] ne "NULL" && ![$net isSpecial]} {
     odb::dbWire_destroy [$net getWire]
+    lappend touched $name
+  } elseif {[$net getWire] eq "NULL" && [info exists wired_before($name)] && $wired_before($name) && ![$net isSpecial]} {
+    # the setup repair takes the wires off nets that it tried and left, without marking them for the
+    # incremental route, so a pin of each is joined again to mark it
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
     lappend touched $name
   }
 }

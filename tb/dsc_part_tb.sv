@@ -27,13 +27,15 @@ module dsc_part_tb;
   localparam int EARLY_SLACK = 24;
   localparam int AGE_SLACK = 2;
   // interface bounds: the age of an entry with words from its first grant, the cycles from the rd_last of the
-  // segment that passed over an ended window to that window's start or skip, and the closing packets that may go
-  // ahead of a ready entry once it reaches the port's view
+  // segment that passed over an ended window to that window's start or skip, and the done entries' closing packets
+  // that may follow each other while an entry with words is eligible
   localparam int AGE_BOUND = SAFE_AGE + N_PARK / 2;
   localparam int PICK_DELAY = 4;
   localparam int START_SPACING = 4;
-  localparam int WORDS_FIRST_PASSES = 2;
-  localparam int WORDS_FIRST_LATENCY = 8;
+  localparam int WORDS_FIRST_PASSES = 1;
+  // a grant in cycle n starts in cycle n+3 and its header is on rd_data in cycle n+5 at the earliest, so a closing
+  // packet seen sooner after the entry became eligible was picked without it
+  localparam int WORDS_FIRST_LATENCY = 5;
   // tag_oldest comes from a sweep over the entries and may trail by two sweeps
   localparam int TAG_SETTLE = 2 * N_PARK + 16;
   localparam int QUIET_AFTER_STALL = 64;
@@ -258,6 +260,8 @@ module dsc_part_tb;
   int          stream_age_max;
   int          stream_age_worst;
   int          stream_ready_cycle;
+  int          stream_parked;
+  int          stream_previous;
   int          stream_passed;
   int          stream_passed_worst;
   int          stream_served;
@@ -508,13 +512,16 @@ module dsc_part_tb;
     stream_passed = 0;
   endfunction
 
-  // ready entries rank above done entries after every start of a closing packet
+  // a done entry never wins two picks in a row while the waiting window is eligible. Older windows with words may
+  // go first, so only the closing packets of picked done entries count, and any start of an entry with words
+  // clears the count. A skip also clears the flag but is not seen at the ports, and the stream's windows with
+  // words stay far below the guard, so none is skipped
   function automatic void stream_closing();
     if (stream_ready_cycle < 0 || cycle < stream_ready_cycle + WORDS_FIRST_LATENCY) return;
     stream_passed++;
     if (stream_passed > stream_passed_worst) stream_passed_worst = stream_passed;
     if (stream_passed == WORDS_FIRST_PASSES + 1)
-      fail($sformatf("%0d closing headers left while %s could be read from step %0d (ready since cycle %0d)",
+      fail($sformatf("%0d done entries closed in a row while %s could be read from step %0d (eligible since cycle %0d)",
                      stream_passed, window_name(stream_waiting), win[stream_waiting].next, stream_ready_cycle));
   endfunction
 
@@ -617,8 +624,11 @@ module dsc_part_tb;
       wait_until = last ? cycle + PICK_DELAY - 2 : -1;
       wait_quiet = cycle - last_stall > QUIET_AFTER_STALL;
     end
+    if (stream_on && !final_flag) stream_passed = 0;
     if (stream_on && id == stream_waiting) stream_header(id, time_field);
-    if (stream_on && id != stream_waiting && last && final_flag) stream_closing();
+    // the closing packet right behind a window's last segment is not a pick
+    if (stream_on && id != stream_waiting && last && final_flag && id != stream_previous) stream_closing();
+    stream_previous = id;
 
     // a header that follows a quiet read stream with credits held reaches rd_valid two edges after its issue cycle,
     // so the bank's word count at the edge before that cycle gives the first word's age at issue
@@ -2186,8 +2196,10 @@ module dsc_part_tb;
         if (win[stream_waiting].open && !(pk_open && pk_window == stream_waiting)) begin
           age = step_diff(wp[win[stream_waiting].bank], win[stream_waiting].next);
           if (age > stream_age_max) stream_age_max = age;
-          if (age >= 1 && win[stream_waiting].next != win[stream_waiting].stop && stream_ready_cycle < 0)
-            stream_ready_cycle = cycle;
+          // the entry is eligible once parked, and the partition counts a word one edge after the bench drives it
+          if (age >= 1 && win[stream_waiting].next != win[stream_waiting].stop && stream_ready_cycle < 0
+              && cycle >= stream_parked)
+            stream_ready_cycle = cycle + 1;
         end
         if (stream_triggers > 8 && held < stream_fewest_held) stream_fewest_held = held;
         if (stream_closes > 0 && win[stream_waiting].next != stream_next_seen) begin
@@ -2264,6 +2276,8 @@ module dsc_part_tb;
     stream_age_max = 0;
     stream_age_worst = 0;
     stream_ready_cycle = -1;
+    stream_parked = cycle;
+    stream_previous = -1;
     stream_passed = 0;
     stream_passed_worst = 0;
     stream_served = 0;
@@ -2294,6 +2308,7 @@ module dsc_part_tb;
         stream_segments_before = win[waiting].segments;
         stream_age_max = 0;
         stream_ready_cycle = -1;
+        stream_parked = last_send + ENTRY_LATENCY;
         stream_passed = 0;
         waiting_windows++;
         chain_slot = 1;
@@ -2323,7 +2338,7 @@ module dsc_part_tb;
              win[waiting].segments - stream_segments_before, age, step_diff(wp[0], win[waiting].next));
     $display("done stream: %0d waiting windows, %0d of their segments during the stream, %0d headers judged against the age bound, oldest seen %0d steps",
              waiting_windows, stream_served, stream_bound_checks, stream_age_worst);
-    $display("done stream: at most %0d closing headers left while a waiting window could be read", stream_passed_worst);
+    $display("done stream: at most %0d done entries closed in a row while a waiting window could be read", stream_passed_worst);
     if (stream_served == 0)
       fail($sformatf("no waiting window started a segment in %0d steps of done entries", stream_elapsed));
 

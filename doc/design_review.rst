@@ -6,7 +6,8 @@ fixes. Every finding below was shown with a concrete failing case. The architect
 those two rounds (O, L, B and R). Rows P1 to P3 were found later, while the benches were written and the mutants
 run, and rows C1 to C5 are the items left open by the last sign-off runs, which closure runs 11 and later address.
 Rows C6 to C9 were found after release 1.0, by the stricter antenna deck, by the protocol models and while a bench
-run was written.
+run was written. Rows D1 to D6 are the review of release 2.0's plan (the fixes of C8 and C9, spare cells, the
+blocking partition abstract and the top's routing), held before its RTL was written.
 The specification and the interface document describe the design after these changes.
 
 Severity is high where data is lost, corrupted or misfiled, or a target of the requirements cannot be met. It is
@@ -322,15 +323,19 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
        their closing headers leave (in the trace a span lost whole in both banks every time step), a waiting
        entry is never picked and its age wraps (39 cycles, 30,210,921 states).
      - medium
-     - Not fixed. The Interface document states the limit: such a stream must not last 2^23 time steps (1.34 s)
-       or more. It holds for both releases.
-     - Partition bench run done_stream (protocol case 12, ``make sim-done-stream``, outside CI and the sign-off)
-       parks a chain of continuations lost whole in every bank, four done entries a time step, while a window of
-       bank 0 waits partly read. Every closing header follows the one before by exactly 4 cycles, the waiting
-       window starts no segment, and after 2^23 + 1,000 time steps it is never closed. The run fails on both
-       releases' RTL and stays a listed miss (run 18). With a stream of 4,000 time steps it passes
-       (``make sim-done-stream-short``). The pipeline model parks at most two triggers after reset because of
-       this finding (Protocol models, section Findings).
+     - Fixed in release 2.0 (6e4f328). Each bank grant takes overrun entries first, then done entries, then
+       ready entries, and a words-first flag in the sequencer, set by the closing packet of a picked done entry
+       and cleared by the start or skip of an entry with words, ranks ready entries above done entries, so a
+       done entry never wins two picks in a row while an entry with words is eligible. A waiting entry is then
+       never older than 504 + N_PARK/2 time steps from its first grant (Interface document, section "Parking
+       entries and reads"). Releases 1.0 and 1.1 keep the fault.
+     - Pipeline model, now without a limit on the triggers after reset: the check "waiting entry aged past the
+       guard" passes on the 2.0 rules (7,260,656 states) and fails on release 1.1's ranking in 28 cycles
+       (Protocol models, section Findings). Partition bench run done_stream (``make sim-done-stream``, in ``make
+       signoff``, outside CI), 2^23 + 1,000 time steps of done entries with a new waiting window joining every
+       2^20 steps: fails on release 1.1's RTL ("no waiting window started a segment in 4000 steps of done
+       entries") and, on the 2.0 RTL, judges 65,970 headers against the age bound (oldest 40 steps) and closes
+       every window, but its words-first check fails at eight of the joins (run 19, listed miss).
    * - C9
      - Found while run done_stream was written. DM 4, margins 0 and 31, one trigger at wp - 400: a segment of
        bank 2's window ends at age 317 while it is still the oldest, and the next segment goes to bank 1's window
@@ -341,9 +346,61 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
        safe word was registered before a write to its bank lands one step short of the oldest safe word, so
        that skip gains nothing and the entry is skipped again, with the lost count right.
      - low
-     - Not changed in the RTL. The Interface document states the order (section "Resource conflicts", a segment
-       that ends while its window is still the oldest), which no earlier version gave. Near the guard, words
-       lost while an entry waits fall under the document's rule that no time is set for the skip.
-     - No bench run. The partition bench's order check, which is stricter than the document for the segment
-       after a window's own last read, refuses the arrangement on both releases' RTL in the simulator (run 18).
-       Its runs pass because none of them parks windows of different ages in several banks in that way.
+     - Fixed in release 2.0 (4b6b387, 196891d). The skip's safe word is the oldest safe word on the live write
+       pointer of its start cycle, one word further for a write in the input register, so a skip always leaves
+       its entry ready and not overrun, and the entry starts on the moved word in the same cycle where that word
+       may be read. The segment order after a segment end is kept: letting the pick see the ended window needs a
+       fifth 24-bit age compare in the pick stage or three idle cycles after every segment end (about 4.5 % of
+       the read rate). The Interface document states the order and the words that the ended window can lose
+       (section "Resource conflicts").
+     - Partition bench run skip_live (every phase of the write against the skip): fails on release 1.1's RTL
+       in phases 11 and 12 ("first header of the overrun window 15 cycles after its trigger, of a ready window
+       11") and passes on the 2.0 RTL. Run segment_order (DM 4, margins 0 and 31, triggers at wp - 400 and
+       wp - 560) checks the order and the words lost against the document and passes on both RTLs; it fails on
+       a mutant with the pick's compare inverted and on one with the safe word a step late. The bench's order
+       check now agrees with the document (run 19).
+   * - D1
+     - The plan stated that a window passed over after its segment end loses at most 5 more words (72 cycles).
+       That assumes the following segment drains at one word a cycle. With four partitions each holding a
+       backlog, the top's drain serves the other three (195 words, about 224 cycles) while the following
+       segment stays open, so the passed window can lose about 15 to 17 words where a pick that saw it would
+       lose 0 or 1.
+     - medium
+     - The Interface document states the loss as a rule: the passed window can lose the words that reach the
+       guard while the one following segment is open, and it is started or skipped by the fourth cycle after
+       that segment's rd_last (section "Resource conflicts").
+     - Partition bench run segment_order judges the wait against the rule with the output quiet. The long waits
+       under the top's round robin are not covered by a run (listed).
+   * - D2
+     - A skip in the issue cycle of a write to its bank took the live pointer of that cycle, so the write loaded
+       at the next edge left the entry at age 504 and overrun again, costing a second skip.
+     - low
+     - The safe word is one further when that bank's write is in the input register (196891d).
+     - Partition bench run skip_live, every phase of the write against the skip.
+   * - D3
+     - The age bound of 520 time steps was derived for 32 parking entries. The built partition has N_PARK = 16,
+       and an entry parked already older than the guard is over any bound until its first grant.
+     - low
+     - The bound is 504 + N_PARK/2 time steps (512 at 16 entries), counted from the entry's first grant.
+     - Partition bench run done_stream judges every header of a waiting window against it.
+   * - D4
+     - The words-first flag had no reset value, so the first grant after a reset between a done entry and a
+       ready entry had no defined outcome.
+     - medium
+     - A core reset clears the flag (Interface document, section "Resets at the ports"; RTL 6e4f328).
+     - Partition bench reset runs; the four-state run finds no unknown control output after reset.
+   * - D5
+     - The pipeline model of the plan took 490 s, over the five-minute limit, and it picks in every cycle, so the
+       RTL's one start or skip in four cycles and its dropped picks are not modelled.
+     - medium
+     - Idle fields are cleared, and the model runs at full size in 86 s (``make model``). The bound at block size
+       is derived from the RTL's pick rate and stated as such (Protocol models, section Sizes).
+     - ``make model``; the bound at block size rests on the bench run done_stream.
+   * - D6
+     - Documents gave release 1.0's grant in the specification's sections "Parking and reads" and "Timing
+       budgets", 62 tracks a layer in the P0/P1 channel, where the blocked outlines leave 61, and a clock trunk
+       run of 865 um, which is 947.5 um as built.
+     - low
+     - Corrected in the specification. The review's track count of the spine and channels against the top's
+       wires found the channels at 54 % (trigger stream) and 2.5 % (clock trunk) and the spine at 16 to 23 %.
+     - Own check ``make own-top-wire`` (no top wire inside a partition) and the top's global route (run 19).

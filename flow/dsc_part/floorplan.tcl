@@ -29,7 +29,17 @@ set core_h [expr {ceil($core_h / $row_h) * $row_h}]
 set core_w [expr {round((($core_h + 2 * $margin_y) * $aspect_ratio - 2 * $margin_x) / $site_w) * $site_w}]
 set die_w [expr {$core_w + 2 * $margin_x}]
 set die_h [expr {$core_h + 2 * $margin_y}]
-puts [format "outline: cells %.0f um2, SRAMs %.0f um2, die %.2f x %.2f um" $cell_area $sram_area $die_w $die_h]
+puts [format "outline: cells %.0f um2, SRAMs %.0f um2, die %.2f x %.2f um from the netlist" $cell_area $sram_area \
+  $die_w $die_h]
+
+# a frozen outline stands in for the derived one, so that the top's floorplan and pin plan keep their partition
+if {[info exists die_frozen]} {
+  lassign $die_frozen die_w die_h
+  set core_w [expr {$die_w - 2 * $margin_x}]
+  set core_h [expr {$die_h - 2 * $margin_y}]
+  puts [format "outline: die %.2f x %.2f um as frozen, %.1f %% of the derived core area" $die_w $die_h \
+    [expr {100.0 * $core_w * $core_h / $core_area}]]
+}
 
 initialize_floorplan -die_area [list 0 0 $die_w $die_h] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_w}] [expr {$margin_y + $core_h}]] \

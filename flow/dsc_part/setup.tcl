@@ -7,6 +7,9 @@ set cell_growth 1.40
 # core inset by whole sites and rows
 set margin_x 4.32
 set margin_y 7.56
+# the outline of releases 1.0 and 1.1, derived at RTL freeze as above, is kept: release 2.0's netlist would derive
+# 1882.56 x 1254.96 um, 1.8 % more, and the top's floorplan and pins are built round this one
+set die_frozen {1865.28 1243.62}
 
 # SRAM rows
 set sram_master_name RM_IHPSG13_1P_512x64_c2_bm_bist

@@ -1,21 +1,18 @@
 Integration notes
 =================
 
-The block is delivered as the routed top ``dsc_top``, 3,760.32 x 2,850.12 um, with its four partitions flat in the
+The block is delivered as the routed top ``dsc_top``, 3,760.32 x 2,929.50 um, with its four partitions flat in the
 GDS, and as the partition ``dsc_part`` alone for checks at its own level. ``make handoff`` collects the views under
 ``build/handoff``. Every figure below names the run that produced it, and the run records in ``runs/`` give the
-commit of each run's flow. Run 12 is the signed-off layout of both levels of release 1.0 and carries the merge fix
-of review finding P1. The partition's layout in run 12 is that of run 10 but for the repair of one clock trunk net,
-so the figures of the partition's abstract still name run 10.
+commit of each run's flow.
 
-Release 1.1 (runs 16 and 17) is an ECO on run 12's layouts and is what ``make handoff`` delivers. Its first stage
-adds an antenna diode beside the input cell of twelve partition inputs (``cw_data`` bits 8, 13, 16 to 18, 20, 26,
-28, 30, 37 and 56, and ``scan_in[1]``) and reroutes those nets and one neighbour. Its second stage is the
-long-stall fix (design review C7): the changed registers' cones from the patched RTL's synthesis replace the old
-ones in the routed partition, 1,110 cells added and 783 removed, with no cell that stays moved or resized and no
-register added, so the scan chains are those of release 1.0. The pins and outline are unchanged, and the top's
-routed database is release 1.0's, with the new partition merged into its GDS and timed from its new views. The
-figures of run 12 below stand for release 1.1 unless a row names run 16 or 17.
+Three releases exist. Release 1.0 (commit 29026c6, runs 12 and 13) and release 1.1 (commit 7ad8717, an ECO on
+release 1.0's routed layouts, runs 16 to 18) are signed off. This checkout builds release 2.0, which is not yet cut:
+a new implementation of both levels from one RTL, with the fixes of design review findings C8 and C9, spare cells
+at both levels, a partition abstract that blocks Metal1 to Metal5 over the whole outline, a top that routes only in
+its spine and channels, and a diode at every partition input in the partition's own layout (run 19). The partition's
+outline and pin plan are those of release 1.0. Figures that name run 12, 16 or 17 belong to releases 1.0 and 1.1
+and are kept until release 2.0's runs replace them.
 
 Views
 -----
@@ -67,14 +64,15 @@ Top outline and pins
 
 The top is one rectangle with no margin between die and core. P0 and P1 lie north of a horizontal spine, P2 and P3
 (mirrored) south of it, and two plain channels of 29.76 um separate P0 from P1 and P2 from P3 (run 12, own check
-of the channels). The spine runs from y = 1,243.62 to 1,606.50 um. All signal pins lie on the die edge.
+of the channels). The spine runs from y = 1,243.62 to 1,685.88 um (442.26 um, run 19), grown from run 12's 362.88 um
+because the blocked partitions moved the top's wire out of them. All signal pins lie on the die edge.
 
 ===================================================  =====  ========  ==========================================
-Ports                                                Side   Layer     Place (run 12)
+Ports                                                Side   Layer     Place (run 19)
 ===================================================  =====  ========  ==========================================
-chan_data, chan_valid, chan_octet, rst_core_n,       west   Metal3    spine, y = 1,253.7 to 1,596.4 um
+chan_data, chan_valid, chan_octet, rst_core_n,       west   Metal3    spine, y = 1,253.7 to 1,675.8 um
 scan_en, test_mode, scan_in[29:0], scan_out[29:0]
-cap_tdata, cap_tvalid, cap_tlast, cap_tuser,         east   Metal3    spine, y = 1,276.4 to 1,428.4 um
+cap_tdata, cap_tvalid, cap_tlast, cap_tuser,         east   Metal3    spine, y = 1,328.0 to 1,434.3 um
 cap_tready, clk_link, rst_link_n
 trig_data, trig_valid, trig_ready                    north  Metal2,   mouth of the P0/P1 channel,
                                                             Metal4    x = 1,867.7 to 1,892.6 um
@@ -93,30 +91,61 @@ within 8 um of the north and south edges, where the trigger and clock pins enter
 Partition abstract
 ------------------
 
-The partition is 1,865.28 x 1,243.62 um (run 10), placed in R0 in the north row and MX in the south row of the top.
-Its four SRAMs lie in two rows along the long edges with 6 um halos, and the logic between them.
+The partition is 1,865.28 x 1,243.62 um, placed in R0 in the north row and MX in the south row of the top. Its four
+SRAMs lie in two rows along the long edges with 6 um halos, and the logic between them. In release 2.0 its abstract
+blocks the whole outline on Metal1 to Metal5, so that no top wire can enter a partition on those layers (run 19).
 
 =====================  ==================================================================================
-Item                   Partition (run 10)
+Item                   Partition (run 19)
 =====================  ==================================================================================
-Signal pins            234, all on the south edge between x = 794.78 and 1,069.34 um, in the channel
-                       between the two south SRAMs: 161 on Metal2 and 73 on Metal4, both vertical at a
-                       pitch of 0.48 um, at least two tracks apart
+Signal pins            234, all on the south edge between x = 788.8 and 1,076.16 um, in the channel between
+                       the two south SRAMs, on Metal2 and Metal4, both vertical at a pitch of 0.48 um
 clk_core pin           Metal4 at x = 932.64 um, 0.4 x 0.8 um, in the middle of the channel
-Supply pins            TopMetal1 straps over the full height, 2.2 um wide, 36 VDD (first at x = 53.62 um)
-                       and 37 VSS (first at x = 28.42 um), each net at a pitch of 50.4 um
-Obstructions           Metal1 to Metal4 over nearly the whole outline, Metal5 over about 40 % of it (the
-                       SRAM straps and the partition's own routing), TopMetal1 from x = 28.42 to 1,845.02 um
+Supply pins            TopMetal1 straps over the full height, 2.2 um wide, each net at a pitch of 50.4 um
+Obstructions           Metal1 to Metal5 over the whole outline, except an opening on each pin's own layer from
+                       the south edge to 0.6 um past the pin's inner end and 0.6 um either side of it.
+                       TopMetal1 from x = 28.42 to 1,845.02 um
+Pin openings           0.6 um takes one wire of the double trunk rule onto a pin and no second wire beside it.
+                       The partition keeps its own wires out of the openings, so the top's wire there meets
+                       only the pin (``make own-abstract`` checks the openings against the routed layout)
 Layer left free        TopMetal2
-Keep-outs              none outside the outline. The top places diodes and its channel logic up to its own
-                       6 um halo round each partition
+Antenna figures        every input pin carries the gate area that it drives and the diffusion area of its diode
+                       (ANTENNAGATEAREA, ANTENNADIFFAREA with their layer); every output pin its driver's
+                       diffusion area
 =====================  ==================================================================================
 
-The top routes its signals mainly in the spine and the channels and carries its TopMetal2 straps across the
-partitions. About 16 mm of the top's wire runs over the partitions, more than 1 um inside them, in the gaps that
-their abstract leaves on Metal3 to Metal5 (run 12). DRC and LVS of the merged GDS pass (run 12). The partition's
-pins take the antenna figures of its abstract, and the top puts a diode beside every partition input before global
-routing, because the abstract does not show the partition's own diodes.
+Every partition input except the five unread bits of ``tc_data`` has an antenna diode (``sg13g2_antennanp``) in the
+partition's own layout, beside each cell that the input drives, on a free site in the rows between that cell and
+the pin, so that the run from the pin joins the diode below the layer that collects the charge. The stricter
+antenna deck over the merged top judges them (``make antenna-strict``). The top routes its signals only in the
+spine and the channels, and its own check finds no top wire or via inside a partition outline on Metal1 to Metal5
+(``make own-top-wire``, run 19). Release 1.1's top had 36.0 mm of wire there in the gaps of its abstract.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for a metal-only change, in groups on a 140 um grid over the logic rows
+(specification, section "Spare cells"). Each group holds one each of ``sg13g2_inv_2``, ``sg13g2_nand2_1``,
+``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_2``, ``sg13g2_buf_8`` and
+the scan flop with reset ``sg13g2_sdfrbpq_1``, with a ``sg13g2_tielo`` that holds every spare input low and a
+``sg13g2_tiehi`` left free. Every register of the partition's sequencer, bank grants, parking store and delay
+generator, and of the top's merge, drain and staging FIFO logic, lies within 150 um of a group. The plain channels
+between the partitions get no group.
+
+=====  ======  ======  ==========================================  ================================
+Level  Groups  Spares  Functional cells (share of spares)          Farthest register from a group
+=====  ======  ======  ==========================================  ================================
+Part   92      828     39,501 (2.1 %)                              132.5 um
+Top    92      828     21,230 (3.9 %)                              119.5 um
+=====  ======  ======  ==========================================  ================================
+
+The spares are named ``spare_gN_CELL`` (group N) with ties ``spare_gN_tielo`` and ``spare_gN_tiehi``, and each
+level's spare table (``spare_cells.LEVEL.rpt`` in the hand-off) lists instance, cell, location and group. Every
+spare, its ties and its tie net are fixed and dont_touch. A spare flop is held in reset, and its clock pin sits on
+the nearest leaf net of ``clk_core`` that clocks registers alone. A metal-only change takes a spare by moving its
+input pins from the group's tie to the new nets and its output to the load, and reroutes only the touched nets; a
+spare flop's reset goes to a neighbouring flop's reset net, and a flop added to a scan chain lengthens it by one,
+which the scan shift simulation must then be told.
 
 Routing and supply layers
 -------------------------

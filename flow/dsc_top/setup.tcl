@@ -41,3 +41,6 @@ set scan_band 40.0
 set eco_slew_margin 30
 set eco_cap_margin 15
 set eco_clock_slew 0.4
+
+# the tree stage's setup repair joined trig_valid's pin to a rebuilt gate without its buffer (run 19)
+set keep_input_buffers 1

@@ -6,6 +6,17 @@ source $::env(FLOW_DIR)/lib/spares.tcl
 estimate_parasitics -placement
 buffer_ports
 
+# where a level asks for it, each input's net from its pin to its buffer is kept, so that no later repair joins
+# the pin to logic without a buffer
+if {[info exists keep_input_buffers] && $keep_input_buffers} {
+  foreach port [all_inputs -no_clocks] {
+    set net [[[ord::get_db_block] findBTerm [get_name $port]] getNet]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
 source $::env(FLOW_DIR)/lib/repair_limits.tcl
 repair_limits
 repair_timing -setup -setup_margin 0.2

@@ -126,10 +126,15 @@ proc scan_stitch {chains band_um} {
       if {[llength $members] == 0} {
         error "scan: chain $index is empty"
       }
-      # a chain must not end on a synchronizer's first stage
-      set last [lindex $members end 2]
-      if {[string match *stage1* [$last getName]] && [llength $members] > 1} {
-        set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+      # a chain must not end on a synchronizer's first stage: the last member that is none goes to the end,
+      # since a multi-bit synchronizer's first stages stand side by side
+      set keep [llength $members]
+      while {$keep > 0 && [string match *stage1* [[lindex $members [expr {$keep - 1}] 2] getName]]} {
+        incr keep -1
+      }
+      if {$keep > 0 && $keep < [llength $members]} {
+        set moved [lindex $members [expr {$keep - 1}]]
+        set members [concat [lreplace $members [expr {$keep - 1}] [expr {$keep - 1}]] [list $moved]]
       }
       set previous [scan_port_net $block "scan_in\[$index\]"]
       foreach member $members {

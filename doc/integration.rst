@@ -355,19 +355,16 @@ Top DRC                                 the top's sign-off runs the kit's main r
                                         deck. The extra rules over the whole top GDS find nothing (run 13).
                                         Density was not checked at either level, and the GDS holds filler cells
                                         but no metal fill.
-Antennas across the partition boundary  the sign-off judges them at the top from the partition's abstract, with a
-                                        diode beside every partition input, and finds none. The stricter antenna
-                                        deck (``make antenna-strict``) on release 1.0's top marked the input
-                                        cell of cw_data[56] in two partitions at 203.8 and 203.0 against 200.
-                                        Release 1.1 adds diodes inside the partition, and the worst partition
-                                        input is then 147.7 (tc_data[40], one copy, run 16). cw_data[17] keeps
-                                        125.2 because its diode joins on Metal3.
-Top wire over the partitions            about 16 mm of the top's wire runs over the partitions, in the gaps of
-                                        their abstract on Metal3 to Metal5 (run 12). The sign-off's top DRC and
-                                        LVS take the partition as a black box. The ECO's added shapes keep their
-                                        spacing to the top's wires in the GDS (``make eco-overlap``), and the
-                                        kit's main BEOL DRC over the merged top finds only the SRAM macros'
-                                        off-grid pin vertices (run 16).
+Antennas across the partition boundary  the sign-off judges them at the top from the partition's abstract, which
+                                        carries each pin's gate and diode areas, and finds none. The stricter
+                                        antenna deck (``make antenna-strict``) over the merged top of run 19
+                                        finds no partition input at 100 or more in any copy; the worst is
+                                        cw_bank[1] at 96.5 in every copy, up to Metal2. Release 1.0 had 203.8
+                                        (cw_data[56]) and release 1.1 147.7 (tc_data[40]).
+Top wire over the partitions            none in release 2.0: the partition's abstract blocks Metal1 to Metal5,
+                                        and ``make own-top-wire`` finds no top wire or via inside an outline
+                                        (run 19). Releases 1.0 and 1.1 have 36.0 mm there, in the gaps of their
+                                        abstract.
 First read of a segment                 the issue cycle is specified (Interface document, section "Parking
                                         entries and reads") and checked by the partition bench's run
                                         test=guard_start. Run 12's partition sign-off ran the bench of the
@@ -384,16 +381,15 @@ Long output stall                       release 1.0 only: with rd_ready withheld
                                         parent must not stall release 1.0's capture output that long. Release
                                         1.1 skips waiting entries during the stall and passes the bench run
                                         long_stall (run 17).
-Stream of windows with nothing to read  both releases: while windows with nothing left to read (spans lost
-                                        whole) arrive at least as fast as their closing headers leave, a waiting
-                                        window is never picked. Such a stream must not last 1.34 s or more (Interface
-                                        document, section "Parking entries and reads", design review C8). Only a
-                                        chain of continuations under one tag can keep it going. The partition
-                                        bench run done_stream shows it on both releases' RTL (run 18).
-Segment after a segment end             both releases: the next segment can go to a younger window of another
-                                        bank, so an ended window near the guard can lose words that a later
-                                        pick would have sent (Interface document, section "Resource
-                                        conflicts", design review C9).
+Stream of windows with nothing to read  releases 1.0 and 1.1: while windows with nothing left to read arrive at
+                                        least as fast as their closing headers leave, a waiting window is never
+                                        picked, and such a stream must not last 1.34 s or more (design review
+                                        C8). Release 2.0 bounds a waiting window's age at 504 + N_PARK/2 time
+                                        steps and passes the bench run done_stream (run 19).
+Segment after a segment end             every release: the next segment can go to a younger window of another
+                                        bank, so a passed window can lose the words that reach the guard while
+                                        that one segment is open (Interface document, section "Resource
+                                        conflicts", design review C9 and D1).
 Liberty views                           the aged views of run 12's models pass the hand-off's Liberty derate check
                                         at every corner of both levels. Their checks are aged against the
                                         largest clock insertion, which over-tightens a check by up to 0.06 times
@@ -403,8 +399,9 @@ Power and IR load                       at typ_1p20V_25C from bench activity wit
                                         its own bench's run rather than the top's workload. The IR drop is
                                         measured with every supply pin of a level fed, so it leaves out the drop
                                         in the chip's own grid (section Supply hook-up).
-Partition size                          24,887 cells against the estimate of 18,000, 38 % over (specification,
-                                        section "Size and scan")
+Partition size                          26,577 cells in release 2.0 (24,887 in release 1.0) against the
+                                        estimate of 18,000, 48 % over (specification, section "Size and scan"),
+                                        in release 1.0's outline at a routed utilization of 53.5 %
 Delay recurrence                        a third-order fit of the inverse-square law per partition, whose error grows
                                         with the dispersion measure. The margins must cover it (specification,
                                         section "Delay recurrence accuracy").

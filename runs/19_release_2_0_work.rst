@@ -219,9 +219,14 @@ tree and the fixes add 35 registers. The top's power rose by the four partitions
 top's IR drop rose with the power and the taller die. The partition's routed utilization rose because its outline
 is frozen while its cells grew.
 
+The refusal tests of the own checks (now with the spare and abstract checks), of the scan shift, the four-state
+run and the final-netlist proofs passed. ``make handoff`` wrote every view, and each of the twelve stand-alone SDC
+files gave sign-off's worst slack within 1 ps, but it fails, as it must, on the partition's trunk report.
+
 Not run
 -------
 
 ``signoff run --release`` at either level, ``make signoff`` and ``make handoff`` from a clean checkout, the kit's
 extra DRC rules over the merged 2.0 top, and the continuous-integration trial of the two-lane test command on a
-clean clone.
+clean clone (its steps other than bench, coverage and mutants ran here and passed, and those three passed inside
+both sign-offs). The start_sent proof's refusal run, now on two solvers, had not ended.

@@ -103,6 +103,24 @@ proc near_pin {boxes reach x0 y0 x1 y1} {
   return 0
 }
 
+# the drawn rectangle of a path piece: the width across it, and at each end the given extension or half the width
+proc drawn_shape {x0 y0 ext0 x1 y1 ext1 width} {
+  set half [expr {$width / 2}]
+  if {$ext0 eq ""} {
+    set ext0 $half
+  }
+  if {$ext1 eq ""} {
+    set ext1 $half
+  }
+  if {$x0 > $x1 || $y0 > $y1} {
+    lassign [list $x1 $y1 $ext1 $x0 $y0 $ext0] x0 y0 ext0 x1 y1 ext1
+  }
+  if {$y0 == $y1} {
+    return [list [expr {$x0 - $ext0}] [expr {$y0 - $half}] [expr {$x1 + $ext1}] [expr {$y1 + $half}]]
+  }
+  return [list [expr {$x0 - $half}] [expr {$y0 - $ext0}] [expr {$x1 + $half}] [expr {$y1 + $ext1}]]
+}
+
 proc um {value} {
   global dbu
   return [format %.2f [expr {$value / $dbu}]]
@@ -120,6 +138,7 @@ set rows {}
 set exempt {}
 set longest_all 0
 set longest_free_all 0
+set covered_all 0
 set failed {}
 set total_wire 0
 foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $trunks] {
@@ -162,6 +181,9 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
   array unset wire
   array unset stubs
   array unset narrow
+  array unset ruled_shapes
+  set narrow_pieces {}
+  set covered_pieces 0
   set loose_patches 0
   set longest_stub 0
   set longest_free 0
@@ -173,12 +195,14 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire_db
     set last ""
+    set last_ext ""
     while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
       if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
         set layer [$decoder getLayer]
         set width [$layer getWidth]
         set ruled 0
         set last ""
+        set last_ext ""
       } elseif {$op == $odb::dbWireDecoder_RULE} {
         set width [[$decoder getRule] getWidth]
         set ruled 1
@@ -189,12 +213,18 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
           set width [[$rule getLayerRule $layer] getWidth]
         }
       } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-        set point [lrange [$decoder getPoint] 0 1]
+        set given [$decoder getPoint]
+        set point [lrange $given 0 1]
+        set ext [expr {[llength $given] > 2 ? [lindex $given 2] : ""}]
         if {$last ne ""} {
           lassign $last x0 y0
           lassign $point x1 y1
           set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
           set layer_name [$layer getName]
+          set shape [drawn_shape $x0 $y0 $last_ext $x1 $y1 $ext $width]
+          if {$length > 0 && $layer_name in $trunk_layers && $width >= 2 * [$layer getWidth]} {
+            lappend ruled_shapes($layer_name) $shape
+          }
           if {$length > 0 && [near_pin $boxes $stub_reach $x0 $y0 $x1 $y1]} {
             add stubs $layer_name $length
             set longest_stub [expr {max($longest_stub, $length)}]
@@ -204,14 +234,14 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
           } elseif {$length > 0} {
             add wire $layer_name $length
             if {$layer_name in $trunk_layers && $width < 2 * [$layer getWidth]} {
-              add narrow "$layer_name at [um $width] um" $length
-            }
-            if {$narrowest eq "" || $width < $narrowest} {
+              lappend narrow_pieces [list $layer_name $width $length $shape]
+            } elseif {$narrowest eq "" || $width < $narrowest} {
               set narrowest $width
             }
           }
         }
         set last $point
+        set last_ext $ext
       } elseif {$op == $odb::dbWireDecoder_RECT && $last ne ""} {
         # a patch has no length of its own, so it counts only where it is not at a pin
         lassign $last x0 y0
@@ -219,6 +249,32 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
           incr loose_patches
         }
       }
+    }
+  }
+
+  # a narrow piece whose drawn shape lies wholly inside the drawn shape of one ruled piece of the net on the same
+  # layer adds no narrow metal (the router can write a few nanometres beside a via at the default width inside
+  # the wide wire); it is counted apart, and any other narrow piece breaks the rule
+  foreach piece $narrow_pieces {
+    lassign $piece layer_name width length shape
+    set inside 0
+    if {[info exists ruled_shapes($layer_name)]} {
+      foreach wide $ruled_shapes($layer_name) {
+        if {[lindex $shape 0] >= [lindex $wide 0] && [lindex $shape 1] >= [lindex $wide 1] &&
+            [lindex $shape 2] <= [lindex $wide 2] && [lindex $shape 3] <= [lindex $wide 3]} {
+          set inside 1
+          break
+        }
+      }
+    }
+    if {$inside} {
+      incr covered_pieces
+      incr covered_all
+      continue
+    }
+    add narrow "$layer_name at [um $width] um" $length
+    if {$narrowest eq "" || $width < $narrowest} {
+      set narrowest $width
     }
   }
 
@@ -256,6 +312,9 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
     lappend problems "no wire beyond the pin stubs"
   }
   set verdict ok
+  if {$covered_pieces} {
+    set verdict "ok, $covered_pieces narrow inside ruled wire"
+  }
   if {[llength $problems]} {
     set verdict "FAIL [join $problems {, }]"
     lappend failed "$name: [join $problems {, }]"
@@ -305,6 +364,7 @@ puts $report "The trunk nets run from [join $roots { and }] to the last net that
 puts $report "Every wire of a trunk net must lie on [join $trunk_layers { and }] at twice the default width, under a rule with twice the default spacing."
 puts $report "Pin access is exempt: a wire piece whose two ends lie within $stub_um um of a pin of its net (pin stubs, on any layer and at any width). Vias are not counted."
 puts $report "The longest pin access piece is [um $longest_all] um, and the longest off Metal4 and Metal5 or below twice the default width is [um $longest_free_all] um."
+puts $report "The rule judges drawn metal: $covered_all pieces written at the default width lie wholly inside the drawn shape of a ruled piece of their net on the same layer, add no narrow metal and are not counted."
 puts $report ""
 write_table $report {net {wire by layer (um)} {pin stubs (um)} {narrowest (um)} {rule, width/spacing (um)} verdict} $rows
 puts $report ""
@@ -322,4 +382,4 @@ if {[llength $failed]} {
   puts "CLOCK TRUNKS FAIL: [llength $failed] of $count trunk nets off the rule ([llength $exempt] of pin access only), [join [lrange $failed 0 3] {; }] (table in $::env(REPORT))"
   exit 1
 }
-puts "CLOCK TRUNKS PASS: $count trunk nets, [um $total_wire] um on [join $trunk_layers { and }] at double width and spacing, [llength $exempt] nets of pin access only, longest pin access piece [um $longest_all] um, [um $longest_free_all] um off the rule's layers or width (table in $::env(REPORT))"
+puts "CLOCK TRUNKS PASS: $count trunk nets, [um $total_wire] um on [join $trunk_layers { and }] at double width and spacing, [llength $exempt] nets of pin access only, longest pin access piece [um $longest_all] um, [um $longest_free_all] um off the rule's layers or width, $covered_all narrow pieces inside ruled wire (table in $::env(REPORT))"

@@ -120,10 +120,14 @@ own_reject = if $(3) > $(2) 2>&1; then echo "selftest $(1): NOT rejected, see $(
 
 own-checks-selftest:
 	@rm -rf $(OWN_BAD) && mkdir -p $(OWN_BAD); failed=0; \
-	net=$$(tclsh tests/cases/own_checks/trunk_on_metal2.tcl $(OWN_PART_DEF) $(OWN_BAD)/trunk.def) || failed=1; \
+	net=$$(tclsh tests/cases/own_checks/trunk_fault.tcl metal2 $(OWN_PART_DEF) $(OWN_BAD)/trunk.def) || failed=1; \
 	$(call own_reject,clock_trunks,$(OWN_BAD)/clock_trunks.log,env DEF=$(OWN_BAD)/trunk.def \
 	  REPORT=$(OWN_BAD)/clock_trunks.rpt $(OWN_OPENROAD) scripts/clock_trunks.tcl, \
 	  grep -F -- "$$net " $(OWN_BAD)/clock_trunks.rpt | grep -q 'FAIL.* on Metal2'); \
+	net=$$(tclsh tests/cases/own_checks/trunk_fault.tcl taper $(OWN_PART_DEF) $(OWN_BAD)/taper.def) || failed=1; \
+	$(call own_reject,clock_trunks_taper,$(OWN_BAD)/clock_trunks_taper.log,env DEF=$(OWN_BAD)/taper.def \
+	  REPORT=$(OWN_BAD)/clock_trunks_taper.rpt $(OWN_OPENROAD) scripts/clock_trunks.tcl, \
+	  grep -F -- "$$net " $(OWN_BAD)/clock_trunks_taper.rpt | grep -q 'FAIL.* on Metal4 at 0.20 um'); \
 	loaded=$$(tclsh tests/cases/own_checks/load_clock_net.tcl $(OWN_PART_SPEF_slow) $(OWN_BAD)/slew.spef 'clknet_leaf_*' 2.0) || failed=1; \
 	driver=$${loaded##* }; \
 	$(call own_reject,clock_slew,$(OWN_BAD)/clock_slew.log,env DESIGN=dsc_part MODE=func CORNER=slow \

@@ -1,6 +1,8 @@
-lassign $argv source target
-if {$source eq "" || $target eq ""} {
-  puts stderr "usage: tclsh trunk_on_metal2.tcl ROUTED.def OUT.def"
+# a bad copy of a routed DEF for the trunk check's refusal test: the first Metal4 trunk piece of 20 um or more moves
+# to Metal2 (fault metal2), or is written at the default width (fault taper), which no ruled wire covers
+lassign $argv fault source target
+if {$fault ni {metal2 taper} || $source eq "" || $target eq ""} {
+  puts stderr "usage: tclsh trunk_fault.tcl metal2|taper ROUTED.def OUT.def"
   exit 2
 }
 
@@ -33,7 +35,7 @@ while {[gets $in line] >= 0} {
       set x1 [expr {$x1 eq "*" ? $x0 : $x1}]
       set y1 [expr {$y1 eq "*" ? $y0 : $y1}]
       if {abs($x1 - $x0) + abs($y1 - $y0) >= $shortest * $units} {
-        set line "${head}Metal2 $rest"
+        set line [expr {$fault eq "metal2" ? "${head}Metal2 $rest" : "${head}Metal4 TAPER $rest"}]
         set moved $net
       }
     }

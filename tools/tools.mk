@@ -27,42 +27,6 @@ $(BUILD)/dsc_part/synth/synth.v: $(BUILD)/dsc_part/stamps/synth
 	  $(GATESYN_RUN)
 	@cat $(@D)/results.txt
 
-# the partition from the ECO's patched RTL, for the cones that the functional ECO puts into the routed database
-ECO_SYNTH_SOURCES = $(sort $(wildcard $(BUILD)/eco/src/rtl/common/*.v)) $(sort $(wildcard $(BUILD)/eco/src/rtl/part/*.v))
-$(BUILD)/dsc_part_eco/stamps/synth: $(BUILD)/eco/src/applied FORCE
-	@$(STAMP) $@ tools/synth.tcl tools/tools.mk $(BUILD)/eco/src/rtl/dsc_params.vh $(ECO_SYNTH_SOURCES) $(CONSTRAINTS)
-$(BUILD)/dsc_part_eco/synth/synth.v: $(BUILD)/dsc_part_eco/stamps/synth
-	@mkdir -p $(@D) && rm -f $@
-	env $(SYNTH_ENV) SYNTH_TOP=dsc_part SYNTH_OUT=$(@D) SYNTH_SOURCES="$(ECO_SYNTH_SOURCES)" \
-	  SYNTH_INCLUDE=$(BUILD)/eco/src/rtl SYNTH_MACROS=RM_IHPSG13_1P_512x64_c2_bm_bist \
-	  SYNTH_SDC=constraints/dsc_part.func.sdc $(GATESYN_RUN)
-	@cat $(@D)/results.txt
-
-# the functional ECO's cone patch: random simulation pairs the nets of the new cones with the database's, and a
-# proof register by register of the patched database against the patched synthesis gives its counterexamples to
-# the next round, until the proof passes; the proof runs on one thread, so that its counterexamples and the
-# patch repeat exactly
-ECO_LOGIC = $(BUILD)/dsc_part_eco/logic
-ECO_CONE_ROUNDS ?= 8
-ECO_CONES = python3 scripts/eco_cones.py $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(ECO_LOGIC)/old.txt $(ECO_LOGIC)/new.txt $(ECO_LOGIC)/patch.tcl.tmp --constant scan_en=0 --constant test_mode=0 \
-  --witnesses $(ECO_LOGIC)/witnesses.json --netlists $(ECO_LOGIC)/proof/in/net.v $(ECO_LOGIC)/proof/in/gold.v
-ECO_PROOF = eqcheck in/gold.v in/net.v --top dsc_part --paired --const scan_en=0 --clock clk_core \
-  --lib $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  --lib $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-  --threads 1 --wall 900 --report report.json
-$(ECO_LOGIC)/patch.tcl: $(ECO_LOGIC)/old.txt $(ECO_LOGIC)/new.txt scripts/eco_cones.py tools/eco_witnesses.py
-	rm -rf $(ECO_LOGIC)/proof && mkdir -p $(ECO_LOGIC)/proof/in && echo '[]' > $(ECO_LOGIC)/witnesses.json
-	for round in $$(seq $(ECO_CONE_ROUNDS)); do \
-	  $(ECO_CONES) > $(ECO_LOGIC)/cones.log || exit 1; \
-	  grep -v "changed next" $(ECO_LOGIC)/cones.log; \
-	  (cd $$(realpath $(ECO_LOGIC)/proof) && $(ECO_PROOF) > proof.$$round.log 2>&1); code=$$?; \
-	  grep -m 1 "EQUIVALENT\|first difference\|UNCHECKABLE\|UNDECIDED" $(ECO_LOGIC)/proof/proof.$$round.log; \
-	  if [ $$code = 0 ]; then mv $@.tmp $@; exit 0; fi; \
-	  [ $$code = 1 ] || { tail -n 20 $(ECO_LOGIC)/proof/proof.$$round.log; exit 1; }; \
-	  python3 tools/eco_witnesses.py $(ECO_LOGIC)/proof/report.json $(ECO_LOGIC)/witnesses.json || exit 1; \
-	done; echo "the cone patch is not proved after $(ECO_CONE_ROUNDS) rounds"; exit 1
-
 # the partition is hardened apart, so the top is built with it as a black box
 $(BUILD)/dsc_top/synth/synth.v: $(BUILD)/dsc_top/stamps/synth
 	@mkdir -p $(@D) && rm -f $@
@@ -138,17 +102,11 @@ $(BUILD)/$(2)/equiv_final/equiv.log: $(BUILD)/$(2)/final/final.odb $$(wildcard $
 	@tail -n 1 $$@
 endef
 
-ECO_RTL = $(BUILD)/eco/src/rtl
-
-.PHONY: equiv-final equiv-eco-final equiv-final-selftest
+.PHONY: equiv-final equiv-final-selftest
 equiv-final: $(BUILD)/dsc_part/equiv_final/equiv.log $(BUILD)/dsc_top/equiv_final/equiv.log
-equiv-eco-final: $(BUILD)/dsc_part_eco/equiv_final/equiv.log $(BUILD)/dsc_top_eco/equiv_final/equiv.log
 
 $(eval $(call equiv_final,dsc_part,dsc_part,rtl,RM_IHPSG13_1P_512x64_c2_bm_bist,,dsc_part))
 $(eval $(call equiv_final,dsc_top,dsc_top,rtl,RM_IHPSG13_2P_512x32_c2_bm_bist,--blackbox dsc_part,dsc_top))
-$(eval $(call equiv_final,dsc_part,dsc_part_eco,$(ECO_RTL),RM_IHPSG13_1P_512x64_c2_bm_bist,,dsc_part_eco))
-$(eval $(call equiv_final,dsc_top,dsc_top_eco,$(ECO_RTL),RM_IHPSG13_2P_512x32_c2_bm_bist,--blackbox dsc_part,dsc_top))
-$(BUILD)/dsc_part_eco/equiv_final/equiv.log: $(BUILD)/dsc_part_eco/synth/synth.v
 
 # a copy of a final proof on an altered netlist, which has to end with the exit code given
 # $(1) level, $(2) name of the copy, $(3) exit code expected, $(4) shell edit of in/net.v in the copy

@@ -172,8 +172,6 @@ $(eval $(call part_views,$(PART)/early_views,$(PART)/pnr,2_global_place,))
 EARLY_VIEWS := $(PART)/early_views/dsc_part.lef $(PART)/early_views/dsc_part_slow.lib \
   $(PART)/early_views/dsc_part_typ.lib $(PART)/early_views/dsc_part_fast.lib
 
-include eco/eco.mk
-
 .PHONY: layout-dsc_part layout-dsc_top antenna-strict
 layout-dsc_part: $(PART)/final/final.gds
 layout-dsc_top: $(TOP)/final/final.gds

@@ -305,7 +305,7 @@ HANDOFF_SDC := $(foreach level,dsc_part dsc_top,$(foreach mode,func shift,$(fore
   $(BUILD)/$(level)/views/$(level).$(mode).$(CORNER_$(corner)).sdc)))
 TOP_VIEWS := $(TOP)/views/dsc_top.lef $(TOP)/views/dsc_top_slow.lib $(TOP)/views/dsc_top_typ.lib \
   $(TOP)/views/dsc_top_fast.lib
-HANDOFF_RELEASE ?= release 2.0 work in progress, not signed off
+HANDOFF_RELEASE ?= release 2.0: new base layouts of both levels with spare cells, a fully blocking partition abstract and the fixes for findings C8 and C9
 
 # every view is made and checked before the first failure is reported, so that one run lists all that is missing
 HANDOFF := $(BUILD)/handoff

@@ -6,13 +6,23 @@ GDS, and as the partition ``dsc_part`` alone for checks at its own level. ``make
 ``build/handoff``. Every figure below names the run that produced it, and the run records in ``runs/`` give the
 commit of each run's flow.
 
-Three releases exist. Release 1.0 (commit 29026c6, runs 12 and 13) and release 1.1 (commit 7ad8717, an ECO on
-release 1.0's routed layouts, runs 16 to 18) are signed off. This checkout builds release 2.0, which is not yet cut:
-a new implementation of both levels from one RTL, with the fixes of design review findings C8 and C9, spare cells
-at both levels, a partition abstract that blocks Metal1 to Metal5 over the whole outline, a top that routes only in
-its spine and channels, and a diode at every partition input in the partition's own layout (run 19). The partition's
-outline and pin plan are those of release 1.0. Figures that name run 12, 16 or 17 belong to releases 1.0 and 1.1
-and are kept until release 2.0's runs replace them.
+Three releases exist, and the first two are signed off.
+
+=======  ==========  ==============================================================================================
+Release  Commit      What it changed
+=======  ==========  ==============================================================================================
+1.0      29026c6     first implementation of both levels (runs 12 and 13)
+1.1      7ad8717     an ECO on release 1.0's routed layouts: an antenna diode beside twelve partition input cells
+                     and the long-stall fix of design review C7 (runs 16 to 18)
+2.0      not cut     a new implementation of both levels from one RTL (run 19): the fixes of design review
+                     findings C8 and C9, spare cells at both levels, a partition abstract that blocks Metal1 to
+                     Metal5 over the whole outline, a top that routes only in its spine and channels, a spine grown
+                     from 362.88 to 442.26 um, and a diode at every partition input in the partition's own layout
+=======  ==========  ==============================================================================================
+
+This checkout builds release 2.0. The partition's outline and pin plan are those of release 1.0. Figures that name
+run 19 come from release 2.0's layouts. Figures that name an earlier run belong to release 1.0 or 1.1 and were not
+measured again on release 2.0.
 
 Views
 -----
@@ -37,6 +47,7 @@ View                      Contents
 ``grade.sdc``             the generated long-life derates and limits
 ``grade.tcl``             the long-life grade script that writes ``grade.sdc`` from the installed kit
 ``clock_trunks.*.rpt``    the report of every clock trunk net against the layer and width rule
+``spare_cells.*.rpt``     the spare table: instance, cell, location and group of every spare cell
 ``MANIFEST.txt``          every file with its size, and the commit of the checkout
 ========================  ===========================================================================================
 
@@ -63,9 +74,9 @@ Top outline and pins
 --------------------
 
 The top is one rectangle with no margin between die and core. P0 and P1 lie north of a horizontal spine, P2 and P3
-(mirrored) south of it, and two plain channels of 29.76 um separate P0 from P1 and P2 from P3 (run 12, own check
-of the channels). The spine runs from y = 1,243.62 to 1,685.88 um (442.26 um, run 19), grown from run 12's 362.88 um
-because the blocked partitions moved the top's wire out of them. All signal pins lie on the die edge.
+(mirrored) south of it, and two plain channels of 29.76 um separate P0 from P1 and P2 from P3. The spine runs from
+y = 1,243.62 to 1,685.88 um (442.26 um), grown from run 12's 362.88 um because the blocked partitions moved the
+top's wire out of them (run 19, own check of the channels). All signal pins lie on the die edge.
 
 ===================================================  =====  ========  ==========================================
 Ports                                                Side   Layer     Place (run 19)
@@ -83,10 +94,18 @@ clk_core                                             south  Metal4    mouth of t
 The capture stream's framer is expected in the far corner, which the 6.5 ns port budgets allow for. The trigger
 stream enters from the north and the channelizer from the west, each to input registers near its pins.
 
-The top's abstract obstructs every layer from Metal1 to TopMetal2 over the die (TopMetal2 between y = 28 and
-2,822 um, the band of its own straps), so no wire of the chip can cross it. The spine's cell rows and their Metal1
-rails run to the west and east edges, and the abstract lists the rail ends there as supply pin shapes. No rows lie
-within 8 um of the north and south edges, where the trigger and clock pins enter the channels.
+The top's abstract blocks Metal1 to Metal5 over the four partition outlines, TopMetal1 over the die but for strips
+at most 28.42 um wide along its edges, and TopMetal2 between y = 28 and 2,912 um, the band of its own straps (run
+19). Over the spine and the channels, Metal1 to Metal5 are blocked only where the top has its own shapes, and the
+gaps between them stay open: 0.02 mm2 on Metal1, 0.61 mm2 on Metal2, 0.40 mm2 on Metal3, 0.62 mm2 on Metal4 and
+0.57 mm2 on Metal5, measured on run 19's abstract. A chip router that reads only the abstract can therefore run
+wires beside the top's signals and clock trunks there. To keep the chip's wires off the block, the chip must place
+its own routing blockage on Metal1 to Metal5 over the whole die. Release 1.1's top abstract left 2.6 to 6.1 mm2
+open on each of Metal2 to Metal5, over the partitions as well.
+
+The spine's cell rows and their Metal1 rails run to the west and east edges, and the abstract lists the rail ends
+there as supply pin shapes. No rows lie within 8 um of the north and south edges, where the trigger and clock pins
+enter the channels.
 
 Partition abstract
 ------------------
@@ -98,7 +117,7 @@ blocks the whole outline on Metal1 to Metal5, so that no top wire can enter a pa
 =====================  ==================================================================================
 Item                   Partition (run 19)
 =====================  ==================================================================================
-Signal pins            234, all on the south edge between x = 788.8 and 1,076.16 um, in the channel between
+Signal pins            234, all on the south edge between x = 794.78 and 1,069.54 um, in the channel between
                        the two south SRAMs, on Metal2 and Metal4, both vertical at a pitch of 0.48 um
 clk_core pin           Metal4 at x = 932.64 um, 0.4 x 0.8 um, in the middle of the channel
 Supply pins            TopMetal1 straps over the full height, 2.2 um wide, each net at a pitch of 50.4 um
@@ -125,27 +144,32 @@ Spare cells
 -----------
 
 Both levels carry spare cells for a metal-only change, in groups on a 140 um grid over the logic rows
-(specification, section "Spare cells"). Each group holds one each of ``sg13g2_inv_2``, ``sg13g2_nand2_1``,
-``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_2``, ``sg13g2_buf_8`` and
-the scan flop with reset ``sg13g2_sdfrbpq_1``, with a ``sg13g2_tielo`` that holds every spare input low and a
-``sg13g2_tiehi`` left free. Every register of the partition's sequencer, bank grants, parking store and delay
-generator, and of the top's merge, drain and staging FIFO logic, lies within 150 um of a group. The plain channels
-between the partitions get no group.
+(specification, section "Spare cells"). In the partition the groups stand in the spine between the two SRAM rows
+and in the channels between the SRAMs of each row. At the top they stand in the spine, across the die and beside
+the two staging FIFO macros. The plain channels between the partitions get no group. Each group holds one each of
+``sg13g2_inv_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_mux2_1``,
+``sg13g2_buf_2``, ``sg13g2_buf_8`` and the scan flop with reset ``sg13g2_sdfrbpq_1``, with a ``sg13g2_tielo`` that
+holds every spare input low and a ``sg13g2_tiehi`` left free. Every register of the partition's sequencer, bank
+grants, parking store and delay generator, and of the top's merge, drain and staging FIFO logic, lies within 150 um
+of a group. The table gives run 19's own check of the spare cells.
 
 =====  ======  ======  ==========================================  ================================
 Level  Groups  Spares  Functional cells (share of spares)          Farthest register from a group
 =====  ======  ======  ==========================================  ================================
 Part   92      828     39,501 (2.1 %)                              132.5 um
-Top    92      828     21,230 (3.9 %)                              119.5 um
+Top    92      828     21,727 (3.8 %)                              119.5 um
 =====  ======  ======  ==========================================  ================================
 
 The spares are named ``spare_gN_CELL`` (group N) with ties ``spare_gN_tielo`` and ``spare_gN_tiehi``, and each
 level's spare table (``spare_cells.LEVEL.rpt`` in the hand-off) lists instance, cell, location and group. Every
 spare, its ties and its tie net are fixed and dont_touch. A spare flop is held in reset, and its clock pin sits on
-the nearest leaf net of ``clk_core`` that clocks registers alone. A metal-only change takes a spare by moving its
-input pins from the group's tie to the new nets and its output to the load, and reroutes only the touched nets; a
-spare flop's reset goes to a neighbouring flop's reset net, and a flop added to a scan chain lengthens it by one,
-which the scan shift simulation must then be told.
+the nearest leaf net of ``clk_core`` that clocks registers alone. The spares are placed after the scan chains are
+stitched, so no spare flop is on a chain.
+
+A metal-only change takes a spare by moving its input pins from the group's tie to the new nets and its output to
+the load, and reroutes only the touched nets. A spare flop's reset goes to the reset net of a neighbouring flop of
+the same domain. A flop added to a scan chain lengthens it by one, and the scan shift simulation must then be given
+the new length.
 
 Routing and supply layers
 -------------------------
@@ -163,16 +187,16 @@ dsc_top    Metal1 to Metal5    Metal1 rails,        as above
 =========  ==================  ===================  ============================================================
 
 Sign-off found no signal net above Metal5 and no supply wire above the level's top supply layer at either level
-(run 12).
+(run 19).
 
 Supply hook-up
 --------------
 
-The top's supply pins are its TopMetal2 straps. They run east to west over the whole die, 4.0 um wide, 47 for VDD
-(y = 58 to 62 um and every 60 um above) and 47 for VSS (y = 28 to 32 um and every 60 um above). Each strap ends on
-the west and east edges, where the chip's grid joins it, because no layer lies above TopMetal2. No strap is wider
-than 5 um, so the kit's wide-line spacing rule of TopMetal2 does not bind them (run 12, own check of TopMetal2
-spacing: 94 shapes, none wider than 5 um).
+The top's supply pins are its TopMetal2 straps. They run east to west over the whole die, 4.0 um wide, 48 for VDD
+(y = 58 to 62 um and every 60 um above, the last at 2,878 to 2,882 um) and 49 for VSS (y = 28 to 32 um and every
+60 um above, the last at 2,908 to 2,912 um). Each strap ends on the west and east edges, where the chip's grid
+joins it, because no layer lies above TopMetal2. No strap is wider than 5 um, so the kit's wide-line spacing rule of
+TopMetal2 does not bind them (run 19, own check of TopMetal2 spacing: 97 shapes, none wider than 5 um).
 
 Inside the top, TopMetal2 joins the top's own TopMetal1 straps (2.2 um wide, 50.4 um pitch per net) and every
 TopMetal1 strap of the partitions where they cross. The staging FIFO SRAMs are reached by local Metal5 straps from
@@ -184,21 +208,22 @@ the drop of the top grid up to the partition's straps plus the drop inside the p
 =========  ========  ==================  ===================================================================  ======
 Level      Share     Measured worst      Feed model and load                                                  Run
 =========  ========  ==================  ===================================================================  ======
-dsc_part   1.5 %     VDD 0.024 %         ideal supply on every TopMetal1 pin shape (108 VDD, 111 VSS, each    12
-           (18 mV)   (0.29 mV), VSS      strap held over its full length). 8.81 mW of the partition bench's
-                     0.027 % (0.32 mV)   run test=read_rate part=3 at typ_1p20V_25C
-dsc_top    1.0 %     VDD 0.073 %         ideal supply on every TopMetal2 pin shape (141 per net, each strap   12
-           (12 mV)   (0.88 mV), VSS      held over its full length). 57.5 mW of the top bench's workload run
-                     0.090 % (1.08 mV)   at typ_1p20V_25C, each partition counted with its 8.81 mW
-Both       2.5 %     VSS 0.116 %         sum of the two, since the drops add                                  12
+dsc_part   1.5 %     0.026 % (0.31 mV)   ideal supply on every TopMetal1 pin shape (108 VDD, 111 VSS, each    19
+           (18 mV)   on the worse rail   strap held over its full length). 10.01 mW of the partition bench's
+                                         run test=read_rate part=3 at typ_1p20V_25C
+dsc_top    1.0 %     VDD 0.145 %         ideal supply on every TopMetal2 pin shape (144 VDD, 147 VSS, each    19
+           (12 mV)   (1.74 mV), VSS      strap held over its full length). 62.68 mW of the top bench's
+                     0.071 % (0.86 mV)   workload run at typ_1p20V_25C, each partition counted with its
+                                         10.01 mW
+Both       2.5 %     at most 0.171 %     sum of the two worst rails, since the drops add                      19
 =========  ========  ==================  ===================================================================  ======
 
 The two shares take the whole 2.5 %, so the drop in the chip's grid up to the top's TopMetal2 straps is not
 budgeted at this level. It must fit in what the measured figures leave. For a feed at both ends of every strap the
-drop along the straps adds about 1.7 mV (0.14 %), estimated from 13.6 ohm per strap (TopMetal2 at 0.0145 ohm per
-square) and run 12's 57.5 mW spread evenly over the 47 straps of each net. The drop along a partition's TopMetal1
-between two TopMetal2 crossings is not counted at either level as run, and is far below 0.01 mV by the same
-estimate.
+drop along the straps adds about 1.85 mV (0.15 %), estimated from 13.6 ohm per strap (TopMetal2 at 0.0145 ohm per
+square) and run 19's 62.68 mW spread evenly over the 48 VDD and 49 VSS straps. The drop along a partition's
+TopMetal1 between two TopMetal2 crossings is not counted at either level as run, and is far below 0.01 mV by the
+same estimate.
 
 Clocks
 ------
@@ -208,41 +233,43 @@ pointer, bounded by an 8.0 ns maximum delay in the constraints. The constraints 
 hold uncertainty on both clocks, which must cover the jitter of the chip's clock sources.
 
 The table gives the clock latency as each view or check reports it, in ns. The Liberty figures are the min and max
-clock_tree_path of run 12's plain timing models (``dsc_part_*.plain.lib`` and the top's model before aging) at an
+clock_tree_path of run 19's plain timing models (``dsc_part_*.plain.lib`` and the top's model before aging) at an
 input transition of 0. They come from the flow's extraction at nominal RC and carry no derate. The aged hand-off
 views scale the max by 1.06 at slow and the min by 0.97 at fast. On run 12's layout the partition's slow figures
-equal its earliest and latest register arrivals without derates, against 0.916 and 1.540 ns with them. The top's
+equalled its earliest and latest register arrivals without derates, against 0.916 and 1.540 ns with them. The top's
 figures include the partitions' registers through the partition's own clock_tree_path, behind partition clock pins
-reached at 1.13 to 1.16 ns in run 10 (slow, without derates). The sign-off figure is the mean arrival at the
-level's own registers only, with the sign-off's extraction and the derates. The flat figures come from the own
-check of flat timing with the sign-off's parasitics of both levels and the derates, where skew is the spread of
-the late or of the early arrivals over every register of the block.
+reached at 1.245 to 1.251 ns in run 19 (slow, sign-off's extraction, without derates). The sign-off figure is the
+mean arrival at the level's own registers only, with the sign-off's extraction and the derates. The flat figures
+come from the own check of flat timing with the sign-off's parasitics of both levels and the derates, where skew
+is the spread of the late or of the early arrivals over every register of the block.
 
 ==========================================  =================  =================  =================  ==========
 Figure                                      slow_1p08V_125C    typ_1p20V_25C      fast_1p32V_m40C    Run
 ==========================================  =================  =================  =================  ==========
-dsc_part Liberty, clk_core min / max        0.964 / 1.386      0.626 / 0.891      0.425 / 0.597      12
+dsc_part Liberty, clk_core min / max        1.142 / 1.282      0.735 / 0.828      0.494 / 0.560      19
 dsc_part sign-off, clk_core mean            1.578              0.983              0.651              12
-dsc_top Liberty, clk_core min / max         2.218 / 2.759      1.425 / 1.774      0.962 / 1.204      12
-dsc_top Liberty, clk_link min / max         0.780 / 0.950      0.501 / 0.610      0.338 / 0.411      12
-dsc_top sign-off, clk_core mean             2.670              1.672              1.128              12
-dsc_top sign-off, clk_link mean             1.123              0.692              0.453              12
-Flat, clk_core insertion / skew             3.291 / 0.594      2.045 / 0.406      1.426 / 0.311      12, 16
-Flat, clk_link insertion / skew             1.287 / 0.184      0.774 / 0.115      0.519 / 0.086      12, 16
+dsc_top Liberty, clk_core min / max         1.888 / 2.489      1.216 / 1.608      0.825 / 1.106      19
+dsc_top Liberty, clk_link min / max         0.734 / 0.886      0.472 / 0.571      0.321 / 0.388      19
+dsc_top sign-off, clk_core mean             2.244              1.428              0.978              19
+dsc_top sign-off, clk_link mean             1.044              0.649              0.429              19
+Flat, clk_core insertion / skew             2.961 / 0.693      1.854 / 0.457      1.305 / 0.347      19
+Flat, clk_link insertion / skew             1.182 / 0.167      0.728 / 0.113      0.497 / 0.085      19
 ==========================================  =================  =================  =================  ==========
 
-The limits are 5.1 ns insertion and 0.8 ns skew per clock through the hierarchy. The latest registers of the block
-lie inside the partitions (3.291 ns at slow, flat). The plain models read lower because they carry neither the
-derates nor the sign-off's extraction, so the chip should balance its clock tree against the flat figures.
-OpenSTA's ``report_clock_latency`` on the flat design gives 2.32 to 3.29 ns for clk_core at slow because it mixes
-early and late derates, which is why the own check reports the spread of each separately.
+The partition's sign-off mean is release 1.0's (run 12), because the record of run 19's partition sign-off keeps
+no clock figures. The limits are 5.1 ns insertion and 0.8 ns skew per clock through the hierarchy. The latest
+registers of the block lie inside the partitions (2.961 ns at slow, flat, at a read register of a bank in
+``u_part0``). The plain models read lower because they carry neither the derates nor the sign-off's extraction, so
+the chip should balance its clock tree against the flat figures. OpenSTA's ``report_clock_latency`` on the flat
+design gives 1.95 to 2.96 ns for clk_core at slow because it mixes early and late derates, which is why the own
+check reports the spread of each separately.
 
 Port budgets
 ------------
 
 Every budget counts from the mean clock arrival at the level's port registers (the sign-off's rule), which is the
-sign-off mean in the table above: at slow 2.670 ns for clk_core and 1.123 ns for clk_link after the clock pin
-(run 12). A budget is the delay outside the block, so an input budget of 3.9 ns leaves 4.795 ns of the core period
+sign-off mean in the table above: at slow 2.244 ns for clk_core and 1.044 ns for clk_link after the clock pin
+(run 19). A budget is the delay outside the block, so an input budget of 3.9 ns leaves 4.795 ns of the core period
 inside. Each input is driven by sg13g2_buf_4 in the constraints, and the outputs carry the loads given.
 
 ==========================================  ========  =========================  =========================  ======
@@ -261,8 +288,8 @@ rst_core_n, rst_link_n                      none      at most 8.0 ns to the     
 scan_en, test_mode                          none      held at 0                  held at 1
 ==========================================  ========  =========================  =========================  ======
 
-The port registers of the top stay within 0.154 ns (clk_core) and 0.095 ns (clk_link) of their mean at slow (run
-12, sign-off), so the budgets hold for every port register.
+The port registers of the top stay within 0.154 ns (clk_core) and 0.098 ns (clk_link) of their mean at slow (run
+19, sign-off), so the budgets hold for every port register.
 
 The partition's own budgets, which only the top uses, keep 3.0 ns of each boundary path inside the partition and
 leave 5.695 ns outside in functional mode and 37.0 ns in shift. Its scan pins leave 1.0 ns outside in functional
@@ -295,8 +322,8 @@ Scan
 
 The top has 30 chains, each of at most 1,000 flops and on one clock: chains 0 to 23 run through the partitions
 (six each, chains 6p to 6p+5 in partition p), chains 24 to 28 hold the top's core-clock flops and chain 29 its
-link-clock flops. The chains hold 663 to 743 flops, and a pattern shifted through every chain of the routed
-netlists came out intact (run 10, 2,064 shift cycles at the top). In shift mode scan_en and test_mode are 1 and
+link-clock flops. The chains hold 663 to 749 flops, and a pattern shifted through every chain of the routed
+netlists came out intact (run 19, 2,064 shift cycles at each level). In shift mode scan_en and test_mode are 1 and
 every clock runs at 25 MHz, and test_mode opens the clock gates. The SRAMs' BIST inputs are tied inactive.
 
 Long-life grade on another installation
@@ -342,19 +369,23 @@ file stops with an error rather than leave the derates out.
 Known limitations and open items
 --------------------------------
 
-Both levels give SIGNOFF PASS on the layouts of run 12, every check of the project's own passes on them, and
-``signoff/pending`` is empty. Every clock trunk net meets the Metal4 and Metal5 double-width rule at both levels,
-and the hand-off reports list each one. The items below are what the sign-off leaves unchecked or what an
-integrator must allow for.
+Both levels give SIGNOFF PASS on the layouts of run 19, every check of the project's own passes on them, and
+``signoff/pending`` is empty. The sign-offs of run 19 are not in release mode, and release 2.0's release-mode
+sign-offs and its clean-checkout ``make signoff`` and ``make handoff`` are still to run. Every clock trunk net
+meets the Metal4 and Metal5 double-width rule at both levels (433 in the partition and 356 at the top, run 19), and
+the hand-off reports list each one. The partition's one narrow piece, 0.02 um of Metal4 beside a via, lies inside
+the drawn rectangle of its wide trunk and is listed apart. The items below are what the sign-off leaves unchecked
+or what an integrator must allow for.
 
 ======================================  =========================================================================
 Item                                    State
 ======================================  =========================================================================
 Top DRC                                 the top's sign-off runs the kit's main rules only, because the extra
                                         rules are left out above 10,000 cells. Each partition ran the whole
-                                        deck. The extra rules over the whole top GDS find nothing (run 13).
-                                        Density was not checked at either level, and the GDS holds filler cells
-                                        but no metal fill.
+                                        deck. The extra rules over release 1.0's whole top GDS find nothing
+                                        (run 13). Over release 2.0's top they are still to run. Density was not
+                                        checked at either level, and the GDS holds filler cells but no metal
+                                        fill.
 Antennas across the partition boundary  the sign-off judges them at the top from the partition's abstract, which
                                         carries each pin's gate and diode areas, and finds none. The stricter
                                         antenna deck (``make antenna-strict``) over the merged top of run 19
@@ -365,16 +396,22 @@ Top wire over the partitions            none in release 2.0: the partition's abs
                                         and ``make own-top-wire`` finds no top wire or via inside an outline
                                         (run 19). Releases 1.0 and 1.1 have 36.0 mm there, in the gaps of their
                                         abstract.
+Chip wire over the top                  the top's abstract blocks Metal1 to Metal5 over the partitions but only
+                                        the top's own shapes in the spine and the channels (section Top outline
+                                        and pins), so the chip must block those layers over the die itself.
 First read of a segment                 the issue cycle is specified (Interface document, section "Parking
                                         entries and reads") and checked by the partition bench's run
-                                        test=guard_start. Run 12's partition sign-off ran the bench of the
-                                        commit before that test, in which mutant dsc_sequencer.v:280 survived.
-Equivalence                             each level's final routed netlist is proved equal to its RTL with scan
-                                        off (``make equiv-final``, ``make equiv-eco-final``), which covers the
-                                        122 partition points that the sign-off's RTL check leaves to random
-                                        runs. Release 1.1's partition is proved against the patched RTL (run
-                                        17). Mutant dsc_sequencer.v:349 is proved to change no output by
-                                        property proofs (run 17, design review P3).
+                                        test=guard_start, an extra bench that run 19's partition sign-off ran.
+                                        A release-mode sign-off leaves extra benches out, and there mutant
+                                        dsc_sequencer.v:280 survives (run 13).
+Equivalence                             each level's final routed netlist, spare cells included, is proved
+                                        equal to its RTL with scan off (``make equiv-final``, run 19), which
+                                        covers the partition points that the sign-off's RTL check leaves to
+                                        random runs (122 in release 1.0, run 15). The surviving mutants
+                                        dsc_sequencer.v:400 (start_sent, 349 in release 1.1) and dsc_part.v:34
+                                        are proved to change no output (``make equiv-mutants``, run 19, design
+                                        review P2 and P3). Release 1.1's partition was proved against its
+                                        patched RTL (run 17).
 Long output stall                       release 1.0 only: with rd_ready withheld and every read credit used for
                                         2^23 time steps (1.34 s) or more, a parked window's age wraps and the
                                         window is not closed when credits return (design review C7), so the
@@ -390,11 +427,12 @@ Segment after a segment end             every release: the next segment can go t
                                         bank, so a passed window can lose the words that reach the guard while
                                         that one segment is open (Interface document, section "Resource
                                         conflicts", design review C9 and D1).
-Liberty views                           the aged views of run 12's models pass the hand-off's Liberty derate check
-                                        at every corner of both levels. Their checks are aged against the
+Liberty views                           the aged views of run 19's models pass the hand-off's Liberty derate
+                                        check at every corner of both levels. Their checks are aged against the
                                         largest clock insertion, which over-tightens a check by up to 0.06 times
-                                        the clock's insertion spread at slow (about 25 ps for the partition). No
-                                        parent has yet timed the block from them.
+                                        the clock's insertion spread at slow (about 8 ps for the partition and
+                                        36 ps for the top's clk_core). No parent has yet timed the block from
+                                        them.
 Power and IR load                       at typ_1p20V_25C from bench activity without glitches, the partition with
                                         its own bench's run rather than the top's workload. The IR drop is
                                         measured with every supply pin of a level fed, so it leaves out the drop
@@ -407,5 +445,5 @@ Delay recurrence                        a third-order fit of the inverse-square 
                                         section "Delay recurrence accuracy").
 ======================================  =========================================================================
 
-The top's global route leaves 11 gcells at the two lower corners of the west staging macro, each one track over,
-and detailed routing ends with no violation (run 12).
+The top's global route leaves 11 gcells at the two lower corners of the west staging macro, 15 tracks over in all
+and 2 at the worst, and detailed routing ends with no violation (run 19).

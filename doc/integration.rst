@@ -235,11 +235,11 @@ hold uncertainty on both clocks, which must cover the jitter of the chip's clock
 The table gives the clock latency as each view or check reports it, in ns. The Liberty figures are the min and max
 clock_tree_path of run 19's plain timing models (``dsc_part_*.plain.lib`` and the top's model before aging) at an
 input transition of 0. They come from the flow's extraction at nominal RC and carry no derate. The aged hand-off
-views scale the max by 1.06 at slow and the min by 0.97 at fast. On run 12's layout the partition's slow figures
-equalled its earliest and latest register arrivals without derates, against 0.916 and 1.540 ns with them. The top's
+views scale the max by 1.06 at slow and the min by 0.97 at fast. On run 19's layout the partition's slow figures
+equal its earliest and latest register arrivals without derates, against 1.085 and 1.426 ns with them. The top's
 figures include the partitions' registers through the partition's own clock_tree_path, behind partition clock pins
 reached at 1.245 to 1.251 ns in run 19 (slow, sign-off's extraction, without derates). The sign-off figure is the
-mean arrival at the level's own registers only, with the sign-off's extraction and the derates. The flat figures
+mean arrival at the level's port registers, with the sign-off's extraction and the derates. The flat figures
 come from the own check of flat timing with the sign-off's parasitics of both levels and the derates, where skew
 is the spread of the late or of the early arrivals over every register of the block.
 
@@ -256,13 +256,12 @@ Flat, clk_core insertion / skew             2.961 / 0.693      1.854 / 0.457    
 Flat, clk_link insertion / skew             1.182 / 0.167      0.728 / 0.113      0.497 / 0.085      19
 ==========================================  =================  =================  =================  ==========
 
-The partition's sign-off mean is release 1.0's (run 12), because the record of run 19's partition sign-off keeps
-no clock figures. The limits are 5.1 ns insertion and 0.8 ns skew per clock through the hierarchy. The latest
-registers of the block lie inside the partitions (2.961 ns at slow, flat, at a read register of a bank in
-``u_part0``). The plain models read lower because they carry neither the derates nor the sign-off's extraction, so
-the chip should balance its clock tree against the flat figures. OpenSTA's ``report_clock_latency`` on the flat
-design gives 1.95 to 2.96 ns for clk_core at slow because it mixes early and late derates, which is why the own
-check reports the spread of each separately.
+The partition's sign-off mean was not kept from run 19 and is release 1.0's (run 12). The limits are 5.1 ns
+insertion and 0.8 ns skew per clock through the hierarchy. The latest registers of the block lie inside the
+partitions (2.961 ns at slow, flat, at a read register of a bank in ``u_part0``). The plain models read lower
+because they carry neither the derates nor the sign-off's extraction, so the chip should balance its clock tree
+against the flat figures. OpenSTA's ``report_clock_latency`` on the flat design gives 1.95 to 2.96 ns for clk_core
+at slow because it mixes early and late derates, which is why the own check reports the spread of each separately.
 
 Port budgets
 ------------

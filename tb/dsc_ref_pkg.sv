@@ -983,4 +983,21 @@ package dsc_ref_pkg;
     endfunction
   endclass
 
+  // packets at a partition's read port with the bank word counts around them, from a probe that a bench run binds
+  // into dsc_part. Edge k is the k-th rising edge of clk_core.
+  typedef struct {
+    int        partition;
+    bit [63:0] header;
+    int        words;
+    int        header_edge;
+    int        last_edge;
+    bit        end_known;
+    step_t     count_end [4];
+    step_t     count_last [4];
+    step_t     count_after [4];
+  } port_packet_t;
+
+  port_packet_t port_packets [$];
+  int port_probes = 0;
+
 endpackage

@@ -17,6 +17,8 @@ module dsc_top_tb;
   localparam int STALL_STEPS = 2000;
   localparam int STALL_SLACK = 1000;
   localparam real DELAY_SCALE = 4148.808 * 0.01 / 160.0e-9;
+  localparam int AGE_SLACK = 2;
+  localparam int PASSED_SHOWN = 40;
 
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
@@ -212,6 +214,39 @@ module dsc_top_tb;
   int measure_last = 0;
   real drain_percent = -1.0;
 
+  // windows at the partitions' read ports, for the waits of windows passed over after a segment end
+  typedef struct {
+    step_t stop;
+    step_t next;
+    bit    far;
+  } port_window_t;
+
+  bit port_watch = 1'b0;
+  port_window_t port_windows [bit [15:0]];
+  bit ended_valid [4];
+  bit ended_first [4];
+  bit ended_oldest [4];
+  bit [15:0] ended_key [4];
+  step_t ended_next [4];
+  int ended_edge [4];
+  bit wait_valid [4];
+  bit [15:0] wait_key [4];
+  bit [15:0] wait_following [4];
+  step_t wait_next [4];
+  int wait_edge [4];
+  int wait_low [4];
+  int wait_high [4];
+  int wait_left [4];
+  int passed_windows = 0;
+  int passed_judged = 0;
+  int passed_losing = 0;
+  int longest_wait = 0;
+  int most_lost = 0;
+  int phase_passed = 0;
+  int phase_losing = 0;
+  int phase_longest = 0;
+  int phase_most_lost = 0;
+
   // helpers on the model state
   function automatic step_t offset_estimate();
     if (offset_known)
@@ -291,6 +326,8 @@ module dsc_top_tb;
         message = board.add(result, block_now());
         if (message != "")
           fail(message);
+        if (port_watch)
+          watch_windows(result);
         if (result.accepted && command.lost_low >= 0)
           board.expect_lost(command.lost_low, command.lost_high);
         if (result.accepted && command.parked)
@@ -411,6 +448,9 @@ module dsc_top_tb;
   always @(posedge clk_core) begin
     core_cycle++;
     sample_core();
+    if (port_watch)
+      while (port_packets.size() > 0)
+        take_port_packet(port_packets.pop_front());
     drive_channel();
     drive_trigger();
     if (core_cycle > watchdog_cycles) begin
@@ -419,6 +459,144 @@ module dsc_top_tb;
       $finish;
     end
   end
+
+  // partition read ports
+  function automatic void watch_windows(trigger_result_t result);
+    port_window_t window;
+    for (int o = 0; o < 16; o++)
+      if (result.written[o]) begin
+        window.stop = result.span[o].stop;
+        window.next = result.span[o].start;
+        window.far = step_diff(result.span[o].start, block_now()) >= FAR_AHEAD;
+        port_windows[{result.tag, 4'(o)}] = window;
+      end
+  endfunction
+
+  function automatic string port_name(bit [15:0] key);
+    return $sformatf("window tag %0d octet %0d", key[15:4], key[3:0]);
+  endfunction
+
+  // whether a window whose segment just ended is the oldest window with words in its partition
+  function automatic bit oldest_at_port(bit [15:0] key, step_t count [4]);
+    int age;
+    int other;
+    age = step_diff(count[key[1:0]], port_windows[key].next);
+    foreach (port_windows[k])
+      if (k != key && k[3:2] == key[3:2] && !port_windows[k].far && port_windows[k].next != port_windows[k].stop) begin
+        other = step_diff(count[k[1:0]], port_windows[k].next);
+        if (other >= 1 && other > age + AGE_SLACK)
+          return 1'b0;
+      end
+    return 1'b1;
+  endfunction
+
+  // a window passed over after its segment end is started or skipped by the fourth cycle after the rd_last of the
+  // segment that follows, so it loses at most the words at the guard by then. It cannot start before that
+  // segment's last read, so it loses at least the words at the guard when that read was issued at the earliest.
+  function automatic void judge_wait(int partition, port_packet_t packet, header_t header);
+    int lost;
+    int waited;
+    int left;
+    lost = step_diff(header.step, wait_next[partition]);
+    left = wait_left[partition];
+    waited = packet.header_edge - wait_edge[partition];
+    passed_judged++;
+    if (lost > 0) begin
+      passed_losing++;
+      phase_losing++;
+    end
+    if (waited > longest_wait)
+      longest_wait = waited;
+    if (waited > phase_longest)
+      phase_longest = waited;
+    if (lost > most_lost)
+      most_lost = lost;
+    if (lost > phase_most_lost)
+      phase_most_lost = lost;
+    if (passed_judged <= PASSED_SHOWN || lost > wait_high[partition])
+      $display("passed window: %s from step %0d waited %0d cycles behind %s, lost %0d words, %0d to %0d allowed",
+               port_name(wait_key[partition]), wait_next[partition], waited, port_name(wait_following[partition]),
+               lost, wait_low[partition] < left ? wait_low[partition] : left, wait_high[partition]);
+    if (lost > wait_high[partition])
+      fail($sformatf("%s lost %0d words from step %0d while it waited behind %s, where %0d had reached the guard by the fourth cycle after its rd_last",
+                     port_name(wait_key[partition]), lost, wait_next[partition], port_name(wait_following[partition]),
+                     wait_high[partition]));
+    else if (packet.words > 0 && lost < wait_low[partition] && lost < left)
+      fail($sformatf("%s lost %0d words from step %0d while it waited behind %s, where %0d had reached the guard before that segment's last read",
+                     port_name(wait_key[partition]), lost, wait_next[partition], port_name(wait_following[partition]),
+                     wait_low[partition]));
+    wait_valid[partition] = 1'b0;
+  endfunction
+
+  function automatic void take_port_packet(port_packet_t packet);
+    header_t header;
+    bit [15:0] key;
+    int partition;
+    int bank;
+    step_t next;
+    header = header_decode(packet.header);
+    key = {header.tag, header.octet};
+    partition = packet.partition;
+    if (verbose)
+      $display("port %0d edges %0d to %0d: %s, %0d words, counts %0d %0d %0d %0d after %0d %0d %0d %0d", partition,
+               packet.header_edge, packet.last_edge, header_text(header), packet.words, packet.count_last[0],
+               packet.count_last[1], packet.count_last[2], packet.count_last[3], packet.count_after[0],
+               packet.count_after[1], packet.count_after[2], packet.count_after[3]);
+    if (header.kind != KIND_SEGMENT || int'(header.octet[3:2]) != partition || !port_windows.exists(key)) begin
+      fail($sformatf("partition %0d read port: header %h matches no window", partition, packet.header));
+      return;
+    end
+
+    // the passed window has the segment after the one that passed it
+    if (wait_valid[partition] && key != wait_key[partition] && packet.words > 0 && wait_high[partition] < wait_left[partition])
+      fail($sformatf("%s started a segment at step %0d while %s, passed over after its segment end, still waited behind %s",
+                     port_name(key), header.step, port_name(wait_key[partition]), port_name(wait_following[partition])));
+
+    // the packet that follows a segment end
+    if (ended_valid[partition] && ended_first[partition]) begin
+      ended_first[partition] = 1'b0;
+      if (key != ended_key[partition] && ended_oldest[partition] && port_windows.exists(ended_key[partition])) begin
+        if (wait_valid[partition])
+          fail($sformatf("%s passed over while %s still waited", port_name(ended_key[partition]),
+                         port_name(wait_key[partition])));
+        bank = int'(ended_key[partition][1:0]);
+        wait_valid[partition] = 1'b1;
+        wait_key[partition] = ended_key[partition];
+        wait_following[partition] = key;
+        wait_next[partition] = ended_next[partition];
+        wait_edge[partition] = ended_edge[partition];
+        wait_left[partition] = step_diff(port_windows[ended_key[partition]].stop, ended_next[partition]);
+        wait_high[partition] = step_diff(packet.count_after[bank], ended_next[partition]) - (GUARD_AGE - 1);
+        if (wait_high[partition] < 0)
+          wait_high[partition] = 0;
+        wait_low[partition] = 0;
+        if (packet.end_known)
+          wait_low[partition] = step_diff(packet.count_end[bank], ended_next[partition]) - (GUARD_AGE - 1);
+        if (wait_low[partition] < 0)
+          wait_low[partition] = 0;
+        passed_windows++;
+        phase_passed++;
+      end
+    end
+    if (wait_valid[partition] && key == wait_key[partition])
+      judge_wait(partition, packet, header);
+
+    // closing packets end the window, others move it on
+    if (packet.words == 0 && header.final_segment) begin
+      port_windows.delete(key);
+      return;
+    end
+    next = header.step + step_t'(packet.words);
+    port_windows[key].next = next;
+    ended_valid[partition] = next != port_windows[key].stop;
+    if (ended_valid[partition]) begin
+      ended_first[partition] = 1'b1;
+      ended_key[partition] = key;
+      ended_next[partition] = next;
+      ended_edge[partition] = packet.last_edge;
+      ended_oldest[partition] = oldest_at_port(key, packet.count_last);
+    end
+  endfunction
 
   // capture stream on the link clock
   function automatic step_t learn_offset(header_t header, bit [63:0] first_word, step_t candidates [$]);
@@ -1672,6 +1850,64 @@ module dsc_top_tb;
     $display("%0d of %0d accepted triggers sent as continuations", model.merges, accepted_log.size());
   endtask
 
+  // the partition arrangement of segment_order in all four partitions at once, so that the drain shares the
+  // output among them while segments end at the guard and the next segment goes to another window
+  task automatic round_robin_phase(string name, int mode, int percent);
+    step_t now;
+    phase_passed = 0;
+    phase_losing = 0;
+    phase_longest = 0;
+    phase_most_lost = 0;
+    ready_mode = mode;
+    ready_percent = percent;
+    now = epoch_now();
+    send_trigger(16'd4, now - 24'd560);
+    send_trigger(16'd4, now - 24'd400);
+    wait_commands();
+    wait_drain(200000);
+    ready_mode = READY_HIGH;
+    wait_drain(20000);
+    $display("round robin wait: %s: %0d passed windows, %0d of them losing words, longest wait %0d cycles, most words lost %0d",
+             name, phase_passed, phase_losing, phase_longest, phase_most_lost);
+  endtask
+
+  task automatic run_round_robin_wait();
+    seed_set_t descending;
+    watchdog_cycles = 1000000;
+    channel_nominal = 1'b1;
+    lossless = 1'b0;
+    start_up();
+    if (port_probes != 4)
+      fail($sformatf("%0d partition port probes bound, expected 4, so no wait can be judged", port_probes));
+    port_watch = 1'b1;
+
+    // K at the edges is (32 - e)^2 / 8, so with DM 4 bank 3 holds the oldest span and bank 0 the youngest
+    descending[0] = 24'h800000;
+    descending[1] = 24'hf82000;
+    descending[2] = 24'h004000;
+    descending[3] = '0;
+    for (int p = 0; p < 4; p++)
+      send_seeds(p, descending);
+    send_margins(0, 31);
+    wait_steps(600);
+
+    round_robin_phase("cap_tready high", READY_HIGH, 100);
+    round_robin_phase("cap_tready at 85 %", READY_RANDOM, 85);
+    round_robin_phase("cap_tready toggling", READY_ALTERNATE, 50);
+    send_status();
+    wait_drain(20000);
+
+    for (int p = 0; p < 4; p++)
+      if (wait_valid[p])
+        fail($sformatf("%s passed over and never read again", port_name(wait_key[p])));
+    if (passed_windows == 0)
+      fail("no window was passed over after a segment end");
+    else if (passed_losing == 0)
+      fail("no passed window lost words, so the long waits were not reached");
+    $display("round robin wait: %0d passed windows, %0d judged, %0d losing words, longest wait %0d cycles, most words lost %0d",
+             passed_windows, passed_judged, passed_losing, longest_wait, most_lost);
+  endtask
+
   // run selection and the verdict
   initial begin
     int seed;
@@ -1711,6 +1947,7 @@ module dsc_top_tb;
       end
       "tags": run_tags();
       "overrun": run_overrun();
+      "round_robin_wait": run_round_robin_wait();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 

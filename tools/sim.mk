@@ -165,3 +165,20 @@ sim-segment-order:
 
 sim-skip-live:
 	$(call part_run,skip_live,skip_live,+part=1)
+
+# the top bench's run round_robin_wait: windows passed over after a segment end while the drain shares the output
+# among all four partitions, judged at the partitions' read ports by a probe bound into dsc_part. A sign-off bench
+# may not reach inside the design, so the run stays out of design.json and the sign-off configurations.
+# LONG_STALL_SRC gives another source folder, with its own tb/
+.PHONY: sim-round-robin-wait
+sim-round-robin-wait:
+	@mkdir -p $(SIM_DIR)
+	@grep -q '"round_robin_wait"' $(LONG_STALL_SRC)/tb/dsc_top_tb.sv || { echo "the bench has no round_robin_wait run"; exit 1; }
+	{ printf '%s\n' +incdir+$(LONG_STALL_SRC)/rtl --timescale 1ns/1ps $(SIM_SRAM_1P) $(SIM_SRAM_2P) $(LONG_STALL_SRC)/tb/models/sg13g2_slgcp_1.v && \
+	  python3 -c "import json; print('\n'.join('$(LONG_STALL_SRC)/' + f for f in json.load(open('design.json'))['files']))" && \
+	  printf '%s\n' $(LONG_STALL_SRC)/tb/dsc_ref_pkg.sv $(LONG_STALL_SRC)/tb/dsc_top_tb.sv $(LONG_STALL_SRC)/tb/dsc_part_probe.sv; } \
+	  > $(SIM_DIR)/round_robin_wait.f
+	$(POPPY_SIM) -f $(SIM_DIR)/round_robin_wait.f --top dsc_top_tb +test=round_robin_wait > $(SIM_DIR)/round_robin_wait.log 2>&1; \
+	status=$$?; grep -E '^(round robin wait|MISMATCH|BENCH )' $(SIM_DIR)/round_robin_wait.log | head -n 40; \
+	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(SIM_DIR)/round_robin_wait.log; then \
+	  echo "simulation failed with exit $$status, see $(SIM_DIR)/round_robin_wait.log"; exit 1; fi

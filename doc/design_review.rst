@@ -369,8 +369,14 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
      - The Interface document states the loss as a rule: the passed window can lose the words that reach the
        guard while the one following segment is open, and it is started or skipped by the fourth cycle after
        that segment's rd_last (section "Resource conflicts").
-     - Partition bench run segment_order judges the wait against the rule with the output quiet. The long waits
-       under the top's round robin are not covered by a run (listed).
+     - Partition bench run segment_order judges the wait against the rule with the output quiet, and passes.
+       Top bench run round_robin_wait (``make sim-round-robin-wait``, a probe bound into each partition's read
+       port, outside the sign-off's benches) makes the arrangement in all four partitions at once with the
+       capture output high, at 85 % and toggling, and fails on release 2.0's RTL (run 20). A passed window can
+       be skipped while the following segment is open, its last skip two cycles before that segment's end, and
+       then waits behind a second segment: 28 words lost where 17 had reached the guard by the fourth cycle
+       after the rd_last. Open: the rule or the RTL changes in a later release, and this row stays open until
+       the run passes.
    * - D2
      - A skip in the issue cycle of a write to its bank took the live pointer of that cycle, so the write loaded
        at the next edge left the entry at age 504 and overrun again, costing a second skip.

@@ -129,8 +129,8 @@ Pin openings           0.6 um takes one wire of the double trunk rule onto a pin
                        only the pin (``make own-abstract`` checks the openings against the routed layout)
 Layer left free        TopMetal2
 Antenna figures        every input pin carries the gate area that it drives and the diffusion area of its diode
-                       (ANTENNAGATEAREA, ANTENNADIFFAREA with their layer); every output pin its driver's
-                       diffusion area
+                       (ANTENNAGATEAREA, ANTENNADIFFAREA with their layer), and every output pin its
+                       driver's diffusion area
 =====================  ==================================================================================
 
 Every partition input except the five unread bits of ``tc_data`` has an antenna diode (``sg13g2_antennanp``) in the
@@ -208,14 +208,14 @@ the drop of the top grid up to the partition's straps plus the drop inside the p
 =========  ========  ==================  ===================================================================  ======
 Level      Share     Measured worst      Feed model and load                                                  Run
 =========  ========  ==================  ===================================================================  ======
-dsc_part   1.5 %     0.026 % (0.31 mV)   ideal supply on every TopMetal1 pin shape (108 VDD, 111 VSS, each    19
-           (18 mV)   on the worse rail   strap held over its full length). 10.01 mW of the partition bench's
-                                         run test=read_rate part=3 at typ_1p20V_25C
+dsc_part   1.5 %     VDD 0.026 %         ideal supply on every TopMetal1 pin shape (108 VDD, 111 VSS, each    19
+           (18 mV)   (0.31 mV), VSS      strap held over its full length). 10.01 mW of the partition bench's
+                     0.026 % (0.31 mV)   run test=read_rate part=3 at typ_1p20V_25C
 dsc_top    1.0 %     VDD 0.145 %         ideal supply on every TopMetal2 pin shape (144 VDD, 147 VSS, each    19
            (12 mV)   (1.74 mV), VSS      strap held over its full length). 62.68 mW of the top bench's
                      0.071 % (0.86 mV)   workload run at typ_1p20V_25C, each partition counted with its
                                          10.01 mW
-Both       2.5 %     at most 0.171 %     sum of the two worst rails, since the drops add                      19
+Both       2.5 %     VDD 0.171 %         sum of the two, since the drops add                                  19
 =========  ========  ==================  ===================================================================  ======
 
 The two shares take the whole 2.5 %, so the drop in the chip's grid up to the top's TopMetal2 straps is not
@@ -247,7 +247,7 @@ is the spread of the late or of the early arrivals over every register of the bl
 Figure                                      slow_1p08V_125C    typ_1p20V_25C      fast_1p32V_m40C    Run
 ==========================================  =================  =================  =================  ==========
 dsc_part Liberty, clk_core min / max        1.142 / 1.282      0.735 / 0.828      0.494 / 0.560      19
-dsc_part sign-off, clk_core mean            1.578              0.983              0.651              12
+dsc_part sign-off, clk_core mean            1.531              0.943              0.617              19
 dsc_top Liberty, clk_core min / max         1.888 / 2.489      1.216 / 1.608      0.825 / 1.106      19
 dsc_top Liberty, clk_link min / max         0.734 / 0.886      0.472 / 0.571      0.321 / 0.388      19
 dsc_top sign-off, clk_core mean             2.244              1.428              0.978              19
@@ -256,12 +256,12 @@ Flat, clk_core insertion / skew             2.961 / 0.693      1.854 / 0.457    
 Flat, clk_link insertion / skew             1.182 / 0.167      0.728 / 0.113      0.497 / 0.085      19
 ==========================================  =================  =================  =================  ==========
 
-The partition's sign-off mean was not kept from run 19 and is release 1.0's (run 12). The limits are 5.1 ns
-insertion and 0.8 ns skew per clock through the hierarchy. The latest registers of the block lie inside the
-partitions (2.961 ns at slow, flat, at a read register of a bank in ``u_part0``). The plain models read lower
-because they carry neither the derates nor the sign-off's extraction, so the chip should balance its clock tree
-against the flat figures. OpenSTA's ``report_clock_latency`` on the flat design gives 1.95 to 2.96 ns for clk_core
-at slow because it mixes early and late derates, which is why the own check reports the spread of each separately.
+The limits are 5.1 ns insertion and 0.8 ns skew per clock through the hierarchy. The latest registers of the block
+lie inside the partitions (2.961 ns at slow, flat, at a read register of a bank in ``u_part0``). The plain models
+read lower because they carry neither the derates nor the sign-off's extraction, so the chip should balance its
+clock tree against the flat figures. OpenSTA's ``report_clock_latency`` on the flat design gives 1.95 to 2.96 ns for
+clk_core at slow because it mixes early and late derates, which is why the own check reports the spread of each
+separately.
 
 Port budgets
 ------------
@@ -388,7 +388,7 @@ Top DRC                                 the top's sign-off runs the kit's main r
 Antennas across the partition boundary  the sign-off judges them at the top from the partition's abstract, which
                                         carries each pin's gate and diode areas, and finds none. The stricter
                                         antenna deck (``make antenna-strict``) over the merged top of run 19
-                                        finds no partition input at 100 or more in any copy; the worst is
+                                        finds no partition input at 100 or more in any copy. The worst is
                                         cw_bank[1] at 96.5 in every copy, up to Metal2. Release 1.0 had 203.8
                                         (cw_data[56]) and release 1.1 147.7 (tc_data[40]).
 Top wire over the partitions            none in release 2.0: the partition's abstract blocks Metal1 to Metal5,

@@ -6,7 +6,7 @@ GDS, and as the partition ``dsc_part`` alone for checks at its own level. ``make
 ``build/handoff``. Every figure below names the run that produced it, and the run records in ``runs/`` give the
 commit of each run's flow.
 
-Three releases exist, and the first two are signed off.
+Three releases exist, and all three are signed off.
 
 =======  ==========  ==============================================================================================
 Release  Commit      What it changed
@@ -14,7 +14,7 @@ Release  Commit      What it changed
 1.0      29026c6     first implementation of both levels (runs 12 and 13)
 1.1      7ad8717     an ECO on release 1.0's routed layouts: an antenna diode beside twelve partition input cells
                      and the long-stall fix of design review C7 (runs 16 to 18)
-2.0      not cut     a new implementation of both levels from one RTL (run 19): the fixes of design review
+2.0      5eff16e     a new implementation of both levels from one RTL (runs 19 and 20): the fixes of design review
                      findings C8 and C9, spare cells at both levels, a partition abstract that blocks Metal1 to
                      Metal5 over the whole outline, a top that routes only in its spine and channels, a spine grown
                      from 362.88 to 442.26 um, and a diode at every partition input in the partition's own layout
@@ -368,9 +368,9 @@ file stops with an error rather than leave the derates out.
 Known limitations and open items
 --------------------------------
 
-Both levels give SIGNOFF PASS on the layouts of run 19, every check of the project's own passes on them, and
-``signoff/pending`` is empty. The sign-offs of run 19 are not in release mode, and release 2.0's release-mode
-sign-offs and its clean-checkout ``make signoff`` and ``make handoff`` are still to run. Every clock trunk net
+Both levels give SIGNOFF PASS on the layouts of run 19, also in the sign-off's release mode (run 20), every check
+of the project's own passes on them, and ``signoff/pending`` is empty. A clean checkout of release 2.0 rebuilt both
+GDS files byte for byte and passed ``make signoff`` and ``make handoff`` (run 20). Every clock trunk net
 meets the Metal4 and Metal5 double-width rule at both levels (433 in the partition and 356 at the top, run 19), and
 the hand-off reports list each one. The partition's one narrow piece, 0.02 um of Metal4 beside a via, lies inside
 the drawn rectangle of its wide trunk and is listed apart. The items below are what the sign-off leaves unchecked
@@ -382,7 +382,7 @@ Item                                    State
 Top DRC                                 the top's sign-off runs the kit's main rules only, because the extra
                                         rules are left out above 10,000 cells. Each partition ran the whole
                                         deck. The extra rules over release 1.0's whole top GDS find nothing
-                                        (run 13). Over release 2.0's top they are still to run. Density was not
+                                        (run 13), nor over release 2.0's (run 20). Density was not
                                         checked at either level, and the GDS holds filler cells but no metal
                                         fill.
 Antennas across the partition boundary  the sign-off judges them at the top from the partition's abstract, which
@@ -425,7 +425,10 @@ Stream of windows with nothing to read  releases 1.0 and 1.1: while windows with
 Segment after a segment end             every release: the next segment can go to a younger window of another
                                         bank, so a passed window can lose the words that reach the guard while
                                         that one segment is open (Interface document, section "Resource
-                                        conflicts", design review C9 and D1).
+                                        conflicts", design review C9 and D1). Under the top's round robin, with
+                                        the capture output at 85 % or toggling, release 2.0 can pass such a
+                                        window over a second time and lose more (28 words where 17 reached the
+                                        guard), which the top bench run round_robin_wait shows (run 20, open).
 Liberty views                           the aged views of run 19's models pass the hand-off's Liberty derate
                                         check at every corner of both levels. Their checks are aged against the
                                         largest clock insertion, which over-tightens a check by up to 0.06 times

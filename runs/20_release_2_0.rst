@@ -175,7 +175,9 @@ Other findings
   has 594 diodes, 70,677 fill, 1,315 hold cells, 4,759 repair buffers and 1,535 clock cells, 21,727 functional
   cells in all, and its congestion report is 2 tracks over at the worst.
 - Continuous integration passed the two-lane test command in 1,338 s (22 minutes) on the landing of run 19,
-  against 39 minutes for run 18's trial.
+  against 39 minutes for run 18's trial. A trial of ``.ci/run`` on a clean clone of a51546c (this record, with the
+  bench run round_robin_wait in the top bench), with an empty home folder and an empty build folder, gave
+  ``ci: 12 passed, 0 failed`` in 19 minutes 6 seconds.
 
 Not run or still open
 ---------------------
@@ -188,5 +190,3 @@ Not run or still open
   utilization 53.5 %.
 - Unchanged from earlier releases: IR drop with every supply pin fed, the aged Liberty bound, and the partition at
   48 % over its cell estimate.
-- No continuous-integration trial on a clean clone was run here. The test command's runs of the changed bench
-  (bench, coverage and mutants at the top, and the bench of the partition) passed in this checkout.

@@ -104,23 +104,25 @@ on edge k of trig_* this is the first octet-0 word sampled on chan_* at edge k o
 trigger is its epoch time plus the base in force when the trigger is decoded, which includes every sync accepted
 before it. The base is 0 after a core reset.
 
-trig_ready comes from a register. It falls in the cycle after a trigger or a seed write is accepted, stays low for
-3 more cycles after a trigger (so triggers are accepted at most one in 5 cycles) and for the whole recurrence after
-a seed write (``RECUR_CYCLES = 24`` more cycles). It is also low while any partition lacks a command credit for the
-words already accepted, while 12 status requests wait for the drain, while the core side is in reset and until
-the partitions are released. Configuration writes other than seeds, time syncs, status requests and words of
-unknown type are not paced, so two of them can be accepted in consecutive cycles when the command credits allow.
+trig_ready comes from a register. A word is taken at each clk_core edge at which trig_valid and trig_ready are both
+high. trig_valid may fall and trig_data change before that. trig_ready falls in the cycle after a trigger or a seed
+write is accepted, stays low for 3 more cycles after a trigger (so triggers are accepted at most one in 5 cycles)
+and for the whole recurrence after a seed write (``RECUR_CYCLES = 24`` more cycles). It is also low while any
+partition lacks a command credit for the words already accepted, while 12 status requests wait for the drain, while
+the core side is in reset and until the partitions are released. Configuration writes other than seeds, time syncs,
+status requests and words of unknown type are not paced, so two of them can be accepted in consecutive cycles when
+the command credits allow.
 
 Configuration registers
 -----------------------
 
-=============  ===========  =====  ===========================================================
+=============  ===========  =====  ============================================================================
 Address        Name         Width  Meaning
-=============  ===========  =====  ===========================================================
-0x00           margin_pre   16     steps added before each octet span (reset 16)
-0x01           margin_post  16     steps added after each octet span (reset 16)
+=============  ===========  =====  ============================================================================
+0x00           margin_pre   16     steps added before each octet span (reset 16), value bits 23:16 are ignored
+0x01           margin_post  16     steps added after each octet span (reset 16), value bits 23:16 are ignored
 0x10 + 4p + i  seed         24     delay seed i of partition p (i: 0 K0, 1 D1, 2 D2, 3 D3)
-=============  ===========  =====  ===========================================================
+=============  ===========  =====  ============================================================================
 
 Every write to a seed register (0x10 to 0x1F) starts the recurrence in the addressed partition with the seeds as
 they are after the write. Other addresses are ignored. Seeds reset to 0, which gives a delay of 0 in every octet.
@@ -202,10 +204,9 @@ given under Spans and clips it against the earlier span, which is the new span s
 Where the result is empty (start >= end) no entry is written and the bank's parking credit is returned at once.
 The top takes a parking credit in every bank for every trigger that it dispatches, continuations with empty spans
 included. For a trigger accepted at edge 0 the park_free pulse of an empty span is high in the cycles that follow
-edges 7 to 10 (octets 0 to 3 of the partition), and the credit counts again for a trigger accepted at edge 12 or
-later. A trigger
-accepted 5 or 10 cycles after an empty continuation is therefore rejected when that credit was the last of its
-bank.
+edges 7 to 10 (octets 0 to 3 of the partition), and the credit of bank b counts again for a trigger accepted at
+edge 9 + b or later. A trigger accepted 5 cycles after an empty continuation is therefore rejected when that credit
+was the last of its bank, and one accepted 10 cycles after it when that bank is bank 2 or 3.
 
 With one DM and unchanged margins every bank span of a chain is the same span shifted by the arrival, so a chain
 covers the steps from the span start of its earliest arrival to the span end of its latest arrival, and every step
@@ -255,9 +256,10 @@ Parking entries and reads
 
 Each bank keeps a 24-bit write pointer ``wp`` (words written to the bank since reset) and a written count that
 saturates at 512. An entry holds ``next`` (next time step to read) and ``end``. Its age is ``wp - next``. An entry
-is ready when its age is at least 1 and ``next != end``. It is overrun when its age is at least ``512 - 8 = 504``
-or greater than the written count; it then skips to the oldest safe word, ``wp - 503`` limited to the written
-words and to ``end``, and adds the skipped words that lie inside its span to its lost count (saturating at 65535).
+is ready when its age is at least 1 and ``next != end``. An entry with words left (``next != end``) is overrun when
+its age is at least ``512 - 8 = 504`` or greater than the written count; it then skips to the oldest safe word,
+``wp - 503`` limited to the written words and to ``end``, and adds the skipped words that lie inside its span to its
+lost count (saturating at 65535). An entry with nothing left to read is a done entry whatever its age.
 A span whose start lies 2^22 steps or more ahead of the write pointer when its entry is written is taken as lost
 whole.
 

@@ -44,8 +44,10 @@ module dsc_stage_write (
   wire [9:0] used = write_pointer - read_pointer;
   wire [3:0] packets_held = packet_pointer - packet_read_pointer;
 
-  // the link side must be seen low once after reset before it counts as ready,
-  // so a stale ready from before a core reset never lets writing start
+  // seen_low is set in the first cycle after reset from the synchronizer's
+  // cleared output, so it does not stop a stale ready. Writing waits for a
+  // fresh ready only because the link side drops its ready before this side
+  // first samples it, which needs clk_link at 27 MHz or more during a core reset
   wire unlink = link_up & ~link_ready;
 
   always @(posedge clk or negedge rst_n) begin

@@ -44,6 +44,9 @@ module start_sent_unit (
   wire [3:0]           grant_valid;
   wire [3:0]           grant_flush;
   wire [3:0]           grant_over;
+  wire [3:0]           grant_favor;
+  wire [4*ENTRIES-1:0] favor;
+  wire [23:0]          favor_next;
   wire                 words_first;
   wire [4*ENTRIES-1:0] grant_onehot;
   wire [95:0]          grant_next;
@@ -72,6 +75,8 @@ module start_sent_unit (
     .room           (room_one),
 `endif
     .words_first    (words_first),
+    .favor          (favor),
+    .favor_next     (favor_next),
     .span_valid     (span_valid),
     .span_bank      (span_bank),
     .span_tag       (span_tag),
@@ -101,6 +106,7 @@ module start_sent_unit (
     .grant_valid    (grant_valid),
     .grant_flush    (grant_flush),
     .grant_over     (grant_over),
+    .grant_favor    (grant_favor),
     .grant_onehot   (grant_onehot),
     .grant_next     (grant_next),
     .newest_tag     (newest_tag),
@@ -120,9 +126,12 @@ module start_sent_unit (
     .grant_valid    (grant_valid),
     .grant_flush    (grant_flush),
     .grant_over     (grant_over),
+    .grant_favor    (grant_favor),
     .grant_onehot   (grant_onehot),
     .grant_next     (grant_next),
     .words_first    (words_first),
+    .favor          (favor),
+    .favor_next     (favor_next),
     .look_select    (look_select),
     .look_end       (look_end),
     .look_lost      (look_lost),
@@ -217,6 +226,12 @@ module start_sent_unit (
       end
       if (u_seq.wb_valid) begin
         assert (single(u_seq.wb_onehot));
+      end
+      if (u_seq.ended_valid) begin
+        assert (single(u_seq.ended_onehot));
+      end
+      if (u_seq.passed_valid) begin
+        assert (single(u_seq.passed_onehot));
       end
       assert (!(u_seq.seg_active && u_seq.closing));
     end

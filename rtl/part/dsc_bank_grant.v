@@ -7,6 +7,8 @@ module dsc_bank_grant #(
   input  wire [8:0]              limit,
   input  wire                    room,
   input  wire                    words_first,
+  input  wire [ENTRIES-1:0]      favor,
+  input  wire [23:0]             favor_next,
   input  wire [ENTRIES-1:0]      valid,
   input  wire [ENTRIES-1:0]      busy,
   input  wire [ENTRIES-1:0]      flush,
@@ -15,6 +17,7 @@ module dsc_bank_grant #(
   output reg                     grant_valid,
   output reg                     grant_flush,
   output reg                     grant_over,
+  output reg                     grant_favor,
   output reg  [ENTRIES-1:0]      grant_onehot,
   output reg  [23:0]             grant_next
 );
@@ -23,11 +26,14 @@ module dsc_bank_grant #(
   wire [ENTRIES-1:0] waiting;
   wire [ENTRIES-1:0] overrun;
   wire [ENTRIES-1:0] urgent;
+  wire [ENTRIES-1:0] favored;
+  wire [ENTRIES-1:0] older;
   wire [ENTRIES-1:0] winner;
   wire               any_waiting;
   wire               any_overrun;
   wire               any_urgent;
   wire               by_age;
+  wire               by_favor;
   reg  [23:0]        winner_next;
   wire [23:0]        safe;
   integer            k;
@@ -38,6 +44,11 @@ module dsc_bank_grant #(
   assign any_overrun = |overrun;
   assign any_urgent = |urgent;
   assign by_age = ~any_urgent | any_overrun | (words_first & any_waiting);
+
+  // a window passed over after its segment end ranks by its next step before its skips, and ahead of every entry
+  // of that age or younger unless another entry is overrun
+  assign favored = waiting & favor;
+  assign by_favor = (|favored) & ~|(waiting & ~favor & older) & (~any_overrun | (|(favored & overrun)));
 
   // oldest step of the bank that is neither overwritten nor at the guard
   assign safe = write_ptr - {15'd0, limit};
@@ -58,6 +69,10 @@ module dsc_bank_grant #(
 
       assign behind = next_flat[24*i +: 24] - safe;
 
+      wire [23:0] earlier;
+      assign earlier = next_flat[24*i +: 24] - favor_next;
+      assign older[i] = earlier[23];
+
       assign waiting[i] = valid[i] & ~busy[i] & ~flush[i] & ready;
       assign overrun[i] = waiting[i] & behind[23];
 
@@ -76,7 +91,7 @@ module dsc_bank_grant #(
         end
       end
 
-      assign winner[i] = by_age ? (waiting[i] & (&beats)) : (urgent[i] & ~|(urgent & BELOW));
+      assign winner[i] = by_favor ? favored[i] : by_age ? (waiting[i] & (&beats)) : (urgent[i] & ~|(urgent & BELOW));
     end
   endgenerate
 
@@ -97,8 +112,9 @@ module dsc_bank_grant #(
   end
 
   always @(posedge clk) begin
-    grant_flush <= ~by_age;
+    grant_flush <= ~by_age & ~by_favor;
     grant_over <= any_overrun;
+    grant_favor <= by_favor;
     grant_onehot <= winner;
     grant_next <= winner_next;
   end

@@ -8,6 +8,8 @@ module dsc_park_store #(
   input  wire [35:0]           limit_flat,
   input  wire                  room,
   input  wire                  words_first,
+  input  wire [4*ENTRIES-1:0]  favor,
+  input  wire [23:0]           favor_next,
   input  wire                  span_valid,
   input  wire [1:0]            span_bank,
   input  wire [11:0]           span_tag,
@@ -37,6 +39,7 @@ module dsc_park_store #(
   output wire [3:0]            grant_valid,
   output wire [3:0]            grant_flush,
   output wire [3:0]            grant_over,
+  output wire [3:0]            grant_favor,
   output wire [4*ENTRIES-1:0]  grant_onehot,
   output wire [95:0]           grant_next,
   input  wire [11:0]           newest_tag,
@@ -255,6 +258,8 @@ module dsc_park_store #(
         .limit        (limit_flat[9*b +: 9]),
         .room         (room),
         .words_first  (words_first),
+        .favor        (favor[ENTRIES*b +: ENTRIES]),
+        .favor_next   (favor_next),
         .valid        (valid[ENTRIES*b +: ENTRIES]),
         .busy         (busy[ENTRIES*b +: ENTRIES]),
         .flush        (flush[ENTRIES*b +: ENTRIES]),
@@ -263,6 +268,7 @@ module dsc_park_store #(
         .grant_valid  (grant_valid[b]),
         .grant_flush  (grant_flush[b]),
         .grant_over   (grant_over[b]),
+        .grant_favor  (grant_favor[b]),
         .grant_onehot (grant_onehot[ENTRIES*b +: ENTRIES]),
         .grant_next   (grant_next[24*b +: 24])
       );

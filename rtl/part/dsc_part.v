@@ -201,6 +201,9 @@ module dsc_part (
   wire [3:0]           grant_valid;
   wire [3:0]           grant_flush;
   wire [3:0]           grant_over;
+  wire [3:0]           grant_favor;
+  wire [4*ENTRIES-1:0] favor;
+  wire [23:0]          favor_next;
   wire                 words_first;
   wire [4*ENTRIES-1:0] grant_onehot;
   wire [95:0]          grant_next;
@@ -216,6 +219,8 @@ module dsc_part (
     .limit_flat     (limit_flat),
     .room           (room_one),
     .words_first    (words_first),
+    .favor          (favor),
+    .favor_next     (favor_next),
     .span_valid     (span_valid),
     .span_bank      (span_bank),
     .span_tag       (span_tag),
@@ -245,6 +250,7 @@ module dsc_part (
     .grant_valid    (grant_valid),
     .grant_flush    (grant_flush),
     .grant_over     (grant_over),
+    .grant_favor    (grant_favor),
     .grant_onehot   (grant_onehot),
     .grant_next     (grant_next),
     .newest_tag     (newest_tag),
@@ -275,9 +281,12 @@ module dsc_part (
     .grant_valid    (grant_valid),
     .grant_flush    (grant_flush),
     .grant_over     (grant_over),
+    .grant_favor    (grant_favor),
     .grant_onehot   (grant_onehot),
     .grant_next     (grant_next),
     .words_first    (words_first),
+    .favor          (favor),
+    .favor_next     (favor_next),
     .look_select    (look_select),
     .look_end       (look_end),
     .look_lost      (look_lost),

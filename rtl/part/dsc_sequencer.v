@@ -10,9 +10,12 @@ module dsc_sequencer #(
   input  wire [3:0]            grant_valid,
   input  wire [3:0]            grant_flush,
   input  wire [3:0]            grant_over,
+  input  wire [3:0]            grant_favor,
   input  wire [4*ENTRIES-1:0]  grant_onehot,
   input  wire [95:0]           grant_next,
   output reg                   words_first,
+  output wire [4*ENTRIES-1:0]  favor,
+  output wire [23:0]           favor_next,
   output wire [4*ENTRIES-1:0]  look_select,
   input  wire [23:0]           look_end,
   input  wire [15:0]           look_lost,
@@ -51,9 +54,10 @@ module dsc_sequencer #(
   localparam integer GUARD_AGE = 512 - GUARD;
   localparam [6:0] MAX_WORDS = 7'd64;
   localparam [8:0] LIMIT_MAX = 9'd511 - GUARD[8:0];
+  localparam integer RANK = 25;
 
   // bank pick by class and greatest grant age, ties to the lowest bank
-  wire [95:0]          grant_rank;
+  wire [4*RANK-1:0]    grant_rank;
   wire [95:0]          safe_flat;
   wire [95:0]          moved_flat;
   wire [3:0]           full_flat;
@@ -75,22 +79,41 @@ module dsc_sequencer #(
   reg  [23:0]          win_moved_safe;
   reg                  win_moved;
   reg                  kill_hold;
+  reg                  skip_hold;
+  reg                  kill_skip;
+  wire                 skip_only;
   wire                 activate;
+  reg                  passed_valid;
+  reg  [1:0]           passed_bank;
+  reg  [ENTRIES-1:0]   passed_onehot;
+  reg  [23:0]          passed_next;
+  wire                 sa_passed;
+  reg                  seg_active;
+  reg                  closing;
   integer              k;
 
   // a done grant drops below every entry with words after a closing header, and below an overrun grant
   assign done_last = words_first | (|grant_over);
+
+  // While a segment can start, a passed window ranks with the overrun grants, so that it starts before them.
+  // During a segment or a stall the overrun grants go first, so that their skips go on.
+  wire open_start;
+  assign open_start = ~seg_active & ~closing & room_two;
 
   genvar a;
   genvar c;
   generate
     for (a = 0; a < 4; a = a + 1) begin : g_pick
       wire [23:0] age;
+      wire [23:0] favored_age;
       wire [23:0] safe;
       wire [23:0] back;
       wire [3:0]  beats;
 
       assign age = write_ptr_flat[24*a +: 24] - grant_next[24*a +: 24];
+
+      // a passed window counts its age from its next step before its skips, plus one for the order of bank writes
+      assign favored_age = write_ptr_flat[24*a +: 24] - passed_next + 24'd1;
 
       // oldest step that may still be read
       assign safe = write_ptr_flat[24*a +: 24] - {15'd0, limit_flat[9*a +: 9]};
@@ -101,15 +124,17 @@ module dsc_sequencer #(
       assign back = 24'd1 - {15'd0, limit_flat[9*a +: 9]};
       assign moved_flat[24*a +: 24] = write_ptr_flat[24*a +: 24] + back;
 
-      assign grant_rank[24*a +: 24] = grant_flush[a] ? {~done_last, 23'd0} : {grant_over[a], age[22:0]};
+      assign grant_rank[RANK*a +: RANK] = grant_flush[a] ? {~done_last, 24'd0}
+                                                         : grant_favor[a] ? {grant_over[a] | open_start, favored_age[22:0], 1'b1}
+                                                                          : {grant_over[a], age[22:0], 1'b0};
 
       for (c = 0; c < 4; c = c + 1) begin : g_other
         if (c == a) begin : g_self
           assign beats[c] = 1'b1;
         end else if (c > a) begin : g_upper
-          assign beats[c] = ~grant_valid[c] | (grant_rank[24*a +: 24] >= grant_rank[24*c +: 24]);
+          assign beats[c] = ~grant_valid[c] | (grant_rank[RANK*a +: RANK] >= grant_rank[RANK*c +: RANK]);
         end else begin : g_lower
-          assign beats[c] = ~grant_valid[c] | (grant_rank[24*a +: 24] > grant_rank[24*c +: 24]);
+          assign beats[c] = ~grant_valid[c] | (grant_rank[RANK*a +: RANK] > grant_rank[RANK*c +: RANK]);
         end
       end
       assign pick_win[a] = grant_valid[a] & (&beats);
@@ -132,13 +157,19 @@ module dsc_sequencer #(
   end
 
   // an activation voids the picks made before its entry was marked busy
+  // A skipped entry is busy for one cycle only, and the pick made from that cycle's grants does not see it. A skip
+  // of the passed window voids that pick too, so that no segment starts while the passed window is hidden.
   always @(posedge clk) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
       kill_hold <= 1'b0;
+      skip_hold <= 1'b0;
+      kill_skip <= 1'b0;
     end else begin
-      pick_valid <= (|grant_valid) & ~activate & ~kill_hold;
+      pick_valid <= (|grant_valid) & ~activate & ~kill_hold & ~kill_skip;
       kill_hold <= activate;
+      skip_hold <= skip_only & passed_valid & sa_passed;
+      kill_skip <= skip_hold;
     end
   end
 
@@ -265,8 +296,6 @@ module dsc_sequencer #(
 
   // open segment
   // a write to the bank pauses the segment, and its ends are checked against the live write pointer
-  reg                seg_active;
-  reg                closing;
   reg  [1:0]         seg_bank;
   reg  [ENTRIES-1:0] seg_onehot;
   reg  [23:0]        seg_next;
@@ -311,7 +340,7 @@ module dsc_sequencer #(
   wire        start_reads;
   wire        start_silent;
   wire        start_single;
-  wire        skip_only;
+  wire        start_held;
 
   assign first_age = write_ptr_flat[24*sa_bank +: 24] - sa_next;
   assign first_guard = ~first_age[23] & ((|first_age[22:9]) | (first_age[8:0] >= GUARD_AGE[8:0]));
@@ -319,8 +348,10 @@ module dsc_sequencer #(
   assign start_reads = ~sa_done & sa_readable;
   assign start_silent = ~sa_done & ~sa_readable;
   assign start_single = start_reads & (sa_plan == 7'd1);
+  // while a passed window waits, an overrun entry picked ahead of it is skipped instead of started
+  assign start_held = passed_valid & ~sa_passed & sa_over & start_reads;
   assign start_room = start_silent | (sa_done & room_one) | (start_reads & ~write_claim[sa_bank] & ~first_guard & room_two);
-  assign start = sa_valid & ~seg_active & ~closing & start_room;
+  assign start = sa_valid & ~seg_active & ~closing & start_room & ~start_held;
 
   // an overrun entry that cannot start, behind an open segment or for want of buffer room, is skipped all the same
   assign skip_only = sa_valid & sa_over & ~start & ~seg_done & ~close & ~close_now;
@@ -411,6 +442,66 @@ module dsc_sequencer #(
       wb_free <= closing_word;
     end
   end
+
+  // window passed over after its segment end
+  // The pick that follows a segment end cannot see the ended window, so the next segment may pass it over. The
+  // passed window then ranks by the next step that it had at its segment end until it starts, whatever skips move
+  // its entry meanwhile, so it waits behind that one segment only.
+  reg                ended_valid;
+  reg  [1:0]         ended_bank;
+  reg  [ENTRIES-1:0] ended_onehot;
+  reg  [23:0]        ended_next;
+  wire               seg_kept;
+  wire [23:0]        ended_age;
+  wire               ended_older;
+  wire               sa_ended;
+  wire               passed_set;
+  wire               passed_clear;
+  wire               ended_clear;
+  assign seg_kept = (seg_done & ~seg_ends_span) | close;
+
+  assign sa_ended = (sa_bank == ended_bank) & (sa_onehot == ended_onehot);
+  assign sa_passed = (sa_bank == passed_bank) & (sa_onehot == passed_onehot);
+  // the ended window is passed over only by a start that it would have won, by age and then by bank
+  assign ended_age = write_ptr_flat[24*ended_bank +: 24] - ended_next;
+  assign ended_older = (ended_age > first_age) | ((ended_age == first_age) & (ended_bank < sa_bank));
+  assign passed_set = start_sent & ended_valid & ~sa_ended & ended_older;
+  assign passed_clear = activate & sa_passed & (start | sa_done | skip_ends);
+  assign ended_clear = activate & sa_ended & (start | sa_done | skip_ends);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ended_valid <= 1'b0;
+      passed_valid <= 1'b0;
+    end else begin
+      if (seg_kept) begin
+        ended_valid <= 1'b1;
+      end else if (start_sent | ended_clear) begin
+        ended_valid <= 1'b0;
+      end
+      if (passed_set) begin
+        passed_valid <= 1'b1;
+      end else if (passed_clear) begin
+        passed_valid <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (seg_kept) begin
+      ended_bank <= seg_bank;
+      ended_onehot <= seg_onehot;
+      ended_next <= seg_done ? seg_step : seg_next;
+    end
+    if (passed_set) begin
+      passed_bank <= ended_bank;
+      passed_onehot <= ended_onehot;
+      passed_next <= ended_next;
+    end
+  end
+
+  assign favor = {4*ENTRIES{passed_valid}} & ({{(3*ENTRIES){1'b0}}, passed_onehot} << (ENTRIES*passed_bank));
+  assign favor_next = passed_next;
 
   // to the parking store, the banks and the output buffer
   assign take_valid = activate;

@@ -270,6 +270,7 @@ module dsc_part_tb;
   localparam int DRAIN_FULL = 0;
   localparam int DRAIN_OFF = 1;
   localparam int DRAIN_RANDOM = 2;
+  localparam int DRAIN_SHARED = 3;
 
   // helpers
   function automatic int unsigned shuffle(int unsigned state);
@@ -610,6 +611,7 @@ module dsc_part_tb;
     ended_packets++;
     if (cycle - last_stall > QUIET_AFTER_STALL && !win[id].far && !last)
       check_order(id, b, (ended_packets == 1) ? ended_window : -1);
+    passed_header(id, b, time_field, last);
     if (id == wait_window) begin
       if (wait_until >= 0 && wait_quiet && !win[id].far && !ancient(id) && cycle - last_stall > QUIET_AFTER_STALL)
         check_ended_wait(id, time_field);
@@ -869,6 +871,7 @@ module dsc_part_tb;
       case (drain_mode)
         DRAIN_FULL: pop = 1'b1;
         DRAIN_OFF: pop = 1'b0;
+        DRAIN_SHARED: pop = shared_pop();
         default: pop = int'(rng_drain % 100) < drain_pct;
       endcase
       rng_drain = shuffle(rng_drain);
@@ -2395,6 +2398,226 @@ module dsc_part_tb;
     check_quiet("segment order");
   endtask
 
+  // the top's drain as one partition sees it while all four have packets waiting. it takes one packet at a time,
+  // in partition order, and the other three partitions always hold a packet, mostly of a whole segment
+  localparam int SHARED_FULL = 0;
+  localparam int SHARED_RANDOM = 1;
+  localparam int SHARED_TOGGLE = 2;
+  // every overrun entry is skipped within N_PARK picks of at most eight cycles each, and a start then follows
+  localparam int IDLE_LIMIT = 8 * N_PARK + 32;
+
+  bit          passed_on;
+  int          shared_rate;
+  int          shared_pct;
+  bit          shared_backlog;
+  int          shared_source;
+  int          shared_served;
+  int          shared_left;
+  bit          shared_lasts [$];
+  int unsigned rng_shared;
+  logic [23:0] passed_pointer;
+  int          passed_windows;
+  int          passed_judged;
+  int          passed_losing;
+  int          passed_longest;
+  int          passed_most;
+  int          phase_longest;
+  int          phase_most;
+  int          passed_since;
+  int          idle_since;
+
+  function automatic int shared_next(int from);
+    int source;
+    for (int k = 1; k <= 4; k++) begin
+      source = (from + k) % 4;
+      if (source == part && shared_lasts.size() > 0) return source;
+      if (source != part && shared_backlog) begin
+        rng_shared = shuffle(rng_shared);
+        shared_left = (rng_shared % 100 < 70) ? SEGMENT + 1 : 1 + int'(rng_shared % (SEGMENT + 1));
+        return source;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit shared_pop();
+    bit free;
+    bit last;
+    if (rd_valid) shared_lasts.push_back(rd_last);
+    rng_shared = shuffle(rng_shared);
+    case (shared_rate)
+      SHARED_FULL: free = 1'b1;
+      SHARED_RANDOM: free = int'(rng_shared % 100) < shared_pct;
+      default: free = (cycle % 2) == 0;
+    endcase
+
+    // a partition without a word at a packet boundary is passed over
+    if (shared_source < 0) begin
+      shared_source = shared_next(shared_served);
+      if (shared_source >= 0) shared_served = shared_source;
+    end
+    if (!free || shared_source < 0) return 1'b0;
+    if (shared_source != part) begin
+      shared_left--;
+      if (shared_left == 0) shared_source = -1;
+      return 1'b0;
+    end
+    if (shared_lasts.size() == 0) return 1'b0;
+    last = shared_lasts.pop_front();
+    if (last) shared_source = -1;
+    return 1'b1;
+  endfunction
+
+  // a window that can be read, or an open packet, while the partition holds every read credit and sends nothing
+  function automatic void check_idle();
+    int age;
+    if (rd_valid || skid_count > 0) begin
+      idle_since = cycle;
+      return;
+    end
+    if (cycle - idle_since != IDLE_LIMIT) return;
+    if (pk_open) begin
+      fail($sformatf("packet of %s open for %0d cycles without a word while every read credit was held",
+                     (pk_window >= 0) ? window_name(pk_window) : "no window", IDLE_LIMIT));
+      return;
+    end
+    for (int i = 0; i < MAX_WINDOWS; i++) begin
+      age = step_diff(wp[win[i].bank], win[i].next);
+      if (win[i].open && !win[i].far && win[i].next != win[i].stop && win[i].sent + ENTRY_LATENCY < idle_since
+          && age > IDLE_LIMIT / 16 + 1) begin
+        fail($sformatf("%s could be read from step %0d (age %0d), but nothing was sent for %0d cycles with every read credit held",
+                       window_name(i), win[i].next, age, IDLE_LIMIT));
+        return;
+      end
+    end
+  endfunction
+
+  // the bank's word count at the fourth cycle after the rd_last of the segment that passed a window over, kept for
+  // waits longer than the count log
+  always @(posedge clk_core)
+    if (passed_on) begin
+      if (wait_window >= 0 && wait_until >= 0 && cycle == wait_until + 1)
+        passed_pointer = wp_log[wait_bank][wait_until % 256];
+      check_idle();
+    end
+
+  // the output stalls while the drain serves other partitions, so a header can reach rd_data long after its segment
+  // started. the loss of a passed window is fixed when it starts, and the age order of the windows is the same at
+  // the pick as at the header, because every bank is written at the same rate and a window skipped unseen is older
+  // than the guard in the bench's view. both are therefore judged under stalls
+  function automatic void passed_header(int id, int b, logic [23:0] time_field, bit last);
+    logic [23:0] pointer;
+    int          allowed;
+    int          left;
+    int          lost;
+    int          waited;
+    if (!passed_on) return;
+
+    if (!last && !win[id].far)
+      check_order(id, b, (ended_packets == 1) ? ended_window : -1);
+
+    if (wait_window >= 0 && wait_until >= 0) begin
+      pointer = (cycle > wait_until + 1) ? passed_pointer : wp[wait_bank];
+      allowed = step_diff(pointer, wait_next) - (SAFE_AGE - 1);
+      if (allowed < 0) allowed = 0;
+      left = step_diff(win[wait_window].stop, wait_next);
+      if (id == wait_window) begin
+        lost = step_diff(time_field, wait_next);
+        waited = cycle - passed_since;
+        passed_judged++;
+        if (lost > 0) passed_losing++;
+        if (lost > phase_most) phase_most = lost;
+        if (waited > phase_longest) phase_longest = waited;
+        if (lost > passed_most) passed_most = lost;
+        if (waited > passed_longest) passed_longest = waited;
+        $display("passed wait: %s from step %0d waited %0d cycles behind %s, lost %0d words, %0d allowed",
+                 window_name(id), wait_next, waited, window_name(wait_following), lost, allowed);
+        if (lost > allowed)
+          fail($sformatf("%s lost %0d words from step %0d while it waited behind %s, where %0d reached the guard by %0d cycles after its rd_last",
+                         window_name(id), lost, wait_next, window_name(wait_following), allowed, PICK_DELAY));
+      end else if (!last && allowed < left) begin
+        fail($sformatf("%s started a segment at step %0d while %s, passed over after its segment end, still waited behind %s",
+                       window_name(id), time_field, window_name(wait_window), window_name(wait_following)));
+      end
+    end
+
+    if (ended_packets == 1 && ended_window >= 0 && id != ended_window && ended_oldest && win[ended_window].open
+        && !win[ended_window].far) begin
+      if (wait_window >= 0 && id != wait_window)
+        fail($sformatf("%s passed over while %s still waited", window_name(ended_window), window_name(wait_window)));
+      passed_windows++;
+      passed_since = ended_cycle;
+    end
+  endfunction
+
+  task automatic passed_phase(string name, int rate, int percent);
+    int          windows_before;
+    int          losing_before;
+    logic [23:0] base;
+
+    wait_all_done(20000);
+    while (pk_open || skid_count > 0) clock(1);
+    windows_before = passed_windows;
+    losing_before = passed_losing;
+    phase_longest = 0;
+    phase_most = 0;
+    shared_rate = rate;
+    shared_pct = percent;
+    shared_lasts.delete();
+    shared_source = -1;
+    shared_served = part;
+    shared_backlog = 1'b1;
+    drain_mode = DRAIN_SHARED;
+    idle_since = cycle;
+
+    align_banks();
+    base = wp[0];
+    trigger_new(16'd4, base - 24'd560);
+    trigger_new(16'd4, base - 24'd400);
+    wait_all_done(200000);
+    shared_backlog = 1'b0;
+    drain_mode = DRAIN_FULL;
+    $display("passed wait: %s: %0d passed windows, %0d of them losing words, longest wait %0d cycles, most words lost %0d",
+             name, passed_windows - windows_before, passed_losing - losing_before, phase_longest, phase_most);
+  endtask
+
+  // the arrangement of segment_order in a partition whose output is shared with three others, so that segments
+  // stay open for hundreds of cycles and a window passed over after its segment end loses words to the guard
+  task automatic test_passed_wait();
+    int rounds;
+
+    rounds = 2;
+    void'($value$plusargs("rounds=%d", rounds));
+    rng_shared = 32'h13579BD ^ (32'(seed) * 32'h27D4EB2F);
+    allow_empty = 1'b1;
+    fill(600);
+
+    // K at the edges is (32 - e)^2 / 8, so with DM 4 bank 3 holds the oldest span and bank 0 the youngest
+    write_seeds(part, 24'h800000, 24'hF82000, 24'h004000, 24'h000000);
+    set_margins(0, 31);
+    idle_since = cycle;
+    passed_on = 1'b1;
+    for (int round = 0; round < rounds; round++) begin
+      passed_phase("credits every cycle", SHARED_FULL, 100);
+      passed_phase("credits at 85 %", SHARED_RANDOM, 85);
+      passed_phase("credits toggling", SHARED_TOGGLE, 50);
+    end
+    passed_on = 1'b0;
+
+    if (wait_window >= 0)
+      fail($sformatf("%s passed over and never read again", window_name(wait_window)));
+    if (passed_judged != passed_windows)
+      fail($sformatf("%0d passed windows, but %0d judged", passed_windows, passed_judged));
+    if (passed_judged == 0)
+      fail("no passed window was judged");
+    else if (passed_losing == 0)
+      fail("no passed window lost words, so the long waits were not reached");
+    $display("passed wait: %0d passed windows, %0d judged, %0d losing words, longest wait %0d cycles, most words lost %0d",
+             passed_windows, passed_judged, passed_losing, passed_longest, passed_most);
+    wait_all_done(8000);
+    check_quiet("passed wait");
+  endtask
+
   // a window overrun when it is parked, against a ready window parked in the same cycle of a time step. Where no
   // write takes the bank in the ready window's start cycle, the skip must not cost the overrun window a pick. Where
   // one does, the skip in that cycle lands past the write, and the window starts at its next pick
@@ -2454,6 +2677,137 @@ module dsc_part_tb;
     if (matched < 12)
       fail($sformatf("the ready window's first header came at %0d cycles in only %0d phases", fastest, matched));
     check_quiet("skip live");
+  endtask
+
+  // done entries beside overrun and ready entries of their bank. While the output is stalled and the output buffer
+  // is full, done entries wait for room and overrun entries are skipped to their ends. With the output free, the
+  // first closing packet sets the words-first flag, and ready entries then go ahead of the done entries
+  task automatic test_grant_classes();
+    int          held [BANKS];
+    int          behind [BANKS];
+    int          lost [BANKS];
+    int          id;
+    int          logged;
+    int          open;
+    int          with_words;
+    int          closings;
+    int          judged;
+    bit          closing;
+    bit          previous;
+    logic [23:0] base;
+
+    // after a core reset a window fills the output buffer, and a span lost whole and a span wholly before step 0
+    // park behind it
+    reset_partition(RESET_CYCLES);
+    fill(60);
+    drain_mode = DRAIN_OFF;
+    trigger_new(16'd0, 24'd30);
+    for (int b = 0; b < BANKS; b++) held[b] = trig_window[b];
+    clock(100);
+    trigger_new(16'd0, chan_step + 24'(1 << 22) + 24'd500);
+    for (int b = 0; b < BANKS; b++) lost[b] = trig_window[b];
+    trigger_new(16'd0, -24'd40);
+    for (int b = 0; b < BANKS; b++) behind[b] = trig_window[b];
+    wait_steps(100);
+    drain_mode = DRAIN_FULL;
+    wait_all_done(8000);
+    for (int b = 0; b < BANKS; b++) begin
+      expect_window(held[b], "read across a stall after reset", -1, 33, 0, 1, 14);
+      expect_window(lost[b], "lost whole during a stall after reset", 1, 0, 33, 1, int'(win[lost[b]].stop));
+      expect_window(behind[b], "wholly before step 0", 1, 0, 33, 1, int'(win[behind[b]].stop));
+    end
+
+    // the spans of one trigger reach the guard during a stall of 700 steps and are skipped to their ends, then a
+    // span 700 steps behind and a span lost whole park beside those done entries
+    reset_partition(RESET_CYCLES);
+    fill(200);
+    trigger_new(16'd0, 24'd140);
+    for (int b = 0; b < BANKS; b++) held[b] = trig_window[b];
+    wait_steps(2);
+    drain_mode = DRAIN_OFF;
+    fill(760);
+    trigger_new(16'd0, wp[0] - 24'd684);
+    for (int b = 0; b < BANKS; b++) behind[b] = trig_window[b];
+    trigger_new(16'd0, chan_step + 24'(1 << 22) + 24'd500);
+    for (int b = 0; b < BANKS; b++) lost[b] = trig_window[b];
+    fill(902);
+    drain_mode = DRAIN_FULL;
+    wait_all_done(8000);
+    for (int b = 0; b < BANKS; b++) begin
+      expect_window(held[b], "skipped to its end during a stall", -1, -1, 33 - win[held[b]].words, 1, -1);
+      expect_window(behind[b], "parked 700 steps behind", 1, 0, 33, 1, int'(win[behind[b]].stop));
+      expect_window(lost[b], "lost whole beside done entries", 1, 0, 33, 1, int'(win[lost[b]].stop));
+    end
+    if (win[held[BANKS - 1]].lost == 0)
+      fail($sformatf("reference: %s lost no word to the guard during the stall", window_name(held[BANKS - 1])));
+
+    // windows with words in every bank, then a span lost whole in every bank, with the output free. Once a closing
+    // packet has set the words-first flag, a data segment must come before the next closing packet of a done entry.
+    // This is judged only while three windows have words left, because one of them can be in a segment and
+    // another can have its last words still on the way to the ports
+    set_margins(100, 100);
+    align_banks();
+    base = wp[0];
+    trigger_new(16'd0, base - 24'd300);
+    for (int b = 0; b < BANKS; b++) held[b] = trig_window[b];
+    trigger_new(16'd0, base + 24'(1 << 22) + 24'd500);
+    for (int b = 0; b < BANKS; b++) lost[b] = trig_window[b];
+    logged = log_window.size();
+    previous = 1'b0;
+    closings = 0;
+    judged = 0;
+    open = 1;
+    for (int waited = 0; waited < 8000 && open > 0; waited++) begin
+      clock(1);
+      for (; logged < log_window.size(); logged++) begin
+        id = log_window[logged];
+        closing = id >= 0 && log_final[logged] && win[id].far;
+        with_words = 0;
+        for (int b = 0; b < BANKS; b++)
+          if (win[held[b]].open && win[held[b]].next != win[held[b]].stop) with_words++;
+        if (closing) closings++;
+        if (closing && with_words >= 3) begin
+          judged++;
+          if (previous)
+            fail($sformatf("closing packet of %s right behind another closing packet while %0d windows had words",
+                           window_name(id), with_words));
+        end
+        previous = closing;
+      end
+      open = 0;
+      for (int b = 0; b < BANKS; b++) open += open_count[b];
+    end
+    wait_all_done(8000);
+    $display("grant classes: %0d closing packets of spans lost whole, %0d of them while three or more windows had words",
+             closings, judged);
+    if (judged < 2)
+      fail($sformatf("reference: only %0d closing packets of spans lost whole came while windows had words", judged));
+    for (int b = 0; b < BANKS; b++) begin
+      expect_window(held[b], "read beside a done entry", -1, 201, 0, 1, int'(base) - 400);
+      expect_window(lost[b], "lost whole beside a window with words", 1, 0, 201, 1, int'(win[lost[b]].stop));
+    end
+
+    // with room in the output buffer, a span lost whole and then a span 700 steps behind park while long windows
+    // are read, so that an overrun entry meets a done entry that could be granted
+    set_margins(300, 0);
+    align_banks();
+    base = wp[0];
+    trigger_new(16'd0, base - 24'd100);
+    for (int b = 0; b < BANKS; b++) held[b] = trig_window[b];
+    clock(20);
+    trigger_new(16'd0, base + 24'(1 << 22) + 24'd500);
+    for (int b = 0; b < BANKS; b++) lost[b] = trig_window[b];
+    trigger_new(16'd0, wp[0] - 24'd400);
+    for (int b = 0; b < BANKS; b++) behind[b] = trig_window[b];
+    wait_all_done(8000);
+    for (int b = 0; b < BANKS; b++) begin
+      expect_window(held[b], "read beside an overrun entry", -1, -1, 301 - win[held[b]].words, 1, int'(base) - 400);
+      expect_window(lost[b], "lost whole beside an overrun entry", 1, 0, 301, 1, int'(win[lost[b]].stop));
+      expect_window(behind[b], "700 steps behind with room", -1, -1, 301 - win[behind[b]].words, 1, -1);
+      if (win[behind[b]].lost == 0)
+        fail($sformatf("reference: %s lost no word although it started 700 steps behind", window_name(behind[b])));
+    end
+    check_quiet("grant classes");
   endtask
 
   // random commands, stalls and channelizer gaps under the top's rules
@@ -2616,11 +2970,13 @@ module dsc_part_tb;
       "tags_cycle": test_tags_cycle();
       "close_behind": test_close_behind();
       "empty_segment": test_empty_segment();
+      "passed_wait": test_passed_wait();
       "long_stall": test_long_stall();
       "closing_order": test_closing_order();
       "done_stream": test_done_stream();
       "segment_order": test_segment_order();
       "skip_live": test_skip_live();
+      "grant_classes": test_grant_classes();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 

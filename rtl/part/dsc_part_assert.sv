@@ -27,45 +27,110 @@ module dsc_part_assert #(
   input wire [3:0]              buffer_used,
   input wire [2:0]              buffer_head,
   input wire [2:0]              buffer_tail,
-  input wire [3:0]              read_credits
+  input wire [3:0]              read_credits,
+  input wire                    room_one,
+  input wire                    words_first,
+  input wire [4*ENTRIES-1:0]    favor,
+  input wire [23:0]             favor_next
 );
 
   `include "dsc_params.vh"
+
+  localparam [23:0] GUARD_AGE = 24'(512 - GUARD);
 
   // grant of every bank worked out the plain way, one cycle behind its inputs
   reg [3:0]           expect_valid;
   reg [4*ENTRIES-1:0] expect_onehot;
   reg [95:0]          expect_next;
+  reg [9:0]           written [4];
 
+  // words written per bank, saturating at 512
   always @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      logic        found;
-      logic        urgent;
-      logic [23:0] best;
+      if (!rst_n) begin
+        written[b] <= 10'd0;
+      end else if (write_claim[b] && written[b] != 10'd512) begin
+        written[b] <= written[b] + 10'd1;
+      end
+    end
+  end
+
+  // classes overrun, done and ready in that order, with ready above done while words_first is set. A done entry
+  // needs room for its closing header. A passed window goes first unless another entry of its bank has an earlier
+  // next step, or the bank has an overrun entry and the passed window is not overrun
+  always @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      logic        found_over;
+      logic        found_done;
+      logic        found_ready;
+      logic [23:0] best_over;
+      logic [23:0] best_ready;
+      int          pick_over;
+      int          pick_done;
+      int          pick_ready;
+      logic        found_favor;
+      logic        favor_over;
+      logic        favor_behind;
+      int          pick_favor;
       int          pick;
-      found = 1'b0;
-      urgent = 1'b0;
-      best = 24'd0;
-      pick = 0;
+      found_favor = 1'b0;
+      favor_over = 1'b0;
+      favor_behind = 1'b0;
+      pick_favor = 0;
+      found_over = 1'b0;
+      found_done = 1'b0;
+      found_ready = 1'b0;
+      best_over = 24'd0;
+      best_ready = 24'd0;
+      pick_over = 0;
+      pick_done = 0;
+      pick_ready = 0;
       for (int i = 0; i < ENTRIES; i++) begin
         int          e;
         logic [23:0] age;
-        logic        candidate;
+        logic        idle;
+        logic        ready;
+        logic        overrun;
+        logic [23:0] lead;
         e = b * ENTRIES + i;
         age = write_ptr_flat[24*b +: 24] - next_flat[24*e +: 24];
-        candidate = valid[e] && !busy[e] && (flush[e] || (!age[23] && age != 24'd0));
-        if (candidate && flush[e] && !urgent) begin
-          urgent = 1'b1;
-          found = 1'b1;
-          pick = i;
-        end else if (candidate && !urgent && (!found || age > best)) begin
-          found = 1'b1;
-          best = age;
-          pick = i;
+        idle = valid[e] && !busy[e];
+        ready = idle && !flush[e] && !age[23] && age != 24'd0;
+        overrun = ready && (age >= GUARD_AGE || age > 24'(written[b]));
+        if (overrun && (!found_over || age > best_over)) begin
+          found_over = 1'b1;
+          best_over = age;
+          pick_over = i;
+        end
+        if (idle && flush[e] && room_one && !found_done) begin
+          found_done = 1'b1;
+          pick_done = i;
+        end
+        if (ready && (!found_ready || age > best_ready)) begin
+          found_ready = 1'b1;
+          best_ready = age;
+          pick_ready = i;
+        end
+        lead = next_flat[24*e +: 24] - favor_next;
+        if (ready && favor[e]) begin
+          found_favor = 1'b1;
+          favor_over = overrun;
+          pick_favor = i;
+        end else if (ready && lead[23]) begin
+          favor_behind = 1'b1;
         end
       end
-      expect_valid[b] <= found;
-      expect_onehot[ENTRIES*b +: ENTRIES] <= found ? (ENTRIES'(1) << pick) : '0;
+      if (found_favor && !favor_behind && (favor_over || !found_over)) begin
+        pick = pick_favor;
+      end else if (found_over) begin
+        pick = pick_over;
+      end else if (found_done && !(words_first && found_ready)) begin
+        pick = pick_done;
+      end else begin
+        pick = pick_ready;
+      end
+      expect_valid[b] <= found_done || found_ready;
+      expect_onehot[ENTRIES*b +: ENTRIES] <= (found_done || found_ready) ? (ENTRIES'(1) << pick) : '0;
       expect_next[24*b +: 24] <= next_flat[24*(b*ENTRIES+pick) +: 24];
     end
   end
@@ -167,5 +232,9 @@ bind dsc_part dsc_part_assert #(
   .buffer_used    (u_out.used),
   .buffer_head    (u_out.head),
   .buffer_tail    (u_out.tail),
-  .read_credits   (u_out.credits)
+  .read_credits   (u_out.credits),
+  .room_one       (room_one),
+  .words_first    (words_first),
+  .favor          (favor),
+  .favor_next     (favor_next)
 );

@@ -154,17 +154,20 @@ define part_run
   python3 -c "import json; print('\n'.join('$(LONG_STALL_SRC)/' + f for f in json.load(open('designs/dsc_part.json'))['files']))" && \
   printf '%s\n' $(LONG_STALL_SRC)/tb/dsc_ref_pkg.sv $(LONG_STALL_SRC)/tb/dsc_part_tb.sv; } > $(SIM_DIR)/$(2).f
 $(POPPY_SIM) -f $(SIM_DIR)/$(2).f --top dsc_part_tb +test=$(1) $(3) > $(SIM_DIR)/$(2).log 2>&1; \
-status=$$?; grep -E '^(segment order|skip live|BENCH )' $(SIM_DIR)/$(2).log | head -n 40; \
+status=$$?; grep -E '^(segment order|skip live|passed wait|BENCH )' $(SIM_DIR)/$(2).log | head -n 40; \
 if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(SIM_DIR)/$(2).log; then \
   echo "simulation failed with exit $$status, see $(SIM_DIR)/$(2).log"; exit 1; fi
 endef
 
-.PHONY: sim-segment-order sim-skip-live
+.PHONY: sim-segment-order sim-skip-live sim-passed-wait
 sim-segment-order:
 	$(call part_run,segment_order,segment_order,+part=2)
 
 sim-skip-live:
 	$(call part_run,skip_live,skip_live,+part=1)
+
+sim-passed-wait:
+	$(call part_run,passed_wait,passed_wait,+part=1)
 
 # the top bench's run round_robin_wait: windows passed over after a segment end while the drain shares the output
 # among all four partitions, judged at the partitions' read ports by a probe bound into dsc_part. A sign-off bench
@@ -182,3 +185,32 @@ sim-round-robin-wait:
 	status=$$?; grep -E '^(round robin wait|MISMATCH|BENCH )' $(SIM_DIR)/round_robin_wait.log | head -n 40; \
 	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(SIM_DIR)/round_robin_wait.log; then \
 	  echo "simulation failed with exit $$status, see $(SIM_DIR)/round_robin_wait.log"; exit 1; fi
+
+# the partition bench with both assertion binds of dsc_part, which design.json and the sign-off configuration leave
+# out: the run grant_classes, then random, closing_order and passed_wait. A run fails on any assertion failure or error line as
+# well as on its own verdict. LONG_STALL_SRC gives another source folder, and SIM_BINDS_INCDIR a folder searched for
+# dsc_params.vh ahead of the RTL's own
+SIM_BINDS_INCDIR ?=
+
+# $(call binds_run,TEST,ARGUMENTS)
+define binds_run
+$(POPPY_SIM) -f $(SIM_DIR)/binds.f --top dsc_part_tb +test=$(1) $(2) > $(SIM_DIR)/binds_$(1).log 2>&1; \
+status=$$?; grep -E '^(ERROR|FATAL|%Error|grant classes|closing order|BENCH )|Assertion failed' $(SIM_DIR)/binds_$(1).log | head -n 40; \
+if [ $$status -ne 0 ] || grep -qE '^(ERROR|FATAL|%Error)|Assertion failed' $(SIM_DIR)/binds_$(1).log \
+  || ! grep -q '^BENCH PASS' $(SIM_DIR)/binds_$(1).log; then \
+  echo "simulation with the binds failed with exit $$status, see $(SIM_DIR)/binds_$(1).log"; exit 1; fi
+endef
+
+.PHONY: sim-binds
+sim-binds:
+	@mkdir -p $(SIM_DIR)
+	@grep -q '"grant_classes"' $(LONG_STALL_SRC)/tb/dsc_part_tb.sv || { echo "the bench has no grant_classes run"; exit 1; }
+	{ printf '%s\n' $(addprefix +incdir+,$(SIM_BINDS_INCDIR)) +incdir+$(LONG_STALL_SRC)/rtl --timescale 1ns/1ps \
+	    $(SIM_SRAM_1P) $(LONG_STALL_SRC)/tb/models/sg13g2_slgcp_1.v && \
+	  python3 -c "import json; print('\n'.join('$(LONG_STALL_SRC)/' + f for f in json.load(open('designs/dsc_part.json'))['files']))" && \
+	  printf '%s\n' $(LONG_STALL_SRC)/rtl/part/dsc_part_assert.sv $(LONG_STALL_SRC)/rtl/part/dsc_cmd_assert.sv \
+	    $(LONG_STALL_SRC)/tb/dsc_ref_pkg.sv $(LONG_STALL_SRC)/tb/dsc_part_tb.sv; } > $(SIM_DIR)/binds.f
+	$(call binds_run,grant_classes,+part=1)
+	$(call binds_run,random,+part=2 +seed=1)
+	$(call binds_run,closing_order,+part=1)
+	$(call binds_run,passed_wait,+part=1)

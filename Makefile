@@ -222,8 +222,8 @@ test-check-floorplan: $(PART)/pnr/check_floorplan.log
 
 # continuous integration: bench, coverage and mutants at both levels, the partition
 # through global placement with its checks and the equivalence of that netlist, the early sign-off of both levels,
-# the four-state run, and the refusal tests of the project's own checks; every step runs, and the last line counts
-# them
+# the four-state run, the partition bench with its assertion binds, the top bench run round_robin_wait, and the
+# refusal tests of the project's own checks; every step runs, and the last line counts them
 SIGNOFF_JOBS ?= 8
 ci-function-part:
 	signoff run signoff/dsc_part.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_part
@@ -239,7 +239,7 @@ ci-early-top: $(TOP)/synth/synth.v $(EARLY_VIEWS)
 # run in order, every step runs, and the lanes' logs are printed whole once both end
 CI_PART_STEPS := ci-function-part
 CI_TOP_STEPS := test-grade grade ci-function-top $(PART)/pnr/placed_checks.log check-floorplan test-check-floorplan \
-  equiv-part-placed ci-early-part ci-early-top sim-four-state sim-four-state-selftest
+  equiv-part-placed ci-early-part ci-early-top sim-four-state sim-four-state-selftest sim-binds sim-round-robin-wait
 CI_JOBS ?= 7
 CI_DIR = $(BUILD)/ci
 ci:
@@ -356,7 +356,7 @@ handoff:
 SIGNOFF_RUN ?= signoff run
 SIGNOFF_LEVELS := dsc_part dsc_top
 SIGNOFF_CHECKS ?= own-checks sim-scan-part sim-scan-top antenna-strict equiv-final equiv-mutants sim-four-state \
-  sim-long-stall sim-done-stream own-checks-selftest sim-scan-selftest sim-four-state-selftest equiv-final-selftest \
+  sim-long-stall sim-done-stream sim-binds sim-round-robin-wait own-checks-selftest sim-scan-selftest sim-four-state-selftest equiv-final-selftest \
   equiv-mutants-selftest test-grade test-check-floorplan handoff
 SIGNOFF_SUMMARY = $(BUILD)/signoff/summary.txt
 signoff_verdict = python3 -c "import json, sys; print('SIGNOFF', json.load(open(sys.argv[1]))['verdict'].removeprefix('SIGNOFF '))" \

@@ -47,6 +47,7 @@ module start_sent_unit (
   wire [3:0]           grant_favor;
   wire [4*ENTRIES-1:0] favor;
   wire [23:0]          favor_next;
+  wire                 favor_open;
   wire                 words_first;
   wire [4*ENTRIES-1:0] grant_onehot;
   wire [95:0]          grant_next;
@@ -77,6 +78,7 @@ module start_sent_unit (
     .words_first    (words_first),
     .favor          (favor),
     .favor_next     (favor_next),
+    .favor_open     (favor_open),
     .span_valid     (span_valid),
     .span_bank      (span_bank),
     .span_tag       (span_tag),
@@ -132,6 +134,7 @@ module start_sent_unit (
     .words_first    (words_first),
     .favor          (favor),
     .favor_next     (favor_next),
+    .favor_open     (favor_open),
     .look_select    (look_select),
     .look_end       (look_end),
     .look_lost      (look_lost),

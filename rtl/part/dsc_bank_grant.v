@@ -9,6 +9,7 @@ module dsc_bank_grant #(
   input  wire                    words_first,
   input  wire [ENTRIES-1:0]      favor,
   input  wire [23:0]             favor_next,
+  input  wire                    favor_open,
   input  wire [ENTRIES-1:0]      valid,
   input  wire [ENTRIES-1:0]      busy,
   input  wire [ENTRIES-1:0]      flush,
@@ -45,10 +46,10 @@ module dsc_bank_grant #(
   assign any_urgent = |urgent;
   assign by_age = ~any_urgent | any_overrun | (words_first & any_waiting);
 
-  // a window passed over after its segment end ranks by its next step before its skips, and ahead of every entry
-  // of that age or younger unless another entry is overrun
+  // a window passed over after its segment end ranks by its next step before its skips, ahead of every entry of
+  // that step or later. An overrun entry still goes first while no segment can start, so that its skips go on.
   assign favored = waiting & favor;
-  assign by_favor = (|favored) & ~|(waiting & ~favor & older) & (~any_overrun | (|(favored & overrun)));
+  assign by_favor = (|favored) & ~|(waiting & ~favor & older) & (~any_overrun | (|(favored & overrun)) | favor_open);
 
   // oldest step of the bank that is neither overwritten nor at the guard
   assign safe = write_ptr - {15'd0, limit};

@@ -204,6 +204,7 @@ module dsc_part (
   wire [3:0]           grant_favor;
   wire [4*ENTRIES-1:0] favor;
   wire [23:0]          favor_next;
+  wire                 favor_open;
   wire                 words_first;
   wire [4*ENTRIES-1:0] grant_onehot;
   wire [95:0]          grant_next;
@@ -221,6 +222,7 @@ module dsc_part (
     .words_first    (words_first),
     .favor          (favor),
     .favor_next     (favor_next),
+    .favor_open     (favor_open),
     .span_valid     (span_valid),
     .span_bank      (span_bank),
     .span_tag       (span_tag),
@@ -287,6 +289,7 @@ module dsc_part (
     .words_first    (words_first),
     .favor          (favor),
     .favor_next     (favor_next),
+    .favor_open     (favor_open),
     .look_select    (look_select),
     .look_end       (look_end),
     .look_lost      (look_lost),

@@ -16,6 +16,7 @@ module dsc_sequencer #(
   output reg                   words_first,
   output wire [4*ENTRIES-1:0]  favor,
   output wire [23:0]           favor_next,
+  output wire                  favor_open,
   output wire [4*ENTRIES-1:0]  look_select,
   input  wire [23:0]           look_end,
   input  wire [15:0]           look_lost,
@@ -502,6 +503,7 @@ module dsc_sequencer #(
 
   assign favor = {4*ENTRIES{passed_valid}} & ({{(3*ENTRIES){1'b0}}, passed_onehot} << (ENTRIES*passed_bank));
   assign favor_next = passed_next;
+  assign favor_open = open_start;
 
   // to the parking store, the banks and the output buffer
   assign take_valid = activate;

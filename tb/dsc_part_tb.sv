@@ -704,6 +704,7 @@ module dsc_part_tb;
     // rd_last is on rd_data in the cycle before this edge, and the bank's word count at the edge PICK_DELAY cycles
     // after that cycle is logged PICK_DELAY - 2 edges from now
     if (id == wait_following && wait_until < 0) wait_until = cycle + PICK_DELAY - 2;
+    passed_segment_end(id);
     if (!reaches && (win[id].short_segment < 0 || pk_words < win[id].short_segment))
       win[id].short_segment = pk_words;
 
@@ -863,6 +864,7 @@ module dsc_part_tb;
         if (!pk_open) take_header(rd_data, rd_last);
         else take_data(rd_data, rd_last);
       end
+      passed_cycle();
 
       if (drain_until > 0 && cycle >= drain_until) begin
         drain_mode = DRAIN_FULL;
@@ -2405,8 +2407,17 @@ module dsc_part_tb;
   localparam int SHARED_TOGGLE = 2;
   // every overrun entry is skipped within N_PARK picks of at most eight cycles each, and a start then follows
   localparam int IDLE_LIMIT = 8 * N_PARK + 32;
+  // a passed window is started or skipped by the fourth cycle after the rd_last of the segment that passed it over,
+  // a start follows a skip of it five cycles later, and a header is on rd_data two cycles after its start
+  localparam int PROMPT_LIMIT = PICK_DELAY + START_SPACING + 1 + 2;
 
   bit          passed_on;
+  bit          prompt_armed;
+  int          prompt_from;
+  int          prompt_waiting;
+  int          prompt_following;
+  int          prompt_judged;
+  int          prompt_longest;
   int          shared_rate;
   int          shared_pct;
   bit          shared_backlog;
@@ -2501,6 +2512,34 @@ module dsc_part_tb;
       check_idle();
     end
 
+  // first segment after a stall, armed by the phase as it frees the output
+  function automatic void passed_segment_end(int id);
+    if (!passed_on || !prompt_armed || id != wait_following || wait_window < 0) return;
+    prompt_armed = 1'b0;
+    prompt_from = cycle;
+    prompt_waiting = wait_window;
+    prompt_following = id;
+  endfunction
+
+  // a later header is judged by take_header, which runs earlier in the same cycle
+  function automatic void passed_cycle();
+    if (prompt_from < 0 || cycle - prompt_from <= PROMPT_LIMIT) return;
+    fail($sformatf("no segment started within %0d cycles of the rd_last of %s, which passed over %s, with the output free",
+                   PROMPT_LIMIT, window_name(prompt_following), window_name(prompt_waiting)));
+    prompt_from = -1;
+  endfunction
+
+  // whether a window may start ahead of the waiting passed window. A window of its bank with an earlier step holds
+  // the bank grant. A window of another bank can outrank it at the pick made while the segment that passed it over
+  // is still open, where the passed window ranks with the ready grants by its age plus one step and wins ties, and a
+  // lower bank may already hold one more word
+  function automatic bit passed_behind(int b, logic [23:0] time_field);
+    int lead;
+    lead = step_diff(wait_next, time_field);
+    if (b == wait_bank) return lead > 0;
+    return lead >= 2 || (lead == 1 && b < wait_bank);
+  endfunction
+
   // the output stalls while the drain serves other partitions, so a header can reach rd_data long after its segment
   // started. the loss of a passed window is fixed when it starts, and the age order of the windows is the same at
   // the pick as at the header, because every bank is written at the same rate and a window skipped unseen is older
@@ -2512,6 +2551,15 @@ module dsc_part_tb;
     int          lost;
     int          waited;
     if (!passed_on) return;
+
+    if (prompt_from >= 0 && !last) begin
+      prompt_judged++;
+      if (cycle - prompt_from > prompt_longest) prompt_longest = cycle - prompt_from;
+      if (cycle - prompt_from > PROMPT_LIMIT)
+        fail($sformatf("segment of %s started %0d cycles after the rd_last of %s, which passed over %s, with the output free",
+                       window_name(id), cycle - prompt_from, window_name(prompt_following), window_name(prompt_waiting)));
+      prompt_from = -1;
+    end
 
     if (!last && !win[id].far)
       check_order(id, b, (ended_packets == 1) ? ended_window : -1);
@@ -2535,7 +2583,7 @@ module dsc_part_tb;
         if (lost > allowed)
           fail($sformatf("%s lost %0d words from step %0d while it waited behind %s, where %0d reached the guard by %0d cycles after its rd_last",
                          window_name(id), lost, wait_next, window_name(wait_following), allowed, PICK_DELAY));
-      end else if (!last && allowed < left) begin
+      end else if (!last && allowed < left && !passed_behind(b, time_field)) begin
         fail($sformatf("%s started a segment at step %0d while %s, passed over after its segment end, still waited behind %s",
                        window_name(id), time_field, window_name(wait_window), window_name(wait_following)));
       end
@@ -2581,6 +2629,127 @@ module dsc_part_tb;
              name, passed_windows - windows_before, passed_losing - losing_before, phase_longest, phase_most);
   endtask
 
+  // windows of one trigger 100 steps apart, bank 3 oldest and bank 0 youngest, so that the window of bank 3 is passed
+  // over by that of bank 2 after its first segment. K runs linearly from 0xC80000 down to 0 across the 33 edges
+  task automatic passed_trigger(int phase, int age, int post);
+    wait_all_done(20000);
+    write_seeds(part, 24'hC80000, 24'hF9C000, 24'h000000, 24'h000000);
+    set_margins(0, post);
+    align_banks();
+    while (chan_slot != (4 * part + phase) % 16) clock(1);
+    trigger_new(16'd2, wp[3] - 24'(age));
+  endtask
+
+  // wait until the window of bank 3 is passed over by that of bank 2
+  task automatic await_passed(int ids [BANKS], string what);
+    for (int waited = 0; waited < 4000; waited++) begin
+      if (wait_window == ids[3] && wait_following == ids[2]) return;
+      clock(1);
+    end
+    fail($sformatf("reference: %s: %s was not passed over by %s", what, window_name(ids[3]), window_name(ids[2])));
+  endtask
+
+  // windows at the passed window's own step in every bank, parked while the segment that passed it over is open.
+  // The passed window ranks one step older than its age and wins ties, so it starts ahead of every one of them,
+  // whatever the phase of the bank writes when that segment ends
+  task automatic passed_tie(int phase);
+    int ids [BANKS];
+    int same [BANKS];
+    int resumed;
+
+    passed_trigger(phase, 400, 15);
+    for (int b = 0; b < BANKS; b++) ids[b] = trig_window[b];
+    await_passed(ids, "same step");
+    trigger_new(16'd0, wait_next);
+    for (int b = 0; b < BANKS; b++) same[b] = trig_window[b];
+    while (wait_window == ids[3] && cycle - trig_cycle < 4000) clock(1);
+    resumed = cycle;
+    wait_all_done(8000);
+    for (int b = 0; b < BANKS; b++) begin
+      if (win[same[b]].first_header >= 0 && win[same[b]].first_header < resumed)
+        fail($sformatf("%s, parked at the step of the passed %s, started before it resumed in cycle %0d",
+                       window_name(same[b]), window_name(ids[3]), resumed));
+      expect_window(ids[b], "passed over, then a window of its step in every bank", -1, 116, 0, 1, -1);
+      expect_window(same[b], "parked at the passed window's step", -1, 16, 0, 1, -1);
+    end
+  endtask
+
+  // a window parked 20 steps older than the passed window in its bank, while the segment that passed it over is
+  // open. It holds the bank grant, so it starts ahead of the passed window
+  task automatic passed_older(int phase);
+    int ids [BANKS];
+    int older [BANKS];
+    int resumed;
+
+    passed_trigger(phase, 400, 15);
+    for (int b = 0; b < BANKS; b++) ids[b] = trig_window[b];
+    await_passed(ids, "older in its bank");
+    trigger_new(16'd2, wait_next - 24'd20);
+    for (int b = 0; b < BANKS; b++) older[b] = trig_window[b];
+    while (wait_window == ids[3] && cycle - trig_cycle < 4000) clock(1);
+    resumed = cycle;
+    wait_all_done(8000);
+    if (win[older[3]].first_header < 0 || win[older[3]].first_header > resumed)
+      fail($sformatf("%s, parked 20 steps older in its bank, did not start before the passed %s resumed in cycle %0d",
+                     window_name(older[3]), window_name(ids[3]), resumed));
+    for (int b = 0; b < BANKS; b++) begin
+      expect_window(ids[b], "passed over, then an older window in its bank", -1, 116, 0, 1, -1);
+      expect_window(older[b], "parked older than the passed window", -1, 116, 0, 1, -1);
+    end
+  endtask
+
+  // the output stops while the segment that passed over the window of bank 3 is open, until that window is
+  // release_age steps old. As the output runs again, two triggers park windows that are overrun in banks 0 to 2 but
+  // younger than the passed window, and a younger one in bank 3 (K runs linearly from 0 up to 0x3C0000, 15 steps a
+  // bank at DM 1). The first segment must then start within PROMPT_LIMIT cycles of the rd_last of the segment that
+  // passed the window over
+  task automatic passed_stall(int phase, int post, int release_age, int maker_dm, output int ids [BANKS],
+                              output int makers [2][BANKS]);
+    passed_trigger(0, 470, post);
+    for (int b = 0; b < BANKS; b++) ids[b] = trig_window[b];
+    await_passed(ids, "stall");
+    while (!(pk_open && pk_window == ids[2] && pk_words >= 20) && cycle - trig_cycle < 4000) clock(1);
+    drain_mode = DRAIN_OFF;
+
+    write_seeds(part, 24'h000000, 24'h01E000, 24'h000000, 24'h000000);
+    set_margins(0, 60);
+    while (step_diff(wp[3], wait_next) < release_age && cycle - trig_cycle < 20000) clock(1);
+    while (chan_slot != (4 * part + phase) % 16) clock(1);
+    prompt_armed = 1'b1;
+    drain_mode = DRAIN_FULL;
+    for (int n = 0; n < 2; n++) begin
+      trigger_new(16'(maker_dm), wp[0] - 24'(SAFE_AGE + 35 - 3 * n));
+      for (int b = 0; b < BANKS; b++) makers[n][b] = trig_window[b];
+    end
+    wait_all_done(20000);
+    prompt_armed = 1'b0;
+  endtask
+
+  // the passed window keeps words and ranks above the six overrun windows, so it starts first although it is not
+  // overrun itself at most of its picks
+  task automatic passed_overrun(int phase);
+    int ids [BANKS];
+    int makers [2][BANKS];
+
+    passed_stall(phase, 31, 550, 1, ids, makers);
+    for (int b = 0; b < BANKS; b++) begin
+      expect_window(ids[b], "passed over during a stall", -1, -1, -1, 1, -1);
+      for (int n = 0; n < 2; n++) expect_window(makers[n][b], "overrun during a stall", -1, -1, -1, 1, -1);
+    end
+  endtask
+
+  // the passed window loses its last words during the stall, so a skip leaves it with nothing to read and ends its
+  // passed state, and the overrun entries are started again
+  task automatic passed_emptied(int phase);
+    int ids [BANKS];
+    int makers [2][BANKS];
+
+    passed_stall(phase, 0, 560, 1, ids, makers);
+    expect_window(ids[3], "passed over and lost to the guard during a stall", 2, 64, 37, 1, -1);
+    for (int b = 0; b < BANKS; b++)
+      for (int n = 0; n < 2; n++) expect_window(makers[n][b], "overrun beside an emptied passed window", -1, -1, -1, 1, -1);
+  endtask
+
   // the arrangement of segment_order in a partition whose output is shared with three others, so that segments
   // stay open for hundreds of cycles and a window passed over after its segment end loses words to the guard
   task automatic test_passed_wait();
@@ -2602,6 +2771,14 @@ module dsc_part_tb;
       passed_phase("credits at 85 %", SHARED_RANDOM, 85);
       passed_phase("credits toggling", SHARED_TOGGLE, 50);
     end
+    for (int phase = 0; phase < 16; phase++) passed_tie(phase);
+    for (int phase = 0; phase < 4; phase++) passed_older(4 * phase);
+    for (int phase = 0; phase < 16; phase++) passed_overrun(phase);
+    for (int phase = 0; phase < 4; phase++) passed_emptied(4 * phase);
+    $display("passed wait: %0d first segments after a stall judged, the latest %0d cycles after rd_last", prompt_judged,
+             prompt_longest);
+    if (prompt_judged != 20)
+      fail($sformatf("reference: %0d first segments after a stall judged, expected 20", prompt_judged));
     passed_on = 1'b0;
 
     if (wait_window >= 0)
@@ -2810,6 +2987,37 @@ module dsc_part_tb;
     check_quiet("grant classes");
   endtask
 
+  // the stall of passed_wait with overrun windows of one step in every bank, so that the passed window's own bank
+  // also holds one, younger than the passed window's step. While the passed window is not overrun, its bank grant
+  // names that window, which is skipped when picked, and the passed window must still start within PROMPT_LIMIT
+  // cycles of the rd_last and lose no word beyond those that reach the guard by its fourth cycle
+  task automatic test_passed_bank_overrun();
+    int ids [BANKS];
+    int makers [2][BANKS];
+
+    allow_empty = 1'b1;
+    fill(600);
+    idle_since = cycle;
+    passed_on = 1'b1;
+    for (int phase = 0; phase < 16; phase++) begin
+      passed_stall(phase, 31, 550, 0, ids, makers);
+      for (int b = 0; b < BANKS; b++) begin
+        expect_window(ids[b], "passed over during a stall", -1, -1, -1, 1, -1);
+        for (int n = 0; n < 2; n++)
+          expect_window(makers[n][b], "overrun in every bank during a stall", -1, -1, -1, 1, -1);
+      end
+    end
+    passed_on = 1'b0;
+    $display("passed bank overrun: %0d first segments after a stall judged, the latest %0d cycles after rd_last",
+             prompt_judged, prompt_longest);
+    if (prompt_judged != 16)
+      fail($sformatf("reference: %0d first segments after a stall judged, expected 16", prompt_judged));
+    if (passed_judged != passed_windows)
+      fail($sformatf("%0d passed windows, but %0d judged", passed_windows, passed_judged));
+    wait_all_done(8000);
+    check_quiet("passed bank overrun");
+  endtask
+
   // random commands, stalls and channelizer gaps under the top's rules
   task automatic test_random();
     logic [23:0] arrival;
@@ -2937,6 +3145,8 @@ module dsc_part_tb;
     exact_skips = 0;
     stream_on = 1'b0;
     stream_waiting = 0;
+    prompt_armed = 1'b0;
+    prompt_from = -1;
     oldest_trace = new(512);
     reset_model();
 
@@ -2971,6 +3181,7 @@ module dsc_part_tb;
       "close_behind": test_close_behind();
       "empty_segment": test_empty_segment();
       "passed_wait": test_passed_wait();
+      "passed_bank_overrun": test_passed_bank_overrun();
       "long_stall": test_long_stall();
       "closing_order": test_closing_order();
       "done_stream": test_done_stream();

@@ -31,7 +31,8 @@ module dsc_part_assert #(
   input wire                    room_one,
   input wire                    words_first,
   input wire [4*ENTRIES-1:0]    favor,
-  input wire [23:0]             favor_next
+  input wire [23:0]             favor_next,
+  input wire                    favor_open
 );
 
   `include "dsc_params.vh"
@@ -57,7 +58,7 @@ module dsc_part_assert #(
 
   // classes overrun, done and ready in that order, with ready above done while words_first is set. A done entry
   // needs room for its closing header. A passed window goes first unless another entry of its bank has an earlier
-  // next step, or the bank has an overrun entry and the passed window is not overrun
+  // next step, or the bank has an overrun entry, the passed window is not overrun and no segment can start
   always @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       logic        found_over;
@@ -120,7 +121,7 @@ module dsc_part_assert #(
           favor_behind = 1'b1;
         end
       end
-      if (found_favor && !favor_behind && (favor_over || !found_over)) begin
+      if (found_favor && !favor_behind && (favor_over || !found_over || favor_open)) begin
         pick = pick_favor;
       end else if (found_over) begin
         pick = pick_over;
@@ -236,5 +237,6 @@ bind dsc_part dsc_part_assert #(
   .room_one       (room_one),
   .words_first    (words_first),
   .favor          (favor),
-  .favor_next     (favor_next)
+  .favor_next     (favor_next),
+  .favor_open     (favor_open)
 );

@@ -426,9 +426,10 @@ Segment after a segment end             every release: the next segment can go t
                                         bank, so a passed window can lose the words that reach the guard while
                                         that one segment is open (Interface document, section "Resource
                                         conflicts", design review C9 and D1). Under the top's round robin, with
-                                        the capture output at 85 % or toggling, release 2.0 can pass such a
-                                        window over a second time and lose more (28 words where 17 reached the
-                                        guard), which the top bench run round_robin_wait shows (run 20, open).
+                                        the capture output at 85 % or toggling, releases up to 2.0 can pass such
+                                        a window over a second time and lose more (28 words where 17 reached the
+                                        guard, top bench run round_robin_wait, run 20). The RTL of run 21 keeps
+                                        the passed window's place until it starts, and the run passes.
 Liberty views                           the aged views of run 19's models pass the hand-off's Liberty derate
                                         check at every corner of both levels. Their checks are aged against the
                                         largest clock insertion, which over-tightens a check by up to 0.06 times

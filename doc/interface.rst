@@ -270,8 +270,9 @@ one word, the closing header that it needs. The sequencer holds a flag (words fi
 closing packet of a picked done entry and cleared when it starts or skips a picked entry with words. While the flag
 is set, ready entries rank above done entries in every bank grant and in the sequencer's pick, so a done entry never
 wins two picks in a row while an entry with words is eligible. The sequencer starts a segment with the bank grant of
-the highest class and greatest age (ties to the lowest bank) and
-reads one word a cycle from that entry until the segment ends: after 64 data words, at the end of the span, when
+the highest class and greatest age (ties to the lowest bank), where the grant of a passed window (below) ranks by its
+own rule, and reads one word a cycle from that entry until the segment ends: after 64 data words, at the end of the
+span, when
 the next word is not yet written, or when the next word has reached the guard. A cycle in which the write path
 takes the bank pauses the segment. The newest word of an open segment is held back until the next read is issued or
 the segment ends, so rd_last always marks the true last word.
@@ -324,15 +325,36 @@ the write. The reasons are another segment of the partition open or closing, an 
 the header and the first word, a write to its bank in the issue cycle, and no word of its span readable yet. The
 count appears in the window's next header. A waiting entry is therefore skipped whenever it
 is picked, including while the capture output is stalled. The sequencer starts or skips at most one entry in four
-cycles. A pick in a cycle in which the open segment ends or a closing header is issued is dropped, and the entry is
-picked again later. While several entries are overrun, an entry can therefore wait past the next write to its bank
-and age beyond the guard. Its words at or beyond the guard are then lost and never sent.
+cycles, and in five after a skip of the passed window, because the pick made while that entry is busy for its
+skip cannot see it and is dropped. A pick in a cycle in which the open segment ends or a closing header is issued is
+dropped, and the entry is picked again later. While several entries are overrun, an entry can therefore wait past
+the next write to its bank and age beyond the guard. Its words at or beyond the guard are then lost and never sent.
+
+A segment that ends with words left to read leaves its window out of the next pick (section Resource conflicts,
+case "A segment ends while its window is still the oldest"). When the next segment starts on another entry, and the
+ended window would have won that pick on the live write pointers of the start cycle (greater age, or equal age and a
+lower bank), the ended window becomes the passed window. There is at most one. Until it is started, or a skip leaves
+it with nothing to read, these rules hold:
+
+- Its bank grant names it ahead of the bank's other entries, unless one of them has a next step earlier than the
+  passed window's next step at its segment end, or one of them is overrun while the passed window is not and no
+  segment can start (a segment is open or closing, or the output buffer has fewer than two free words).
+- The sequencer ranks its grant by the age counted from the next step that it had at its segment end, plus one step
+  for the order in which the banks are written, and gives it ties. The grant ranks with the overrun grants while the
+  passed window is overrun, or while a segment can start (no segment open or closing, and two free words in the
+  output buffer). Otherwise it ranks with the ready grants.
+- An overrun entry other than the passed window is skipped when it is picked, and not started.
+
+Skips during the segment that passed it therefore do not move the passed window behind the windows that it was
+older than, and it starts as soon as that segment has ended and the output buffer has room.
 
 Because overrun entries rank above done entries, no stream of done entries delays a skip. From its first grant on,
 an entry with words that is not in an open segment is never older than ``504 + N_PARK/2`` time steps at the end of
 any cycle, whatever the capture output and the triggers do. Each overrun entry is reached within ``N_PARK`` starts
-or skips of four cycles, each delayed by at most one dropped pick, which is ``8 * N_PARK`` cycles or ``N_PARK/2``
-steps. The bound is 512 steps at ``N_PARK`` = 16 and 528 at 48. An entry parked already older than the guard (a
+or skips of four cycles (five after a skip of the passed window), each delayed by at most one dropped pick, which is
+within ``8 * N_PARK`` cycles or ``N_PARK/2`` steps. The passed window ranks above the overrun grants only while a
+segment can start, and it then starts, so it delays no skip by more than one start. The bound is 512 steps at
+``N_PARK`` = 16 and 528 at 48. An entry parked already older than the guard (a
 span that starts 600 steps behind the write pointer, for example) is skipped at its first grant. A stall of any
 length leaves every window to close with its lost count once the output runs again.
 
@@ -462,7 +484,10 @@ oldest                                              until its write-back, and it
                                                     its bank during the segment, and nothing more. No figure is set,
                                                     because the segment stays open as long as the output is stalled
                                                     (about 300 cycles under the top's round robin with a backlog in
-                                                    every partition, 15 to 17 words). This order is kept on purpose. A
+                                                    every partition, 15 to 17 words). The ended window becomes the
+                                                    passed window (section Parking entries and reads), so skips while
+                                                    that segment is open do not move it behind younger windows. This
+                                                    order is kept on purpose. A
                                                     pick that saw the ended window would need a compare of its age
                                                     against the pick in the pick stage, or an idle gap of three cycles
                                                     after every segment end, which costs about 4.5 % of the read

@@ -18,7 +18,6 @@ module dsc_bank_grant #(
   output reg                     grant_valid,
   output reg                     grant_flush,
   output reg                     grant_over,
-  output reg                     grant_favor,
   output reg  [ENTRIES-1:0]      grant_onehot,
   output reg  [23:0]             grant_next
 );
@@ -47,9 +46,9 @@ module dsc_bank_grant #(
   assign by_age = ~any_urgent | any_overrun | (words_first & any_waiting);
 
   // a window passed over after its segment end ranks by its next step before its skips, ahead of every entry of
-  // that step or later. An overrun entry still goes first while no segment can start, so that its skips go on.
+  // that step or later. While no segment can start, overrun entries go first, so that their skips go on.
   assign favored = waiting & favor;
-  assign by_favor = (|favored) & ~|(waiting & ~favor & older) & (~any_overrun | (|(favored & overrun)) | favor_open);
+  assign by_favor = (|favored) & ~|(waiting & ~favor & older) & (~any_overrun | favor_open);
 
   // oldest step of the bank that is neither overwritten nor at the guard
   assign safe = write_ptr - {15'd0, limit};
@@ -115,7 +114,6 @@ module dsc_bank_grant #(
   always @(posedge clk) begin
     grant_flush <= ~by_age & ~by_favor;
     grant_over <= any_overrun;
-    grant_favor <= by_favor;
     grant_onehot <= winner;
     grant_next <= winner_next;
   end

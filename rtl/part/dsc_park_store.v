@@ -40,7 +40,6 @@ module dsc_park_store #(
   output wire [3:0]            grant_valid,
   output wire [3:0]            grant_flush,
   output wire [3:0]            grant_over,
-  output wire [3:0]            grant_favor,
   output wire [4*ENTRIES-1:0]  grant_onehot,
   output wire [95:0]           grant_next,
   input  wire [11:0]           newest_tag,
@@ -270,7 +269,6 @@ module dsc_park_store #(
         .grant_valid  (grant_valid[b]),
         .grant_flush  (grant_flush[b]),
         .grant_over   (grant_over[b]),
-        .grant_favor  (grant_favor[b]),
         .grant_onehot (grant_onehot[ENTRIES*b +: ENTRIES]),
         .grant_next   (grant_next[24*b +: 24])
       );

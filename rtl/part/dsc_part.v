@@ -201,7 +201,6 @@ module dsc_part (
   wire [3:0]           grant_valid;
   wire [3:0]           grant_flush;
   wire [3:0]           grant_over;
-  wire [3:0]           grant_favor;
   wire [4*ENTRIES-1:0] favor;
   wire [23:0]          favor_next;
   wire                 favor_open;
@@ -252,7 +251,6 @@ module dsc_part (
     .grant_valid    (grant_valid),
     .grant_flush    (grant_flush),
     .grant_over     (grant_over),
-    .grant_favor    (grant_favor),
     .grant_onehot   (grant_onehot),
     .grant_next     (grant_next),
     .newest_tag     (newest_tag),
@@ -283,7 +281,6 @@ module dsc_part (
     .grant_valid    (grant_valid),
     .grant_flush    (grant_flush),
     .grant_over     (grant_over),
-    .grant_favor    (grant_favor),
     .grant_onehot   (grant_onehot),
     .grant_next     (grant_next),
     .words_first    (words_first),

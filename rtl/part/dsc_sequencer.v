@@ -10,7 +10,6 @@ module dsc_sequencer #(
   input  wire [3:0]            grant_valid,
   input  wire [3:0]            grant_flush,
   input  wire [3:0]            grant_over,
-  input  wire [3:0]            grant_favor,
   input  wire [4*ENTRIES-1:0]  grant_onehot,
   input  wire [95:0]           grant_next,
   output reg                   words_first,
@@ -55,7 +54,7 @@ module dsc_sequencer #(
   localparam integer GUARD_AGE = 512 - GUARD;
   localparam [6:0] MAX_WORDS = 7'd64;
   localparam [8:0] LIMIT_MAX = 9'd511 - GUARD[8:0];
-  localparam integer RANK = 25;
+  localparam integer RANK = 26;
 
   // bank pick by class and greatest grant age, ties to the lowest bank
   wire [4*RANK-1:0]    grant_rank;
@@ -97,7 +96,8 @@ module dsc_sequencer #(
   assign done_last = words_first | (|grant_over);
 
   // While a segment can start, a passed window ranks with the overrun grants, so that it starts before them.
-  // During a segment or a stall the overrun grants go first, so that their skips go on.
+  // During a segment or a stall the overrun grants go first, and an overrun passed window loses ties, so that every
+  // overrun entry is skipped in turn.
   wire open_start;
   assign open_start = ~seg_active & ~closing & room_two;
 
@@ -107,6 +107,8 @@ module dsc_sequencer #(
     for (a = 0; a < 4; a = a + 1) begin : g_pick
       wire [23:0] age;
       wire [23:0] favored_age;
+      wire        named;
+      wire        named_over;
       wire [23:0] safe;
       wire [23:0] back;
       wire [3:0]  beats;
@@ -115,6 +117,8 @@ module dsc_sequencer #(
 
       // a passed window counts its age from its next step before its skips, plus one for the order of bank writes
       assign favored_age = write_ptr_flat[24*a +: 24] - passed_next + 24'd1;
+      assign named = passed_valid & (passed_bank == a) & (grant_onehot[ENTRIES*a +: ENTRIES] == passed_onehot);
+      assign named_over = ~age[23] & ((|age[22:9]) | (age[8:0] > limit_flat[9*a +: 9]));
 
       // oldest step that may still be read
       assign safe = write_ptr_flat[24*a +: 24] - {15'd0, limit_flat[9*a +: 9]};
@@ -125,9 +129,11 @@ module dsc_sequencer #(
       assign back = 24'd1 - {15'd0, limit_flat[9*a +: 9]};
       assign moved_flat[24*a +: 24] = write_ptr_flat[24*a +: 24] + back;
 
-      assign grant_rank[RANK*a +: RANK] = grant_flush[a] ? {~done_last, 24'd0}
-                                                         : grant_favor[a] ? {grant_over[a] | open_start, favored_age[22:0], 1'b1}
-                                                                          : {grant_over[a], age[22:0], 1'b0};
+      // the two low bits order equal ranks: a passed window first, then other grants, then an overrun passed window
+      assign grant_rank[RANK*a +: RANK] = grant_flush[a] ? {~done_last, 25'd0}
+                                        : ~named ? {grant_over[a], age[22:0], 2'b01}
+                                        : (named_over & ~open_start) ? {1'b1, age[22:0], 2'b00}
+                                        : {open_start, favored_age[22:0], 2'b10};
 
       for (c = 0; c < 4; c = c + 1) begin : g_other
         if (c == a) begin : g_self

@@ -12,6 +12,7 @@ module dsc_part_assert #(
   input wire [4*ENTRIES-1:0]    busy,
   input wire [4*ENTRIES-1:0]    flush,
   input wire [96*ENTRIES-1:0]   next_flat,
+  input wire [96*ENTRIES-1:0]   end_flat,
   input wire [95:0]             write_ptr_flat,
   input wire [3:0]              grant_valid,
   input wire [4*ENTRIES-1:0]    grant_onehot,
@@ -58,7 +59,7 @@ module dsc_part_assert #(
 
   // classes overrun, done and ready in that order, with ready above done while words_first is set. A done entry
   // needs room for its closing header. A passed window goes first unless another entry of its bank has an earlier
-  // next step, or the bank has an overrun entry, the passed window is not overrun and no segment can start
+  // next step, or the bank has an overrun entry and no segment can start
   always @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       logic        found_over;
@@ -70,12 +71,10 @@ module dsc_part_assert #(
       int          pick_done;
       int          pick_ready;
       logic        found_favor;
-      logic        favor_over;
       logic        favor_behind;
       int          pick_favor;
       int          pick;
       found_favor = 1'b0;
-      favor_over = 1'b0;
       favor_behind = 1'b0;
       pick_favor = 0;
       found_over = 1'b0;
@@ -115,13 +114,12 @@ module dsc_part_assert #(
         lead = next_flat[24*e +: 24] - favor_next;
         if (ready && favor[e]) begin
           found_favor = 1'b1;
-          favor_over = overrun;
           pick_favor = i;
         end else if (ready && lead[23]) begin
           favor_behind = 1'b1;
         end
       end
-      if (found_favor && !favor_behind && (favor_over || !found_over || favor_open)) begin
+      if (found_favor && !favor_behind && (!found_over || favor_open)) begin
         pick = pick_favor;
       end else if (found_over) begin
         pick = pick_over;
@@ -178,6 +176,33 @@ module dsc_part_assert #(
     end
   end
 
+  // age bound of an entry with words outside a segment, from its first take, or from its parking when it is parked
+  // younger than the guard
+  localparam int AGE_BOUND = 512 - GUARD + N_PARK / 2;
+  reg [4*ENTRIES-1:0] age_valid;
+  reg [4*ENTRIES-1:0] age_judged;
+
+  always @(posedge clk) begin
+    for (int e = 0; e < 4 * ENTRIES; e++) begin
+      logic [23:0] age;
+      logic        taken;
+      age = write_ptr_flat[24*(e/ENTRIES) +: 24] - next_flat[24*e +: 24];
+      taken = take_valid && take_bank == 2'(e / ENTRIES) && take_onehot[e % ENTRIES];
+      if (!rst_n || !valid[e]) begin
+        age_judged[e] <= 1'b0;
+      end else if (taken || (!age_valid[e] && (age[23] || age < GUARD_AGE))) begin
+        age_judged[e] <= 1'b1;
+      end
+      age_valid[e] <= rst_n && valid[e];
+      if (armed && age_judged[e] && valid[e] && !busy[e] && !flush[e] && next_flat[24*e +: 24] != end_flat[24*e +: 24]
+          && !age[23]) begin
+        assert (int'(age) <= AGE_BOUND)
+          else $error("entry %0d of bank %0d with words at age %0d, over the bound of %0d", e % ENTRIES, e / ENTRIES,
+                      int'(age), AGE_BOUND);
+      end
+    end
+  end
+
   // parking store and sequencer rules
   always @(posedge clk) begin
     if (armed) begin
@@ -218,6 +243,7 @@ bind dsc_part dsc_part_assert #(
   .busy           (u_park.busy),
   .flush          (u_park.flush),
   .next_flat      (u_park.next_flat),
+  .end_flat       (u_park.end_flat),
   .write_ptr_flat (write_ptr_flat),
   .grant_valid    (grant_valid),
   .grant_onehot   (grant_onehot),

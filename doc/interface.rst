@@ -336,13 +336,13 @@ ended window would have won that pick on the live write pointers of the start cy
 lower bank), the ended window becomes the passed window. There is at most one. Until it is started, or a skip leaves
 it with nothing to read, these rules hold:
 
+- A segment can start when no segment is open or closing and the output buffer has two free words.
 - Its bank grant names it ahead of the bank's other entries, unless one of them has a next step earlier than the
-  passed window's next step at its segment end, or one of them is overrun while the passed window is not and no
-  segment can start (a segment is open or closing, or the output buffer has fewer than two free words).
-- The sequencer ranks its grant by the age counted from the next step that it had at its segment end, plus one step
-  for the order in which the banks are written, and gives it ties. The grant ranks with the overrun grants while the
-  passed window is overrun, or while a segment can start (no segment open or closing, and two free words in the
-  output buffer). Otherwise it ranks with the ready grants.
+  passed window's next step at its segment end, or one of them is overrun and no segment can start.
+- While a segment can start, the sequencer ranks a grant of the passed window with the overrun grants, by the age
+  counted from the next step that it had at its segment end plus one step for the order in which the banks are
+  written, and gives it ties. While none can, the grant ranks with the ready grants by that age and wins ties, or,
+  when the passed window is overrun, with the overrun grants by its own age and loses ties.
 - An overrun entry other than the passed window is skipped when it is picked, and not started.
 
 Skips during the segment that passed it therefore do not move the passed window behind the windows that it was
@@ -353,8 +353,9 @@ an entry with words that is not in an open segment is never older than ``504 + N
 any cycle, whatever the capture output and the triggers do. Each overrun entry is reached within ``N_PARK`` starts
 or skips of four cycles (five after a skip of the passed window), each delayed by at most one dropped pick, which is
 within ``8 * N_PARK`` cycles or ``N_PARK/2`` steps. The passed window ranks above the overrun grants only while a
-segment can start, and it then starts, so it delays no skip by more than one start. The bound is 512 steps at
-``N_PARK`` = 16 and 528 at 48. An entry parked already older than the guard (a
+segment can start, and it then starts, so it delays no skip by more than one start. While no segment can start, an
+overrun passed window loses ties with the other overrun grants, because each of its skips costs a second pick. The
+bound is 512 steps at ``N_PARK`` = 16 and 528 at 48. An entry parked already older than the guard (a
 span that starts 600 steps behind the write pointer, for example) is skipped at its first grant. A stall of any
 length leaves every window to close with its lost count once the output runs again.
 

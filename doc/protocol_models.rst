@@ -109,6 +109,16 @@ start on a done entry until the next start or skip of an entry with words). A pi
 start is skipped all the same, except in a cycle in which the open segment ends, and a done entry is granted only
 while the output buffer has room for one word. A skip lands on the oldest safe word of its own cycle.
 
+The sequencer records the window whose data segment ended last with words left, with its next step at that end. A
+data start on another entry that the ended window would have won, by age and then by bank, makes it the passed
+window, which keeps that step until a start on it or a skip that leaves it nothing to read. The bank grant names
+the passed window while it is waiting and no other waiting entry of its bank has an earlier next step, if no entry
+of the bank is overrun or a segment can start. While a segment can start, a grant of the passed window ranks with
+the overrun grants by its recorded age plus one and wins ties. While none can, it ranks among the ready grants by
+its recorded age plus one and wins ties, or, when it is overrun, among the overrun grants by its own age and loses
+ties. Another overrun entry that is picked while a window is passed is skipped instead of started, and a skip of
+the passed window drops the next pick.
+
 A channelizer word sits in the input register for one cycle and in the pin register for the next, and is written
 into the SRAM at the end of that cycle, when the write pointer also moves. A read issued while the input register
 holds a word for the same bank would meet that write at the SRAM, so the segment pauses for that cycle. A segment
@@ -156,6 +166,9 @@ The pipeline model checks these properties:
 - Pointer range. No waiting entry grows older than half the pointer range.
 - Guard. No entry with words grows older than ``SAFE + LATE`` at a write, under any stream of triggers, done
   entries and credits, and every skip leaves its entry not overrun.
+- Order after a segment end. While a window is passed over, no other entry starts a data segment unless its first
+  word is older than the passed window's step at its segment end. The check keeps its own record of every window
+  passed over, which only a start on the window or a skip to its end clears.
 
 ``LATE`` is 2 steps. It is the bound of Interface, section Parking entries and reads, in the model's terms. The
 block's ``N_PARK/2`` steps beyond the guard age are ``N_PARK`` entries, one start or skip each in four cycles, twice
@@ -170,7 +183,9 @@ trigger. It picks in every cycle, while the RTL registers its pick twice and the
 or skip, so one entry in four cycles at most is started or skipped there. It spends one cycle on the header and one
 on the end of every segment, which gives about 14.8 words in 16 cycles with 64-word segments and one write in 16
 cycles. The RTL has to overlap the end of a segment with the start of the next to reach 15 words in 16 cycles, and
-that overlap, in which the grant register has not yet seen the last read, is not checked.
+that overlap, in which the grant register has not yet seen the last read, is not checked. The model drops only the
+pick after a skip of the passed window, a recorded step stops aging at 7 steps, which is older than any entry with
+words at this size, and a segment can start with one free word in the model where the RTL needs two.
 
 Decisions
 ---------
@@ -241,10 +256,23 @@ before a write to its bank lands on a word at the guard, so the entry is still o
 With the switch false, the check that every skip leaves its entry not overrun fails in a 16-cycle trace (2,196
 states, under 1 s). The safe word is therefore taken from the write pointer of the skip's own cycle.
 
-**Segment order after a segment end.** The other half of design review finding C9 is not a counterexample. An entry
-in an open segment takes no part in its bank's grant, and the model picks from a grant register one cycle old, so
-the segment after a segment end can go to a younger window of another bank. The model checks no order between
-windows, only the age bound, which holds with that order. Interface, section Resource conflicts, states the order.
+**Segment order after a segment end (PASSED_FIRST).** This is design review finding D1. An entry in an open segment
+takes no part in its bank's grant, and the model picks from a grant register one cycle old, so the segment after a
+segment end can go to a younger window of another bank. Without the passed window, the order check fails in an
+18-cycle trace (43,355 states, 1 s on one thread), in which the window whose segment ended is passed over by a
+window of the other bank and then by a second window no older than itself.
+
+**Overrun passed window (PASSED_YIELDS).** In the first form of the rule, an overrun passed window ranked with the
+overrun grants at any time and also took its bank grant ahead of the other overrun entries. The guard check failed
+in a 32-cycle trace (3,218,299 states, 108 s on one thread). Limiting both to the cycles in which a segment can start
+was not enough: with PASSED_YIELDS false the guard check fails in a 32-cycle trace (3,160,403 states, 116 s on one
+thread). Two windows of bank 0 are passed in turn, each wins its tie with an overrun entry of bank 1 by the lower
+bank, is skipped one step back and is overrun again after the next write, and each skip drops the next pick. The
+second entry of bank 1 then ages past ``SAFE + LATE``. An overrun passed window therefore loses ties while no segment
+can start, which holds for every grant that names the passed window. The trace needs a time step without
+channelizer words, and the first form passed with words in every step (404,154 states, 4 s). At the block's size
+the same mechanism costs about one start or skip per time step: a probe inside the partition saw an entry with words
+at most 510 steps old under the first form (bound 512), and 508 under the final rule and under release 2.0.
 
 **Final flag on a cut segment (CLOSE_PACKET).** The header of a segment that should end the window carries the
 final flag, but the segment can still stop short. The trace starts a final segment of two written words, stalls the

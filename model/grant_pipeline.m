@@ -25,12 +25,16 @@ const
   WORDS_FIRST: true;
   OVERRUN_FIRST: true;
   LIVE_SAFE: true;
+  PASSED_FIRST: true;
+  PASSED_YIELDS: true;
 
 type
   bank_t: 0..BANKS-1;
   entry_t: 0..ENTRIES-1;
+  hidden_t: 0..ENTRIES;
   time_t: -POINTER..POINTER-1;
   rank_t: -POINTER..2*POINTER-1;
+  key_t: -2*POINTER..6*POINTER;
   lost_t: 0..SPAN_WORDS;
   written_t: 0..SAFE;
   phase_t: 0..STEP_CYCLES-1;
@@ -51,6 +55,19 @@ type
     valid: boolean;
     entry: entry_t;
     rank: rank_t;
+    over: boolean;
+  end;
+
+  window_r: record
+    valid: boolean;
+    bank: bank_t;
+    entry: entry_t;
+    next: time_t;
+  end;
+
+  step_r: record
+    valid: boolean;
+    next: time_t;
   end;
 
   slot_r: record
@@ -113,10 +130,15 @@ var
   out: out_r;
   rd_credit: 0..RD_SKID;
   words_first: boolean;
+  drop_pick: boolean;
+  ended_window: window_r;
+  passed_window: window_r;
 
   -- observer
   packet: packet_r;
   stalled: 0..STALL_LIMIT;
+  watch_ended: window_r;
+  watch_passed: array [bank_t] of array [entry_t] of step_r;
 
 -- modular view
 function wrap(value: time_t): time_t;
@@ -150,6 +172,24 @@ begin
   return e.held & (e.done | ready(e));
 end;
 
+function names(w: window_r; b: bank_t; i: entry_t): boolean;
+begin
+  return w.valid & w.bank = b & w.entry = i;
+end;
+
+procedure mark(var w: window_r; b: bank_t; i: entry_t);
+begin
+  w.valid := true;
+  w.bank := b;
+  w.entry := i;
+end;
+
+procedure unmark(var w: window_r);
+begin
+  undefine w;
+  w.valid := false;
+end;
+
 -- done entries need one header word and go ahead of waiting entries, but
 -- behind overrun ones and behind every entry with words after a done pick
 function rank(b: bank_t; e: entry_r): rank_t;
@@ -157,7 +197,7 @@ begin
   if e.done & WORDS_FIRST & words_first then
     return -HALF;
   elsif e.done then
-    return HALF;
+    return POINTER - 1;
   elsif OVERRUN_FIRST & overrun(b, e) then
     return POINTER + age(e);
   else
@@ -176,21 +216,70 @@ begin
   return eligible(b, entry[b][i]) & !in_segment(b, i) & (!DONE_ROOM | !entry[b][i].done | room);
 end;
 
--- greatest age, ties to the lowest entry
-function bank_grant(b: bank_t; room: boolean): grant_r;
+-- greatest age, ties to the lowest entry, and an entry busy for its skip
+-- hidden (ENTRIES hides none)
+function bank_grant(b: bank_t; room: boolean; open: boolean; hidden: hidden_t): grant_r;
 var
   g: grant_r;
 begin
   undefine g;
   g.valid := false;
   for i: entry_t do
-    if candidate(b, i, room) & (!g.valid | rank(b, entry[b][i]) > g.rank) then
+    if candidate(b, i, room) & i != hidden & (!g.valid | rank(b, entry[b][i]) > g.rank) then
       g.valid := true;
       g.entry := i;
       g.rank := rank(b, entry[b][i]);
+      g.over := overrun(b, entry[b][i]);
     endif;
   endfor;
+
+  -- passed window first, unless an entry is older than its step at the
+  -- segment end, or an entry is overrun while no segment can start
+  if PASSED_FIRST & passed_window.valid & passed_window.bank = b then
+    alias i: passed_window.entry do
+      if candidate(b, i, room) & i != hidden & ready(entry[b][i])
+         & !exists j: entry_t do
+             j != i & j != hidden & candidate(b, j, room) & ready(entry[b][j])
+             & wrap(entry[b][j].next - passed_window.next) < 0
+           endexists
+         & (open
+            | !exists j: entry_t do j != hidden & candidate(b, j, room) & overrun(b, entry[b][j]) endexists) then
+        g.valid := true;
+        g.entry := i;
+        g.rank := rank(b, entry[b][i]);
+        g.over := overrun(b, entry[b][i]);
+      endif;
+    endalias;
+  endif;
   return g;
+end;
+
+-- A grant of the passed window ranks by its age at the segment end plus
+-- one and wins ties, with the overrun grants while a segment can start and
+-- with the ready grants while it cannot and the window is not overrun.
+-- The grant register is a cycle old, so that age is taken back by the last
+-- cycle's write, as the other grants hold it.
+function pick_rank(b: bank_t; g: grant_r; open: boolean): key_t;
+var
+  favored: rank_t;
+begin
+  if !PASSED_FIRST | !names(passed_window, b, g.entry) then
+    return 2 * g.rank;
+  endif;
+
+  -- While no segment can start, an overrun passed window ranks by its own
+  -- age and loses ties. Each of its skips drops the next pick and leaves it
+  -- overrun again after the next write to its bank, so winning ties it
+  -- would hold off an equally old overrun entry of a higher bank.
+  if !open & g.over then
+    return 2 * g.rank - (PASSED_YIELDS ? 1 : 0);
+  endif;
+  favored := wrap(-passed_window.next) + 1 - (wrote[b] ? 1 : 0);
+  if open then
+    return 2 * (POINTER + favored) + 1;
+  else
+    return 2 * favored + 1;
+  endif;
 end;
 
 function in_flight(): 0..2;
@@ -239,6 +328,20 @@ begin
     endif;
   endif;
   assert !overrun(b, e) "skip landed short of the oldest safe word";
+end;
+
+-- while a window is passed, another overrun entry that would read words
+-- is skipped instead of started
+function held(b: bank_t; i: entry_t): boolean;
+var
+  probe: entry_r;
+begin
+  if !PASSED_FIRST | !passed_window.valid | names(passed_window, b, i) | !overrun(b, entry[b][i]) then
+    return false;
+  endif;
+  probe := entry[b][i];
+  skip(b, probe);
+  return ready(probe);
 end;
 
 procedure push_out(w: word_r);
@@ -318,6 +421,23 @@ begin
   if address_read.valid & address_read.bank = b then
     address_read.step := address_read.step - 1;
   endif;
+
+  -- the recorded steps stop at 7 steps old, which is older than any entry
+  -- with words, so they never wrap
+  if ended_window.valid & ended_window.bank = b & ended_window.next > 1 - HALF then
+    ended_window.next := ended_window.next - 1;
+  endif;
+  if passed_window.valid & passed_window.bank = b & passed_window.next > 1 - HALF then
+    passed_window.next := passed_window.next - 1;
+  endif;
+  if watch_ended.valid & watch_ended.bank = b & watch_ended.next > 1 - HALF then
+    watch_ended.next := watch_ended.next - 1;
+  endif;
+  for i: entry_t do
+    if watch_passed[b][i].valid & watch_passed[b][i].next > 1 - HALF then
+      watch_passed[b][i].next := watch_passed[b][i].next - 1;
+    endif;
+  endfor;
 end;
 
 -- span shapes: half written, partly lost, too far
@@ -372,9 +492,19 @@ begin
   out.count := 0;
   rd_credit := RD_SKID;
   words_first := false;
+  drop_pick := false;
+  unmark(ended_window);
+  unmark(passed_window);
   undefine packet;
   packet.open := false;
   stalled := 0;
+  unmark(watch_ended);
+  for b: bank_t do
+    for i: entry_t do
+      undefine watch_passed[b][i];
+      watch_passed[b][i].valid := false;
+    endfor;
+  endfor;
 end;
 
 -- one core cycle
@@ -394,7 +524,7 @@ var
   started: boolean;
   start_bank: bank_t;
   start_entry: entry_t;
-  best: rank_t;
+  best: key_t;
   issued: read_r;
   progress: boolean;
   busy: boolean;
@@ -403,16 +533,24 @@ var
   start: time_t;
   words: lost_t;
   was_done: boolean;
+  open: boolean;
+  left: boolean;
+  ended_bank: bank_t;
+  ended_entry: entry_t;
+  ended_next: time_t;
+  passed_skip: boolean;
 begin
   -- grant from registered state
   room := out.count + in_flight() < OUT_WORDS;
+  open := !segment.open & room;
   for b: bank_t do
-    next_grant[b] := bank_grant(b, room);
+    next_grant[b] := bank_grant(b, room, open, ENTRIES);
   endfor;
   busy := segment.open | out.count > 0 | in_flight() > 0
         | exists b: bank_t do exists i: entry_t do eligible(b, entry[b][i]) endexists endexists;
   progress := false;
   started := false;
+  passed_skip := false;
   undefine issued;
   issued.valid := false;
 
@@ -461,11 +599,11 @@ begin
 
   -- pick from the grant register, ties to the lowest bank
   picked := false;
-  best := -HALF;
+  best := -2 * POINTER;
   for b: bank_t do
-    if grant[b].valid & (!picked | grant[b].rank > best) then
+    if !drop_pick & grant[b].valid & (!picked | pick_rank(b, grant[b], open) > best) then
       picked := true;
-      best := grant[b].rank;
+      best := pick_rank(b, grant[b], open);
       start_bank := b;
       start_entry := grant[b].entry;
     endif;
@@ -474,9 +612,21 @@ begin
 
   -- segment start
   if !segment.open then
-    if picked & room & (!QUALIFY_GRANT | eligible(start_bank, entry[start_bank][start_entry])) then
+    if picked & room & (!QUALIFY_GRANT | eligible(start_bank, entry[start_bank][start_entry]))
+       & !held(start_bank, start_entry) then
       started := true;
       progress := true;
+      if names(passed_window, start_bank, start_entry) then
+        unmark(passed_window);
+      endif;
+      if names(ended_window, start_bank, start_entry) then
+        unmark(ended_window);
+      endif;
+      if names(watch_ended, start_bank, start_entry) then
+        unmark(watch_ended);
+      endif;
+      undefine watch_passed[start_bank][start_entry];
+      watch_passed[start_bank][start_entry].valid := false;
       alias e: entry[start_bank][start_entry] do
         assert eligible(start_bank, e) "segment started on an entry that is not eligible";
         was_done := e.done;
@@ -505,6 +655,26 @@ begin
           segment.bank := start_bank;
           segment.entry := start_entry;
           segment.words := 0;
+
+          -- an ended window that would have won this pick is passed over
+          if ended_window.valid
+             & (wrap(-ended_window.next) > age(e)
+                | (wrap(-ended_window.next) = age(e) & ended_window.bank < start_bank)) then
+            passed_window := ended_window;
+          endif;
+          unmark(ended_window);
+
+          -- the check keeps its own record of every window passed over
+          assert forall b: bank_t do forall i: entry_t do
+                   !watch_passed[b][i].valid | wrap(e.next - watch_passed[b][i].next) < 0
+                 endforall endforall "passed window waited behind a younger segment";
+          if watch_ended.valid
+             & (wrap(-watch_ended.next) > age(e)
+                | (wrap(-watch_ended.next) = age(e) & watch_ended.bank < start_bank)) then
+            watch_passed[watch_ended.bank][watch_ended.entry].valid := true;
+            watch_passed[watch_ended.bank][watch_ended.entry].next := watch_ended.next;
+          endif;
+          unmark(watch_ended);
         endif;
       endalias;
     endif;
@@ -515,7 +685,21 @@ begin
       if segment.words = SEGMENT_WORDS | e.next = e.finish | age(e) < 1 | age(e) >= SAFE then
         progress := true;
         ended := true;
+        left := e.next != e.finish;
+        ended_bank := segment.bank;
+        ended_entry := segment.entry;
+        ended_next := e.next;
         end_segment();
+
+        -- window left with words, out of the next pick
+        if left then
+          if PASSED_FIRST then
+            mark(ended_window, ended_bank, ended_entry);
+            ended_window.next := ended_next;
+          endif;
+          mark(watch_ended, ended_bank, ended_entry);
+          watch_ended.next := ended_next;
+        endif;
       elsif input_word.valid & input_word.bank = segment.bank then
         progress := true;
       elsif room then
@@ -540,11 +724,32 @@ begin
   if SKIP_WAITING & picked & !started & !ended & !in_segment(start_bank, start_entry)
      & overrun(start_bank, entry[start_bank][start_entry]) then
     progress := true;
+    passed_skip := PASSED_FIRST & names(passed_window, start_bank, start_entry);
     skip(start_bank, entry[start_bank][start_entry]);
     words_first := false;
+    if entry[start_bank][start_entry].done then
+      if names(passed_window, start_bank, start_entry) then
+        unmark(passed_window);
+      endif;
+      if names(ended_window, start_bank, start_entry) then
+        unmark(ended_window);
+      endif;
+      if names(watch_ended, start_bank, start_entry) then
+        unmark(watch_ended);
+      endif;
+      undefine watch_passed[start_bank][start_entry];
+      watch_passed[start_bank][start_entry].valid := false;
+    endif;
+
+    -- The skipped entry is busy for a cycle, so the grant register of its
+    -- bank does not show it in the next cycle. A skip of the passed window
+    -- drops the pick made from that register, which could go to a younger
+    -- entry while the passed window is hidden.
+    next_grant[start_bank] := bank_grant(start_bank, room, open, start_entry);
   elsif started then
     words_first := was_done;
   endif;
+  drop_pick := passed_skip;
 
   -- SRAM access and address register
   if address_read.valid then

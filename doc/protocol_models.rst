@@ -326,25 +326,27 @@ These rules are stated in Interface, section Parking entries and reads.
 Results of the last run
 -----------------------
 
-The figures below are from the last ``make model``, run whole on four threads from an empty build folder. It
-passed in 7 min 43 s, and each model printed its summary line:
+The figures below are from the last ``make model``, run whole on four threads from an empty build folder with the
+passed window in the pipeline model (run 21). It passed, and each model printed its summary line:
 
 .. code-block:: text
 
-   model parking_messages_partitions: 8109963 states, 36625933 rules fired in 199s.
-   model parking_messages_entries: 5767906 states, 19520702 rules fired in 144s.
-   model grant_pipeline: 7260656 states, 18806688 rules fired in 86s.
+   model parking_messages_partitions: 8109963 states, 36625933 rules fired in 149s.
+   model parking_messages_entries: 5767906 states, 19520702 rules fired in 110s.
+   model grant_pipeline: 6480512 states, 16780736 rules fired in 69s.
 
 ==============================================  ===========  ============  ======
 Run                                             States       Rules fired   Time
 ==============================================  ===========  ============  ======
-Messages, two partitions, one entry per bank    8,109,963    36,625,933    199 s
-Messages, one partition, two entries per bank   5,767,906    19,520,702    144 s
-Pipeline, full size                             7,260,656    18,806,688    86 s
+Messages, two partitions, one entry per bank    8,109,963    36,625,933    149 s
+Messages, one partition, two entries per bank   5,767,906    19,520,702    110 s
+Pipeline, full size                             6,480,512    16,780,736    69 s
 ==============================================  ===========  ============  ======
 
-The counterexamples of the pipeline model were run again with this version, each on a copy of the model with the
-switches named set to false (or ``LATE`` set to 1), built and run with the flags and time limit of ``make model``.
+The counterexamples of the pipeline model were run again with the version before the passed window, each on a copy
+of the model with the switches named set to false (or ``LATE`` set to 1), built and run with the flags and time limit
+of ``make model``. The two rows of the passed window come from the present version, run on one thread for the
+shortest trace.
 The length counts cycles. The message model has not changed since its own runs, whose traces end with ``entry
 waited until its age wrapped`` and whose length counts rules fired.
 
@@ -356,6 +358,9 @@ WORDS_FIRST and OVERRUN_FIRST  Pipeline                  28 cycles  399,770     
 OVERRUN_FIRST                  Pipeline                  28 cycles  3,046,459    24 s    waiting entry aged past the
                                                                                          guard
 WORDS_FIRST                    Pipeline                  no error   7,827,214    87 s
+PASSED_FIRST                   Pipeline                  18 cycles  43,355       1 s     order after a segment end
+PASSED_YIELDS                  Pipeline                  32 cycles  3,160,403    116 s   waiting entry aged past the
+                                                                                         guard
 LIVE_SAFE                      Pipeline                  16 cycles  2,196        0 s     skip landed short of the
                                                                                          oldest safe word
 ``LATE`` at 1                  Pipeline                  28 cycles  954,128      7 s     waiting entry aged past the

@@ -612,6 +612,7 @@ module dsc_part_tb;
     if (cycle - last_stall > QUIET_AFTER_STALL && !win[id].far && !last)
       check_order(id, b, (ended_packets == 1) ? ended_window : -1);
     passed_header(id, b, time_field, last);
+    bound_header(id, time_field, final_flag && last);
     if (id == wait_window) begin
       if (wait_until >= 0 && wait_quiet && !win[id].far && !ancient(id) && cycle - last_stall > QUIET_AFTER_STALL)
         check_ended_wait(id, time_field);
@@ -3018,6 +3019,176 @@ module dsc_part_tb;
     check_quiet("passed bank overrun");
   endtask
 
+  // ages of the windows between their packets. A skip lands on the live write pointer, so a header cannot show how
+  // late the skip came, and an age is taken only while the read stream has been idle for BOUND_QUIET cycles with
+  // every read credit held, so that no header of the window can still wait in the output buffer
+  localparam int BOUND_QUIET = 4;
+
+  bit          bound_on;
+  bit          bound_judged [MAX_WINDOWS];
+  int          bound_age [MAX_WINDOWS];
+  int          bound_worst;
+  int          bound_headers;
+  int          bound_closings;
+
+  always @(posedge clk_core)
+    if (bound_on && watching && skid_count == 0 && cycle - last_word > BOUND_QUIET)
+      for (int i = 0; i < MAX_WINDOWS; i++) begin
+        int age;
+        if (!win[i].open || !bound_judged[i] || win[i].next == win[i].stop || (pk_open && pk_window == i))
+          continue;
+        age = step_diff(wp_log[win[i].bank][(cycle - BOUND_QUIET) % 256], win[i].next);
+        if (age > bound_age[i]) bound_age[i] = age;
+      end
+
+  // an entry with words is never older than AGE_BOUND steps, so the next header of a window seen older than that
+  // must show the words beyond the bound skipped. A closing packet shows every word left
+  function automatic void bound_header(int id, logic [23:0] time_field, bit closing);
+    int skipped;
+    int needed;
+    if (!bound_on || !bound_judged[id]) return;
+    skipped = step_diff(time_field, win[id].next);
+    needed = bound_age[id] - AGE_BOUND - AGE_SLACK;
+    if (needed > step_diff(win[id].stop, win[id].next)) needed = step_diff(win[id].stop, win[id].next);
+    if (closing) bound_closings++;
+    else bound_headers++;
+    if (bound_age[id] > bound_worst) bound_worst = bound_age[id];
+    if (skipped < needed)
+      fail($sformatf("%s was %0d steps old at step %0d, but its next header at step %0d shows %0d words skipped",
+                     window_name(id), bound_age[id], win[id].next, time_field, skipped));
+    bound_age[id] = 0;
+  endfunction
+
+  // a window parked older than the guard is not judged, because the bound holds only from an entry's first grant
+  task automatic bound_trigger(logic [23:0] arrival, output int ids [BANKS]);
+    trigger_new(16'd0, arrival);
+    for (int b = 0; b < BANKS; b++) begin
+      ids[b] = trig_window[b];
+      bound_judged[ids[b]] = step_diff(wp[b], win[ids[b]].start) < SAFE_AGE;
+      bound_age[ids[b]] = 0;
+    end
+  endtask
+
+  // every entry holds a long window at the guard while the output is stalled, and one of them has been passed over
+  // after its segment end. With the seeds at reset every bank holds the same span, from 600 steps before the
+  // arrival to 1,400 after it
+  task automatic age_bound_round(int pause, int credit_pct);
+    int ids [ENTRIES][BANKS];
+    int length;
+    int first;
+
+    wait_all_done(200000);
+    set_margins(600, 1400);
+    align_banks();
+
+    // the window of bank 0 opens a segment, which the missing read credits end at the guard
+    drain_mode = DRAIN_OFF;
+    bound_trigger(wp[0] + 24'd130, ids[0]);
+    first = ids[0][0];
+    wait_steps(60);
+
+    // credits for one more segment, which passes the ended window over and is ended at the guard in turn
+    drain_mode = DRAIN_FULL;
+    while (!(pk_open && pk_window >= 0 && pk_window != first) && cycle - trig_cycle < 20000) clock(1);
+    drain_mode = DRAIN_OFF;
+    if (!win[first].started || win[first].next == win[first].stop || !pk_open || pk_window == first)
+      fail($sformatf("reference: %s was not passed over with words left", window_name(first)));
+    wait_steps(4);
+
+    // the other entries are parked 500 steps old while the channelizer pauses, so that they reach the guard together
+    if (pause > 0) hold_channel();
+    for (int n = 1; n < ENTRIES; n++) bound_trigger(wp[0] + 24'd100, ids[n]);
+    if (pause > 0) begin
+      clock(16 * pause);
+      release_channel();
+    end
+    if (credit_pct > 0) begin
+      drain_mode = DRAIN_RANDOM;
+      drain_pct = credit_pct;
+    end
+    wait_steps(400);
+    drain_mode = DRAIN_FULL;
+    wait_all_done(200000);
+
+    for (int n = 0; n < ENTRIES; n++)
+      for (int b = 0; b < BANKS; b++) begin
+        length = step_diff(win[ids[n][b]].stop, win[ids[n][b]].start);
+        expect_window(ids[n][b], "parked at the guard", -1, -1, length - win[ids[n][b]].words, -1, -1);
+      end
+    $display("age bound: pause of %0d steps, credits at %0d %%: %0d headers and %0d closing packets judged so far, oldest age seen %0d steps",
+             pause, credit_pct, bound_headers, bound_closings, bound_worst);
+  endtask
+
+  task automatic test_age_bound();
+    allow_empty = 1'b1;
+    bound_on = 1'b1;
+    fill(700);
+    age_bound_round(0, 0);
+    age_bound_round(4, 0);
+    age_bound_round(0, 1);
+    age_bound_round(4, 1);
+    bound_on = 1'b0;
+    $display("age bound: %0d headers and %0d closing packets judged, oldest age seen %0d steps, bound %0d",
+             bound_headers, bound_closings, bound_worst, AGE_BOUND);
+    check_quiet("age bound");
+  endtask
+
+  // a second trigger 82 steps behind that of passed_trigger. After the first segment of the window of bank 3, its
+  // bank grant names the second trigger's window of bank 3, which is younger than the ended window's next step but
+  // older than every window of the other banks, so the ended window is passed over by a window of its own bank.
+  // Windows at the passed window's step in every bank are then parked while that segment is open, and the passed
+  // window must start ahead of all of them
+  task automatic test_passed_own_bank();
+    int ids [BANKS];
+    int own [BANKS];
+    int same [BANKS];
+    int resumed;
+
+    allow_empty = 1'b1;
+    fill(600);
+    idle_since = cycle;
+    passed_on = 1'b1;
+    for (int phase = 0; phase < 16; phase++) begin
+      passed_trigger(phase, 400, 15);
+      for (int b = 0; b < BANKS; b++) ids[b] = trig_window[b];
+      trigger_new(16'd2, hist_time[0] + 24'd82);
+      for (int b = 0; b < BANKS; b++) own[b] = trig_window[b];
+      for (int waited = 0; waited < 4000; waited++) begin
+        if (wait_window == ids[3] && wait_following == own[3]) break;
+        clock(1);
+      end
+      if (wait_window != ids[3] || wait_following != own[3]) begin
+        fail($sformatf("reference: phase %0d: %s was not passed over by %s", phase, window_name(ids[3]),
+                       window_name(own[3])));
+        wait_all_done(8000);
+        continue;
+      end
+
+      trigger_new(16'd0, wait_next);
+      for (int b = 0; b < BANKS; b++) same[b] = trig_window[b];
+      while (wait_window == ids[3] && cycle - trig_cycle < 4000) clock(1);
+      resumed = cycle;
+      if (wait_window == ids[3])
+        fail($sformatf("phase %0d: the passed %s did not resume within 4000 cycles", phase, window_name(ids[3])));
+      wait_all_done(8000);
+      for (int b = 0; b < BANKS; b++) begin
+        if (win[same[b]].first_header >= 0 && win[same[b]].first_header < resumed)
+          fail($sformatf("%s, parked at the step of the passed %s, started before it resumed in cycle %0d",
+                         window_name(same[b]), window_name(ids[3]), resumed));
+        expect_window(ids[b], "passed over by a window of its own bank", -1, 116, 0, 1, -1);
+        expect_window(own[b], "passing a window of its own bank", -1, 116, 0, 1, -1);
+        expect_window(same[b], "parked at the passed window's step", -1, 16, 0, 1, -1);
+      end
+    end
+    passed_on = 1'b0;
+    $display("passed own bank: %0d passed windows, %0d judged, longest wait %0d cycles, most words lost %0d",
+             passed_windows, passed_judged, passed_longest, passed_most);
+    if (passed_judged != passed_windows)
+      fail($sformatf("%0d passed windows, but %0d judged", passed_windows, passed_judged));
+    wait_all_done(8000);
+    check_quiet("passed own bank");
+  endtask
+
   // random commands, stalls and channelizer gaps under the top's rules
   task automatic test_random();
     logic [23:0] arrival;
@@ -3182,6 +3353,8 @@ module dsc_part_tb;
       "empty_segment": test_empty_segment();
       "passed_wait": test_passed_wait();
       "passed_bank_overrun": test_passed_bank_overrun();
+      "age_bound": test_age_bound();
+      "passed_own_bank": test_passed_own_bank();
       "long_stall": test_long_stall();
       "closing_order": test_closing_order();
       "done_stream": test_done_stream();

@@ -154,7 +154,7 @@ define part_run
   python3 -c "import json; print('\n'.join('$(LONG_STALL_SRC)/' + f for f in json.load(open('designs/dsc_part.json'))['files']))" && \
   printf '%s\n' $(LONG_STALL_SRC)/tb/dsc_ref_pkg.sv $(LONG_STALL_SRC)/tb/dsc_part_tb.sv; } > $(SIM_DIR)/$(2).f
 $(POPPY_SIM) -f $(SIM_DIR)/$(2).f --top dsc_part_tb +test=$(1) $(3) > $(SIM_DIR)/$(2).log 2>&1; \
-status=$$?; grep -E '^(segment order|skip live|passed wait|passed bank overrun|BENCH )' $(SIM_DIR)/$(2).log | tail -n 40; \
+status=$$?; grep -E '^(segment order|skip live|passed|BENCH )' $(SIM_DIR)/$(2).log | tail -n 40; \
 if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(SIM_DIR)/$(2).log; then \
   echo "simulation failed with exit $$status, see $(SIM_DIR)/$(2).log"; exit 1; fi
 endef
@@ -169,6 +169,7 @@ sim-skip-live:
 sim-passed-wait:
 	$(call part_run,passed_wait,passed_wait,+part=1)
 	$(call part_run,passed_bank_overrun,passed_bank_overrun,+part=1)
+	$(call part_run,passed_own_bank,passed_own_bank,+part=0)
 
 # the top bench's run round_robin_wait: windows passed over after a segment end while the drain shares the output
 # among all four partitions, judged at the partitions' read ports by a probe bound into dsc_part. A sign-off bench
@@ -188,9 +189,9 @@ sim-round-robin-wait:
 	  echo "simulation failed with exit $$status, see $(SIM_DIR)/round_robin_wait.log"; exit 1; fi
 
 # the partition bench with both assertion binds of dsc_part, which design.json and the sign-off configuration leave
-# out: the run grant_classes, then random, closing_order, passed_wait and passed_bank_overrun. A run fails on any assertion failure or error line as
-# well as on its own verdict. LONG_STALL_SRC gives another source folder, and SIM_BINDS_INCDIR a folder searched for
-# dsc_params.vh ahead of the RTL's own
+# out: the run grant_classes, then random, closing_order, the passed-window runs and age_bound. A run fails on any
+# assertion failure or error line as well as on its own verdict. LONG_STALL_SRC gives another source folder, and
+# SIM_BINDS_INCDIR a folder searched for dsc_params.vh ahead of the RTL's own
 SIM_BINDS_INCDIR ?=
 
 # $(call binds_run,TEST,ARGUMENTS)
@@ -216,3 +217,5 @@ sim-binds:
 	$(call binds_run,closing_order,+part=1)
 	$(call binds_run,passed_wait,+part=1)
 	$(call binds_run,passed_bank_overrun,+part=1)
+	$(call binds_run,passed_own_bank,+part=0)
+	$(call binds_run,age_bound,+part=1)

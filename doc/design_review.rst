@@ -7,7 +7,9 @@ those two rounds (O, L, B and R). Rows P1 to P3 were found later, while the benc
 run, and rows C1 to C5 are the items left open by the last sign-off runs, which closure runs 11 and later address.
 Rows C6 to C9 were found after release 1.0, by the stricter antenna deck, by the protocol models and while a bench
 run was written. Rows D1 to D6 are the review of release 2.0's plan (the fixes of C8 and C9, spare cells, the
-blocking partition abstract and the top's routing), held before its RTL was written.
+blocking partition abstract and the top's routing), held before its RTL was written. Rows E1 to E9 are the review of
+the passed-window rule that mends D1, held on its first RTL, and the faults that the new bench runs and the pipeline
+model found in it. Row P4 was found in the assertion binds after release 2.0.
 The specification and the interface document describe the design after these changes.
 
 Severity is high where data is lost, corrupted or misfiled, or a target of the requirements cannot be met. It is
@@ -227,7 +229,20 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
      - Proved for both releases' RTL by property proofs (run 17, ``make equiv-mutants``): the span unit gives only
        spans of 1 to 2^23 - 1 steps, and under that bound 379 assertions on the parking store and the sequencer
        hold by induction, among them that the mutant's cycle never comes. The equivalence proof of the partition
-       had ended undecided after 772 s (run 15) and after 724 s with test_mode held at 0.
+       had ended undecided after 772 s (run 15) and after 724 s with test_mode held at 0. On the RTL of run 21, 382
+       assertions hold, with the passed window's records among them.
+   * - P4
+     - The bank-grant assertion bound into dsc_part (not synthesized) expected the lowest-index done entry whenever
+       a bank held one, with no term for the overrun class, the output buffer's room or the words-first flag. It
+       fired on legal input, for example a window skipped to its end during a 700-step output stall, which waits
+       for buffer room ("bank 1 grant 0000, expected 0001"), while every word at the ports was right.
+     - low
+     - The expected grant follows the Interface document's classes (overrun, done with room, ready, and ready above
+       done while words-first is set) and the passed window's grant.
+     - ``make sim-binds``: the partition bench with both binds on runs grant_classes, random, closing_order and
+       passed_wait, and fails on any assertion line. grant_classes fails with the old expected grant, and a bank
+       grant that ignores the room, the words-first flag, the overrun class or the passed window's overrun term is
+       caught (run 21).
    * - C1
      - Clock trunk nets off the Metal4 and Metal5 double-width rule: 8 of 423 in the partition and 13 of 350 at
        the top (run 10, ``make own-clock-trunks``). clknet_1_0_0_clk_link has 3.65 um of Metal5 at single width,
@@ -372,11 +387,16 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
      - Partition bench run segment_order judges the wait against the rule with the output quiet, and passes.
        Top bench run round_robin_wait (``make sim-round-robin-wait``, a probe bound into each partition's read
        port, outside the sign-off's benches) makes the arrangement in all four partitions at once with the
-       capture output high, at 85 % and toggling, and fails on release 2.0's RTL (run 20). A passed window can
-       be skipped while the following segment is open, its last skip two cycles before that segment's end, and
-       then waits behind a second segment: 28 words lost where 17 had reached the guard by the fourth cycle
-       after the rd_last. Open: the rule or the RTL changes in a later release, and this row stays open until
-       the run passes.
+       capture output high, at 85 % and toggling, and failed on release 2.0's RTL (run 20). A passed window was
+       skipped while the following segment was open, its last skip two cycles before that segment's end, and
+       then waited behind a second segment: 28 words lost where 17 had reached the guard by the fourth cycle
+       after the rd_last. Two more causes showed once that was mended: after both windows were skipped to the
+       oldest safe word, the tie went to the lower bank, and the following window, overrun one write earlier,
+       outranked the passed one. Fixed in run 21 by the passed window (Interface document, section "Parking
+       entries and reads"), which ranks by its age from before its skips until it starts. round_robin_wait
+       passes (40 passed windows judged, 34 words lost at most, each within the rule), and the partition bench run
+       passed_wait, which builds the top's round robin at one partition, fails on release 2.0's RTL with 23
+       mismatches and passes.
    * - D2
      - A skip in the issue cycle of a write to its bank took the live pointer of that cycle, so the write loaded
        at the next edge left the entry at age 504 and overrun again, costing a second skip.
@@ -410,3 +430,77 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
      - Corrected in the specification. The review's track count of the spine and channels against the top's
        wires found the channels at 54 % (trigger stream) and 2.5 % (clock trunk) and the spine at 16 to 23 %.
      - Own check ``make own-top-wire`` (no top wire inside a partition) and the top's global route (run 19).
+   * - E1
+     - The ended window's record was cleared only by a data start. When the ended window then closed as a done
+       entry, a later start marked its freed entry as the passed window, and every other start was held. With a
+       2,000-cycle output stall after a segment closed at the guard, a window of bank 1 lost 192 of its 192 words
+       and the sequencer stayed idle for 526 cycles with work and room, where release 2.0 lost none.
+     - high
+     - The record is cleared by any start of its entry and by a skip that leaves it with nothing to read.
+     - Partition bench runs passed_wait and closing_order, which failed on that RTL (closing order of banks 3 and
+       2) and pass (run 21).
+   * - E2
+     - A window that closed its segment at an unwritten word could be marked passed while not ready, and the hold
+       on every other start then left the sequencer idle for 2,959 cycles with the channelizer held.
+     - medium
+     - The hold applies only to overrun entries, which are skipped instead of started, and a window is passed only
+       by a start that it would have won on age.
+     - The review's scenario run, outside the project's benches, passes on the RTL of run 21. Partition bench run
+       passed_wait holds an idle check that fails when the partition holds every read credit for 160 cycles and
+       sends nothing while a window can be read, but it was not run on the faulty RTL.
+   * - E3
+     - With four or more entries at the guard there is an overrun grant at every pick, and held starts turned
+       them all into skips, so a passed window below them never started. Four windows parked at wp - 400 read
+       none of their 201 words each, where release 2.0 read 86 to 101.
+     - high
+     - The passed window ranks with the overrun grants while a segment can start (no segment open or closing,
+       and two free words in the output buffer), so it starts at once. During a segment or a stall the overrun
+       grants go first and their skips go on.
+     - Partition bench run passed_wait fails when the passed window never ranks with the overrun grants (run 21).
+   * - E4
+     - The first RTL marked the ended window passed when its age was at least that of every other bank grant, and
+       a done entry's grant hides the ready windows of its bank. In partition bench run overrun a window of age
+       284 was marked passed beside windows of age 347 and started ahead of them.
+     - medium
+     - No test of the grants at the segment end. A window is passed only by a start that it would have won,
+       judged on the live write pointers of that start, and then ranks by its own age from before its skips, so
+       an older window still goes first.
+     - Partition bench runs overrun and random (seed 1), which failed on that RTL and pass (run 21).
+   * - E5
+     - At a segment that ends on its last read, the ended window's age was taken from the word just read, one
+       step older than its next word.
+     - low
+     - The ended record keeps the next step after the last read.
+     - Reasoning only. No run tells the two apart, because the bench allows two steps of age between windows.
+   * - E6
+     - Voiding one more pick after every skip delayed the start that follows a skip by a cycle. Partition bench
+       run skip_live failed ("first header of the overrun window 16 cycles after its trigger, more than one pick
+       after 11"), and a skip next to a segment end left four idle cycles.
+     - low
+     - Only a skip of the passed window voids the extra pick, since only its hiding breaks the rule.
+     - Partition bench run skip_live. round_robin_wait fails when the extra pick is not voided (run 21).
+   * - E7
+     - Marking every ended window passed gave ties between windows of one time step to the passed window instead
+       of the lower bank. Partition bench run read_rate read 1,880 words in 2,008 cycles, under 15 in 16.
+     - medium
+     - As E4: a window is passed only by a start that it would have won, so windows of one step keep the bank
+       order.
+     - Partition bench run read_rate, 1,880 words in 2,003 cycles as in release 2.0 (run 21).
+   * - E8
+     - Found by the pipeline model. An overrun passed window ranked with the overrun grants by its age before its
+       skips at any time, and took its bank grant ahead of the other overrun entries of its bank. During a segment
+       it won picks and was skipped, each skip dropped one more pick, and an overrun entry of the other bank aged
+       past ``SAFE + LATE`` in a 32-cycle trace with a time step without channelizer words.
+     - medium
+     - The passed window ranks with the overrun grants, and takes its bank grant ahead of an overrun entry, only
+       while a segment can start. Otherwise an overrun passed window ranks by its own age and loses ties.
+     - ``make model`` (switch PASSED_YIELDS). At the block's size the partition bench run age_bound stays within
+       the bound on both RTLs, so no bench run catches the fault: a probe inside the partition saw 510 steps on the
+       faulty RTL and 508 on the mended one (bound 512), and the age check of ``make sim-binds`` holds the bound.
+   * - E9
+     - With an overrun entry of its own bank younger than its step, a passed window that had just been skipped lost
+       its bank grant to that entry, and started one write later than the rule allows (one word more lost).
+     - medium
+     - While a segment can start, the bank grant names the passed window ahead of an overrun entry of its bank.
+     - Partition bench run passed_bank_overrun, which failed in every partition (4 mismatches each) and passes
+       (run 21).

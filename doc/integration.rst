@@ -20,9 +20,12 @@ Release  Commit      What it changed
                      from 362.88 to 442.26 um, and a diode at every partition input in the partition's own layout
 =======  ==========  ==============================================================================================
 
-This checkout builds release 2.0. The partition's outline and pin plan are those of release 1.0. Figures that name
-run 19 come from release 2.0's layouts. Figures that name an earlier run belong to release 1.0 or 1.1 and were not
-measured again on release 2.0.
+This checkout builds the layouts of run 21: release 2.0's constraints and flow with the partition's RTL mended for
+design review D1 (the passed window). They are signed off but are not a release, and a chip should take release
+2.0 at 5eff16e until one is cut. The partition's outline and pin plan are those of release 1.0, and its ports and
+their timing budgets are unchanged. Figures that name run 19 come from release 2.0's layouts. Figures that name an
+earlier run belong to release 1.0 or 1.1 and were not measured again on release 2.0. Run 21's main figures are in
+the README and in its run record.
 
 Views
 -----

@@ -148,6 +148,17 @@ The review's four scenario runs (an idle passed window, a stale record, starved 
 written in a copy of the bench with a monitor inside the partition, and stay outside the project's bench. On this
 RTL each passes, and the longest idle run with work and room is 3 cycles.
 
+Continuous integration
+----------------------
+
+A trial of ``.ci/run`` on a clean clone of 7a138bf, with an empty home folder and an empty build folder, passed
+every step in 33 min 53 s, over the aim of 20 minutes. The partition's bench, coverage and mutants take most of it,
+with the longer extra benches of the passed window:
+
+.. code-block:: text
+
+   ci: 14 passed, 0 failed
+
 Not run
 -------
 

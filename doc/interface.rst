@@ -469,7 +469,8 @@ An entry lost whole and ready entries in one bank   An overrun entry is granted 
                                                     clear. Otherwise the oldest ready entry is granted.
 Done entries in two banks                           The lower bank's is granted first. Windows skipped to their ends
                                                     during an output stall therefore close in bank order once the
-                                                    output runs again.
+                                                    output runs again, behind any closing that was granted during the
+                                                    stall while the output buffer had room for one word.
 An older entry becomes ready during a segment       The open segment runs to its own end. The older entry can start
                                                     the next segment.
 A segment ends while its window is still the        An entry in an open segment takes no part in its bank's grant

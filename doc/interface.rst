@@ -337,8 +337,9 @@ lower bank), the ended window becomes the passed window. There is at most one. U
 it with nothing to read, these rules hold:
 
 - A segment can start when no segment is open or closing and the output buffer has two free words.
-- Its bank grant names it ahead of the bank's other entries, unless one of them has a next step earlier than the
-  passed window's next step at its segment end, or one of them is overrun and no segment can start.
+- Its bank grant names it in place of the bank's oldest entry with words, unless another entry of the bank with
+  words has a next step earlier than the passed window's next step at its segment end, or one of them is overrun
+  and no segment can start. A done entry that the classes grant ahead of the entries with words keeps its grant.
 - While a segment can start, the sequencer ranks a grant of the passed window with the overrun grants, by the age
   counted from the next step that it had at its segment end plus one step for the order in which the banks are
   written, and gives it ties. While none can, the grant ranks with the ready grants by that age and wins ties, or,
@@ -346,7 +347,8 @@ it with nothing to read, these rules hold:
 - An overrun entry other than the passed window is skipped when it is picked, and not started.
 
 Skips during the segment that passed it therefore do not move the passed window behind the windows that it was
-older than, and it starts as soon as that segment has ended and the output buffer has room.
+older than, and it starts as soon as that segment has ended and the output buffer has room, after any closing of a
+done entry of its own bank that is granted first.
 
 Because overrun entries rank above done entries, no stream of done entries delays a skip. From its first grant on,
 an entry with words that is not in an open segment is never older than ``504 + N_PARK/2`` time steps at the end of

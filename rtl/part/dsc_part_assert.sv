@@ -58,8 +58,9 @@ module dsc_part_assert #(
   end
 
   // classes overrun, done and ready in that order, with ready above done while words_first is set. A done entry
-  // needs room for its closing header. A passed window goes first unless another entry of its bank has an earlier
-  // next step, or the bank has an overrun entry and no segment can start
+  // needs room for its closing header. A passed window takes the place of the age grant unless another entry of its
+  // bank with words has an earlier next step, or the bank has an overrun entry and no segment can start. It never
+  // takes the grant of a done entry
   always @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       logic        found_over;
@@ -72,6 +73,7 @@ module dsc_part_assert #(
       int          pick_ready;
       logic        found_favor;
       logic        favor_behind;
+      logic        done_class;
       int          pick_favor;
       int          pick;
       found_favor = 1'b0;
@@ -119,7 +121,8 @@ module dsc_part_assert #(
           favor_behind = 1'b1;
         end
       end
-      if (found_favor && !favor_behind && (!found_over || favor_open)) begin
+      done_class = !found_over && found_done && !(words_first && found_ready);
+      if (found_favor && !favor_behind && !done_class && (!found_over || favor_open)) begin
         pick = pick_favor;
       end else if (found_over) begin
         pick = pick_over;

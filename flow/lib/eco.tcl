@@ -67,9 +67,11 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 source $::env(FLOW_DIR)/lib/read_constraints.tcl
 set_propagated_clock [all_clocks]
 
-# hold is repaired in the first round alone, so that later rounds move only the cells of the limits
+# hold is repaired in the first round alone, so that later rounds move only the cells of the limits. Cells keep
+# their footprint: a slew buffer ahead of a staging FIFO SRAM's A_DIN pin was resized into a delay cell, the next
+# round's limit repair sized it back, and the pin missed hold by 0.022 ns at sign-off (run 22)
 if {$::env(ECO_ROUND) == 1 && (![info exists eco_hold_repair] || $eco_hold_repair)} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
 }
 
 # a level whose setup paths lose more than the earlier margins after detailed routing repairs them here, on the

@@ -9,7 +9,7 @@ Rows C6 to C9 were found after release 1.0, by the stricter antenna deck, by the
 run was written. Rows D1 to D6 are the review of release 2.0's plan (the fixes of C8 and C9, spare cells, the
 blocking partition abstract and the top's routing), held before its RTL was written. Rows E1 to E9 are the review of
 the passed-window rule that mends D1, held on its first RTL, and the faults that the new bench runs and the pipeline
-model found in it. Row P4 was found in the assertion binds after release 2.0.
+model found in it. Row E10 was found in that rule after run 21. Row P4 was found in the assertion binds after release 2.0.
 The specification and the interface document describe the design after these changes.
 
 Severity is high where data is lost, corrupted or misfiled, or a target of the requirements cannot be met. It is
@@ -504,3 +504,14 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
      - While a segment can start, the bank grant names the passed window ahead of an overrun entry of its bank.
      - Partition bench run passed_bank_overrun, which failed in every partition (4 mismatches each) and passes
        (run 21).
+   * - E10
+     - Beside older done entries of its own bank, the passed window took its bank's grant, because the exception
+       for an entry with an earlier next step looked only at entries with words. While no segment could start it
+       ranked with the ready grants, so a higher bank's done entry closed first, and the windows skipped to their
+       ends during an output stall closed out of bank order. Done entries with span ends later than the passed
+       window's step did the same.
+     - medium
+     - The passed window takes the place of the age grant only. A done entry that the classes grant ahead of the
+       entries with words keeps its grant.
+     - Partition bench run passed_done_order (+part=1 +cycles=5000000), which failed on that RTL (127
+       mismatches) and passes (run 22), and the binds' expected grant.

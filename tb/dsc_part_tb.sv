@@ -241,6 +241,7 @@ module dsc_part_tb;
   int          log_words [$];
   int          log_cycle [$];
   bit          log_final [$];
+  logic [23:0] log_time [$];
 
   // done stream
   bit          stream_on;
@@ -368,6 +369,7 @@ module dsc_part_tb;
     log_words.push_back(words);
     log_cycle.push_back(cycle);
     log_final.push_back(final_flag);
+    log_time.push_back(pk_time);
   endfunction
 
   // the port value is judged OLDEST_LEAD cycles late, against the model's values around it
@@ -409,6 +411,7 @@ module dsc_part_tb;
   endfunction
 
   function automatic void close_window(int id);
+    order_closing(id);
     win[id].open = 1'b0;
     win[id].done = cycle;
     open_count[win[id].bank]--;
@@ -1962,6 +1965,7 @@ module dsc_part_tb;
       log_words.delete();
       log_cycle.delete();
       log_final.delete();
+      log_time.delete();
 
       // the first run finds where the 64-word segment of bank 0 ends
       if (k < 0) begin
@@ -3189,6 +3193,243 @@ module dsc_part_tb;
     check_quiet("passed own bank");
   endtask
 
+  // done entries after an output stall. The windows skipped to their ends during the stall close in bank order once
+  // the output runs again. A closing granted during the stall waits in the output buffer, so it leaves among the
+  // first six words after the stall and may stand ahead of them
+  localparam int OUTPUT_WORDS = 6;
+
+  bit          order_on;
+  bit          order_judged [MAX_WINDOWS];
+  int          order_from;
+  int          order_bank;
+  int          order_last;
+  int          order_stalls;
+  int          order_closings;
+  int          order_held;
+  int          order_beside;
+  int          order_logged;
+  int          order_ended;
+  logic [23:0] order_ended_next;
+  int          order_passed;
+  string       order_name;
+
+  // the packet log as seen at the ports: a window whose data segment ended with words left is passed over when
+  // the next segment is of a younger window, and waits until its own next segment
+  function automatic void order_track(int k);
+    int          id;
+    logic [23:0] next;
+    int          lead;
+    id = log_window[k];
+    if (id < 0) return;
+    if (id == order_passed) order_passed = -1;
+    if (log_final[k]) begin
+      if (id == order_ended) order_ended = -1;
+      return;
+    end
+    if (order_ended >= 0 && id != order_ended) begin
+      lead = step_diff(log_time[k], order_ended_next);
+      if (lead > 0 || (lead == 0 && win[order_ended].bank < win[id].bank)) order_passed = order_ended;
+    end
+    next = log_time[k] + 24'(log_words[k]);
+    order_ended = (next != win[id].stop) ? id : -1;
+    order_ended_next = next;
+  endfunction
+
+  function automatic void order_closing(int id);
+    int position;
+    int b;
+    bit beside;
+    if (!order_on || !order_judged[id]) return;
+    for (; order_logged < log_window.size(); order_logged++) order_track(order_logged);
+    position = headers + data_words - order_from;
+    beside = 1'b0;
+    if (order_passed >= 0)
+      for (int i = 0; i < MAX_WINDOWS; i++)
+        if (order_judged[i] && win[i].open && win[i].bank == win[order_passed].bank) beside = 1'b1;
+    order_judged[id] = 1'b0;
+    if (position <= OUTPUT_WORDS) begin
+      order_held++;
+      return;
+    end
+
+    order_closings++;
+    if (beside) order_beside++;
+    b = win[id].bank;
+    if (b < order_bank)
+      fail($sformatf("%s: %s closed after %s, although both were skipped to their ends during the stall",
+                     order_name, window_name(id), window_name(order_last)));
+    else begin
+      order_bank = b;
+      order_last = id;
+    end
+  endfunction
+
+  // windows whose last step is beyond the age bound are done entries when the stall ends
+  task automatic order_release(int mode, int percent, string name);
+    for (int i = 0; i < MAX_WINDOWS; i++)
+      order_judged[i] = win[i].open && step_diff(wp[win[i].bank], win[i].stop) > AGE_BOUND + AGE_SLACK;
+    order_from = headers + data_words;
+    order_bank = 0;
+    order_last = -1;
+    order_on = 1'b1;
+    order_name = name;
+    order_stalls++;
+    if (mode == DRAIN_SHARED) begin
+      shared_rate = SHARED_RANDOM;
+      shared_pct = percent;
+      shared_source = -1;
+      shared_served = part;
+      shared_backlog = 1'b1;
+
+      // the words already in the skid buffer count as one packet of the drain
+      shared_lasts.delete();
+      repeat (skid_count) shared_lasts.push_back(1'b0);
+    end else begin
+      drain_pct = percent;
+    end
+    drain_mode = mode;
+  endtask
+
+  // every window closed with its lost count
+  task automatic order_finish(int ids [$], string what);
+    int length;
+    wait_all_done(60000);
+    shared_backlog = 1'b0;
+    drain_mode = DRAIN_FULL;
+    order_on = 1'b0;
+    foreach (ids[n]) begin
+      length = step_diff(win[ids[n]].stop, win[ids[n]].start);
+      expect_window(ids[n], what, -1, -1, length - win[ids[n]].words, 1, -1);
+    end
+  endtask
+
+  // the bench's view of ended and passed windows starts afresh with the partition
+  task automatic order_reset();
+    reset_partition(RESET_CYCLES);
+    ended_window = -1;
+    ended_packets = 2;
+    wait_window = -1;
+    wait_following = -1;
+    wait_until = -1;
+    order_logged = log_window.size();
+    order_ended = -1;
+    order_passed = -1;
+    fill(600);
+  endtask
+
+  // windows of 33 steps in every bank are parked while the output is stalled, and the stall lasts until they are
+  // skipped to their ends. In odd phases a trigger with windows of 11 steps comes first, and the segment of bank 0
+  // leaves the output buffer with one free word, so one closing is granted during the stall. A trigger with K rising
+  // linearly from 0 to 0x3C0000 across the 33 edges then parks long windows 150 steps apart at DM 10, bank 0 oldest.
+  // Once the output runs again, a segment of bank 0 can end while its window is still the oldest and be passed over
+  // by the window of bank 1, beside the done entries of bank 0
+  task automatic order_after_round(int phase, int mode, int percent);
+    int ids [$];
+
+    order_reset();
+
+    // done entries
+    drain_mode = DRAIN_OFF;
+    if (phase % 2 == 1) begin
+      set_margins(5, 5);
+      trigger_new(16'd0, wp[0] - 24'd100);
+      for (int b = 0; b < BANKS; b++) ids.push_back(trig_window[b]);
+      set_margins(16, 16);
+    end
+    repeat (3 - phase % 2) begin
+      trigger_new(16'd0, wp[0] - 24'd100);
+      for (int b = 0; b < BANKS; b++) ids.push_back(trig_window[b]);
+    end
+    while (step_diff(wp[0], win[trig_window[0]].stop) <= AGE_BOUND + AGE_SLACK + 4) clock(1);
+
+    // long windows, bank 0 oldest
+    write_seeds(part, 24'h000000, 24'h01E000, 24'h000000, 24'h000000);
+    set_margins(0, 200);
+    align_banks();
+    trigger_new(16'd10, wp[0] - 24'd320);
+    for (int b = 0; b < BANKS; b++) ids.push_back(trig_window[b]);
+
+    while (chan_slot != (4 * part + phase) % 16) clock(1);
+    order_release(mode, percent, "passed after the stall");
+    order_finish(ids, $sformatf("passed after a stall, phase %0d", phase));
+  endtask
+
+  // the long windows of order_after_round are parked first, with the output free, so that the window of bank 0 is
+  // passed over by that of bank 1 after its first segment. The output stops during that segment, and two triggers
+  // park windows of 41 steps in every bank that start 100 steps after the passed window's start, so their span
+  // ends lie after its step at its segment end. The stall lasts until they are skipped to their ends
+  task automatic order_before_round(int phase, int mode, int percent);
+    int          ids [$];
+    int          long_ids [BANKS];
+    logic [23:0] start;
+
+    order_reset();
+
+    // long windows, bank 0 oldest
+    write_seeds(part, 24'h000000, 24'h01E000, 24'h000000, 24'h000000);
+    set_margins(0, 900);
+    align_banks();
+    trigger_new(16'd10, wp[0] - 24'd300);
+    for (int b = 0; b < BANKS; b++) begin
+      long_ids[b] = trig_window[b];
+      ids.push_back(trig_window[b]);
+    end
+    start = win[long_ids[0]].start;
+    for (int waited = 0; waited < 4000 && !(wait_window == long_ids[0] && wait_following == long_ids[1]); waited++)
+      clock(1);
+    if (wait_window != long_ids[0] || wait_following != long_ids[1])
+      fail($sformatf("reference: phase %0d: %s was not passed over by %s", phase, window_name(long_ids[0]),
+                     window_name(long_ids[1])));
+    while (!(pk_open && pk_window == long_ids[1] && pk_words >= 20) && cycle - trig_cycle < 8000) clock(1);
+    drain_mode = DRAIN_OFF;
+
+    // done entries younger than the passed window's step
+    write_seeds(part, 24'h000000, 24'h000000, 24'h000000, 24'h000000);
+    set_margins(0, 40);
+    repeat (2) begin
+      trigger_new(16'd0, start + 24'd100);
+      for (int b = 0; b < BANKS; b++) ids.push_back(trig_window[b]);
+    end
+    while (step_diff(wp[0], win[trig_window[0]].stop) <= AGE_BOUND + AGE_SLACK + 4) clock(1);
+
+    while (chan_slot != (4 * part + phase) % 16) clock(1);
+    if (wait_window != long_ids[0])
+      fail($sformatf("reference: phase %0d: %s no longer waits as the passed window when the stall ends", phase,
+                     window_name(long_ids[0])));
+    order_release(mode, percent, "passed before the stall");
+    order_finish(ids, $sformatf("passed before a stall, phase %0d", phase));
+  endtask
+
+  // done entries of a passed window's bank and of higher banks after an output stall, with the window passed over
+  // once the output runs again or before the stall, and the output then shared with three other partitions or fed
+  // with random credits
+  task automatic test_passed_done_order();
+    int modes [4] = '{DRAIN_SHARED, DRAIN_SHARED, DRAIN_RANDOM, DRAIN_RANDOM};
+    int percents [4] = '{60, 40, 40, 25};
+    string names [2] = '{"passed after the stall", "passed before the stall"};
+
+    allow_empty = 1'b1;
+    rng_shared = 32'h13579BD ^ (32'(seed) * 32'h27D4EB2F);
+    foreach (names[arrangement]) begin
+      order_stalls = 0;
+      order_closings = 0;
+      order_held = 0;
+      order_beside = 0;
+      for (int phase = 0; phase < 16; phase++)
+        foreach (modes[k]) begin
+          if (arrangement == 0) order_after_round(phase, modes[k], percents[k]);
+          else order_before_round(phase, modes[k], percents[k]);
+        end
+      $display("passed done order: %s: %0d stalls judged, %0d closings after the stall, %0d with a passed window in a bank with done entries, %0d held in the output buffer when the stall ended",
+               names[arrangement], order_stalls, order_closings, order_beside, order_held);
+      if (order_beside == 0)
+        fail($sformatf("reference: %s: no closing left while a passed window waited in a bank with done entries",
+                       names[arrangement]));
+    end
+    clock(TAG_SETTLE);
+    check_quiet("passed done order");
+  endtask
+
   // random commands, stalls and channelizer gaps under the top's rules
   task automatic test_random();
     logic [23:0] arrival;
@@ -3361,6 +3602,7 @@ module dsc_part_tb;
       "segment_order": test_segment_order();
       "skip_live": test_skip_live();
       "grant_classes": test_grant_classes();
+      "passed_done_order": test_passed_done_order();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 

@@ -170,6 +170,7 @@ sim-passed-wait:
 	$(call part_run,passed_wait,passed_wait,+part=1)
 	$(call part_run,passed_bank_overrun,passed_bank_overrun,+part=1)
 	$(call part_run,passed_own_bank,passed_own_bank,+part=0)
+	$(call part_run,passed_done_order,passed_done_order,+part=1 +cycles=5000000)
 
 # the top bench's run round_robin_wait: windows passed over after a segment end while the drain shares the output
 # among all four partitions, judged at the partitions' read ports by a probe bound into dsc_part. A sign-off bench
@@ -189,9 +190,9 @@ sim-round-robin-wait:
 	  echo "simulation failed with exit $$status, see $(SIM_DIR)/round_robin_wait.log"; exit 1; fi
 
 # the partition bench with both assertion binds of dsc_part, which design.json and the sign-off configuration leave
-# out: the run grant_classes, then random, closing_order, the passed-window runs and age_bound. A run fails on any
-# assertion failure or error line as well as on its own verdict. LONG_STALL_SRC gives another source folder, and
-# SIM_BINDS_INCDIR a folder searched for dsc_params.vh ahead of the RTL's own
+# out: the run grant_classes, then random, closing_order, the passed-window runs, passed_done_order and age_bound. A
+# run fails on any assertion failure or error line as well as on its own verdict. LONG_STALL_SRC gives another
+# source folder, and SIM_BINDS_INCDIR a folder searched for dsc_params.vh ahead of the RTL's own
 SIM_BINDS_INCDIR ?=
 
 # $(call binds_run,TEST,ARGUMENTS)
@@ -218,4 +219,5 @@ sim-binds:
 	$(call binds_run,passed_wait,+part=1)
 	$(call binds_run,passed_bank_overrun,+part=1)
 	$(call binds_run,passed_own_bank,+part=0)
+	$(call binds_run,passed_done_order,+part=1 +cycles=5000000)
 	$(call binds_run,age_bound,+part=1)

@@ -23,10 +23,10 @@ proc clock_trunk_nets {} {
   return $trunks
 }
 
-# pieces of trunk wire on the trunk layers below the rule's width, and patches, away from the net's pins: a piece
-# whose two ends lie within this reach of a pin is pin access, which the rule leaves free
+# pieces of trunk wire and patches away from the net's pins that are off the trunk layers, or on them below the
+# rule's width: a piece whose two ends lie within this reach of a pin is pin access, which the rule leaves free
 set trunk_pin_reach_um 2.5
-proc narrow_trunk_pieces {} {
+proc trunk_pieces_off_rule {} {
   set block [ord::get_db_block]
   set reach [expr {round($::trunk_pin_reach_um * [$block getDbUnitsPerMicron])}]
   set layers [lmap name [split $::trunk_layers -] {[ord::get_db_tech] findLayer $name}]
@@ -57,7 +57,7 @@ proc narrow_trunk_pieces {} {
         set layer [$decoder getLayer]
       } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
         set point [lrange [$decoder getPoint] 0 1]
-        if {$last ne "" && !$ruled && $layer in $layers && $point ne $last} {
+        if {$last ne "" && (!$ruled || $layer ni $layers) && $point ne $last} {
           lassign $last x0 y0
           lassign $point x1 y1
           if {![trunk_pin_access $boxes $x0 $y0 $x1 $y1]} {
@@ -66,7 +66,7 @@ proc narrow_trunk_pieces {} {
           }
         }
         set last $point
-      } elseif {$op == $odb::dbWireDecoder_RECT && $last ne "" && $layer in $layers} {
+      } elseif {$op == $odb::dbWireDecoder_RECT && $last ne ""} {
         lassign $last x0 y0
         if {![trunk_pin_access $boxes $x0 $y0 $x0 $y0]} {
           lappend pieces [list [$net getName] [$layer getName] $x0 $y0 $x0 $y0]

@@ -14,8 +14,8 @@ if {[info exists ::env(ROUTE_SETTINGS)]} {
 }
 
 # the router narrows a trunk to the default width where its rule spacing does not fit, mostly at a wrong-way
-# jog beside a supply via stack or at a via by a partition's pins; a temporary obstruction over each narrow
-# piece, grown by half the rule width, sends the trunk round it; the obstructions of earlier rounds stay, so
+# jog beside a supply via stack or at a via by a partition's pins, and now and then drops a trunk to Metal3; a
+# temporary obstruction over each such piece, grown by half the rule width, sends the trunk round it; the obstructions of earlier rounds stay, so
 # that the trunk cannot return to a place it left, and all go again before the database is written
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -79,8 +79,8 @@ foreach inst [$block getInsts] {
 }
 
 for {set round 1} {$round <= 4} {incr round} {
-  set pieces [narrow_trunk_pieces]
-  puts "trunk repair: round $round, [llength $pieces] narrow pieces"
+  set pieces [trunk_pieces_off_rule]
+  puts "trunk repair: round $round, [llength $pieces] pieces off the rule"
   if {![llength $pieces]} {
     break
   }
@@ -110,9 +110,9 @@ for {set round 1} {$round <= 4} {incr round} {
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
 }
-set pieces [narrow_trunk_pieces]
+set pieces [trunk_pieces_off_rule]
 if {[llength $pieces]} {
-  puts "trunk repair: [llength $pieces] narrow pieces left"
+  puts "trunk repair: [llength $pieces] pieces off the rule left"
 }
 
 check_placement

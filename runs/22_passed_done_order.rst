@@ -138,8 +138,18 @@ The worst partition input of the stricter antenna deck rose from 109.6 to 140.9,
 transition from 0.200 to 0.353 ns (clkbuf_leaf_3_clk_core at slow). Both stay under their limits (200 and 0.5 ns),
 and neither was traced to its cause.
 
+Continuous integration
+----------------------
+
+A trial of ``.ci/run`` on a clean clone of be04405, with an empty home folder and an empty build folder, passed
+every step in 26 min 17 s, over the aim of 20 minutes, with nothing else running on the machine:
+
+.. code-block:: text
+
+   ci: 14 passed, 0 failed
+
 Not run
 -------
 
-The clean-checkout ``make signoff`` and ``make handoff``, the release mode of the sign-off, the kit's extra DRC rules
-over the merged top and the test command's trial on a clean clone were not run on these layouts.
+The clean-checkout ``make signoff`` and ``make handoff``, the release mode of the sign-off and the kit's extra DRC
+rules over the merged top were not run on these layouts.

@@ -36,8 +36,9 @@ first six words after the stall, which may have been granted during the stall:
 
 The run takes 3.95 million cycles (``+cycles=5000000``, 26 s in the simulator), is an extra bench of the partition's
 sign-off, and runs in ``make sim-passed-wait`` and, with the assertion binds, in ``make sim-binds``. It judges
-neither the order within one bank nor windows skipped to their ends just before the stall ends. The issue's
-top-level input, replayed at one partition, did not reach the fault, so the run sets the situation up directly.
+neither the order within one bank nor windows skipped to their ends just before the stall ends. A top-level case of
+the fault (four triggers and an 851-step stall), replayed at one partition, did not reach it, so the run sets the
+situation up directly.
 
 The stated figures hold on the mended RTL: the read rate (1,880 words in 2,003 cycles), the header latency (10
 cycles), the top bench run round_robin_wait (40 passed windows judged, at most 34 words lost, as in run 21) and the

@@ -511,7 +511,8 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
        ends during an output stall closed out of bank order. Done entries with span ends later than the passed
        window's step did the same.
      - medium
-     - The passed window takes the place of the age grant only. A done entry that the classes grant ahead of the
-       entries with words keeps its grant.
+     - While no segment can start, a done entry that the classes grant keeps its bank's grant, so closings go in
+       bank order. While a segment can start, the passed window is granted ahead of it, since a start is no closing
+       and the rule of row D1 holds.
      - Partition bench run passed_done_order (+part=1 +cycles=5000000), which failed on that RTL (127
        mismatches) and passes (run 22), and the binds' expected grant.

@@ -337,9 +337,9 @@ lower bank), the ended window becomes the passed window. There is at most one. U
 it with nothing to read, these rules hold:
 
 - A segment can start when no segment is open or closing and the output buffer has two free words.
-- Its bank grant names it in place of the bank's oldest entry with words, unless another entry of the bank with
-  words has a next step earlier than the passed window's next step at its segment end, or one of them is overrun
-  and no segment can start. A done entry that the classes grant ahead of the entries with words keeps its grant.
+- Its bank grant names it, unless another entry of the bank with words has a next step earlier than the passed
+  window's next step at its segment end. While no segment can start, the bank grant also keeps an overrun entry of
+  the bank and a done entry that the classes grant.
 - While a segment can start, the sequencer ranks a grant of the passed window with the overrun grants, by the age
   counted from the next step that it had at its segment end plus one step for the order in which the banks are
   written, and gives it ties. While none can, the grant ranks with the ready grants by that age and wins ties, or,
@@ -347,8 +347,8 @@ it with nothing to read, these rules hold:
 - An overrun entry other than the passed window is skipped when it is picked, and not started.
 
 Skips during the segment that passed it therefore do not move the passed window behind the windows that it was
-older than, and it starts as soon as that segment has ended and the output buffer has room, after any closing of a
-done entry of its own bank that is granted first.
+older than. Nor does a done entry of its bank, which keeps its grant only while no segment can start. The passed
+window starts as soon as that segment has ended and a segment can start.
 
 Because overrun entries rank above done entries, no stream of done entries delays a skip. From its first grant on,
 an entry with words that is not in an open segment is never older than ``504 + N_PARK/2`` time steps at the end of
@@ -472,7 +472,8 @@ An entry lost whole and ready entries in one bank   An overrun entry is granted 
 Done entries in two banks                           The lower bank's is granted first. Windows skipped to their ends
                                                     during an output stall therefore close in bank order once the
                                                     output runs again, behind any closing that was granted during the
-                                                    stall while the output buffer had room for one word.
+                                                    stall while the output buffer had room for one word. A passed
+                                                    window can start a segment ahead of them, which is no closing.
 An older entry becomes ready during a segment       The open segment runs to its own end. The older entry can start
                                                     the next segment.
 A segment ends while its window is still the        An entry in an open segment takes no part in its bank's grant
@@ -489,9 +490,9 @@ oldest                                              until its write-back, and it
                                                     because the segment stays open as long as the output is stalled
                                                     (about 300 cycles under the top's round robin with a backlog in
                                                     every partition, 15 to 17 words). The ended window becomes the
-                                                    passed window (section Parking entries and reads), so skips while
-                                                    that segment is open do not move it behind younger windows. This
-                                                    order is kept on purpose. A
+                                                    passed window (section Parking entries and reads), so neither
+                                                    skips while that segment is open nor a done entry of its bank
+                                                    move it behind younger windows. This order is kept on purpose. A
                                                     pick that saw the ended window would need a compare of its age
                                                     against the pick in the pick stage, or an idle gap of three cycles
                                                     after every segment end, which costs about 4.5 % of the read

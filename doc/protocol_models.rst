@@ -111,13 +111,13 @@ while the output buffer has room for one word. A skip lands on the oldest safe w
 
 The sequencer records the window whose data segment ended last with words left, with its next step at that end. A
 data start on another entry that the ended window would have won, by age and then by bank, makes it the passed
-window, which keeps that step until a start on it or a skip that leaves it nothing to read. The bank grant names
-the passed window in place of the oldest waiting entry while no other waiting entry of its bank has an earlier next
-step, if no entry of the bank is overrun or a segment can start, and never in place of a done entry. While a segment can start, a grant of the passed window ranks with
-the overrun grants by its recorded age plus one and wins ties. While none can, it ranks among the ready grants by
-its recorded age plus one and wins ties, or, when it is overrun, among the overrun grants by its own age and loses
-ties. Another overrun entry that is picked while a window is passed is skipped instead of started, and a skip of
-the passed window drops the next pick.
+window, which keeps that step until a start on it or a skip that leaves it nothing to read. The bank grant names the
+passed window while no other waiting entry of its bank has an earlier next step. While no segment can start, it keeps
+instead an overrun entry of the bank and a done entry that the classes grant. While a segment can start, a grant of
+the passed window ranks with the overrun grants by its recorded age plus one and wins ties. While none can, it ranks
+among the ready grants by its recorded age plus one and wins ties, or, when it is overrun, among the overrun grants
+by its own age and loses ties. Another overrun entry that is picked while a window is passed is skipped instead of
+started, and a skip of the passed window drops the next pick.
 
 A channelizer word sits in the input register for one cycle and in the pin register for the next, and is written
 into the SRAM at the end of that cycle, when the write pointer also moves. A read issued while the input register

@@ -233,13 +233,13 @@ begin
     endif;
   endfor;
 
-  -- passed window in place of the age grant, unless an entry with words is
-  -- older than its step at the segment end, or an entry is overrun while no
-  -- segment can start; a done entry keeps its grant
+  -- passed window first, unless an entry with words is older than its step
+  -- at the segment end, or, while no segment can start, an entry is overrun
+  -- or a done entry has the grant
   if PASSED_FIRST & passed_window.valid & passed_window.bank = b then
     alias i: passed_window.entry do
       if candidate(b, i, room) & i != hidden & ready(entry[b][i])
-         & !(g.valid & entry[b][g.entry].done)
+         & (open | !(g.valid & entry[b][g.entry].done))
          & !exists j: entry_t do
              j != i & j != hidden & candidate(b, j, room) & ready(entry[b][j])
              & wrap(entry[b][j].next - passed_window.next) < 0

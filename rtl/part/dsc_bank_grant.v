@@ -45,11 +45,12 @@ module dsc_bank_grant #(
   assign any_urgent = |urgent;
   assign by_age = ~any_urgent | any_overrun | (words_first & any_waiting);
 
-  // a window passed over after its segment end takes the place of the age grant: it ranks by its next step before
-  // its skips, ahead of every entry with words of that step or later. It never takes a done entry's grant, so done
-  // entries keep their class. While no segment can start, overrun entries go first, so that their skips go on.
+  // a window passed over after its segment end ranks by its next step before its skips, ahead of every entry with
+  // words of that step or later. While a segment can start it also goes ahead of done entries, since a start is no
+  // closing. While none can, done entries keep their class, so that they close in bank order, and overrun entries
+  // go first, so that their skips go on.
   assign favored = waiting & favor;
-  assign by_favor = by_age & (|favored) & ~|(waiting & ~favor & older) & (~any_overrun | favor_open);
+  assign by_favor = (by_age | favor_open) & (|favored) & ~|(waiting & ~favor & older) & (~any_overrun | favor_open);
 
   // oldest step of the bank that is neither overwritten nor at the guard
   assign safe = write_ptr - {15'd0, limit};

@@ -58,9 +58,9 @@ module dsc_part_assert #(
   end
 
   // classes overrun, done and ready in that order, with ready above done while words_first is set. A done entry
-  // needs room for its closing header. A passed window takes the place of the age grant unless another entry of its
-  // bank with words has an earlier next step, or the bank has an overrun entry and no segment can start. It never
-  // takes the grant of a done entry
+  // needs room for its closing header. A passed window is granted unless another entry of its bank with words has
+  // an earlier next step, or the bank has an overrun entry and no segment can start. While no segment can start, a
+  // done entry that the classes grant keeps its grant
   always @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       logic        found_over;
@@ -122,7 +122,7 @@ module dsc_part_assert #(
         end
       end
       done_class = !found_over && found_done && !(words_first && found_ready);
-      if (found_favor && !favor_behind && !done_class && (!found_over || favor_open)) begin
+      if (found_favor && !favor_behind && (!done_class || favor_open) && (!found_over || favor_open)) begin
         pick = pick_favor;
       end else if (found_over) begin
         pick = pick_over;

@@ -2415,6 +2415,11 @@ module dsc_part_tb;
   // a passed window is started or skipped by the fourth cycle after the rd_last of the segment that passed it over,
   // a start follows a skip of it five cycles later, and a header is on rd_data two cycles after its start
   localparam int PROMPT_LIMIT = PICK_DELAY + START_SPACING + 1 + 2;
+  // with the output free, no other segment open and its words readable, only a write to its bank in the issue cycle
+  // turns a pick of the passed window after the rd_last into a skip. It therefore starts by the fifth cycle after
+  // the rd_last, or five cycles after a write to its bank that met such a pick
+  localparam int PASSED_START = START_SPACING + 1;
+  localparam int STALL_MAKERS = 4;
 
   bit          passed_on;
   bit          prompt_armed;
@@ -2423,6 +2428,14 @@ module dsc_part_tb;
   int          prompt_following;
   int          prompt_judged;
   int          prompt_longest;
+  int          prompt_arms;
+  int          start_judged;
+  int          start_latest;
+  int          start_delay;
+  bit          start_seen;
+  int          stall_done;
+  int          stall_younger [$];
+  int          stall_beside;
   int          shared_rate;
   int          shared_pct;
   bit          shared_backlog;
@@ -2524,6 +2537,49 @@ module dsc_part_tb;
     prompt_from = cycle;
     prompt_waiting = wait_window;
     prompt_following = id;
+    prompt_arms++;
+    start_seen = 1'b0;
+    if (stall_done >= 0 && win[stall_done].open) stall_beside = younger_overrun();
+  endfunction
+
+  // windows of other banks parked older than the guard and not yet sent, so that each is overrun or has been
+  // skipped past the passed window's recorded step and is overrun again at the next write to its bank
+  function automatic int younger_overrun();
+    int count;
+    int id;
+    count = 0;
+    foreach (stall_younger[k]) begin
+      id = stall_younger[k];
+      if (win[id].open && win[id].first_header < 0 && win[id].sent + ENTRY_LATENCY < cycle
+          && step_diff(wp[win[id].bank], win[id].next) >= SAFE_AGE)
+        count++;
+    end
+    return count;
+  endfunction
+
+  // the header of the passed window is the first word after the rd_last, and credits are held, so a header issued
+  // after the rd_last finds the output buffer empty and is on rd_data two cycles later. The write path takes a bank
+  // in the cycle after the channel word is driven
+  function automatic void passed_start(int id);
+    int last;
+    int start;
+    int limit;
+    int b;
+    if (drain_mode != DRAIN_FULL || word_before != prompt_from) return;
+    last = prompt_from - 1;
+    start = cycle - 3;
+    limit = last + PASSED_START;
+    b = win[id].bank;
+    if (start > limit)
+      for (int c = last + 1; c <= last + PASSED_START; c++)
+        if (wp_log[b][(c - 1) % 256] != wp_log[b][(c - 2) % 256]) limit = c + PASSED_START;
+    start_judged++;
+    start_seen = 1'b1;
+    start_delay = start - last;
+    if (start_delay > start_latest) start_latest = start_delay;
+    if (start > limit)
+      fail($sformatf("%s started %0d cycles after the rd_last of %s, which passed over it, with the output free, where it had to start within %0d",
+                     window_name(id), start - last, window_name(prompt_following), limit - last));
   endfunction
 
   // a later header is judged by take_header, which runs earlier in the same cycle
@@ -2558,6 +2614,7 @@ module dsc_part_tb;
     if (!passed_on) return;
 
     if (prompt_from >= 0 && !last) begin
+      if (id == prompt_waiting) passed_start(id);
       prompt_judged++;
       if (cycle - prompt_from > prompt_longest) prompt_longest = cycle - prompt_from;
       if (cycle - prompt_from > PROMPT_LIMIT)
@@ -2704,12 +2761,13 @@ module dsc_part_tb;
   endtask
 
   // the output stops while the segment that passed over the window of bank 3 is open, until that window is
-  // release_age steps old. As the output runs again, two triggers park windows that are overrun in banks 0 to 2 but
+  // release_age steps old. As the output runs again, count triggers park windows that are overrun in banks 0 to 2 but
   // younger than the passed window, and a younger one in bank 3 (K runs linearly from 0 up to 0x3C0000, 15 steps a
-  // bank at DM 1). The first segment must then start within PROMPT_LIMIT cycles of the rd_last of the segment that
+  // bank at DM 1). With lost_whole, a span taken as lost whole is parked during the stall and leaves a done entry in
+  // every bank. The first segment must then start within PROMPT_LIMIT cycles of the rd_last of the segment that
   // passed the window over
-  task automatic passed_stall(int phase, int post, int release_age, int maker_dm, output int ids [BANKS],
-                              output int makers [2][BANKS]);
+  task automatic passed_stall(int phase, int post, int release_age, int maker_dm, int count, bit lost_whole,
+                              output int ids [BANKS], output int makers [STALL_MAKERS][BANKS], output int done [BANKS]);
     passed_trigger(0, 470, post);
     for (int b = 0; b < BANKS; b++) ids[b] = trig_window[b];
     await_passed(ids, "stall");
@@ -2718,13 +2776,30 @@ module dsc_part_tb;
 
     write_seeds(part, 24'h000000, 24'h01E000, 24'h000000, 24'h000000);
     set_margins(0, 60);
+    for (int b = 0; b < BANKS; b++) done[b] = -1;
+    if (lost_whole) begin
+      trigger_new(16'd0, wp[0] + 24'(1 << 22) + 24'd1024);
+      for (int b = 0; b < BANKS; b++) done[b] = trig_window[b];
+    end
+    stall_done = done[wait_bank];
+    stall_younger.delete();
+    stall_beside = 0;
+
     while (step_diff(wp[3], wait_next) < release_age && cycle - trig_cycle < 20000) clock(1);
     while (chan_slot != (4 * part + phase) % 16) clock(1);
     prompt_armed = 1'b1;
     drain_mode = DRAIN_FULL;
-    for (int n = 0; n < 2; n++) begin
+    for (int n = 0; n < STALL_MAKERS; n++) begin
+      for (int b = 0; b < BANKS; b++) makers[n][b] = -1;
+      if (n >= count) continue;
       trigger_new(16'(maker_dm), wp[0] - 24'(SAFE_AGE + 35 - 3 * n));
-      for (int b = 0; b < BANKS; b++) makers[n][b] = trig_window[b];
+      for (int b = 0; b < BANKS; b++) begin
+        makers[n][b] = trig_window[b];
+
+        // a skip lands no earlier than the oldest safe word of the park
+        if (b != wait_bank && trig_window[b] >= 0 && step_diff(wp[b] - 24'(SAFE_AGE - 1), wait_next) > 0)
+          stall_younger.push_back(trig_window[b]);
+      end
     end
     wait_all_done(20000);
     prompt_armed = 1'b0;
@@ -2734,9 +2809,10 @@ module dsc_part_tb;
   // overrun itself at most of its picks
   task automatic passed_overrun(int phase);
     int ids [BANKS];
-    int makers [2][BANKS];
+    int makers [STALL_MAKERS][BANKS];
+    int done [BANKS];
 
-    passed_stall(phase, 31, 550, 1, ids, makers);
+    passed_stall(phase, 31, 550, 1, 2, 1'b0, ids, makers, done);
     for (int b = 0; b < BANKS; b++) begin
       expect_window(ids[b], "passed over during a stall", -1, -1, -1, 1, -1);
       for (int n = 0; n < 2; n++) expect_window(makers[n][b], "overrun during a stall", -1, -1, -1, 1, -1);
@@ -2747,9 +2823,10 @@ module dsc_part_tb;
   // passed state, and the overrun entries are started again
   task automatic passed_emptied(int phase);
     int ids [BANKS];
-    int makers [2][BANKS];
+    int makers [STALL_MAKERS][BANKS];
+    int done [BANKS];
 
-    passed_stall(phase, 0, 560, 1, ids, makers);
+    passed_stall(phase, 0, 560, 1, 2, 1'b0, ids, makers, done);
     expect_window(ids[3], "passed over and lost to the guard during a stall", 2, 64, 37, 1, -1);
     for (int b = 0; b < BANKS; b++)
       for (int n = 0; n < 2; n++) expect_window(makers[n][b], "overrun beside an emptied passed window", -1, -1, -1, 1, -1);
@@ -2780,8 +2857,8 @@ module dsc_part_tb;
     for (int phase = 0; phase < 4; phase++) passed_older(4 * phase);
     for (int phase = 0; phase < 16; phase++) passed_overrun(phase);
     for (int phase = 0; phase < 4; phase++) passed_emptied(4 * phase);
-    $display("passed wait: %0d first segments after a stall judged, the latest %0d cycles after rd_last", prompt_judged,
-             prompt_longest);
+    $display("passed wait: %0d first segments after a stall judged, the latest %0d cycles after rd_last, %0d starts of the passed window judged, the latest %0d cycles after rd_last",
+             prompt_judged, prompt_longest, start_judged, start_latest);
     if (prompt_judged != 20)
       fail($sformatf("reference: %0d first segments after a stall judged, expected 20", prompt_judged));
     passed_on = 1'b0;
@@ -2998,14 +3075,15 @@ module dsc_part_tb;
   // cycles of the rd_last and lose no word beyond those that reach the guard by its fourth cycle
   task automatic test_passed_bank_overrun();
     int ids [BANKS];
-    int makers [2][BANKS];
+    int makers [STALL_MAKERS][BANKS];
+    int done [BANKS];
 
     allow_empty = 1'b1;
     fill(600);
     idle_since = cycle;
     passed_on = 1'b1;
     for (int phase = 0; phase < 16; phase++) begin
-      passed_stall(phase, 31, 550, 0, ids, makers);
+      passed_stall(phase, 31, 550, 0, 2, 1'b0, ids, makers, done);
       for (int b = 0; b < BANKS; b++) begin
         expect_window(ids[b], "passed over during a stall", -1, -1, -1, 1, -1);
         for (int n = 0; n < 2; n++)
@@ -3013,14 +3091,65 @@ module dsc_part_tb;
       end
     end
     passed_on = 1'b0;
-    $display("passed bank overrun: %0d first segments after a stall judged, the latest %0d cycles after rd_last",
-             prompt_judged, prompt_longest);
+    $display("passed bank overrun: %0d first segments after a stall judged, the latest %0d cycles after rd_last, %0d starts of the passed window judged, the latest %0d cycles after rd_last",
+             prompt_judged, prompt_longest, start_judged, start_latest);
     if (prompt_judged != 16)
       fail($sformatf("reference: %0d first segments after a stall judged, expected 16", prompt_judged));
     if (passed_judged != passed_windows)
       fail($sformatf("%0d passed windows, but %0d judged", passed_windows, passed_judged));
     wait_all_done(8000);
     check_quiet("passed bank overrun");
+  endtask
+
+  // the stall of passed_overrun, released at age 520, with a done entry in every bank and as many overrun triggers
+  // as the parking entries take, up to four (two at N_PARK 16). While a segment can start, the done entry of the
+  // passed window's bank must not hide it, so the younger overrun windows of the other banks are not skipped ahead of
+  // it and it starts within PASSED_START cycles of the rd_last
+  task automatic test_passed_done_skips();
+    int ids [BANKS];
+    int makers [STALL_MAKERS][BANKS];
+    int done [BANKS];
+    int count;
+    int beside;
+
+    // the passed window and the done entry take one entry of each bank
+    count = ENTRIES - 2;
+    if (count > STALL_MAKERS) count = STALL_MAKERS;
+    allow_empty = 1'b1;
+    fill(600);
+    idle_since = cycle;
+    passed_on = 1'b1;
+    beside = 0;
+    for (int phase = 0; phase < 16; phase++) begin
+      passed_stall(phase, 31, 520, 1, count, 1'b1, ids, makers, done);
+      if (!start_seen)
+        $display("passed done skips: phase %0d, %0d younger overrun windows beside the done entry at the rd_last, start of the passed window not judged",
+                 phase, stall_beside);
+      else
+        $display("passed done skips: phase %0d, %0d younger overrun windows beside the done entry at the rd_last, passed window started %0d cycles after it",
+                 phase, stall_beside, start_delay);
+      if (stall_beside > 0) beside++;
+      for (int b = 0; b < BANKS; b++) begin
+        expect_window(ids[b], "passed over beside a done entry", -1, -1, -1, 1, -1);
+        expect_window(done[b], "lost whole during a stall", 1, 0, 61, 1, -1);
+        for (int n = 0; n < count; n++)
+          expect_window(makers[n][b], "overrun beside a done entry", -1, -1, -1, 1, -1);
+      end
+    end
+    passed_on = 1'b0;
+    $display("passed done skips: %0d phases judged, %0d with a done entry in the passed window's bank and younger overrun windows, %0d overrun triggers a phase",
+             16, beside, count);
+    $display("passed done skips: %0d starts of the passed window judged, the latest %0d cycles after rd_last, %0d first segments judged against %0d cycles",
+             start_judged, start_latest, prompt_judged, PROMPT_LIMIT);
+    if (beside == 0)
+      fail("reference: no phase reached a done entry in the passed window's bank beside younger overrun windows");
+    if (prompt_arms != 16)
+      fail($sformatf("reference: the passed window was passed over by the stalled segment in %0d phases, expected 16",
+                     prompt_arms));
+    if (passed_judged != passed_windows)
+      fail($sformatf("%0d passed windows, but %0d judged", passed_windows, passed_judged));
+    wait_all_done(8000);
+    check_quiet("passed done skips");
   endtask
 
   // ages of the windows between their packets. A skip lands on the live write pointer, so a header cannot show how
@@ -3559,6 +3688,13 @@ module dsc_part_tb;
     stream_waiting = 0;
     prompt_armed = 1'b0;
     prompt_from = -1;
+    prompt_arms = 0;
+    start_judged = 0;
+    start_latest = 0;
+    start_delay = 0;
+    start_seen = 1'b0;
+    stall_done = -1;
+    stall_beside = 0;
     oldest_trace = new(512);
     reset_model();
 
@@ -3603,6 +3739,7 @@ module dsc_part_tb;
       "skip_live": test_skip_live();
       "grant_classes": test_grant_classes();
       "passed_done_order": test_passed_done_order();
+      "passed_done_skips": test_passed_done_skips();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 

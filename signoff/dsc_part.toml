@@ -74,8 +74,9 @@ reason = "bits 28:24 of the partition command word are reserved in every command
 # alone; tags_cycle, close_behind, empty_segment and closing_order are protocol counterexample cases 4, 9, 7 and 11,
 # segment_order and skip_live the segment order and the live skip of design review C9, passed_wait,
 # passed_bank_overrun and passed_own_bank the wait of a window passed over after its segment end (design review D1
-# and E1 to E9), grant_classes the bank grant's classes with the output stalled, and passed_done_order the bank
-# order of closings after a stall beside a passed window (design review E10), which runs 3.95 million cycles
+# and E1 to E9), grant_classes the bank grant's classes with the output stalled, passed_done_order the bank order
+# of closings after a stall beside a passed window, which runs 3.95 million cycles, and passed_done_skips the start
+# of a passed window beside a done entry of its bank (both design review E10)
 [[extra_bench]]
 top = "dsc_part_tb"
 files = ["tb/dsc_ref_pkg.sv", "tb/dsc_part_tb.sv"]
@@ -85,4 +86,4 @@ plusargs = ["+test=guard_start +part=0", "+test=tags_cycle +part=1", "+test=clos
             "+test=closing_order +part=1", "+test=segment_order +part=2", "+test=skip_live +part=1",
             "+test=passed_wait +part=1", "+test=passed_bank_overrun +part=1",
             "+test=passed_own_bank +part=0", "+test=grant_classes +part=1",
-            "+test=passed_done_order +part=1 +cycles=5000000"]
+            "+test=passed_done_order +part=1 +cycles=5000000", "+test=passed_done_skips +part=1"]

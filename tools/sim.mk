@@ -171,6 +171,7 @@ sim-passed-wait:
 	$(call part_run,passed_bank_overrun,passed_bank_overrun,+part=1)
 	$(call part_run,passed_own_bank,passed_own_bank,+part=0)
 	$(call part_run,passed_done_order,passed_done_order,+part=1 +cycles=5000000)
+	$(call part_run,passed_done_skips,passed_done_skips,+part=1)
 
 # the top bench's run round_robin_wait: windows passed over after a segment end while the drain shares the output
 # among all four partitions, judged at the partitions' read ports by a probe bound into dsc_part. A sign-off bench
@@ -190,18 +191,20 @@ sim-round-robin-wait:
 	  echo "simulation failed with exit $$status, see $(SIM_DIR)/round_robin_wait.log"; exit 1; fi
 
 # the partition bench with both assertion binds of dsc_part, which design.json and the sign-off configuration leave
-# out: the run grant_classes, then random, closing_order, the passed-window runs, passed_done_order and age_bound. A
-# run fails on any assertion failure or error line as well as on its own verdict. LONG_STALL_SRC gives another
-# source folder, and SIM_BINDS_INCDIR a folder searched for dsc_params.vh ahead of the RTL's own
+# out: the run grant_classes, then random, closing_order, the passed-window runs, passed_done_order and age_bound,
+# and passed_done_skips again at N_PARK 48, whose four overrun triggers a stall need 48 parking entries. A run fails
+# on any assertion failure or error line as well as on its own verdict. LONG_STALL_SRC gives another source folder,
+# and SIM_BINDS_INCDIR a folder searched for dsc_params.vh ahead of the RTL's own
 SIM_BINDS_INCDIR ?=
+SIM_PARK48 = $(SIM_DIR)/park48
 
-# $(call binds_run,TEST,ARGUMENTS)
+# $(call binds_run,TEST,ARGUMENTS[,LIST])
 define binds_run
-$(POPPY_SIM) -f $(SIM_DIR)/binds.f --top dsc_part_tb +test=$(1) $(2) > $(SIM_DIR)/binds_$(1).log 2>&1; \
-status=$$?; grep -E '^(ERROR|FATAL|%Error|grant classes|closing order|BENCH )|Assertion failed' $(SIM_DIR)/binds_$(1).log | head -n 40; \
-if [ $$status -ne 0 ] || grep -qE '^(ERROR|FATAL|%Error)|Assertion failed' $(SIM_DIR)/binds_$(1).log \
-  || ! grep -q '^BENCH PASS' $(SIM_DIR)/binds_$(1).log; then \
-  echo "simulation with the binds failed with exit $$status, see $(SIM_DIR)/binds_$(1).log"; exit 1; fi
+$(POPPY_SIM) -f $(SIM_DIR)/$(or $(3),binds).f --top dsc_part_tb +test=$(1) $(2) > $(SIM_DIR)/$(or $(3),binds)_$(1).log 2>&1; \
+status=$$?; grep -E '^(ERROR|FATAL|%Error|grant classes|closing order|passed done skips: [0-9]|BENCH )|Assertion failed' $(SIM_DIR)/$(or $(3),binds)_$(1).log | head -n 40; \
+if [ $$status -ne 0 ] || grep -qE '^(ERROR|FATAL|%Error)|Assertion failed' $(SIM_DIR)/$(or $(3),binds)_$(1).log \
+  || ! grep -q '^BENCH PASS' $(SIM_DIR)/$(or $(3),binds)_$(1).log; then \
+  echo "simulation with the binds failed with exit $$status, see $(SIM_DIR)/$(or $(3),binds)_$(1).log"; exit 1; fi
 endef
 
 .PHONY: sim-binds
@@ -220,4 +223,11 @@ sim-binds:
 	$(call binds_run,passed_bank_overrun,+part=1)
 	$(call binds_run,passed_own_bank,+part=0)
 	$(call binds_run,passed_done_order,+part=1 +cycles=5000000)
+	$(call binds_run,passed_done_skips,+part=1)
 	$(call binds_run,age_bound,+part=1)
+	@mkdir -p $(SIM_PARK48)
+	sed 's/^localparam integer N_PARK = 16;$$/localparam integer N_PARK = 48;/' $(LONG_STALL_SRC)/rtl/dsc_params.vh \
+	  > $(SIM_PARK48)/dsc_params.vh
+	@grep -q '^localparam integer N_PARK = 48;$$' $(SIM_PARK48)/dsc_params.vh || { echo "N_PARK not set to 48"; exit 1; }
+	{ echo +incdir+$(SIM_PARK48); cat $(SIM_DIR)/binds.f; } > $(SIM_DIR)/binds48.f
+	$(call binds_run,passed_done_skips,+part=1,binds48)

@@ -44,8 +44,8 @@ set scan_band 40.0
 
 # repair on the routed layout, from the flow's extraction, with the top's limit margins. The parking store's
 # compare paths read 0.18 ns worse in sign-off than on this extraction (run 19), so setup keeps 0.35 ns in hand.
-# Hold is left as the tree's repair made it, which sign-off passes with +0.090 ns, since the 0.1 ns margin on this
-# extraction would add about 1,200 hold cells
+# Hold is left as the tree's repair made it, which sign-off passes with +0.062 ns (run 23), since the 0.1 ns
+# margin on this extraction would add about 1,200 hold cells
 set eco_slew_margin 30
 set eco_cap_margin 15
 set eco_clock_slew 0.4

@@ -9,7 +9,7 @@ Rows C6 to C9 were found after release 1.0, by the stricter antenna deck, by the
 run was written. Rows D1 to D6 are the review of release 2.0's plan (the fixes of C8 and C9, spare cells, the
 blocking partition abstract and the top's routing), held before its RTL was written. Rows E1 to E9 are the review of
 the passed-window rule that mends D1, held on its first RTL, and the faults that the new bench runs and the pipeline
-model found in it. Row E10 was found in that rule after run 21. Row P4 was found in the assertion binds after release 2.0.
+model found in it. Row E10 was found in that rule after run 21, and again after run 22. Row P4 was found in the assertion binds after release 2.0.
 The specification and the interface document describe the design after these changes.
 
 Severity is high where data is lost, corrupted or misfiled, or a target of the requirements cannot be met. It is
@@ -515,4 +515,6 @@ plusargs, and each passed in the sign-off of run 10 unless the row says otherwis
        bank order. While a segment can start, the passed window is granted ahead of it, since a start is no closing
        and the rule of row D1 holds.
      - Partition bench run passed_done_order (+part=1 +cycles=5000000), which failed on that RTL (127
-       mismatches) and passes (run 22), and the binds' expected grant.
+       mismatches) and passes (run 22), and the binds' expected grant. Partition bench run passed_done_skips
+       (+part=1, and at ``N_PARK`` = 48 in ``make sim-binds``), which failed on run 22's RTL, where a done entry
+       hid the passed window while a segment could start, and passes (run 23).

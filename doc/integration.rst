@@ -20,12 +20,12 @@ Release  Commit      What it changed
                      from 362.88 to 442.26 um, and a diode at every partition input in the partition's own layout
 =======  ==========  ==============================================================================================
 
-This checkout builds the layouts of run 22: release 2.0's constraints with the partition's RTL mended for design
+This checkout builds the layouts of run 23: release 2.0's constraints with the partition's RTL mended for design
 review D1 (the passed window) and E10 (done entries beside it), and release 2.0's flow with two repairs of the
 routed layout mended. They are signed off but are not a release, and a chip should take release 2.0 at 5eff16e
 until one is cut. The partition's outline and pin plan are those of release 1.0, and its ports and their timing
 budgets are unchanged. Figures that name run 19 come from release 2.0's layouts. Figures that name an earlier run
-belong to release 1.0 or 1.1 and were not measured again on release 2.0. Run 22's main figures are in the README
+belong to release 1.0 or 1.1 and were not measured again on release 2.0. Run 23's main figures are in the README
 and in its run record.
 
 Views
@@ -432,8 +432,8 @@ Segment after a segment end             every release: the next segment can go t
                                         conflicts", design review C9 and D1). Under the top's round robin, with
                                         the capture output at 85 % or toggling, releases up to 2.0 can pass such
                                         a window over a second time and lose more (28 words where 17 reached the
-                                        guard, top bench run round_robin_wait, run 20). The RTL of runs 21 and
-                                        22 keeps the passed window's place until it starts, and the run passes.
+                                        guard, top bench run round_robin_wait, run 20). The RTL of runs 21 to
+                                        23 keeps the passed window's place until it starts, and the run passes.
 Liberty views                           the aged views of run 19's models pass the hand-off's Liberty derate
                                         check at every corner of both levels. Their checks are aged against the
                                         largest clock insertion, which over-tightens a check by up to 0.06 times

@@ -265,7 +265,7 @@ window of the other bank and then by a second window no older than itself.
 **Overrun passed window (PASSED_YIELDS).** In the first form of the rule, an overrun passed window ranked with the
 overrun grants at any time and also took its bank grant ahead of the other overrun entries. The guard check failed
 in a 32-cycle trace (3,218,299 states, 108 s on one thread). Limiting both to the cycles in which a segment can start
-was not enough: with PASSED_YIELDS false the guard check fails in a 32-cycle trace (3,199,804 states, 121 s on one
+was not enough: with PASSED_YIELDS false the guard check fails in a 32-cycle trace (3,186,729 states, 96 s on one
 thread). Two windows of bank 0 are passed in turn, each wins its tie with an overrun entry of bank 1 by the lower
 bank, is skipped one step back and is overrun again after the next write, and each skip drops the next pick. The
 second entry of bank 1 then ages past ``SAFE + LATE``. An overrun passed window therefore loses ties while no segment
@@ -327,20 +327,20 @@ Results of the last run
 -----------------------
 
 The figures below are from the last ``make model``, run whole on four threads from an empty build folder with the
-passed window in the pipeline model (run 22). It passed, and each model printed its summary line:
+passed window in the pipeline model (run 23). It passed, and each model printed its summary line:
 
 .. code-block:: text
 
-   model parking_messages_partitions: 8109963 states, 36625933 rules fired in 150s.
-   model parking_messages_entries: 5767906 states, 19520702 rules fired in 115s.
-   model grant_pipeline: 6623017 states, 17159412 rules fired in 72s.
+   model parking_messages_partitions: 8109963 states, 36625933 rules fired in 126s.
+   model parking_messages_entries: 5767906 states, 19520702 rules fired in 97s.
+   model grant_pipeline: 6527866 states, 16903600 rules fired in 59s.
 
 ==============================================  ===========  ============  ======
 Run                                             States       Rules fired   Time
 ==============================================  ===========  ============  ======
-Messages, two partitions, one entry per bank    8,109,963    36,625,933    150 s
-Messages, one partition, two entries per bank   5,767,906    19,520,702    115 s
-Pipeline, full size                             6,623,017    17,159,412    72 s
+Messages, two partitions, one entry per bank    8,109,963    36,625,933    126 s
+Messages, one partition, two entries per bank   5,767,906    19,520,702    97 s 
+Pipeline, full size                             6,527,866    16,903,600    59 s
 ==============================================  ===========  ============  ======
 
 The counterexamples of the pipeline model were run again with the version before the passed window, each on a copy
@@ -359,7 +359,7 @@ OVERRUN_FIRST                  Pipeline                  28 cycles  3,046,459   
                                                                                          guard
 WORDS_FIRST                    Pipeline                  no error   7,827,214    87 s
 PASSED_FIRST                   Pipeline                  18 cycles  43,355       1 s     order after a segment end
-PASSED_YIELDS                  Pipeline                  32 cycles  3,199,804    121 s   waiting entry aged past the
+PASSED_YIELDS                  Pipeline                  32 cycles  3,186,729    96 s    waiting entry aged past the
                                                                                          guard
 LIVE_SAFE                      Pipeline                  16 cycles  2,196        0 s     skip landed short of the
                                                                                          oldest safe word

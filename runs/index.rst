@@ -53,13 +53,15 @@ Run    Level     Stage reached                  WNS (ns)         TNS (ns)    Hol
 21     dsc_top   passed window, sign-off        +1.094 sign-off  0           +0.051    8 gcells      0 deck  10,042,692
 22     dsc_part  done entries kept, sign-off    +0.137 sign-off  0           +0.090    8 gcells      0 deck  1,260,537
 22     dsc_top   done entries kept, sign-off    +1.640 sign-off  0           +0.092    7 gcells      0 deck  10,048,777
+23     dsc_part  passed before done, sign-off   +0.044 sign-off  0           +0.062    1 gcell       0 deck  1,257,139
+23     dsc_top   passed before done, sign-off   +1.597 sign-off  0           +0.077    4 gcells      0 deck  10,047,537
 =====  ========  =============================  ===============  ==========  ========  ============  ======  ==============
 
 Records: "First synthesis and the parking-store size" (01), "Partition: first layout to routing" (02),
 "Partition: first whole sign-off" (03), "First routed top" (04), "Second whole sign-offs of both levels" (05), "Third layouts: partition sign-off and the top's checks" (06), "Routed repair, trunk layers and clock spread" (07), "Top clock tree drivers" (08), "Taller spine" (09), "Repeatable GDS and the final sign-offs" (10), "Trunk repair, hold margin and top trials" (11), "Closure layouts and sign-off" (12), "Release 1.0 and the checks outside the sign-off" (13), "Testbench runs for four protocol counterexamples" (14), "Equivalence of the final netlists and of two surviving mutants" (15), "Release 1.1: antenna diodes on partition inputs by ECO" (16), "Release 1.1: the long-stall fix by functional ECO" (17), "Release 1.1 and the bench runs that followed" (18), "Release 2.0 work: findings C8 and C9, spare cells, the
 blocking abstract and new base layouts" (19), "Release 2.0: the trunk rule on drawn metal, release mode and the clean
 checkout" (20), "Passed windows, the bank-grant assertion and new layouts" (21), "Done entries beside a passed
-window, and new layouts" (22). The top's area counts the four
+window, and new layouts" (22), "Passed window beside a done entry, and new layouts" (23). The top's area counts the four
 partitions as blocks.
 
 Each run's flow is that of a commit: 01 at dda1456 (and 7756233 for N_PARK = 32), 02 at e68e186 and 6b181e0, 03 at
@@ -71,5 +73,6 @@ the bench runs and release-mode sign-offs on the same layouts at 6228c77), 19 at
 GDS the later flow commits leave unchanged) and at b2985c0 (the top, with the scan and input-buffer fix). 20 at 5eff16e (release 2.0, the
 layouts of run 19 rebuilt from a clean checkout; the bench run round_robin_wait at b320820), 21 at 2b62129 (the RTL
 with the passed window; the benches and sign-offs at the commit that records them), 22 at e4669ad (the layouts
-rebuilt byte for byte from a clean clone of d2ba288). Run 05 of the top used the
+rebuilt byte for byte from a clean clone of d2ba288), 23 at ae6cb67 (the layouts rebuilt byte for byte from a clean
+clone of it). Run 05 of the top used the
 partition of c3c29ed.

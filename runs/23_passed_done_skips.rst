@@ -134,6 +134,16 @@ stricter antenna deck over the merged top.
 The stricter antenna deck's worst partition input fell back under 100, and the top's worst clock-path transition
 from 0.353 to 0.216 ns. Neither change, nor the rise in run 22, was traced to its cause.
 
+Continuous integration
+----------------------
+
+A trial of ``.ci/run`` on a clean clone of d2c687b, with an empty home folder and an empty build folder, passed
+every step in 22 min 17 s, over the aim of 20 minutes, with nothing else running on the machine:
+
+.. code-block:: text
+
+   ci: 14 passed, 0 failed
+
 Not run
 -------
 

@@ -144,8 +144,31 @@ every step in 22 min 17 s, over the aim of 20 minutes, with nothing else running
 
    ci: 14 passed, 0 failed
 
+Clean checkout and the kit's extra rules
+----------------------------------------
+
+A clean clone of 6783fb0 ran ``make signoff`` in an empty build folder (124 minutes, sign-offs at ``-j 6``, beside
+the DRC run below). Both levels came out byte for byte as above, both gave SIGNOFF PASS (29 and 30 checks, the lock
+check not applicable in the clone's folder, where it passed in the sign-offs above), and every item passed,
+the hand-off included:
+
+.. code-block:: text
+
+   dsc_part sign-off          SIGNOFF PASS
+   dsc_top sign-off           SIGNOFF PASS
+   sim-done-stream            pass
+   handoff                    pass
+   signoff: every level SIGNOFF PASS and every own check passed
+
+The kit's extra rule deck (``sg13g2_maximal.drc``, deep mode, 8 threads) ran over the merged top GDS of this run
+(``ba1934c8...``) in 5,586 s and found nothing. Each of its 292 rules reported no error:
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 5585.91 seconds
+
 Not run
 -------
 
-The clean-checkout ``make signoff`` and ``make handoff``, the release mode of the sign-off and the kit's extra DRC
-rules over the merged top were not run on these layouts.
+The release mode of the sign-off was not run on these layouts, so they are not a release.

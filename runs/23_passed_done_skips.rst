@@ -168,7 +168,22 @@ The kit's extra rule deck (``sg13g2_maximal.drc``, deep mode, 8 threads) ran ove
    Number of DRC errors for maximum rule set: 0
    KLayout DRC run for maximum ruleSet completed in 5585.91 seconds
 
-Not run
--------
+Release mode
+------------
 
-The release mode of the sign-off was not run on these layouts, so they are not a release.
+The sign-off's release mode then ran on the same layouts in the working checkout, partition first (25 minutes),
+then the top (9 minutes). It judges coverage and mutants by the design's own bench alone and compares the recorded
+figures:
+
+.. code-block:: text
+
+   signoff run signoff/dsc_part.toml --release -j 8 --out build/signoff/rel_part
+   mutants all 93.333 % (at least 85), 28 of 30 caught
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dsc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/dsc_top.toml --release -j 8 --out build/signoff/rel_top
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dsc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The release mode leaves out the kit's extra DRC rules above 10,000 cells, which ran on their own (above). No release
+was cut from these layouts.
